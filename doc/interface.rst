@@ -3,7 +3,7 @@ Interface
 
 Ponderosa-ALE is seen by the ADC core on its west edge, by the DDC on its east edge, by software over APB on its north edge and by the tester on its south edge.
 This note gives what is seen at the ports and in the registers, fully enough to verify the block from it.
-The algorithms behind the numerical PLL and the LMS loop are given in the specification, in the sections "Numerical PLL" and "LMS adaptation".
+The algorithms behind the numerical PLL and the LMS loop, and the fields of their registers, are given in the note "Numerical PLL and LMS adaptation".
 
 Ports
 -----
@@ -406,12 +406,12 @@ Register map
    * - 0x040
      - ``PLL_GAIN``
      - RW
-     - see the specification
+     - see the PLL note
      - 3:0 ``KP``, 11:8 ``KI``, 19:16 ``AMP_K``
    * - 0x044
      - ``PLL_LOCK``
      - RW
-     - see the specification
+     - see the PLL note
      - 15:0 lock threshold
    * - 0x048
      - ``PLL_K``

@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the plan only, working concrete cases through it.
+A second reading of the same material added four cases on the adaptation loop, the tone check, the shadow set and the power workload.
+Each finding below was fixed in the plan or the specification, and each names the test or run that covers it.
+Bench runs are the runs of the top-level testbench (``+test=NAME``); model tests are under tests/.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Step 1 reads c4 in its multiply cycle and c3 in its add cycle. With one register per step switched at once, the last old sample leaves with the old c4 and the new c3 to c0.
+     - high
+     - Each coefficient copy switches when the first new sample reaches the cycle that reads it (c4 at T, c3 at T+1, c2 at T+3, c1 at T+5, c0 at T+7). The shadow set is held until c0 has switched, and no swap starts within 8 cycles of the last.
+     - Bench run ``swap``: swaps mid-stream between sets that differ in every coefficient, every output checked bit-exact with exactly one switch, and a second request soon after. Model test of the swap offsets.
+   * - 2
+     - The set's valid flag sat in the SRAM, which powers up random. A gate-level run from all ones finds every bin valid and loads coefficients of -1 LSB.
+     - high
+     - 64 valid flops per SRAM, cleared by the core reset and set by a write.
+     - Bench run ``memory``: a load of a bin never written gives the identity set and ``BIN_EMPTY``. Sign-off's gate-level runs start from all ones.
+   * - 3
+     - The loader wrote the shadow set directly, so the next LMS update swapped the old bin's coefficients back and wrote them into the new bin's row.
+     - medium
+     - The loader writes the orthogonal set and its bin into the LMS registers. One converter fills the shadow set, and the write-back uses the latched bin.
+     - Bench run ``pll_lms``: adapt one bin, select another, check the orthogonal and active sets and the row of the next write-back.
+   * - 4
+     - At 425 MS/s a tone at 318.75 MHz folds to 106.25 MHz, its 3rd harmonic lands on the fundamental and its 4th at DC, so the 3rd-harmonic mixer integrates the tone itself.
+     - medium
+     - Tones lie on bins of 425 MHz / 1536, and a bin is allowed only from 128 to 640 and when divisible by neither 2 nor 3. The LMS adapts only while the PLL is locked and the tone is allowed.
+     - Model test of every bin's cross terms. Bench run ``tone_refused``: no adaptation on a refused bin.
+   * - 5
+     - The waveguide oscillator keeps its amplitude only for a constant coefficient. A coefficient toggling between two codes drifted the amplitude by 5 to 20%.
+     - medium
+     - The loop's add cycle applies a gain of 1 plus or minus 2^-k from a slow amplitude detector, and the two-cycle loop is timed with it in.
+     - Model test of the amplitude over a long run with the coefficient moving. Placed timing of the loop at SS.
+   * - 6
+     - An APB reset cleared a request toggle while the core's copy held 1, so the core saw a new request. A core reset left the request high and the core carried it out after release.
+     - high
+     - Four-phase level handshakes, held registers without reset, an APB-side core-in-reset flag, and a core that waits to see the request low after its reset. Bin, enables and commands are core registers.
+     - Bench runs ``core_reset``, ``apb_reset`` and ``both_reset``: each reset alone at its minimum length in every phase of a transfer, and an access in the first cycle after each.
+   * - 7
+     - ``rst_n`` falling 200 ps before an edge during a write-back reset part of the address before the edge, so bin 45 was written as bin 5.
+     - medium
+     - Reset synchronizers assert and release on a clock edge, and the clocks run during reset.
+     - Sign-off crossings check of the reset scheme. Bench run ``core_reset`` asserts the reset at a random phase.
+   * - 8
+     - The loader's clock gate closed in reset, so its state stayed unknown and the first coefficient access returned X on ``apb_pready``.
+     - medium
+     - The clock gate wrapper ORs the domain's reset into its enable.
+     - Four-state reset simulation with no unknown control output. Sign-off gate-level runs from random starts.
+   * - 9
+     - A core reset in cycle 6 of a swap left steps 1 and 2 on the new set and steps 3 and 4 on the old one.
+     - medium
+     - A core reset loads every coefficient copy with the identity set.
+     - Bench run ``core_reset``: a reset in the middle of a swap, then outputs equal to the identity correction.
+   * - 10
+     - Bump columns at x = 25 + 50i gave VSS four bumps and put a landing past the east edge. A sheet solve gave 15 to 17 mV on VSS against 6 mV allowed above M7.
+     - high
+     - The bump array is centred on the outline with every landing inside. M8 at its widest, and the grid sized from a solved drop map of the trial placement fed at the bumps only.
+     - IR sizing run on the trial placement at 1.25 times its power. Sign-off ir with the bump feed points as sources.
+   * - 11
+     - The SRAM Liberty views carry a placeholder of about 2.4 mW a macro, and sign-off adds the estimate on top, 39.8 mW for the ten macros instead of 15.6.
+     - high
+     - Run-time copies of both Liberty views with the power groups removed and the timing unchanged.
+     - Sign-off power report, with the macro power equal to 8 x 1.4 + 2 x 2.2 mW.
+   * - 12
+     - The capture bank and the coefficient pair overlapped in y with a 0.12 um gap, so the macros formed a wall from south to north, and the die centre lay inside a macro.
+     - medium
+     - The coefficient pair moved to the north-east corner, with a corridor of at least 30 um of rows between the two groups, where the clock trunk ends.
+     - Floorplan check in CI (macro spacing and the corridor) and the placement picture.
+   * - 13
+     - The kit's row halo leaves 11 um rows in a 15 um channel, under the 14 um below which no taps are placed.
+     - medium
+     - Channel rows run to within 0.5 um of the macros, or the floorplan script places channel taps.
+     - Floorplan check in CI counting taps in every channel row. Sign-off's early tap rule.
+   * - 14
+     - The locked cell count is a ceiling of 96,000, which would let synthesis pass at twice the planned size.
+     - medium
+     - None in the limits. The ceiling stands, because synthesis settings alone move the count by half. The project's own count is tracked against 48,000, with ``COEF_W`` chosen to come nearest it.
+     - Cell count of the first synthesis in runs/ and the README.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - Nothing tied an LMS update to a swap. With one swap per 160 windows, the register moved by 10 times the residual before the output changed, and the loop diverged. A load had the same fault.
+     - high
+     - After each update or load the accumulators stay clear until the new set is active and its first samples have reached the LMS. Hardware starts the swap that follows an update.
+     - Model test of the loop with updates tied to swaps. Bench run ``pll_lms``.
+   * - 16
+     - A 42.5 MHz tone passed a check of the plain harmonics, yet the 3rd-harmonic square wave's own 3rd harmonic folds onto the fundamental, so a linear converter read a 3rd harmonic of -0.38.
+     - high
+     - The allowed tones of finding 4, for which every odd multiple of each replica square wave falls off the signal's harmonics 0 to 4.
+     - Model test of every bin's cross terms, with such a tone among the refused ones. Bench run ``tone_refused``.
+   * - 17
+     - A swap accepted just after the converter had written c4 would activate c4 of the new set with c2 and c0 of the old.
+     - high
+     - The converter fills the whole shadow set in one cycle from the orthogonal registers. A load clears ``SHADOW_COMPLETE``, and ``CMD.SWAP`` is refused while it is clear.
+     - Bench run ``swap``: a swap refused during a load and with ``LOAD`` in the same write.
+   * - 18
+     - Activity averaged over the whole workload run understates the capture and corrector switching of the peak, so a grid that meets 2.4% on the average misses it when everything coincides.
+     - medium
+     - The workload run marks a window of at most 2,048 cycles in which samples flow, capture writes, the PLL is locked, the LMS adapts and a swap occurs, and power is taken from that window only.
+     - Bench run ``workload`` (its window figures) and sign-off power and ir.
