@@ -1,0 +1,134 @@
+"""Step model of the LMS adaptation and of the whole loop at the decimated rate.
+
+The window arithmetic and the coefficient update are bit-exact. The gap between two windows
+(write-back, conversion, swap and settling) depends on handshakes and is modelled as a fixed
+number of skipped steps.
+"""
+
+import numpy as np
+
+from model import corrector
+from model.npll import Pll, osc_k, osc_q, tone_allowed, BINS
+
+# SIZES
+ACC_W = 36                   # 16-bit sample times 2^19 strobes, with sign
+HARMONICS = (2, 3, 4)
+RESET_WIN = 4
+RESET_MU = 2
+LMS_CFG_RESET = RESET_WIN | (RESET_MU << 8)
+SETTLE_CYCLES = 16           # after ACTIVE_CURRENT, before a window starts
+GAP_STEPS = 24               # write-back, swap and settling between two windows, in steps
+
+
+def window_length(win):
+    return 1 << (win + 4)
+
+
+def update_shift(win, mu, coef_w=18):
+    return win + 4 + mu + 15 - corrector.fraction_bits(coef_w)
+
+
+def update(a, accumulators, win, mu, coef_w=18):
+    """New orthogonal set after one window: a_h - round(acc_h / 2^shift) for h = 2, 3, 4, saturated."""
+    shift = update_shift(win, mu, coef_w)
+    result = list(a)
+    for h, acc in zip(HARMONICS, accumulators):
+        delta = corrector.saturate((acc + (1 << (shift - 1))) >> shift, coef_w + 1)
+        result[h] = corrector.saturate(result[h] - delta, coef_w)
+    return tuple(result)
+
+
+class Lms:
+    """Accumulators and orthogonal registers, fed one strobe at a time."""
+
+    def __init__(self, win=RESET_WIN, mu=RESET_MU, coef_w=18, a=None):
+        self.win = win
+        self.mu = mu
+        self.coef_w = coef_w
+        self.a = tuple(a) if a is not None else corrector.identity_set(coef_w)
+        self.count = 0
+        self.discard()
+
+    def discard(self):
+        self.accumulators = [0, 0, 0]
+        self.strobes = 0
+
+    def strobe(self, y, signs, valid=True):
+        """Accumulate one corrected sample against the replica signs; True when an update was made."""
+        if not valid:
+            return False
+        for row, sign in enumerate(signs):
+            self.accumulators[row] += y if sign else -y
+        self.strobes += 1
+        if self.strobes < window_length(self.win):
+            return False
+        self.a = update(self.a, self.accumulators, self.win, self.mu, self.coef_w)
+        self.count = min(self.count + 1, 0xFFFF)
+        self.discard()
+        return True
+
+
+def adc(tone_bin, steps, amplitude, harmonics=None, phase=0.3, noise=0.0, seed=1):
+    """Decimated ADC codes of a tone with added harmonics {order: amplitude in codes}."""
+    theta = 2 * np.pi * tone_bin * np.arange(steps) / BINS + phase
+    signal = amplitude * np.cos(theta)
+    for order, level in (harmonics or {}).items():
+        signal = signal + level * np.cos(order * theta)
+    if noise:
+        signal = signal + np.random.default_rng(seed).normal(0.0, noise, steps)
+    return np.clip(np.round(signal), -2048, 2047).astype(np.int64)
+
+
+def harmonic_level(y, tone_bin, order, phase=0.3):
+    """Amplitude of one harmonic of the corrected samples over their last full periods, in codes of y."""
+    periods = len(y) // BINS
+    tail = np.asarray(y[-periods * BINS:], dtype=float)
+    m = np.arange(len(y) - periods * BINS, len(y))
+    theta = 2 * np.pi * tone_bin * m / BINS + phase
+    return 2 * abs(np.mean(tail * np.exp(-1j * order * theta)))
+
+
+def closed_loop(tone_bin, steps, amplitude, harmonics, win=RESET_WIN, mu=RESET_MU, coef_w=18,
+                noise=0.0, obey_rule=True):
+    """Run PLL, corrector lane 0 and LMS together; return the set history, corrected samples and updates.
+
+    The LMS adapts only once the PLL is locked and, with obey_rule, only on an allowed tone.
+    """
+    x = adc(tone_bin, steps, amplitude, harmonics, noise=noise)
+    pll = Pll(osc_k(tone_bin), osc_q(tone_bin))
+    lms = Lms(win, mu, coef_w)
+    c = corrector.to_power_series(lms.a, coef_w)
+    history = [lms.a]
+    y_out = np.zeros(steps, dtype=np.int64)
+    skip = 0
+    for m in range(steps):
+        locked = pll.locked
+        signs = pll.step(int(x[m]))
+        y = int(corrector.correct(int(x[m]), c, coef_w))
+        y_out[m] = y
+        if not locked or (obey_rule and not tone_allowed(tone_bin)):
+            lms.discard()
+            continue
+        if skip:
+            skip -= 1
+            continue
+        if lms.strobe(y, signs):
+            c = corrector.to_power_series(lms.a, coef_w)
+            history.append(lms.a)
+            skip = GAP_STEPS
+    return history, y_out, lms.count
+
+
+if __name__ == "__main__":
+    tone_bin = 149
+    amplitude = 1800
+    third = 20
+    history, y, count = closed_loop(tone_bin, 120_000, amplitude, {3: third})
+    rho = amplitude / 2048
+    expected = -(third / 2048) / rho ** 3 * (1 << corrector.fraction_bits(18))
+    print(f"bin {tone_bin}: {count} updates, a3 {history[-1][3]} (first-order estimate {expected:.0f})")
+    before = harmonic_level(y[:BINS * 4], tone_bin, 3)
+    after = harmonic_level(y, tone_bin, 3)
+    print(f"3rd harmonic at the output: {before:.1f} before, {after:.2f} after (codes of y)")
+    history, y, count = closed_loop(192, 60_000, amplitude, {3: third}, obey_rule=False)
+    print(f"refused bin 192 adapted anyway: a3 {history[-1][3]} after {count} updates")
