@@ -17,7 +17,7 @@ RESET_WIN = 4
 RESET_MU = 2
 LMS_CFG_RESET = RESET_WIN | (RESET_MU << 8)
 SETTLE_CYCLES = 16           # after ACTIVE_CURRENT, before a window starts
-GAP_STEPS = 24               # write-back, swap and settling between two windows, in steps
+GAP_STEPS = 14               # write-back, swap and settling, with the write-back acknowledged after 3 cycles
 
 
 def window_length(win):
@@ -79,9 +79,9 @@ def adc(tone_bin, steps, amplitude, harmonics=None, phase=0.3, noise=0.0, seed=1
     return np.clip(np.round(signal), -2048, 2047).astype(np.int64)
 
 
-def harmonic_level(y, tone_bin, order, phase=0.3):
+def harmonic_level(y, tone_bin, order, phase=0.3, periods=8):
     """Amplitude of one harmonic of the corrected samples over their last full periods, in codes of y."""
-    periods = len(y) // BINS
+    periods = min(periods, len(y) // BINS)
     tail = np.asarray(y[-periods * BINS:], dtype=float)
     m = np.arange(len(y) - periods * BINS, len(y))
     theta = 2 * np.pi * tone_bin * m / BINS + phase
@@ -123,11 +123,11 @@ if __name__ == "__main__":
     tone_bin = 149
     amplitude = 1800
     third = 20
-    history, y, count = closed_loop(tone_bin, 120_000, amplitude, {3: third})
+    history, y, count = closed_loop(tone_bin, 80_000, amplitude, {3: third}, win=6, mu=1)
     rho = amplitude / 2048
     expected = -(third / 2048) / rho ** 3 * (1 << corrector.fraction_bits(18))
     print(f"bin {tone_bin}: {count} updates, a3 {history[-1][3]} (first-order estimate {expected:.0f})")
-    before = harmonic_level(y[:BINS * 4], tone_bin, 3)
+    before = harmonic_level(y[:BINS], tone_bin, 3)
     after = harmonic_level(y, tone_bin, 3)
     print(f"3rd harmonic at the output: {before:.1f} before, {after:.2f} after (codes of y)")
     history, y, count = closed_loop(192, 60_000, amplitude, {3: third}, obey_rule=False)

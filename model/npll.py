@@ -168,8 +168,8 @@ class Pll:
         k_osc = select(self.flip, -self.k, self.k)
         s = self.x1 + self.x2
         p = round_shift(k_osc * s, K_F)
-        g1 = select(self.flip, -self.x1, self.x1 + self.gain * round_shift(self.x1, self.amp_k))
-        g2 = select(self.flip, -self.x2, self.x2 + self.gain * round_shift(self.x2, self.amp_k))
+        g1 = select(self.flip, -self.x1, self.x1 + self.gain * (self.x1 >> self.amp_k))
+        g2 = select(self.flip, -self.x2, self.x2 + self.gain * (self.x2 >> self.amp_k))
         self.x1 = saturate(p - g2, STATE_W)
         self.x2 = saturate(p + g1, STATE_W)
 
