@@ -344,6 +344,7 @@ module ale_top
     .orth_bin       (orth_bin),
     .active_set     (active_set),
     .shadow_complete(shadow_complete),
+    .active_current (active_current),
     .swap_busy      (swap_busy),
     .swap_refused   (swap_refused),
     .load_busy      (load_busy),
