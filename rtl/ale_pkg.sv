@@ -2,7 +2,7 @@
 package ale_pkg;
 
   // DATAPATH SIZES
-  parameter int COEF_W = 18;               // coefficient width, Q2.(COEF_W-2)
+  parameter int COEF_W = 20;               // coefficient width, Q2.(COEF_W-2)
   parameter int COEF_F = COEF_W - 2;       // coefficient fraction bits
   parameter int ACC_W = COEF_W + 3;        // Horner value, three guard bits
   parameter int X_W = 12;                  // ADC code
