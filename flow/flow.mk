@@ -1,0 +1,78 @@
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_NETLIST ?= build/synth/ale_top.v
+SYNTH_SDC ?= constraints/func.sdc
+PNR_RUN ?= openroad -no_init -exit
+
+PNR_DIR := build/pnr
+PNR_WORK := $(abspath $(PNR_DIR))
+PNR_RESULTS := $(PNR_WORK)/results/asap7/ale_top/base
+PNR_REPORTS := $(PNR_WORK)/reports/asap7/ale_top/base
+PNR_OUT := $(PNR_DIR)/ale_top
+OUTLINE_MK := $(abspath $(PNR_OUT)/outline.mk)
+
+PLACED_DEF := $(PNR_OUT)/placed.def
+FLOW_NETLIST := $(PNR_OUT)/placed.v
+SCAN_DEF := $(PNR_OUT)/scan_chains.txt
+PLACEMENT_IMAGE := doc/placement.png
+
+export OUTLINE_MK
+export PNR_OUT_DIR = $(abspath $(PNR_OUT))
+export MACRO_LIB_DIR = $(abspath build/macros)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) NUM_CORES=8 \
+  $(ORFS_TOOLS) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan global-place place check-floorplan ir-sizing ir-map placement-image placed-timing
+
+# NETLIST INTO THE FLOW
+# A new netlist or SDC invalidates every stage, since the stock rules are told
+# to take both as old.
+$(PNR_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST)
+	@mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/2_* $(PNR_RESULTS)/3_*
+	cp $< $@
+
+$(PNR_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
+	@mkdir -p $(PNR_RESULTS)
+	rm -f $(PNR_RESULTS)/1_synth.* $(PNR_RESULTS)/2_* $(PNR_RESULTS)/3_*
+	cp $< $@
+
+# OUTLINE
+$(OUTLINE_MK): $(PNR_RESULTS)/1_2_yosys.v flow/outline.tcl flow/config.mk
+	@mkdir -p $(PNR_OUT)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
+
+# STAGES
+floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(OUTLINE_MK) $(MACRO_LIBS)
+	$(ORFS) floorplan
+
+global-place: floorplan
+	$(ORFS) $(PNR_RESULTS)/3_3_place_gp.odb
+
+place: floorplan
+	$(ORFS) place
+
+# CHECKS
+check-floorplan: $(PLACED_DEF)
+	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --outline $(OUTLINE_MK) --chains $(SCAN_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# IR SIZING
+ir-sizing: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/ir_sizing.tcl) RUN_LOG_NAME_STEM=ir_sizing
+
+placed-timing: place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/placed_timing.tcl) RUN_LOG_NAME_STEM=placed_timing
+
+# PICTURE
+# The screenshot is reduced to eight grey levels to keep the committed file small.
+placement-image: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(PNR_OUT)/placement_full.png) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/picture.tcl
+	convert $(PNR_OUT)/placement_full.png -colorspace Gray -colors 8 -depth 4 png8:$(PLACEMENT_IMAGE)
+
+# IR MAP
+ir-map:
+	python3 flow/ir_map.py --csv $(PNR_OUT)/ir_VDD_1p25.csv $(PNR_OUT)/ir_VSS_1p25.csv \
+	  --die $(wordlist 3,4,$(shell grep DIE_AREA $(OUTLINE_MK) | cut -d= -f2)) --out runs/ir_sizing.png

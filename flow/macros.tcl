@@ -1,0 +1,98 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_w [expr {double([$die xMax]) / $dbu}]
+set die_h [expr {double([$die yMax]) / $dbu}]
+set channel $::env(CHANNEL)
+set track 0.048
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found]
+}
+
+proc size_of {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# CAPTURE BANK
+# Two rows of two facing pairs, flush on the south edge. The pins of both
+# masters sit on their west edge, so the west macro of a pair is mirrored.
+set capture [macros_of fakeram_256x64]
+if {[llength $capture] != 8} {
+  utl::error FLW 901 "expected 8 fakeram_256x64 macros, found [llength $capture]"
+}
+lassign [size_of [lindex $capture 0]] w256 h256
+set x0 $::env(OUTLINE_WEST)
+set columns [list \
+  [list $x0 MY] \
+  [list [expr {$x0 + $w256 + $channel}] R0] \
+  [list [expr {$x0 + 2 * $w256 + $channel}] MY] \
+  [list [expr {$x0 + 3 * $w256 + 2 * $channel}] R0]]
+set index 0
+foreach bank_row {0 1} {
+  foreach column $columns {
+    lassign $column x orient
+    set inst [lindex $capture $index]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$bank_row * $h256}]] \
+      -orientation $orient -exact
+    incr index
+  }
+}
+set bank_east [expr {$x0 + 4 * $w256 + 2 * $channel}]
+set bank_north [expr {2 * $h256}]
+
+# COEFFICIENT PAIR
+# Flush on the north and east edges, with the foreground store to the west.
+# The y origin is rounded down to the M4 track pitch so that the pins land on
+# tracks, which leaves at most one pitch to the north edge.
+set coef [macros_of fakeram7_64x256]
+if {[llength $coef] != 2} {
+  utl::error FLW 902 "expected 2 fakeram7_64x256 macros, found [llength $coef]"
+}
+set foreground {}
+foreach inst $coef {
+  if {[string match -nocase *fg* [$inst getName]]} {
+    set foreground $inst
+  }
+}
+if {$foreground eq ""} {
+  set foreground [lindex $coef 0]
+}
+set background [lindex [lsearch -all -inline -not $coef $foreground] 0]
+lassign [size_of $foreground] w64 h64
+set pair_y [expr {floor(($die_h - $h64) / $track) * $track}]
+set pair_west [expr {$die_w - 2 * $w64 - $channel}]
+place_macro -macro_name [$foreground getName] -location [list $pair_west $pair_y] -orientation MY -exact
+place_macro -macro_name [$background getName] -location [list [expr {$die_w - $w64}] $pair_y] \
+  -orientation R0 -exact
+
+foreach inst [concat $capture $coef] {
+  $inst setPlacementStatus FIRM
+}
+
+puts [format "macros: capture bank x %.3f to %.3f, y 0 to %.3f; coefficient pair x %.3f to %.3f, y %.3f to %.3f" \
+  $x0 $bank_east $bank_north $pair_west $die_w $pair_y [expr {$pair_y + $h64}]]
+puts [format "macros: corridor x %.3f to %.3f (%.3f um)" $bank_east $pair_west [expr {$pair_west - $bank_east}]]
+
+# CHANNEL MOUTHS
+# Soft blockages keep global placement from filling the open end of each
+# channel, where the write and read buses turn into it.
+set mouth 6.0
+set mouths [list \
+  [list [expr {$x0 + $w256}] $bank_north [expr {$x0 + $w256 + $channel}] [expr {$bank_north + $mouth}]] \
+  [list [expr {$x0 + 3 * $w256 + $channel}] $bank_north [expr {$x0 + 3 * $w256 + 2 * $channel}] [expr {$bank_north + $mouth}]] \
+  [list [expr {$pair_west + $w64}] [expr {$pair_y - $mouth}] [expr {$pair_west + $w64 + $channel}] $pair_y]]
+foreach box $mouths {
+  lassign $box x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+  $blockage setSoft
+}
