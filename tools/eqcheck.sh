@@ -1,0 +1,64 @@
+#!/bin/bash
+set -euo pipefail
+
+top=$1
+work=$2
+threads=$3
+netlist=${4:-}
+
+if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
+  echo "eqcheck: no netlist to prove ('$netlist')" >&2
+  exit 1
+fi
+: "${RTL_FILES:?eqcheck: RTL_FILES is not set}"
+: "${LIBS:?eqcheck: LIBS is not set}"
+: "${STAGES:?eqcheck: STAGES is not set}"
+
+# The checker refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the resolved folder with its inputs one level below.
+mkdir -p "$work"
+work=$(realpath "$work")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+# REFERENCE
+# Scan outputs exist only in the stitched netlist, so they leave both sides.
+gatesyn ref --top "$top" $(printf -- '--lib %s ' $LIBS) --remove-port scan_out \
+  --threads "$threads" -o "$work/in/ref.v" $RTL_FILES
+
+# CANDIDATE
+python3 tools/netlist_for_eqcheck.py "$netlist" "$work/in/net.v" scan_out
+cp -r "$STAGES" "$work/in/stages"
+
+# JOB
+liberty=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${liberty%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'pclk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: $threads
+budget_wall_s: 1800
+EOF
+
+# PROOF
+# Only exit 0 is a proof. A run that gives no answer (2) fails as well.
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+if [ "$status" -ne 0 ]; then
+  echo "eqcheck: FAIL (exit $status), see $work/eqcheck.log" >&2
+  exit 1
+fi
+echo "eqcheck: PASS, $netlist equals the RTL of $top"

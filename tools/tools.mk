@@ -1,0 +1,68 @@
+# THREADS
+# Pinned so that every run repeats, whatever machine it lands on.
+THREADS := 4
+
+# PLATFORM
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF_DIR := $(PLATFORM_DIR)/lef
+
+# LIBERTY
+# Each cell group of the kit carries its own release date in the file name.
+ASAP7_GROUPS := AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120
+asap7_lib = $(foreach group,$(ASAP7_GROUPS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(1)_$(2)_nldm_$(word 2,$(subst _, ,$(group))).lib*))
+
+# The first threshold named gives the flops and the clock buffers.
+SYNTH_VT := LVT RVT
+MACROS := fakeram_256x64 fakeram7_64x256
+MACRO_LIBS := $(foreach macro,$(MACROS),build/macros/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(ASAP7_LEF_DIR)/$(macro).lef)
+
+SLOW_LIBS = $(foreach vt,$(SYNTH_VT),$(call asap7_lib,$(vt),SS)) $(abspath $(MACRO_LIBS))
+FAST_LIBS = $(foreach vt,$(SYNTH_VT),$(call asap7_lib,$(vt),FF)) $(abspath $(MACRO_LIBS))
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/ale_top.v
+SYNTH_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+SYNTH_SCRIPT := tools/synth.tcl
+
+SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
+  top=$(TOP) out=$(SYNTH_NETLIST) stages=$(SYNTH_STAGES) sdc=$(SYNTH_SDC) threads=$(THREADS) \
+  libs="$(SLOW_LIBS)" rtl="$(RTL_FILES)"
+
+SYNTH_COUNT_DIR := $(SYNTH_DIR)/count
+SYNTH_COUNT_RUN = gatesyn $(SYNTH_SCRIPT) \
+  top=$(TOP) out=$(SYNTH_COUNT_DIR)/ale_top.v sdc=$(SYNTH_SDC) threads=$(THREADS) hierarchy=keep \
+  libs="$(SLOW_LIBS)" rtl="$(RTL_FILES)"
+
+# LAYOUT
+# The stock flow runs on the team's router, which takes OpenROAD's commands and
+# variables, and starts from the synthesized netlist instead of its own synthesis.
+PNR_EXE := /usr/local/bin/laypnr
+ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
+PNR_RUN = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
+
+# SIMULATION
+SIM_RUN := poppy sim
+SIM_VERILATE := poppy verilate
+SIM_CHECK := tools/sim_check.sh
+
+# EQUIVALENCE
+EQCHECK_DIR := build/eqcheck
+EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),SS)) $(abspath $(MACRO_LIBS))
+EQCHECK_RUN = RTL_FILES="$(RTL_FILES)" LIBS="$(EQCHECK_LIBS)" STAGES=$(SYNTH_STAGES) \
+  tools/eqcheck.sh $(TOP) $(EQCHECK_DIR) $(THREADS)
+
+# TOOL CHECK
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool >/dev/null || { echo "check-tools: $$tool is not installed" >&2; exit 1; }; \
+	  printf '%-9s %s\n' $$tool "$$($$tool --version 2>&1 | head -1)"; \
+	done
