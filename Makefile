@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+TOP := ale_top
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+include flow/flow.mk
+include checks/checks.mk
+
+.PHONY: model-test all macros synth synth-count eqcheck eqcheck-synth bench early ci signoff views lock clean
+.DEFAULT_GOAL := all
+
+all: synth
+
+# MACRO VIEWS
+macros: $(MACRO_LIBS)
+
+build/macros/%.lib: $(ASAP7_LIB_DIR)/%.lib macros/liberty_nopower.tcl
+	tclsh macros/liberty_nopower.tcl $< $@
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS) design.json
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(TOP) into $(SYNTH_NETLIST), log in $(SYNTH_DIR)/synth.log"
+	@$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^(Note|Warning|Error)|^(cells|registers|area) ' $(SYNTH_DIR)/synth.log
+
+synth-count: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS)
+	@mkdir -p $(SYNTH_COUNT_DIR)
+	@echo "synth-count: $(TOP) with its hierarchy kept, log in $(SYNTH_COUNT_DIR)/synth.log"
+	@$(SYNTH_COUNT_RUN) > $(SYNTH_COUNT_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_COUNT_DIR)/synth.log; exit 1; }
+	python3 tools/unit_counts.py $(SYNTH_COUNT_DIR)/synth.log $(TOP) | tee $(SYNTH_COUNT_DIR)/units.txt
+
+# EQUIVALENCE
+# Proves the last netlist of the placement flow, scan stitched and held off, against the RTL.
+eqcheck: $(SYNTH_NETLIST) $(MACRO_LIBS)
+	@$(EQCHECK_RUN) $(FLOW_NETLIST)
+
+eqcheck-synth: $(SYNTH_NETLIST) $(MACRO_LIBS)
+	@$(EQCHECK_RUN) $(SYNTH_NETLIST)
+
+# SIGN-OFF
+lock:
+	signoff lock
+
+# Mutants join the bench checks once every bench run passes.
+BENCH_CHECKS := lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
+
+early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# The whole sign-off rebuilds the routed layout first, then holds it to the
+# project's own checks with the parasitics and workload power of the run.
+SIGNOFF_DIR := build/signoff/full
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	slow_spef=$$(ls $(SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
+	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
+	exit $$status
+
+views:
+	@echo "views: the hand-off views are not built yet" >&2
+	@exit 1
+
+# MODEL TESTS
+model-test:
+	python3 -m pytest -q tests
+
+# CI
+CI_STEPS := check-tools model-test bench synth global-place eqcheck early check-floorplan
+
+ci:
+	@passed=0; failed=0; failed_steps=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; \
+	  fi; \
+	done; \
+	mkdir -p build; \
+	echo "ci: $$passed passed, $$failed failed$${failed_steps:+ (}$${failed_steps# }$${failed_steps:+)}" | tee build/ci_summary.txt; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf build/synth build/macros build/eqcheck build/signoff build/own build/ci_summary.txt
