@@ -285,7 +285,7 @@ The swap is pipelined with the data. The active set is held as one register copy
 If the first sample of the new set is in stage 1 in cycle T-1, then c4 switches at the edge that ends cycle T-1, c3 one cycle later, c2 three cycles later, c1 five and c0 seven.
 Every output sample is thus computed entirely from one set, and the outputs switch from the old set to the new one exactly once per swap.
 
-``STATUS.ACTIVE_CURRENT`` is set when the active set is the conversion of the present orthogonal registers, and cleared when these change.
+``STATUS.ACTIVE_CURRENT`` is set when the active set is the conversion of the present orthogonal registers, and cleared when these change. It is set after a core reset, since both then hold the identity set.
 
 LMS write-back
 ~~~~~~~~~~~~~~
@@ -376,7 +376,7 @@ Register map
    * - 0x01C
      - ``STATUS``
      - RO
-     - 0
+     - 0x800
      - 0 ``PLL_LOCKED``, 1 ``TONE_ALLOWED``, 2 ``LMS_ACTIVE``, 3 ``SHADOW_COMPLETE``, 4 ``LOAD_BUSY``, 5 ``SWAP_BUSY``, 6 ``CAP_ARMED``, 7 ``CAP_RUNNING``, 8 ``CAP_DONE``, 9 ``BIN_EMPTY``, 10 ``LOADED_FROM_BG``, 11 ``ACTIVE_CURRENT``, 21:16 ``ORTH_BIN``
    * - 0x020
      - ``IRQ_STATUS``

@@ -1,10 +1,15 @@
 include = "signoff/ale_top.limits.toml"
 design = "design.json"
 
+# The layout folder can be pointed at a saved copy with -D layout=FOLDER.
+[vars]
+layout = "build/pnr/ale_top"
+netlist = "build/synth"
+
 [files]
-synth = "build/synth/ale_top.v"
-def = "build/pnr/ale_top/final.def"
-gds = "build/pnr/ale_top/final.gds"
+synth = "$netlist/ale_top.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
