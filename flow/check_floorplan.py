@@ -167,8 +167,13 @@ def check_macros(report, design, settings, outline, sizes):
         return None
 
     # Pins sit on the west edge of the master, so R0 (N) faces west and MY (FN) east.
-    for bank_row in (0, 1):
-        row = sorted((m for m in capture if abs(m[2][1] - bank_row * (m[2][3] - m[2][1])) < EPS), key=lambda m: m[2][0])
+    lower = [m for m in capture if abs(m[2][1] - y1) < EPS]
+    upper = [m for m in capture if m not in lower]
+    if lower and upper:
+        row_gap = min(m[2][1] for m in upper) - max(m[2][3] for m in lower)
+        report.check(0.0 < row_gap <= 0.5, "capture row gap", f"{row_gap:.3f} um between the bank rows")
+    for bank_row, members in enumerate((lower, upper)):
+        row = sorted(members, key=lambda m: m[2][0])
         orients = [m[1]["orient"] for m in row]
         report.check(orients == ["FN", "N", "FN", "N"], "capture facing pairs", f"row {bank_row}: {' '.join(orients)}")
         gaps = [round(row[i + 1][2][0] - row[i][2][2], 3) for i in range(len(row) - 1)]

@@ -65,6 +65,15 @@ export SCAN_MAX_CHAIN = 700
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# CLOCK TREE, ROUTING AND FINISH
+# flow.mk sets FLOW_CLOSING for these stages alone, so that placement keeps
+# the single slow corner and the platform's wire values.
+ifeq ($(FLOW_CLOSING),1)
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk
+endif
+
 # STAGE DEPENDENCIES
 # Hook scripts are no prerequisites of the stock stages, so a change to one
 # restarts the flow from the stage that sources it.
@@ -74,3 +83,7 @@ $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/guides.tcl $(FLOW_DIR)/scan_s
 $(STAGE_DIR)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/checks_global.tcl
 $(STAGE_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/checks_detail.tcl
+$(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/clock_tree.tcl \
+  $(FLOW_DIR)/clock_repair.tcl
+$(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_checks.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(FLOW_DIR)/final.mk $(FLOW_DIR)/final_timing.tcl

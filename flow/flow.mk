@@ -14,6 +14,11 @@ PLACED_DEF := $(PNR_OUT)/placed.def
 FLOW_NETLIST := $(PNR_OUT)/placed.v
 SCAN_DEF := $(PNR_OUT)/scan_chains.txt
 PLACEMENT_IMAGE := doc/placement.png
+FINAL_DEF := $(PNR_OUT)/final.def
+FINAL_GDS := $(PNR_OUT)/final.gds
+FINAL_NETLIST := $(PNR_OUT)/final.v
+LAYOUT_IMAGE := doc/layout.png
+CONGESTION_IMAGE := runs/route_congestion.png
 
 export OUTLINE_MK
 export PNR_OUT_DIR = $(abspath $(PNR_OUT))
@@ -23,7 +28,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) NUM_CORES=8 \
   $(ORFS_TOOLS) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan global-place place check-floorplan ir-sizing ir-map placement-image placed-timing
+.PHONY: floorplan global-place place check-floorplan ir-sizing ir-map placement-image placed-timing \
+  cts route final routed-timing congestion-image layout-image
 
 # NETLIST INTO THE FLOW
 # A new netlist or SDC invalidates every stage, since the stock rules are told
@@ -53,6 +59,36 @@ global-place: floorplan
 place: floorplan
 	$(ORFS) place
 
+# CLOCK TREE, ROUTING AND FINISH
+# These stages run with FLOW_CLOSING, which adds the fast corner and the
+# clock settings. Placement is brought up to date first and without it.
+ORFS_CLOSING = $(ORFS) FLOW_CLOSING=1 SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC))
+
+# Hold in shift mode is repaired after the tree, in a session of its own, and
+# its database takes the place of the tree stage's for global routing.
+SHIFT_HOLD_ODB := $(PNR_RESULTS)/4_2_shift_hold.odb
+
+$(SHIFT_HOLD_ODB): $(PNR_RESULTS)/4_1_cts.odb flow/shift_hold.tcl $(SHIFT_SDC)
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/shift_hold.tcl) RUN_LOG_NAME_STEM=4_2_shift_hold
+
+cts: place
+	$(ORFS_CLOSING) cts
+	$(MAKE) --no-print-directory $(SHIFT_HOLD_ODB)
+	cmp -s $(SHIFT_HOLD_ODB) $(PNR_RESULTS)/4_cts.odb || cp $(SHIFT_HOLD_ODB) $(PNR_RESULTS)/4_cts.odb
+
+route: cts
+	$(ORFS_CLOSING) route
+
+final: route
+	$(ORFS_CLOSING) finish
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(PNR_RESULTS)/6_final.v $(FINAL_NETLIST)
+
+routed-timing: final
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/routed_timing.tcl) RUN_LOG_NAME_STEM=routed_func TIMING_MODE=func
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/routed_timing.tcl) RUN_LOG_NAME_STEM=routed_shift TIMING_MODE=shift
+
 # CHECKS
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
@@ -71,6 +107,18 @@ placement-image: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(PLACED_DEF)) IMAGE=$(abspath $(PNR_OUT)/placement_full.png) \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/picture.tcl
 	convert $(PNR_OUT)/placement_full.png -colorspace Gray -colors 8 -depth 4 png8:$(PLACEMENT_IMAGE)
+
+# The usage map is drawn from the global-route stage's DEF, routed again in
+# the open router, since the router's own database cannot be read there.
+congestion-image: route
+	QT_QPA_PLATFORM=offscreen DEF=$(PNR_RESULTS)/5_1_grt.def IMAGE=$(abspath $(PNR_OUT)/congestion_full.png) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/congestion.tcl
+	convert $(PNR_OUT)/congestion_full.png -resize 800x -colors 32 png8:$(CONGESTION_IMAGE)
+
+layout-image: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(FINAL_DEF)) IMAGE=$(abspath $(PNR_OUT)/layout_full.png) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/picture_route.tcl
+	convert $(PNR_OUT)/layout_full.png -colors 16 -depth 4 png8:$(LAYOUT_IMAGE)
 
 # IR MAP
 ir-map:

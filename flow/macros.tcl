@@ -36,18 +36,22 @@ set columns [list \
   [list [expr {$x0 + $w256 + $channel}] R0] \
   [list [expr {$x0 + 2 * $w256 + $channel}] MY] \
   [list [expr {$x0 + 3 * $w256 + 2 * $channel}] R0]]
+# The two bank rows stand four M4 tracks apart. Abutted, the lowest pin of
+# each upper macro (rd_out[0], 0.048 um above its edge) broke M4 spacing to
+# the obstruction of the macro below, and the router could not clear it.
+set row_gap [expr {4 * $track}]
 set index 0
 foreach bank_row {0 1} {
   foreach column $columns {
     lassign $column x orient
     set inst [lindex $capture $index]
-    place_macro -macro_name [$inst getName] -location [list $x [expr {$bank_row * $h256}]] \
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$bank_row * ($h256 + $row_gap)}]] \
       -orientation $orient -exact
     incr index
   }
 }
 set bank_east [expr {$x0 + 4 * $w256 + 2 * $channel}]
-set bank_north [expr {2 * $h256}]
+set bank_north [expr {2 * $h256 + $row_gap}]
 
 # COEFFICIENT PAIR
 # Flush on the north and east edges, with the foreground store to the west.

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless a record says otherwise.
-WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded).
+WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; for synthesis, the estimate less the 8,730 um2 of macros).
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded).
      - not timed
      - n/a
      - n/a
-     - 12,042
+     - 3,312
      - synth_trial.rst
    * - synthesis, COEF_W = 20
      - synthesis
@@ -32,5 +32,50 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded).
      - not timed
      - n/a
      - n/a
-     - 12,261
+     - 3,531
      - synth_trial.rst
+   * - placement, trial
+     - detailed placement
+     - +1.5 (ideal clocks)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 4,210
+     - placement_trial.rst, ir_sizing.rst
+   * - route, capture rows abutted
+     - detailed route
+     - +1.5 (global route)
+     - 0
+     - +10.1 (global route)
+     - 37 edges, 1 track over the derated capacity
+     - 4
+     - 4,355
+     - route_trial.rst
+   * - route, no shift-mode hold repair
+     - GDS
+     - +59.5
+     - 0
+     - -103.4 (shift)
+     - 39 edges, 1 track over the derated capacity
+     - 0
+     - 4,370
+     - route_trial.rst
+   * - route, shift-mode hold repaired
+     - GDS
+     - +36.7
+     - 0
+     - +2.3 (shift, FF)
+     - 39 edges, 1 track over the derated capacity
+     - 0
+     - 4,369
+     - route_trial.rst
+   * - whole sign-off, first routed layout
+     - sign-off
+     - +36.7
+     - 0
+     - +2.3 (shift, FF)
+     - n/a
+     - 0
+     - 4,259
+     - signoff_first.rst

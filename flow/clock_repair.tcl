@@ -1,0 +1,24 @@
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets count from the mean clock arrival, so the SDC is read again
+# with propagated clocks to move them onto the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+foreach corner $::env(CORNERS) {
+  report_clock_latency -corner $corner -digits 1
+}

@@ -1,0 +1,132 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc micron {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc macro_spans {master_name} {
+  set spans {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      set box [$inst getBBox]
+      lappend spans [list [micron [$box xMin]] [micron [$box xMax]] [micron [$box yMin]] [micron [$box yMax]]]
+    }
+  }
+  return [lsort -real -index 0 $spans]
+}
+
+# TRUNK PLACES
+# clk enters on the west edge and runs east to the corridor on placeable rows:
+# the west strip, the two channels of the capture bank and the corridor. The
+# trunk keeps the height of the clock pin.
+set clock_port [$block findBTerm clk]
+set pin_box [$clock_port getBBox]
+set trunk_y [expr {([micron [$pin_box yMin]] + [micron [$pin_box yMax]]) / 2.0}]
+
+set bank [macro_spans fakeram_256x64]
+set bank_west [lindex [lindex $bank 0] 0]
+set bank_east 0.0
+foreach span $bank {
+  set bank_east [expr {max($bank_east, [lindex $span 1])}]
+}
+set pair_west [lindex [lindex [macro_spans fakeram7_64x256] 0] 0]
+
+set stops [list [expr {$bank_west / 2.0}]]
+set edge $bank_west
+foreach span $bank {
+  lassign $span x1 x2 y1 y2
+  if {$y1 > $trunk_y || $y2 < $trunk_y} {
+    continue
+  }
+  if {$x1 > $edge + 1.0} {
+    lappend stops [expr {($edge + $x1) / 2.0}]
+  }
+  set edge [expr {max($edge, $x2)}]
+}
+lappend stops [expr {($bank_east + $pair_west) / 2.0}]
+
+# TRUNK BUFFERS
+# Each stop gets one buffer, snapped to a site of the row under it. The last
+# one drives the tap net, from which the tree is built.
+set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+set site [[lindex [$block getRows] 0] getSite]
+set site_w [micron [$site getWidth]]
+set row_h [micron [$site getHeight]]
+
+set clock_net [$clock_port getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+  lappend sinks $iterm
+}
+
+set driver_net $clock_net
+set trunk_nets [list [$clock_net getName]]
+set index 0
+foreach x $stops {
+  set name clock_trunk_$index
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set x_site [expr {round(($x - [micron [$trunk_master getWidth]] / 2.0) / $site_w) * $site_w}]
+  set y_row [expr {floor($trunk_y / $row_h) * $row_h}]
+  set y_dbu [expr {round($y_row * $dbu)}]
+  foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $y_dbu} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
+  $inst setLocation [expr {round($x_site * $dbu)}] $y_dbu
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $driver_net
+  set out_net [odb::dbNet_create $block ${name}_out]
+  $out_net setSigType CLOCK
+  [$inst findITerm Y] connect $out_net
+  lappend trunk_nets [$out_net getName]
+  puts [format "clock: trunk buffer %s at (%.3f, %.3f)" $name $x_site $y_row]
+  set driver_net $out_net
+  incr index
+}
+set tap_net $driver_net
+set trunk_nets [lrange $trunk_nets 0 end-1]
+
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+global_connect
+
+# TRUNK RULE
+# The trunk is wired at twice the width and spacing on M5 to M7, which halves
+# its resistance and its coupling. The nets below the tap get the default rule.
+create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+foreach net_name $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net_name
+  set_dont_touch [get_nets $net_name]
+}
+set_dont_touch [get_cells clock_trunk_*]
+
+# GATED TREES
+# The trees behind the clock gates are built first. Built in one call with the
+# free trees, each tree was balanced on its own, and registers behind a gate
+# came out up to 280 ps later than the free ones.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_options [list -buf_list $tree_buffers -no_inverters -apply_ndr none -max_skew $::env(CTS_MAX_SKEW)]
+clock_tree_synthesis -clk_nets $gated {*}$tree_options
+
+# FREE TREES
+# The tap net and pclk are built by the flow's own call, which balances them
+# against the time behind each gate. The trunk above the tap stays as placed.
+# The SRAM clock pins stay on their nets and are clustered with the registers
+# around them. Taken off before the tree and hung on the nearest leaf after
+# it, the coefficient SRAMs landed on leaves 47 to 62 um away and were clocked
+# 170 ps after their registers, which took 2,279 hold buffers.
+set roots [list [$tap_net getName] [[[$block findBTerm pclk] getNet] getName]]
+set ::env(CTS_ARGS) [list -clk_nets $roots -root_buf BUFx12_ASAP7_75t_L {*}$tree_options]
+puts "clock: gated trees on $gated, free trees on $roots"
