@@ -24,6 +24,7 @@ SCAN_BALANCE_PCT := 5
 SCAN_EXEMPT := u_core_rst.* u_apb_rst.*
 SLVT_MAX_PCT := 28
 UTILIZATION_PCT := 54
+UTILIZATION_BAND_PCT := 1
 OUTLINE_ASPECT := 2
 # The outline snaps to whole rows and sites, so its ratio is held to 1%, not exactly.
 OUTLINE_ASPECT_TOLERANCE_PCT := 1
@@ -82,8 +83,11 @@ slvt-share:
 	@tclsh checks/slvt_share.tcl $(CHECK_DEF) $(SLVT_MAX_PCT)
 
 # OUTLINE
+# Judged on the placed scan netlist, before the clock tree and repair add their buffers.
+UTILIZATION_DEF ?= $(PLACED_DEF)
+
 utilization:
-	@tclsh checks/utilization.tcl $(CHECK_DEF) "$(CELL_LEFS) $(MACRO_LEFS)" $(UTILIZATION_PCT) $(OUTLINE_ASPECT) \
+	@tclsh checks/utilization.tcl $(UTILIZATION_DEF) "$(CELL_LEFS) $(MACRO_LEFS)" $(UTILIZATION_PCT) $(UTILIZATION_BAND_PCT) $(OUTLINE_ASPECT) \
 	  $(OUTLINE_ASPECT_TOLERANCE_PCT)
 
 # CLOCK AT THE PORTS
@@ -155,7 +159,7 @@ own-cases: $(CELL_MODELS)
 	  run_case scan-balance "unbalanced chains without lockups" "no lockup latch"; \
 	CHECK_DEF=tests/cases/slvt_share_heavy.v \
 	  run_case slvt-share "a netlist of 30% SLVT" "slvt-share: FAIL, 30.0%"; \
-	CHECK_DEF=tests/cases/utilization_square.def \
+	UTILIZATION_DEF=tests/cases/utilization_square.def \
 	  run_case utilization "a square outline" "1.000:1"; \
 	CHECK_SDC_FUNC=tests/cases/port_clock_slew_limit.sdc \
 	  run_case port-clock "a clock slew limit of 5 ps" "over the slew limit"; \

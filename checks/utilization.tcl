@@ -1,4 +1,4 @@
-lassign $argv def lefs target_pct aspect tolerance_pct
+lassign $argv def lefs target_pct band_pct aspect tolerance_pct
 
 foreach path [list $def {*}$lefs] {
   if {![file exists $path]} {
@@ -102,8 +102,9 @@ set utilization_pct [expr {100.0 * $used / $core_area}]
 set ratio [expr {$die_width / $die_height}]
 
 set failures {}
-if {$utilization_pct > $target_pct} {
-  lappend failures [format "utilization %.1f%% over %s%%" $utilization_pct $target_pct]
+# The outline is set from the placed scan netlist, and whole rows and sites move it by a fraction of a point.
+if {abs($utilization_pct - $target_pct) > $band_pct} {
+  lappend failures [format "utilization %.1f%%, not %s%% within %s points" $utilization_pct $target_pct $band_pct]
 }
 if {abs($ratio - $aspect) > $aspect * $tolerance_pct / 100.0} {
   lappend failures [format "outline %.3f:1, not %s:1 within %s%%" $ratio $aspect $tolerance_pct]
