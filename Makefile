@@ -6,6 +6,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include views/views.mk
 
 .PHONY: model-test all macros synth synth-count eqcheck eqcheck-synth bench early ci signoff views lock clean
 .DEFAULT_GOAL := all
@@ -66,10 +67,6 @@ signoff: final
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
 	exit $$status
 
-views:
-	@echo "views: the hand-off views are not built yet" >&2
-	@exit 1
-
 # MODEL TESTS
 model-test:
 	python3 -m pytest -q tests
@@ -92,4 +89,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/macros build/eqcheck build/signoff build/own build/ci_summary.txt
+	rm -rf build/synth build/macros build/eqcheck build/signoff build/own build/views build/ci_summary.txt

@@ -1,0 +1,85 @@
+VIEWS_DIR := build/views
+VIEW_WORK := $(VIEWS_DIR)/work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+VIEW_GDS := $(VIEWS_DIR)/$(TOP).gds
+VIEW_NETLIST := $(VIEWS_DIR)/$(TOP).v
+VIEW_LEF := $(VIEWS_DIR)/$(TOP).lef
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_MODEL_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SCAN := $(VIEWS_DIR)/$(TOP)_scan_chains.txt
+VIEW_FILES := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_LEF) $(VIEW_SPEFS) $(VIEW_MODEL_LIBS) $(VIEW_SDCS) $(VIEW_SCAN)
+
+# KIT VIEWS
+# The thresholds are those that the layout flow may use.
+VIEW_VT := LVT RVT SLVT
+view_libs = $(foreach vt,$(VIEW_VT),$(call asap7_lib,$(vt),$(1))) $(abspath $(MACRO_LIBS))
+VIEW_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+
+VIEW_LAYOUT = VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# Each mode's SDC as sign-off reads it.
+VIEW_MODE_SDC_func := constraints/func.sdc
+VIEW_MODE_SDC_shift := constraints/shift.sdc
+
+.PHONY: views layout-views
+
+# The whole hand-off rebuilds the routed layout first. layout-views takes the
+# layout as it stands.
+views: final
+	@$(MAKE) --no-print-directory layout-views
+
+layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.py
+	@status=0; \
+	VIEW_LEFS="$(VIEW_LEFS)" VIEW_CHECK_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEW_NETLIST) \
+	  VIEW_SPEFS="$(VIEW_SPEFS)" VIEW_SDCS="$(VIEW_SDCS)" VIEW_LEF=$(VIEW_LEF) VIEW_SCAN=$(VIEW_SCAN) \
+	  VIEW_MODEL_LIBS="$(VIEW_MODEL_LIBS)" VIEW_DIE="$(VIEW_DIE)" \
+	  openroad -no_init -no_splash -exit views/check_views.tcl > $(VIEW_WORK)/check_views.log 2>&1 || status=1; \
+	grep '^views:' $(VIEW_WORK)/check_views.log || status=1; \
+	python3 views/check_gds.py $(VIEW_GDS) --top $(TOP) --die $(VIEW_DIE) --abstract-cells $(MACROS) || status=1; \
+	ls -l $(VIEW_FILES) | awk '{ printf "views: %-28s %12d bytes\n", $$NF, $$5 }'; \
+	if [ $$status -ne 0 ]; then echo "views: FAILED, log in $(VIEW_WORK)/check_views.log" >&2; fi; \
+	exit $$status
+
+VIEW_DIE = $(wordlist 3,4,$(shell grep DIE_AREA $(OUTLINE_MK) | cut -d= -f2))
+
+# GDS, NETLIST AND SCAN DEFINITION
+$(VIEW_GDS): $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEW_NETLIST): $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEW_SCAN): $(SCAN_DEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# ABSTRACT AND PARASITICS
+$(VIEW_LEF) $(VIEW_SPEFS) &: $(FINAL_DEF) views/abstract.tcl views/read_layout.tcl
+	@mkdir -p $(VIEW_WORK)
+	$(VIEW_LAYOUT) VIEW_LEF=$(VIEW_LEF) VIEW_SPEFS="$(VIEW_SPEFS)" \
+	  $(PNR_RUN) views/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+
+# TIMING MODELS
+# One session a corner, so that no corner's delays leak into another's model.
+$(VIEW_WORK)/func_model.sdc: $(VIEW_MODE_SDC_func)
+	@mkdir -p $(VIEW_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_%.spef $(VIEW_WORK)/func_model.sdc $(MACRO_LIBS) \
+  views/timing_model.tcl views/read_layout.tcl
+	$(VIEW_LAYOUT) VIEW_LIBS="$(call view_libs,$*)" VIEW_SPEF=$< VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
+	  VIEW_LIBRARY=$(TOP)_$* VIEW_LIB=$@ \
+	  $(PNR_RUN) views/timing_model.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/model_$*.log; exit 1; }
+
+# CONSTRAINTS
+# Written at the slow corner, where the port budgets are closest.
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_SS.spef $(MACRO_LIBS) views/constraints.tcl views/read_layout.tcl \
+  $(VIEW_MODE_SDC_func) $(VIEW_MODE_SDC_shift)
+	$(VIEW_LAYOUT) VIEW_LIBS="$(call view_libs,SS)" VIEW_SPEF=$< VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_SDC_OUT=$@ \
+	  $(PNR_RUN) views/constraints.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
