@@ -18,9 +18,11 @@ proc macro_spans {master_name} {
 }
 
 # TRUNK PLACES
-# clk enters on the west edge and runs east to the corridor on placeable rows:
-# the west strip, the two channels of the capture bank and the corridor. The
-# trunk keeps the height of the clock pin.
+# clk enters on the west edge and runs east to the corridor. It is buffered
+# in the west strip, beside the port, and again in the corridor, where the
+# tree is rooted. The trunk keeps the height of the clock pin.
+# A buffer in each capture channel as well cost about 30 ps of its own delay
+# each and saved only a few ps of wire on the double-width trunk.
 set clock_port [$block findBTerm clk]
 set pin_box [$clock_port getBBox]
 set trunk_y [expr {([micron [$pin_box yMin]] + [micron [$pin_box yMax]]) / 2.0}]
@@ -32,20 +34,7 @@ foreach span $bank {
   set bank_east [expr {max($bank_east, [lindex $span 1])}]
 }
 set pair_west [lindex [lindex [macro_spans fakeram7_64x256] 0] 0]
-
-set stops [list [expr {$bank_west / 2.0}]]
-set edge $bank_west
-foreach span $bank {
-  lassign $span x1 x2 y1 y2
-  if {$y1 > $trunk_y || $y2 < $trunk_y} {
-    continue
-  }
-  if {$x1 > $edge + 1.0} {
-    lappend stops [expr {($edge + $x1) / 2.0}]
-  }
-  set edge [expr {max($edge, $x2)}]
-}
-lappend stops [expr {($bank_east + $pair_west) / 2.0}]
+set stops [list [expr {$bank_west / 2.0}] [expr {($bank_east + $pair_west) / 2.0}]]
 
 # TRUNK BUFFERS
 # Each stop gets one buffer, snapped to a site of the row under it. The last

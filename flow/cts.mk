@@ -13,10 +13,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_MAX_SKEW = 30
+# The bound is tighter than the 30 ps target, since extraction read up to 30 ps
+# on a tree built to 30.
+export CTS_MAX_SKEW = 20
 export MIN_CLK_ROUTING_LAYER = M5
 
 # REPAIR
-# Hold is repaired to 10 ps past the SDC's 8 ps of uncertainty, to cover the
-# difference between the flow's parasitics and extraction.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps past the SDC's 8 ps of uncertainty, to cover the
+# difference between the flow's parasitics and extraction. With 10 ps, FF hold
+# after extraction was down to 2 ps in shift mode.
+export HOLD_SLACK_MARGIN = 20

@@ -86,6 +86,58 @@ foreach inst $flops {
   }
 }
 
+# KNOWN AFTER RESET
+# A chain ends on a flop whose D is constant while the reset synchronizers
+# hold their outputs asserted. Ending on an unreset data flop leaves scan_out
+# unknown in functional mode after reset.
+set synchronizers [dict create]
+foreach inst [$block getInsts] {
+  foreach pattern $::env(SCAN_KEEP_OUT) {
+    if {[string match $pattern [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+      dict set synchronizers $inst 1
+    }
+  }
+}
+
+# The last stage of each synchronizer is held at its asserted value (Q low,
+# or QN high), which the timer carries through the logic.
+set asserted {}
+foreach inst [dict keys $synchronizers] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set last_stage 1
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[dict exists $synchronizers [$sink getInst]] && [[$sink getMTerm] getName] eq "D"} {
+        set last_stage 0
+      }
+    }
+    if {$last_stage} {
+      set output [[$iterm getMTerm] getName]
+      set pin [get_pins "[$inst getName]/$output"]
+      set_case_analysis [expr {$output eq "QN" ? 1 : 0}] $pin
+      lappend asserted $pin
+    }
+  }
+}
+if {[llength $asserted] == 0} {
+  utl::error FLW 925 "no reset synchronizer output among $::env(SCAN_KEEP_OUT)"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+set reset_known [dict create]
+foreach inst $flops {
+  set value [sta::pin_sim_logic_value [get_pins "[$inst getName]/D"]]
+  if {$value eq "0" || $value eq "1"} {
+    dict set reset_known $inst 1
+  }
+}
+foreach pin $asserted {
+  unset_case_analysis $pin
+}
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 set by_domain [dict create]
 foreach inst $flops {
   dict lappend by_domain [dict get $domain $inst] $inst
@@ -193,17 +245,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set segment [concat [lrange $segment 0 [expr {$middle - 1}]] $block_of_apb [lrange $segment $middle end]]
   }
 
-  # A chain may not end on a synchronizer's first stage.
+  # CHAIN END
+  # The last flop is swapped with the nearest one before it that is known
+  # after reset, clocked by core_clk and no synchronizer first stage.
   set last [expr {[llength $segment] - 1}]
-  if {[dict exists $first_stage [lindex $segment $last]]} {
-    for {set index [expr {$last - 1}]} {$index > 0} {incr index -1} {
-      set candidate [lindex $segment $index]
-      if {![dict exists $first_stage $candidate] && [dict get $domain $candidate] eq "clk"} {
-        lset segment $index [lindex $segment $last]
-        lset segment $last $candidate
-        break
-      }
+  set end_found 0
+  for {set index $last} {$index > 0} {incr index -1} {
+    set candidate [lindex $segment $index]
+    if {[dict exists $reset_known $candidate] && ![dict exists $first_stage $candidate] \
+        && [dict get $domain $candidate] eq "clk"} {
+      lset segment $index [lindex $segment $last]
+      lset segment $last $candidate
+      set end_found 1
+      break
     }
+  }
+  if {!$end_found} {
+    utl::error FLW 926 "chain $chain has no core_clk flop that is known after reset"
   }
   lappend order $segment
 }
@@ -342,4 +400,5 @@ foreach segment $order {
 }
 puts "scan stitch: $total flops in $chains chains of [join $lengths {, }], $lockups lockup latches"
 puts "scan stitch: [llength $core] core_clk and [llength $apb] apb_clk flops, [dict size $first_stage] synchronizer first stages"
+puts "scan stitch: [dict size $reset_known] flops known after reset, chains end on [join [lmap segment $order {[lindex $segment end] getName}] {, }]"
 puts "scan stitch: scan_en tree of $branch_count branch and $leaf_count leaf buffers"

@@ -9,6 +9,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
+
+# Paths between the two trees get 10 ps more hold uncertainty in this session
+# alone. Their placement estimate differs most from extraction, and at the
+# flow's margin sign-off read 4 ps at FF. A 30 ps margin on every shift path
+# instead took 1,580 buffers.
+set_clock_uncertainty -hold 18 -from apb_clk -to core_clk
+set_clock_uncertainty -hold 18 -from core_clk -to apb_clk
+
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 

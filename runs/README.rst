@@ -79,3 +79,30 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,259
      - signoff_first.rst
+   * - layout fixes, run 1: chain ends, two trunk buffers, hold margin 20
+     - GDS
+     - +33.2
+     - 0
+     - +3.8 (shift, FF)
+     - 21 edges, 1 track over the derated capacity
+     - 0
+     - 4,301
+     - layout_fixes.rst
+   * - layout fixes, run 2: 30 ps margin on every shift path
+     - GDS
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - layout_fixes.rst
+   * - layout fixes, run 3: crossing hold uncertainty, skew bound 20 (kept)
+     - GDS
+     - +34.9
+     - 0
+     - +13.7 (shift, FF)
+     - 25 edges, 1 track over the derated capacity
+     - 0
+     - 4,309
+     - layout_fixes.rst, ir_final.rst

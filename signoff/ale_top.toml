@@ -107,61 +107,41 @@ workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
-# Supply enters only at the flip-chip bumps. Each 16 um landing feeds the five
+# Supply enters only at the flip-chip bumps. Each 16 um landing feeds the three
 # M9 straps under it at three points along them. The array is centred on the
 # 218.7 x 109.35 um outline: columns at x = 9.35 + 50 n (VDD from the west)
 # and rows at y = 29.675 and 79.675.
 sources.VDD = [
   ["M9", 2.35, 23.675], ["M9", 2.35, 29.675], ["M9", 2.35, 35.675],
-  ["M9", 5.35, 23.675], ["M9", 5.35, 29.675], ["M9", 5.35, 35.675],
   ["M9", 8.35, 23.675], ["M9", 8.35, 29.675], ["M9", 8.35, 35.675],
-  ["M9", 11.35, 23.675], ["M9", 11.35, 29.675], ["M9", 11.35, 35.675],
   ["M9", 14.35, 23.675], ["M9", 14.35, 29.675], ["M9", 14.35, 35.675],
   ["M9", 2.35, 73.675], ["M9", 2.35, 79.675], ["M9", 2.35, 85.675],
-  ["M9", 5.35, 73.675], ["M9", 5.35, 79.675], ["M9", 5.35, 85.675],
   ["M9", 8.35, 73.675], ["M9", 8.35, 79.675], ["M9", 8.35, 85.675],
-  ["M9", 11.35, 73.675], ["M9", 11.35, 79.675], ["M9", 11.35, 85.675],
   ["M9", 14.35, 73.675], ["M9", 14.35, 79.675], ["M9", 14.35, 85.675],
   ["M9", 102.35, 23.675], ["M9", 102.35, 29.675], ["M9", 102.35, 35.675],
-  ["M9", 105.35, 23.675], ["M9", 105.35, 29.675], ["M9", 105.35, 35.675],
   ["M9", 108.35, 23.675], ["M9", 108.35, 29.675], ["M9", 108.35, 35.675],
-  ["M9", 111.35, 23.675], ["M9", 111.35, 29.675], ["M9", 111.35, 35.675],
   ["M9", 114.35, 23.675], ["M9", 114.35, 29.675], ["M9", 114.35, 35.675],
   ["M9", 102.35, 73.675], ["M9", 102.35, 79.675], ["M9", 102.35, 85.675],
-  ["M9", 105.35, 73.675], ["M9", 105.35, 79.675], ["M9", 105.35, 85.675],
   ["M9", 108.35, 73.675], ["M9", 108.35, 79.675], ["M9", 108.35, 85.675],
-  ["M9", 111.35, 73.675], ["M9", 111.35, 79.675], ["M9", 111.35, 85.675],
   ["M9", 114.35, 73.675], ["M9", 114.35, 79.675], ["M9", 114.35, 85.675],
   ["M9", 202.35, 23.675], ["M9", 202.35, 29.675], ["M9", 202.35, 35.675],
-  ["M9", 205.35, 23.675], ["M9", 205.35, 29.675], ["M9", 205.35, 35.675],
   ["M9", 208.35, 23.675], ["M9", 208.35, 29.675], ["M9", 208.35, 35.675],
-  ["M9", 211.35, 23.675], ["M9", 211.35, 29.675], ["M9", 211.35, 35.675],
   ["M9", 214.35, 23.675], ["M9", 214.35, 29.675], ["M9", 214.35, 35.675],
   ["M9", 202.35, 73.675], ["M9", 202.35, 79.675], ["M9", 202.35, 85.675],
-  ["M9", 205.35, 73.675], ["M9", 205.35, 79.675], ["M9", 205.35, 85.675],
   ["M9", 208.35, 73.675], ["M9", 208.35, 79.675], ["M9", 208.35, 85.675],
-  ["M9", 211.35, 73.675], ["M9", 211.35, 79.675], ["M9", 211.35, 85.675],
   ["M9", 214.35, 73.675], ["M9", 214.35, 79.675], ["M9", 214.35, 85.675],
 ]
 sources.VSS = [
   ["M9", 52.35, 23.675], ["M9", 52.35, 29.675], ["M9", 52.35, 35.675],
-  ["M9", 55.35, 23.675], ["M9", 55.35, 29.675], ["M9", 55.35, 35.675],
   ["M9", 58.35, 23.675], ["M9", 58.35, 29.675], ["M9", 58.35, 35.675],
-  ["M9", 61.35, 23.675], ["M9", 61.35, 29.675], ["M9", 61.35, 35.675],
   ["M9", 64.35, 23.675], ["M9", 64.35, 29.675], ["M9", 64.35, 35.675],
   ["M9", 52.35, 73.675], ["M9", 52.35, 79.675], ["M9", 52.35, 85.675],
-  ["M9", 55.35, 73.675], ["M9", 55.35, 79.675], ["M9", 55.35, 85.675],
   ["M9", 58.35, 73.675], ["M9", 58.35, 79.675], ["M9", 58.35, 85.675],
-  ["M9", 61.35, 73.675], ["M9", 61.35, 79.675], ["M9", 61.35, 85.675],
   ["M9", 64.35, 73.675], ["M9", 64.35, 79.675], ["M9", 64.35, 85.675],
   ["M9", 152.35, 23.675], ["M9", 152.35, 29.675], ["M9", 152.35, 35.675],
-  ["M9", 155.35, 23.675], ["M9", 155.35, 29.675], ["M9", 155.35, 35.675],
   ["M9", 158.35, 23.675], ["M9", 158.35, 29.675], ["M9", 158.35, 35.675],
-  ["M9", 161.35, 23.675], ["M9", 161.35, 29.675], ["M9", 161.35, 35.675],
   ["M9", 164.35, 23.675], ["M9", 164.35, 29.675], ["M9", 164.35, 35.675],
   ["M9", 152.35, 73.675], ["M9", 152.35, 79.675], ["M9", 152.35, 85.675],
-  ["M9", 155.35, 73.675], ["M9", 155.35, 79.675], ["M9", 155.35, 85.675],
   ["M9", 158.35, 73.675], ["M9", 158.35, 79.675], ["M9", 158.35, 85.675],
-  ["M9", 161.35, 73.675], ["M9", 161.35, 79.675], ["M9", 161.35, 85.675],
   ["M9", 164.35, 73.675], ["M9", 164.35, 79.675], ["M9", 164.35, 85.675],
 ]
