@@ -225,6 +225,7 @@ Scan
 Full scan with ``SDFHx1_ASAP7_75t`` flops (QN only, so chains invert), swapped in after the floorplan and stitched by location after global placement.
 Eight chains, none over 700 flops and within 5% of each other.
 A chain crosses between clock domains only through a ``DLLx1`` lockup latch, and never ends on a synchronizer's first stage. Reset synchronizer flops stay out of the chains.
+Each chain ends on a flop that the reset makes constant, so ``scan_out`` is known after reset in functional mode.
 
 Power grid
 ----------
