@@ -57,17 +57,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=swap",
-      "+test=stream +seed=1",
-      "+test=core_reset +seed=1",
-      "+test=apb_reset +seed=1",
-      "+test=both_reset +seed=2",
+      "+test=swap +seed=1 +pclk_phase_ns=6.1",
+      "+test=stream +seed=1 +pclk_ns=10.03",
+      "+test=core_reset +seed=1 +pclk_ns=9.97 +pclk_phase_ns=1.7",
+      "+test=apb_reset +seed=1 +pclk_ns=10.05 +pclk_phase_ns=8.2",
+      "+test=both_reset +seed=2 +pclk_ns=9.95 +pclk_phase_ns=4.4",
       "+test=regs",
-      "+test=memory",
-      "+test=capture",
-      "+test=pll_lms",
-      "+test=tone_refused",
-      "+test=random +seed=3"
+      "+test=memory +seed=1 +pclk_ns=10.02",
+      "+test=capture +seed=1 +pclk_phase_ns=0.9",
+      "+test=pll_lms +seed=1",
+      "+test=tone_refused +seed=1 +pclk_ns=9.99",
+      "+test=random +seed=3 +pclk_ns=10.04 +pclk_phase_ns=2.6"
     ]
   },
   "spec": "doc/specification.rst",
