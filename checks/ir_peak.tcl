@@ -16,11 +16,12 @@ foreach sdc $::env(SDC) {
 }
 
 # PARASITICS
+# The layer resistances feed the grid solver too, so they are set before any SPEF is read.
+source $::env(RC_SCRIPT)
 if {$::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "extracted"
 } else {
-  source $::env(RC_SCRIPT)
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
