@@ -106,3 +106,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,309
      - layout_fixes.rst, ir_final.rst
+   * - whole sign-off, after the layout fixes
+     - sign-off
+     - +34.9
+     - 0
+     - +13.7 (shift, FF)
+     - n/a
+     - 0
+     - 4,309
+     - signoff_second.rst
