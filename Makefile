@@ -46,8 +46,8 @@ eqcheck-synth: $(SYNTH_NETLIST) $(MACRO_LIBS)
 lock:
 	signoff lock
 
-# Mutants join the bench checks once every bench run passes.
-BENCH_CHECKS := lock,design,bench
+# Every bench run passes on the RTL, so coverage and mutants run with the bench.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/bench
