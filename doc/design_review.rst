@@ -22,7 +22,7 @@ Plan review
      - Step 1 reads c4 in its multiply cycle and c3 in its add cycle. With one register per step switched at once, the last old sample leaves with the old c4 and the new c3 to c0.
      - high
      - Each coefficient copy switches when the first new sample reaches the cycle that reads it (c4 at T, c3 at T+1, c2 at T+3, c1 at T+5, c0 at T+7). The shadow set is held until c0 has switched, and no swap starts within 8 cycles of the last.
-     - Bench run ``swap``: swaps mid-stream between sets that differ in every coefficient, every output checked bit-exact with exactly one switch, and a second request soon after. Model test of the swap offsets.
+     - Bench run ``swap``: swaps mid-stream between sets that differ in every coefficient, every output checked bit-exact with exactly one switch, and a second request soon after. Model tests ``test_swap_at_each_offset`` and ``test_two_swaps_eight_apart``.
    * - 2
      - The set's valid flag sat in the SRAM, which powers up random. A gate-level run from all ones finds every bin valid and loads coefficients of -1 LSB.
      - high
@@ -37,12 +37,12 @@ Plan review
      - At 425 MS/s a tone at 318.75 MHz folds to 106.25 MHz, its 3rd harmonic lands on the fundamental and its 4th at DC, so the 3rd-harmonic mixer integrates the tone itself.
      - medium
      - Tones lie on bins of 425 MHz / 1536, and a bin is allowed only from 128 to 640 and when divisible by neither 2 nor 3. The LMS adapts only while the PLL is locked and the tone is allowed.
-     - Model test of every bin's cross terms. Bench run ``tone_refused``: no adaptation on a refused bin.
+     - Model tests ``test_allowed_bins_have_no_cross_terms`` and ``test_refused_bins_fold``. Bench run ``tone_refused``: no adaptation on a refused bin.
    * - 5
      - The waveguide oscillator keeps its amplitude only for a constant coefficient. A coefficient toggling between two codes drifted the amplitude by 5 to 20%.
      - medium
      - The loop's add cycle applies a gain of 1 plus or minus 2^-k from a slow amplitude detector, and the two-cycle loop is timed with it in.
-     - Model test of the amplitude over a long run with the coefficient moving. Placed timing of the loop at SS.
+     - Model test ``test_amplitude_band_over_a_million_steps`` (within 2% with the coefficient moving). Timing of the loop at SS in every sign-off run.
    * - 6
      - An APB reset cleared a request toggle while the core's copy held 1, so the core saw a new request. A core reset left the request high and the core carried it out after release.
      - high
@@ -57,22 +57,22 @@ Plan review
      - The loader's clock gate closed in reset, so its state stayed unknown and the first coefficient access returned X on ``apb_pready``.
      - medium
      - The clock gate wrapper ORs the domain's reset into its enable.
-     - Four-state reset simulation with no unknown control output. Sign-off gate-level runs from random starts.
+     - The own script reset-x: four-state simulation of the RTL and the routed netlist with no unknown control output. Sign-off gate-level runs from random starts and all ones.
    * - 9
      - A core reset in cycle 6 of a swap left steps 1 and 2 on the new set and steps 3 and 4 on the old one.
      - medium
      - A core reset loads every coefficient copy with the identity set.
-     - Bench run ``core_reset``: a reset in the middle of a swap, then outputs equal to the identity correction.
+     - Bench run ``core_reset``: a reset in the middle of a swap, then outputs equal to the identity correction. Model test ``test_reset_during_swap_gives_identity``.
    * - 10
      - Bump columns at x = 25 + 50i gave VSS four bumps and put a landing past the east edge. A sheet solve gave 15 to 17 mV on VSS against 6 mV allowed above M7.
      - high
      - The bump array is centred on the outline with every landing inside. M8 at its widest, and the grid sized from a solved drop map of the trial placement fed at the bumps only.
-     - IR sizing run on the trial placement at 1.25 times its power. Sign-off ir with the bump feed points as sources.
+     - IR sizing run on the trial placement at 1.25 times its power. Sign-off ir with the bump feed points as sources (0.32% at 1x), and the own script ir-peak (0.46% at 1.25 times).
    * - 11
      - The SRAM Liberty views carry a placeholder of about 2.4 mW a macro, and sign-off adds the estimate on top, 39.8 mW for the ten macros instead of 15.6.
      - high
      - Run-time copies of both Liberty views with the power groups removed and the timing unchanged.
-     - Sign-off power report, with the macro power equal to 8 x 1.4 + 2 x 2.2 mW.
+     - Sign-off power report: macro power 15.60 mW, equal to 8 x 1.4 + 2 x 2.2 mW.
    * - 12
      - The capture bank and the coefficient pair overlapped in y with a 0.12 um gap, so the macros formed a wall from south to north, and the die centre lay inside a macro.
      - medium
@@ -87,7 +87,7 @@ Plan review
      - The locked cell count is a ceiling of 96,000, which would let synthesis pass at twice the planned size.
      - medium
      - None in the limits. The ceiling stands, because synthesis settings alone move the count by half. The project's own count is tracked against 48,000, with ``COEF_W`` chosen to come nearest it.
-     - Cell count of the first synthesis in runs/ and the README.
+     - Cell count of the first synthesis in runs/ (record "Trial synthesis and the choice of COEF_W") and the README: 26,483 cells.
 
 Second reading
 --------------
@@ -105,12 +105,12 @@ Second reading
      - Nothing tied an LMS update to a swap. With one swap per 160 windows, the register moved by 10 times the residual before the output changed, and the loop diverged. A load had the same fault.
      - high
      - After each update or load the accumulators stay clear until the new set is active and its first samples have reached the LMS. Hardware starts the swap that follows an update.
-     - Model test of the loop with updates tied to swaps. Bench run ``pll_lms``.
+     - Model test ``test_lms_removes_third_harmonic``, with each update in place before the next window. Bench run ``pll_lms``: the third harmonic falls by at least half and ORTH3 moves towards its equilibrium.
    * - 16
      - A 42.5 MHz tone passed a check of the plain harmonics, yet the 3rd-harmonic square wave's own 3rd harmonic folds onto the fundamental, so a linear converter read a 3rd harmonic of -0.38.
      - high
      - The allowed tones of finding 4, for which every odd multiple of each replica square wave falls off the signal's harmonics 0 to 4.
-     - Model test of every bin's cross terms, with such a tone among the refused ones. Bench run ``tone_refused``.
+     - Model test ``test_refused_bins_fold``, whose refused bins include one whose 3rd-harmonic square wave folds onto the fundamental. Bench run ``tone_refused``.
    * - 17
      - A swap accepted just after the converter had written c4 would activate c4 of the new set with c2 and c0 of the old.
      - high

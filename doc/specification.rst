@@ -244,6 +244,30 @@ The split between the levels and the sizing run are given in "Power grid" in the
 The peak workload is a full-scale two-tone input with capture armed, the PLL tracking, the LMS adapting and a coefficient-set swap, all at once.
 Power for IR is taken from a window of at most 2,048 cycles of the testbench's workload run in which all of these coincide, because an average over the whole run understates the peak.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that the README names. After freeze an RTL change needs a reason from a report, a review or a failing test.
+The outline is fixed from 54% utilization of the frozen netlist with scan and the macros, on the row and track grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - outline
+     - 218.70 x 109.35 um, 405 rows of 0.27 um
+   * - die area
+     - 23,914.8 um2
+   * - utilization of the placed scan netlist
+     - 54.1%
+   * - bump columns
+     - x = 9.35, 59.35, 109.35, 159.35, 209.35 um; VDD at 9.35, 109.35 and 209.35
+   * - bump rows
+     - y = 29.675 and 79.675 um
+   * - bumps
+     - six VDD and four VSS, 16 um landings, each feeding the three M9 straps under it
+
 Budgets
 -------
 
