@@ -11,7 +11,7 @@ The block is ASAP7, implemented flat, with ten SRAM macros.
 
 The block is **not signed off**. The last whole sign-off run (runs/signoff_second.rst) passed 26 checks, and three stay open in signoff/pending: mutants (80% caught, 85% needed), one gate-level run on the routed netlist, and the record of figures.
 The figures below come from that run, on the layout that `make final` builds from commit 597a434, and from the project's own scripts on the same layout.
-RTL freeze is not declared yet.
+RTL freeze is declared at commit b1feec9 (COEF_W = 20), the last change under rtl/. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) from 54% utilization of that netlist with scan, with the bump array that the specification's "RTL freeze" section gives.
 
 | target (specification) | measured | status |
 | --- | --- | --- |
