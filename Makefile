@@ -58,10 +58,12 @@ early:
 # The whole sign-off rebuilds the routed layout first, then holds it to the
 # project's own checks with the parasitics and workload power of the run.
 SIGNOFF_DIR := build/signoff/full
+# For example SIGNOFF_ARGS=--record after a change that moves the figures.
+SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	slow_spef=$$(ls $(SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
