@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless a record says otherwise.
+One row for each run that decided something. runs/signoff.csv is written by the sign-off command's --record option and holds the figures that later runs are compared with. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty unless a record says otherwise.
 WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; for synthesis, the estimate less the 8,730 um2 of macros).
 
 .. list-table::
@@ -115,3 +115,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,309
      - signoff_second.rst
+   * - whole sign-off, clean checkout (SIGNOFF PASS)
+     - sign-off
+     - +34.9
+     - 0
+     - +13.7 (shift, FF)
+     - n/a
+     - 0
+     - 4,309
+     - signoff_clean.rst

@@ -9,8 +9,8 @@ The block is ASAP7, implemented flat, with ten SRAM macros.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (runs/signoff_second.rst) passed 26 checks, and three stay open in signoff/pending: mutants (80% caught, 85% needed), one gate-level run on the routed netlist, and the record of figures.
-The figures below come from that run, on the layout that `make final` builds from commit 597a434, and from the project's own scripts on the same layout.
+The block is **signed off**: `make signoff` from a clean checkout of commit b34b7c8 ended in SIGNOFF PASS with every check of the sign-off command in both modes at SS, TT and FF, and all seven of the project's own scripts passed (runs/signoff_clean.rst, excerpt in runs/excerpts/signoff_clean.txt).
+The figures below come from that run. signoff/pending is empty.
 RTL freeze is declared at commit b1feec9 (COEF_W = 20), the last change under rtl/. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) from 54% utilization of that netlist with scan, with the bump array that the specification's "RTL freeze" section gives.
 
 | target (specification) | measured | status |
@@ -27,8 +27,17 @@ RTL freeze is declared at commit b1feec9 (COEF_W = 20), the last change under rt
 | clock insertion 300 ps, skew 30 ps (plan) | 273 ps, 28.0 ps | met |
 | about 48,000 cells, COEF_W 16 to 20 | 26,483 synthesized at COEF_W = 20 | below the estimate, see runs/synth_trial.rst |
 | DRC, LVS, routing | 0 violations | met |
-| mutants 85% | 80% | open |
-| gate-level simulation of every run | 23 of 24 on the routed netlist | open |
+| mutants 85% (control logic 70%) | 93.3% (95%) | met |
+| gate-level simulation of every run, synthesized and routed netlists | 24 of 24 | met |
+| coverage 90% of lines and branches | 97.9% and 96.7% | met |
+
+What the figures rest on, and what was not checked:
+
+- The SRAMs have typical-only timing views and no power model. Timing takes a 10% derate on them, and their power is the specification's estimate (1.4 mW and 2.2 mW each), so power and IR figures are estimates.
+- The kit has no sign-off DRC deck beyond the flow's. Sign-off ran it on 49 of the die's 242 windows, and no LVS device extraction exists for ASAP7; wires and vias were traced to the cells' pins.
+- Activity for power comes from a zero-delay simulation, so glitch power is left out.
+- The design is 26,483 cells against the specification's estimate of about 48,000, at the widest accepted COEF_W; nothing was added to reach the estimate.
+- The hand-off views (`make views`) were read back for consistency, but no top was timed with the Liberty models, which leave out the crossing exceptions.
 
 ## Layout of the repository
 
@@ -54,6 +63,6 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's bench checks, synthesis, the layout flow through global placement with its own failure checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the placed DEF and the floorplan check.
-`make place` goes on to detailed placement, and `make signoff` runs the whole sign-off.
+`make place` goes on to detailed placement, `make final` to GDS, `make signoff` rebuilds everything and runs the whole sign-off and the project's own scripts, and `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) into build/views/.
 
 Needed tools: the sign-off command `signoff`, OpenROAD-flow-scripts with the asap7 platform, OpenROAD, KLayout, Verilator, Python 3 with pytest, and the team's synthesis, layout, simulation and equivalence tools, which tools/README.rst names with their versions and steps.
