@@ -135,6 +135,7 @@ The logic figure rests on an assumed input activity of 0.5, since the workload r
      - 87.9 mW
 
 At 1.25 times that load the worst static drop is 2.45% on ``VDD`` and 2.15% on ``VSS``, against the specification's 3%.
+On the routed layout, the workload's peak window gives 28.85 mW at TT (13.25 mW of logic and the 15.60 mW of SRAM estimates), and the drop is 0.32% in sign-off at 1x and 0.46% (``VSS``) at 1.25 times (run "Whole sign-off from a clean checkout").
 The drop in the bumps and package comes on top, so the chip must budget its own share below the block's.
 
 Clocks and resets
@@ -246,6 +247,5 @@ What the block needs from the top
 Open items
 ----------
 
-* The block is not yet signed off. The checks that run the testbench (bench, coverage, mutants, gate-level simulation, power and IR at the workload's activity) failed in the run "First whole sign-off run", since the testbench did not compile in sign-off's build.
-* The logic power above rests on an assumed activity, and the SRAM power is the specification's estimate.
+* The block is signed off (run "Whole sign-off from a clean checkout"). The SRAM power in every figure is the specification's estimate.
 * The views are checked for reading and pin agreement only. A top has not yet been timed with the models against flat timing.
