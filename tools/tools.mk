@@ -46,6 +46,12 @@ PNR_EXE := /usr/local/bin/laypnr
 ORFS_TOOLS = OPENROAD_EXE=$(PNR_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST))
 PNR_RUN = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 
+# The router's hold repair also pads endpoints that already meet the margin,
+# unless told otherwise. Left on, it took 98 buffers for 7 failing endpoints
+# in a post-route repair, against 3 without it. Another router takes an empty
+# value here.
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # SIMULATION
 SIM_RUN := poppy sim
 SIM_VERILATE := poppy verilate
