@@ -147,9 +147,23 @@ def check_outline(report, design, settings, outline, cell_area, tap_area, macro_
     report.check(utilization <= target + 0.08, "utilization placed",
                  f"{100 * utilization:.1f}% (cells {cell_area:.0f}, taps {tap_area:.0f}, macros {macro_area:.0f} um2)")
 
+    # The core keeps the same inset from every die edge, in whole rows and sites.
+    inset = float(settings["CORE_INSET"])
+    cx1, cy1, cx2, cy2 = core_of(design)
+    margins = (cx1 - x1, cy1 - y1, x2 - cx2, y2 - cy2)
+    whole = abs(round(inset / 0.27) * 0.27 - inset) < EPS and abs(round(inset / 0.054) * 0.054 - inset) < EPS
+    report.check(whole and all(abs(m - inset) < EPS for m in margins), "core inset",
+                 "rows stand " + ", ".join(f"{m:.3f}" for m in margins) + f" um inside the die (west, south, east, north), {inset} wanted")
+
+
+def core_of(design):
+    rows = design["rows"]
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+
 
 def check_macros(report, design, settings, outline, sizes):
-    x1, y1, x2, y2 = design["die"]
+    die = design["die"]
+    x1, y1, x2, y2 = core_of(design)
     channel = float(settings["CHANNEL"])
     capture, coef = [], []
     for name, component in design["components"].items():
@@ -161,13 +175,18 @@ def check_macros(report, design, settings, outline, sizes):
         grid_ok = all(abs(round(v * 1000) - v * 1000) < 1e-6 for v in (component["x"], component["y"]))
         report.check(grid_ok, "macro grid", f"{name} at ({component['x']}, {component['y']})")
         (capture if master == "fakeram_256x64" else coef).append((name, component, box_of(component, sizes)))
+        box = box_of(component, sizes)
+        clearance = min(box[0] - die[0], box[1] - die[1], die[2] - box[2], die[3] - box[3])
+        report.check(clearance >= float(settings["CORE_INSET"]) - EPS, "macro keep-out",
+                     f"{name} stands {clearance:.3f} um from the die edge")
 
     report.check(len(capture) == 8 and len(coef) == 2, "macro count", f"{len(capture)} capture, {len(coef)} coefficient")
     if len(capture) != 8 or len(coef) != 2:
         return None
 
     # Pins sit on the west edge of the master, so R0 (N) faces west and MY (FN) east.
-    lower = [m for m in capture if abs(m[2][1] - y1) < EPS]
+    bank_y = min(m[2][1] for m in capture)
+    lower = [m for m in capture if abs(m[2][1] - bank_y) < EPS]
     upper = [m for m in capture if m not in lower]
     if lower and upper:
         row_gap = min(m[2][1] for m in upper) - max(m[2][3] for m in lower)
@@ -179,7 +198,8 @@ def check_macros(report, design, settings, outline, sizes):
         gaps = [round(row[i + 1][2][0] - row[i][2][2], 3) for i in range(len(row) - 1)]
         report.check(len(gaps) == 3 and abs(gaps[0] - channel) < EPS and abs(gaps[1]) < EPS and abs(gaps[2] - channel) < EPS,
                      "capture channels", f"row {bank_row} gaps {gaps} um")
-    report.check(min(m[2][1] for m in capture) == y1, "capture flush south", "bank starts on the south edge")
+    report.check(0.0 <= bank_y - y1 < 0.048 + EPS, "capture flush south",
+                 f"bank starts {bank_y - y1:.3f} um above the core's south edge")
 
     coef.sort(key=lambda m: m[2][0])
     report.check([m[1]["orient"] for m in coef] == ["FN", "N"], "coefficient facing pair",
@@ -195,9 +215,9 @@ def check_macros(report, design, settings, outline, sizes):
     report.check(corridor >= float(settings["MIN_CORRIDOR"]) - EPS, "corridor width", f"{corridor:.3f} um")
     channels = []
     for bank_row in (0,):
-        row = sorted((m for m in capture if m[2][1] == y1), key=lambda m: m[2][0])
-        channels += [(row[0][2][2], row[1][2][0], 0.0, max(m[2][3] for m in capture)),
-                     (row[2][2][2], row[3][2][0], 0.0, max(m[2][3] for m in capture))]
+        row = sorted((m for m in capture if abs(m[2][1] - bank_y) < EPS), key=lambda m: m[2][0])
+        channels += [(row[0][2][2], row[1][2][0], y1, max(m[2][3] for m in capture)),
+                     (row[2][2][2], row[3][2][0], y1, max(m[2][3] for m in capture))]
     channels.append((coef[0][2][2], coef[1][2][0], coef[0][2][1], coef[0][2][3]))
     return {"capture": capture, "coef": coef, "bank_east": bank_east, "pair_west": pair_west, "channels": channels}
 
@@ -238,11 +258,11 @@ def check_rows_and_taps(report, design, settings, floorplan, sizes):
     report.check(worst <= 30.0, "tap distance", f"worst site is {worst:.2f} um from a tap in its row")
 
     # Corridor rows from south to north
-    die_top = design["die"][3]
+    core_height = core_of(design)[3] - core_of(design)[1]
     corridor_rows = [r for r in design["rows"] if r[0] <= floorplan["bank_east"] + 0.5 and r[2] >= floorplan["pair_west"] - 0.5]
     covered = sum(0.27 for _ in corridor_rows)
-    report.check(covered >= die_top - 2 * float(settings["MACRO_ROWS_HALO_Y"]) - 0.27, "corridor rows",
-                 f"{len(corridor_rows)} rows span the corridor, {covered:.2f} of {die_top:.2f} um")
+    report.check(covered >= core_height - 2 * float(settings["MACRO_ROWS_HALO_Y"]) - 0.27, "corridor rows",
+                 f"{len(corridor_rows)} rows span the corridor, {covered:.2f} of {core_height:.2f} um")
 
     soft = [b for b, is_soft in design["blockages"] if is_soft]
     for index, (cx1, cx2, cy1, cy2) in enumerate(floorplan["channels"]):

@@ -6,11 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 estimate_parasitics -placement
 
+# USEFUL SKEW AND SCAN ORDER
+source [file join [file dirname [info script]] sram_clock.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 
 # REPAIR
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

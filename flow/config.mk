@@ -20,12 +20,17 @@ export ADDITIONAL_LIBS = $(MACRO_LIB_DIR)/fakeram_256x64.lib \
 
 # FLOORPLAN
 # DIE_AREA and CORE_AREA come from outline.mk, which outline.tcl writes from
-# the netlist. The core fills the die, so the macros sit flush on its edges.
+# the netlist. The core stands two rows and ten sites inside the die, and the
+# macros sit flush on the core's edges, so that no shape reaches the die edge
+# but the signal pins (derived in the physical design note).
 -include $(OUTLINE_MK)
 export PLACE_SITE = asap7sc7p5t
 export TARGET_UTILIZATION = 0.54
+export CORE_INSET = 0.54
 export WEST_STRIP = 20.0
-export MIN_WEST_STRIP = 10.0
+# The west strip holds little logic beside the sample port registers, and it
+# gives up the width of the inset so that the die stays as frozen.
+export MIN_WEST_STRIP = 9.0
 export CHANNEL = 15.0
 export MIN_CORRIDOR = 30.0
 export SCAN_KEEP_OUT = u_core_rst.* u_apb_rst.*
@@ -48,6 +53,12 @@ export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export BUMP_PITCH = 50.0
 export BUMP_SIZE = 16.0
+# M9 straps under each landing, 2 um wide with 4 um between them, which is
+# what the grid generator built from the sized grid's five straps at 1 um gaps
+# (it left out the second and fourth of each bundle).
+export BUMP_STRAPS = 3
+export BUMP_STRAP_WIDTH = 2.0
+export BUMP_STRAP_GAP = 4.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.40
@@ -84,6 +95,6 @@ $(STAGE_DIR)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/checks_global.tcl
 $(STAGE_DIR)/3_5_place_dp.odb: $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/checks_detail.tcl
 $(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/cts.mk $(FLOW_DIR)/layer_rc.tcl $(FLOW_DIR)/clock_tree.tcl \
-  $(FLOW_DIR)/clock_repair.tcl
+  $(FLOW_DIR)/clock_repair.tcl $(FLOW_DIR)/sram_clock.tcl $(FLOW_DIR)/scan_reorder.tcl
 $(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.mk $(FLOW_DIR)/route_checks.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(FLOW_DIR)/final.mk $(FLOW_DIR)/final_timing.tcl

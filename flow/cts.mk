@@ -18,8 +18,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_MAX_SKEW = 20
 export MIN_CLK_ROUTING_LAYER = M5
 
+# SRAM CLOCKS AND SCAN ORDER
+# sram_clock.tcl and scan_reorder.tcl run after the tree, ahead of repair.
+export SRAM_CLOCK_ADVANCE = 40
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_ORDER_SLACK = 2
+
 # REPAIR
-# Hold is repaired to 20 ps past the SDC's 8 ps of uncertainty, to cover the
-# difference between the flow's parasitics and extraction. With 10 ps, FF hold
-# after extraction was down to 2 ps in shift mode.
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps past the SDC's 8 ps of uncertainty. The ECO stage
+# after routing repairs what extraction still shows, so this margin need not
+# cover the whole difference between the estimate and extraction.
+export HOLD_SLACK_MARGIN = 10

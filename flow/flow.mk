@@ -13,6 +13,7 @@ OUTLINE_MK := $(abspath $(PNR_OUT)/outline.mk)
 PLACED_DEF := $(PNR_OUT)/placed.def
 FLOW_NETLIST := $(PNR_OUT)/placed.v
 SCAN_DEF := $(PNR_OUT)/scan_chains.txt
+PLACED_SCAN_DEF := $(PNR_OUT)/scan_chains_placed.txt
 PLACEMENT_IMAGE := doc/placement.png
 FINAL_DEF := $(PNR_OUT)/final.def
 FINAL_GDS := $(PNR_OUT)/final.gds
@@ -76,8 +77,28 @@ cts: place
 	$(MAKE) --no-print-directory $(SHIFT_HOLD_ODB)
 	cmp -s $(SHIFT_HOLD_ODB) $(PNR_RESULTS)/4_cts.odb || cp $(SHIFT_HOLD_ODB) $(PNR_RESULTS)/4_cts.odb
 
+# ECO AFTER ROUTING
+# The routed database is timed on its own extraction in each mode, what misses
+# is repaired, and the changed nets are routed again. Its result takes the
+# place of the route stage's database for the finish, unless nothing changed.
+ECO_ODB := $(PNR_RESULTS)/5_4_eco.odb
+
+$(ECO_ODB): $(PNR_RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_route.tcl flow/via_resistance.tcl \
+  flow/route.mk $(SHIFT_SDC)
+	rm -f $(PNR_RESULTS)/5_4_eco*
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
+	  TIMING_MODE=func ECO_IN=5_3_fillcell.odb ECO_OUT=5_4_eco_func.odb
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/eco_repair.tcl) RUN_LOG_NAME_STEM=5_4_eco_shift \
+	  TIMING_MODE=shift ECO_IN=5_4_eco_func.odb ECO_OUT=5_4_eco_shift.odb
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco_route \
+	  ECO_IN=5_4_eco_shift.odb ECO_OUT=5_4_eco.odb
+	if grep -qx "no change" $(PNR_RESULTS)/5_4_eco_status.txt; then cp $(PNR_RESULTS)/5_3_fillcell.odb $@; fi
+	@echo "eco: $$(cat $(PNR_RESULTS)/5_4_eco_status.txt)"
+
 route: cts
 	$(ORFS_CLOSING) route
+	$(MAKE) --no-print-directory $(ECO_ODB)
+	cmp -s $(ECO_ODB) $(PNR_RESULTS)/5_route.odb || cp $(ECO_ODB) $(PNR_RESULTS)/5_route.odb
 
 final: route
 	$(ORFS_CLOSING) finish
@@ -92,7 +113,7 @@ routed-timing: final
 # CHECKS
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --outline $(OUTLINE_MK) --chains $(SCAN_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --outline $(OUTLINE_MK) --chains $(PLACED_SCAN_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 # IR SIZING
 ir-sizing: place

@@ -79,31 +79,34 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # TOPOLOGY
 # The west strip gives way first, down to its minimum. Past that the outline
 # grows in whole rows and the utilization falls below the target.
+set inset $::env(CORE_INSET)
 set grown 0
 while 1 {
-  set free [expr {$width - $bank_width - $pair_width}]
+  set free [expr {$width - 2 * $inset - $bank_width - $pair_width}]
   set west [expr {min($::env(WEST_STRIP), $free - $::env(MIN_CORRIDOR))}]
   set west [expr {floor($west / $site) * $site}]
-  if {$west >= $::env(MIN_WEST_STRIP) && $height >= 2 * $h256 + 8.0} {
+  if {$west >= $::env(MIN_WEST_STRIP) && $height - 2 * $inset >= 2 * $h256 + 8.0} {
     break
   }
   set height [expr {$height + $row}]
   set width [expr {2.0 * $height}]
   incr grown
 }
-set corridor [expr {$width - $west - $bank_width - $pair_width}]
+set corridor [expr {$width - 2 * $inset - $west - $bank_width - $pair_width}]
 set rows [expr {round($height / $row)}]
 set taps [expr {int($rows * (ceil($width / $::env(TAP_DISTANCE)) + 1))}]
 set utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / ($width * $height)}]
+set core_utilization [expr {($cell_area + $macro_area + $taps * $tap_area) / \
+  (($width - 2 * $inset) * ($height - 2 * $inset))}]
 
 puts [format "outline: %d cells (%d flops counted as scan flops), cells %.1f um2, macros %.1f um2, taps about %d" \
   $cells $flops $cell_area $macro_area $taps]
-puts [format "outline: %.3f x %.3f um, %d rows, west strip %.3f um, corridor %.3f um, utilization %.1f%%, grown %d rows" \
-  $width $height $rows $west $corridor [expr {100.0 * $utilization}] $grown]
+puts [format "outline: %.3f x %.3f um, %d rows, west strip %.3f um, corridor %.3f um, utilization %.1f%% of the die, %.1f%% of the core, grown %d rows" \
+  $width $height $rows $west $corridor [expr {100.0 * $utilization}] [expr {100.0 * $core_utilization}] $grown]
 
 set out [open $::env(OUTLINE_MK) w]
 puts $out "export DIE_AREA = 0 0 [format %.3f $width] [format %.3f $height]"
-puts $out "export CORE_AREA = 0 0 [format %.3f $width] [format %.3f $height]"
+puts $out "export CORE_AREA = [format %.3f $inset] [format %.3f $inset] [format %.3f [expr {$width - $inset}]] [format %.3f [expr {$height - $inset}]]"
 puts $out "export OUTLINE_WEST = [format %.3f $west]"
 puts $out "export OUTLINE_CORRIDOR = [format %.3f $corridor]"
 puts $out "export OUTLINE_CELL_AREA = [format %.1f $cell_area]"

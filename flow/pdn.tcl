@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die_w [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set die_h [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set core_x1 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 
 # SUPPLY NETS
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -30,13 +31,14 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offs
 # width needs.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
 
-# Five 2 um straps fill each 16 um landing. VDD and VSS columns alternate, so a
-# strap of one net repeats every two columns.
-set strap 2.0
-set strap_gap 1.0
-set bundle 5
+# Three 2 um straps lie under each 16 um landing. VDD and VSS columns
+# alternate, so a strap of one net repeats every two columns. Strap offsets
+# count from the core's edge, and the columns from the die's.
+set strap $::env(BUMP_STRAP_WIDTH)
+set strap_gap $::env(BUMP_STRAP_GAP)
+set bundle $::env(BUMP_STRAPS)
 for {set index 0} {$index < $bundle} {incr index} {
-  set offset [expr {$first_column - ($bundle * $strap + ($bundle - 1) * $strap_gap) / 2.0 \
+  set offset [expr {$first_column - $core_x1 - ($bundle * $strap + ($bundle - 1) * $strap_gap) / 2.0 \
     + $index * ($strap + $strap_gap)}]
   add_pdn_stripe -grid core -layer M9 -width $strap -spacing [expr {$pitch - $strap}] \
     -pitch [expr {2 * $pitch}] -offset $offset -starts_with POWER

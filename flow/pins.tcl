@@ -54,7 +54,7 @@ set_io_pin_constraint -pin_names [ports_like {cor_*}] \
 
 # NORTH
 set_io_pin_constraint -pin_names [ports_like {apb_* pclk presetn}] \
-  -region [format "top:%.0f-%.0f" [expr {$bank_x1 - 10.0}] $bank_x2]
+  -region [format "top:%.0f-%.0f" [expr {max($corner, $bank_x1 - 10.0)}] $bank_x2]
 
 # SOUTH
 set_io_pin_constraint -pin_names [ports_like {scan_* test_mode}] \

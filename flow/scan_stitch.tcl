@@ -230,7 +230,7 @@ if {[llength $apb] > 0} {
   }
 }
 
-set order {}
+set segments {}
 set core_start 0
 set apb_start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -244,27 +244,80 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr apb_start $share
     set segment [concat [lrange $segment 0 [expr {$middle - 1}]] $block_of_apb [lrange $segment $middle end]]
   }
+  lappend segments $segment
+}
 
-  # CHAIN END
-  # The last flop is swapped with the nearest one before it that is known
-  # after reset, clocked by core_clk and no synchronizer first stage.
-  set last [expr {[llength $segment] - 1}]
-  set end_found 0
-  for {set index $last} {$index > 0} {incr index -1} {
-    set candidate [lindex $segment $index]
-    if {[dict exists $reset_known $candidate] && ![dict exists $first_stage $candidate] \
-        && [dict get $domain $candidate] eq "clk"} {
-      lset segment $index [lindex $segment $last]
-      lset segment $last $candidate
-      set end_found 1
-      break
+# CHAIN END
+# The last flop is swapped with the nearest one before it that is known after
+# reset, clocked by core_clk and no synchronizer first stage. A chain whose
+# patch holds none, such as one over the corrector's unreset pipeline, trades
+# its last flop for the nearest such flop of another chain that has two or more.
+set ::reset_known $reset_known
+set ::first_stage $first_stage
+set ::domain $domain
+proc chain_end {inst} {
+  return [expr {[dict exists $::reset_known $inst] && ![dict exists $::first_stage $inst] \
+    && [dict get $::domain $inst] eq "clk"}]
+}
+
+proc ends_in {segment} {
+  set found {}
+  for {set index 1} {$index < [llength $segment]} {incr index} {
+    if {[chain_end [lindex $segment $index]]} {
+      lappend found $index
     }
   }
-  if {!$end_found} {
-    utl::error FLW 926 "chain $chain has no core_clk flop that is known after reset"
-  }
-  lappend order $segment
+  return $found
 }
+
+proc gap {a b} {
+  lassign [$a getLocation] x1 y1
+  lassign [$b getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set segment [lindex $segments $chain]
+  set last [expr {[llength $segment] - 1}]
+  set found [ends_in $segment]
+  if {[llength $found] > 0} {
+    set index [lindex $found end]
+    set candidate [lindex $segment $index]
+    lset segment $index [lindex $segment $last]
+    lset segment $last $candidate
+    lset segments $chain $segment
+    continue
+  }
+  set best {}
+  set best_gap 1e18
+  for {set other 0} {$other < $chains} {incr other} {
+    set other_segment [lindex $segments $other]
+    set other_found [ends_in $other_segment]
+    if {$other == $chain || [llength $other_found] < 2} {
+      continue
+    }
+    foreach index $other_found {
+      set d [gap [lindex $segment $last] [lindex $other_segment $index]]
+      if {$d < $best_gap} {
+        set best [list $other $index]
+        set best_gap $d
+      }
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 926 "chain $chain has no core_clk flop that is known after reset, and no other chain can give one"
+  }
+  lassign $best other index
+  set other_segment [lindex $segments $other]
+  set candidate [lindex $other_segment $index]
+  lset other_segment $index [lindex $segment $last]
+  lset segment $last $candidate
+  lset segments $other $other_segment
+  lset segments $chain $segment
+  puts [format "scan: chain %d ends on %s from chain %d, %.1f um away" $chain [$candidate getName] $other \
+    [expr {$best_gap / double($dbu)}]]
+}
+set order $segments
 
 # STITCH
 proc place_between {inst a b} {
@@ -289,7 +342,7 @@ proc port_net {name} {
 }
 
 set lockups 0
-set report [open $::env(PNR_OUT_DIR)/scan_chains.txt w]
+set report [open $::env(PNR_OUT_DIR)/scan_chains_placed.txt w]
 puts $report "chain position kind instance clock"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set segment [lindex $order $chain]

@@ -10,13 +10,6 @@ read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
 
-# Paths between the two trees get 10 ps more hold uncertainty in this session
-# alone. Their placement estimate differs most from extraction, and at the
-# flow's margin sign-off read 4 ps at FF. A 30 ps margin on every shift path
-# instead took 1,580 buffers.
-set_clock_uncertainty -hold 18 -from apb_clk -to core_clk
-set_clock_uncertainty -hold 18 -from core_clk -to apb_clk
-
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
@@ -30,7 +23,7 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
-repair_timing_helper -hold
+repair_timing_helper -hold {*}$::env(HOLD_REPAIR_OPTIONS)
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![dict exists $before [$inst getName]]} {
