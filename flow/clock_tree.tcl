@@ -39,7 +39,9 @@ set stops [list [expr {$bank_west / 2.0}] [expr {($bank_east + $pair_west) / 2.0
 # TRUNK BUFFERS
 # Each stop gets one buffer, snapped to a site of the row under it. The last
 # one drives the tap net, from which the tree is built.
-set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+# The buffer beside the port drives the whole 117 um trunk, and with a BUFx12
+# its slew gave the buffer at the tap 51 ps. It is twice as strong.
+set trunk_masters [list [$db findMaster BUFx24_ASAP7_75t_L] [$db findMaster BUFx12_ASAP7_75t_L]]
 set site [[lindex [$block getRows] 0] getSite]
 set site_w [micron [$site getWidth]]
 set row_h [micron [$site getHeight]]
@@ -55,6 +57,7 @@ set trunk_nets [list [$clock_net getName]]
 set index 0
 foreach x $stops {
   set name clock_trunk_$index
+  set trunk_master [lindex $trunk_masters $index]
   set inst [odb::dbInst_create $block $trunk_master $name]
   set x_site [expr {round(($x - [micron [$trunk_master getWidth]] / 2.0) / $site_w) * $site_w}]
   set y_row [expr {floor($trunk_y / $row_h) * $row_h}]
@@ -105,7 +108,7 @@ foreach inst [$block getInsts] {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_options [list -buf_list $tree_buffers -no_inverters -apply_ndr none -max_skew $::env(CTS_MAX_SKEW)]
 clock_tree_synthesis -clk_nets $gated {*}$tree_options
 

@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--func", required=True)
     parser.add_argument("--shift", required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--power", help="instance power table of a sign-off run (instances.tsv)")
     args = parser.parse_args()
 
     func = read(args.func)
@@ -79,7 +80,17 @@ def main():
 
     total = sum(e["count"] for e in table.values())
     area = sum(e["area"] for e in table.values())
-    print(f"hold buffers, {args.label}: {total} buffers, {area:.1f} um2")
+    power = ""
+    if args.power:
+        with open(args.power, newline="") as handle:
+            rows = {row["instance"]: row for row in csv.DictReader(handle, delimiter="\t")}
+        missing = [name for name in func if name not in rows]
+        if missing:
+            sys.exit(f"hold_summary: FAIL, {len(missing)} hold buffers missing from {args.power}, such as {missing[0]}")
+        all_w = sum(float(row["total_w"]) for row in rows.values())
+        hold_w = sum(float(rows[name]["total_w"]) for name in func)
+        power = f", {hold_w * 1e3:.3f} mW of {all_w * 1e3:.2f} mW on the workload window"
+    print(f"hold buffers, {args.label}: {total} buffers, {area:.1f} um2{power}")
     header = f"{'class':22} {'buffers':>7} {'area um2':>9}  " + "  ".join(
         f"{'tightest ' + c:>14}" for c in corners) + f"  {'median slack':>12}  endpoints"
     print(header)

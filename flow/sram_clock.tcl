@@ -45,8 +45,9 @@ foreach inst $macros {
 
   set levels 0
   while {$leaf_arrival - [get_property [get_pins $pin_name] arrival_min_rise] < $advance} {
-    # The climb stops below a clock gate or the trunk, whose output drives
-    # the whole tree under it.
+    # The climb stops below the root buffer of the tree, since the root net
+    # feeds every register under the gate or the tap, and a branch from it to
+    # an SRAM slowed the port registers' clock by about 10 ps.
     set driver [$upper getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
       break
@@ -54,6 +55,11 @@ foreach inst $macros {
     set above [[[$driver getInst] findITerm A] getNet]
     set above_driver [$above getFirstOutput]
     if {$above_driver eq "NULL" || ![string match clkbuf_* [[$above_driver getInst] getName]]} {
+      break
+    }
+    set root_side [[[$above_driver getInst] findITerm A] getNet]
+    set root_driver [$root_side getFirstOutput]
+    if {$root_driver eq "NULL" || ![string match clkbuf_* [[$root_driver getInst] getName]]} {
       break
     }
     set upper $above
