@@ -104,6 +104,7 @@ if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
 }
 
 set lef_pins {}
+set supply_pins {}
 set sides {}
 foreach mterm [$master getMTerms] {
   set name [$mterm getName]
@@ -116,10 +117,7 @@ foreach mterm [$master getMTerms] {
   }
   set layers [lsort -unique $layers]
   if {[$mterm getSigType] in {POWER GROUND}} {
-    if {"M9" ni $layers} {
-      fail "abstract: $name has no M9 shape"
-    }
-    puts "views: supply pin $name on [join $layers {, }]"
+    dict set supply_pins $name $mterm
     continue
   }
   dict set lef_pins $name [string tolower [$mterm getIoType]]
@@ -143,6 +141,120 @@ foreach mterm [$master getMTerms] {
 }
 foreach key [lsort [dict keys $sides]] {
   puts "views: [llength [dict get $sides $key]] pins on the $key"
+}
+
+# SUPPLY PINS
+# VDD and VSS may be pins only on the M9 straps under their own bump columns,
+# so that the top can feed the block nowhere else. The columns come from the
+# flow's bump settings and the die, derived as the power grid derives them,
+# with VDD on the westmost column. Each strap must run under every bump row.
+set settings {}
+if {[catch {open $::env(VIEW_FLOW_CONFIG)} config]} {
+  fail "supply pins: cannot read the flow settings: $config"
+} else {
+  foreach line [split [read $config] \n] {
+    if {[regexp {^\s*(?:export\s+)?(BUMP_[A-Z_]+)\s*\??=\s*(\S+)\s*$} $line -> setting value]} {
+      dict set settings $setting $value
+    }
+  }
+  close $config
+}
+set bumps_known 1
+foreach setting {BUMP_PITCH BUMP_SIZE BUMP_STRAPS} {
+  if {![dict exists $settings $setting]} {
+    fail "supply pins: $setting is not in the flow settings, so the bump array is unknown"
+    set bumps_known 0
+  }
+}
+
+if {$bumps_known} {
+  set pitch [dict get $settings BUMP_PITCH]
+  set landing [dict get $settings BUMP_SIZE]
+  set straps [dict get $settings BUMP_STRAPS]
+  set columns [expr {int(floor(($die_width - $landing) / $pitch)) + 1}]
+  set first_column [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
+  set rows [expr {int(floor(($die_height - $landing) / $pitch)) + 1}]
+  set first_row [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
+  set south [expr {$first_row - $landing / 2.0}]
+  set north [expr {$first_row + ($rows - 1) * $pitch + $landing / 2.0}]
+  set tolerance 0.001
+
+  foreach {net use} {VDD POWER VSS GROUND} {
+    if {![dict exists $supply_pins $net]} {
+      fail "abstract: no supply pin $net"
+      continue
+    }
+    set mterm [dict get $supply_pins $net]
+    if {[$mterm getSigType] ne $use || [$mterm getIoType] ne "INOUT"} {
+      fail "abstract: $net is USE [$mterm getSigType] DIRECTION [$mterm getIoType], not USE $use DIRECTION INOUT"
+    }
+
+    set carried {}
+    set shapes 0
+    set stray {}
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        incr shapes
+        set layer [[$shape getTechLayer] getName]
+        set x1 [expr {double([$shape xMin]) / $dbu}]
+        set y1 [expr {double([$shape yMin]) / $dbu}]
+        set x2 [expr {double([$shape xMax]) / $dbu}]
+        set y2 [expr {double([$shape yMax]) / $dbu}]
+        set where [format "(%.3f %.3f) (%.3f %.3f)" $x1 $y1 $x2 $y2]
+        if {$layer ne "M9"} {
+          dict lappend stray $layer $where
+          continue
+        }
+        set column [expr {int(round((($x1 + $x2) / 2.0 - $first_column) / $pitch))}]
+        set centre [expr {$first_column + $column * $pitch}]
+        if {$column < 0 || $column >= $columns || ($column % 2 == 0) != ($net eq "VDD")
+            || $x1 < $centre - $landing / 2.0 - $tolerance || $x2 > $centre + $landing / 2.0 + $tolerance} {
+          fail "abstract: $net pin shape on M9 at $where lies under no $net bump"
+          continue
+        }
+        if {$y1 > $south + $tolerance || $y2 < $north - $tolerance} {
+          fail [format "abstract: %s strap at %s does not span the bump rows from y = %.3f to %.3f" $net $where $south $north]
+        }
+        dict incr carried $column
+      }
+    }
+
+    dict for {layer places} $stray {
+      set count [expr {[llength $places] == 1 ? "1 shape" : "[llength $places] shapes"}]
+      fail "abstract: $net pin shape on $layer at [lindex $places 0], away from the bumps ($count on $layer)"
+    }
+
+    set centres {}
+    for {set column [expr {$net eq "VDD" ? 0 : 1}]} {$column < $columns} {incr column 2} {
+      set centre [expr {$first_column + $column * $pitch}]
+      lappend centres [format %.2f $centre]
+      set count [expr {[dict exists $carried $column] ? [dict get $carried $column] : 0}]
+      if {$count != $straps} {
+        fail [format "abstract: %s column at x = %.2f has %d pin straps on M9, %d expected" $net $centre $count $straps]
+      }
+    }
+    puts "views: supply pin $net (USE $use) has $shapes shapes, for $straps M9 straps under each $net column at x = [join $centres {, }] um"
+  }
+}
+foreach name [dict keys $supply_pins] {
+  if {$name ni {VDD VSS}} {
+    fail "abstract: supply pin $name, where only VDD and VSS are expected"
+  }
+}
+
+# Supply metal below M9 is no pin, so the obstructions must close every
+# routing layer over the whole die.
+set closed {}
+foreach obstruction [$master getObstructions] {
+  if {[$obstruction xMin] <= 0 && [$obstruction yMin] <= 0
+      && [$obstruction xMax] >= [$master getWidth] && [$obstruction yMax] >= [$master getHeight]} {
+    lappend closed [[$obstruction getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+  if {$layer ni $closed} {
+    fail "abstract: $layer is not obstructed over the whole die"
+  }
 }
 
 # TIMING MODELS

@@ -25,22 +25,29 @@ VIEW_LAYOUT = VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLAT
 VIEW_MODE_SDC_func := constraints/func.sdc
 VIEW_MODE_SDC_shift := constraints/shift.sdc
 
-.PHONY: views layout-views
+.PHONY: views layout-views view-cases
 
 # The whole hand-off rebuilds the routed layout first. layout-views takes the
 # layout as it stands.
 views: final
 	@$(MAKE) --no-print-directory layout-views
 
-layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.py
+# The abstract's supply pins are held to the bump array of the flow settings.
+VIEW_FLOW_CONFIG := flow/config.mk
+VIEW_CHECK_ENV = VIEW_LEFS="$(VIEW_LEFS)" VIEW_CHECK_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEW_NETLIST) \
+  VIEW_SPEFS="$(VIEW_SPEFS)" VIEW_SDCS="$(VIEW_SDCS)" VIEW_LEF=$(VIEW_LEF) VIEW_SCAN=$(VIEW_SCAN) \
+  VIEW_MODEL_LIBS="$(VIEW_MODEL_LIBS)" VIEW_DIE="$(VIEW_DIE)" VIEW_FLOW_CONFIG=$(VIEW_FLOW_CONFIG)
+VIEW_GDS_CHECK = python3 views/check_gds.py --top $(TOP) --die $(VIEW_DIE) --abstract-cells $(MACROS) \
+  --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.py $(VIEW_FLOW_CONFIG)
 	@status=0; \
-	VIEW_LEFS="$(VIEW_LEFS)" VIEW_CHECK_LIBS="$(call view_libs,SS)" VIEW_NETLIST=$(VIEW_NETLIST) \
-	  VIEW_SPEFS="$(VIEW_SPEFS)" VIEW_SDCS="$(VIEW_SDCS)" VIEW_LEF=$(VIEW_LEF) VIEW_SCAN=$(VIEW_SCAN) \
-	  VIEW_MODEL_LIBS="$(VIEW_MODEL_LIBS)" VIEW_DIE="$(VIEW_DIE)" \
-	  openroad -no_init -no_splash -exit views/check_views.tcl > $(VIEW_WORK)/check_views.log 2>&1 || status=1; \
+	$(VIEW_CHECK_ENV) openroad -no_init -no_splash -exit views/check_views.tcl > $(VIEW_WORK)/check_views.log 2>&1 || status=1; \
 	grep '^views:' $(VIEW_WORK)/check_views.log || status=1; \
-	python3 views/check_gds.py $(VIEW_GDS) --top $(TOP) --die $(VIEW_DIE) --abstract-cells $(MACROS) || status=1; \
+	$(VIEW_GDS_CHECK) $(VIEW_GDS) || status=1; \
 	ls -l $(VIEW_FILES) | awk '{ printf "views: %-28s %12d bytes\n", $$NF, $$5 }'; \
+	$(MAKE) --no-print-directory model-check || status=1; \
+	$(MAKE) --no-print-directory ir-report || status=1; \
 	if [ $$status -ne 0 ]; then echo "views: FAILED, log in $(VIEW_WORK)/check_views.log" >&2; fi; \
 	exit $$status
 
@@ -60,7 +67,7 @@ $(VIEW_SCAN): $(SCAN_DEF)
 	cp $< $@
 
 # ABSTRACT AND PARASITICS
-$(VIEW_LEF) $(VIEW_SPEFS) &: $(FINAL_DEF) views/abstract.tcl views/read_layout.tcl
+$(VIEW_LEF) $(VIEW_SPEFS) &: $(FINAL_DEF) views/abstract.tcl views/read_layout.tcl flow/via_resistance.tcl
 	@mkdir -p $(VIEW_WORK)
 	$(VIEW_LAYOUT) VIEW_LEF=$(VIEW_LEF) VIEW_SPEFS="$(VIEW_SPEFS)" \
 	  $(PNR_RUN) views/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
@@ -83,3 +90,10 @@ $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_SS.spef $(MACRO_LIBS) views/const
   $(VIEW_MODE_SDC_func) $(VIEW_MODE_SDC_shift)
 	$(VIEW_LAYOUT) VIEW_LIBS="$(call view_libs,SS)" VIEW_SPEF=$< VIEW_MODE_SDC=$(VIEW_MODE_SDC_$*) VIEW_SDC_OUT=$@ \
 	  $(PNR_RUN) views/constraints.tcl > $(VIEW_WORK)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/sdc_$*.log; exit 1; }
+
+include views/abstract_cases.mk
+include views/model_check.mk
+include views/ir_report.mk
+
+# Every own check of the views, once on a bad input that it must fail.
+view-cases: views-cases model-check-case ir-report-case
