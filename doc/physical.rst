@@ -2,23 +2,38 @@ Physical design
 ===============
 
 The block is placed and routed flat on the asap7 platform of OpenROAD-flow-scripts, with the team's own hooks for the floorplan, grid, pins, taps, scan, clock tree and repair (flow/).
-``make final`` takes the synthesized netlist to GDS in about two minutes on eight threads, and every stage repeats bit for bit at a fixed thread count.
+``make final`` takes the synthesized netlist to GDS in a few minutes on eight threads, and every stage repeats bit for bit at a fixed thread count.
 The figures below come from the runs named with them.
 
 Floorplan
 ---------
 
 The outline is a 2:1 rectangle, wide east to west, set from the synthesized netlist with its flops counted at the size of their scan twins.
-At 54% utilization (cells, taps and macros over the core) the trial netlist gives 216.54 x 108.27 um.
+At 54% utilization (cells, taps and macros over the die) the netlist gives 216.54 x 108.27 um.
 The plan's topology needs more width than that:
 
 * the capture bank is 4 x 16.72 + 2 x 15 = 96.88 um wide,
 * the coefficient pair is 2 x 33.25 + 15 = 81.50 um wide,
 * the corridor keeps at least 30 um,
-* which leaves 8.16 um for the west strip, under its minimum of 10 um.
+* the core stands 0.54 um inside the die on every side (below),
+* which leaves 7.08 um for the west strip, under its minimum of 9 um.
 
-The west strip therefore shrinks from the plan's 20 um to 10 um first, and then the outline grows by whole rows.
-The trial outline is 218.70 x 109.35 um (405 rows), at 53% planned and 54.1% placed with scan (run "Trial placement").
+The west strip therefore shrinks from the plan's 20 um to its minimum first, and then the outline grows by whole rows.
+The outline is 218.70 x 109.35 um (23,914.8 um2), fixed at RTL freeze, and the core is 217.62 x 108.27 um (401 rows).
+The west strip is 9.23 um, since it holds little more than the sample port registers.
+
+Core inset
+~~~~~~~~~~
+
+No shape of the block may reach past its boundary, and a neighbour that keeps the same rule must be able to abut any edge.
+The widest spacing that the kit's rules ask between two shapes of one layer, for the wires that can reach an edge, is 1.0 um between the 2 um straps of M8 or M9 (M8.S.8, M9.S.8, where one edge is 1 um or longer).
+Each of two abutting blocks therefore keeps half of it, 0.5 um, from its edge.
+The cells' own layers reach up to 23 nm past their row, and wells need 108 nm between them (WELL.S.1), which the same inset covers.
+The core stands 0.54 um inside the die on every side, which is two rows and ten sites, so that rows, sites and the rails' alternation stay on the die's grid.
+The macros sit on the core's edges, 0.54 um or more from the die's.
+The grid's straps end at the core's edge, so every strap and rail keeps the inset.
+Only the signal pins touch the die edge, on M2 to M7, where the top connects to them.
+The utilization over the core is 54.9% (cells, taps and macros, own utilization check on the final layout), against 54.1% over the die.
 
 .. list-table::
    :header-rows: 1
@@ -27,23 +42,23 @@ The trial outline is 218.70 x 109.35 um (405 rows), at 53% planned and 54.1% pla
      - place (um)
      - orientation
    * - capture SRAMs 0 to 3, south row
-     - x = 10.314, 42.034, 58.754, 90.474 at y = 0
+     - x = 9.774, 41.494, 58.214, 89.934 at y = 0.576
      - MY, R0, MY, R0
    * - capture SRAMs 4 to 7, north row
-     - the same x at y = 42.192
+     - the same x at y = 42.768
      - MY, R0, MY, R0
    * - foreground coefficient SRAM
-     - (137.200, 62.544)
+     - (136.660, 61.968)
      - MY
    * - background coefficient SRAM
-     - (185.450, 62.544)
+     - (184.910, 61.968)
      - R0
    * - corridor
-     - x = 107.194 to 137.200, full height
+     - x = 106.654 to 136.660, full height
      -
 
 Each pair of capture SRAMs faces a 15 um channel with its pins, and the back edges abut.
-The north capture row sits 0.192 um above the south one, so that the lowest pin of each upper SRAM keeps its M4 spacing.
+The bank's origin is rounded up from the core's edge to the M4 track pitch (0.048 um), so that the SRAM pins land on tracks, and the north capture row sits 0.192 um above the south one, so that the lowest pin of each upper SRAM keeps its M4 spacing.
 Channel rows run to within 0.5 um of the macros and carry taps in every row, and soft blockages cover the channel mouths.
 Placement uses region guidance for the units, not fences, at a density of 0.40.
 
@@ -81,28 +96,50 @@ The plan's third row needs a die at least 116 um tall.
      - 2 um, the widest legal strap
    * - M9
      - vertical
-     - five 2 um straps under each bump column
+     - three 2 um straps with 4 um gaps under each bump column
 
 The grid was sized once, on the trial placement at 1.25 times its power, with the SRAMs at the specification's estimates of 1.4 mW and 2.2 mW each.
 The limit is 3% at 1.25 times, 2.4% (16.8 mV) at 1x.
 Most of the drop first sat in the M1 and M2 rails between M5 straps, so M5, M6 and M7 were made denser.
 The sized grid dropped 2.45% on VDD and 2.15% on VSS at 1.25 times (run "IR sizing of the power grid").
 It takes about 22% of M5 and 40% of M6 and M7, and routed with no violation.
+The sizing run asked for five 2 um straps with 1 um gaps under each bump column, and the grid generator built three of them with 4 um gaps, leaving out the second and fourth.
+The drop of every run since was solved on those three, and the flow settings now ask for exactly them, so the grid's layers, widths and pitches are those of the sizing run.
+With the core inset, the strap offsets count from the core's edge and are set so that every M9 strap keeps its place on the die.
 
 Clock tree
 ----------
 
-``clk`` enters on the west edge at y = 52 um. Four BUFx12 buffers carry it east on placeable rows, in the west strip, in both capture channels and in the corridor, with a rule of twice the width and spacing on M5 to M7.
-The gated trees are built first, and the free trees are balanced against the delay behind each gate.
-The SRAM clock pins stay on the register tree, clustered with the registers around them.
+``clk`` enters on the west edge at y = 52 um. A BUFx24 beside the port drives the 117 um trunk on M5 to M7, at twice the width and spacing, to a BUFx12 at the tap in the corridor.
+The gated trees are built first, and the free trees are balanced against the delay behind each gate, with buffers from BUFx4 to BUFx24.
 Clock nets route on M5 to M7.
 
-The first routed layout gives 310 ps of insertion at SS (target 300 ps), 25.4 ps of skew (target 30 ps), 8.6 ps between the port registers and their mean, and 23 ps of slew at the clock pins (run "First routed layout").
+The SRAM clock pins stay on the register tree, but each SRAM has a clock buffer of its own beside its pin, fed from one or two levels above the leaf that the tree gave it and never from a tree's root net.
+The SRAMs ask for 50 ps of hold on every input, while their write registers give 35 to 54 ps of clock to QN, so the earlier edge saves most hold buffers on the SRAM inputs.
+Setup into the SRAMs keeps over half a period, and the read data leaves 218 ps after the clock.
+This is deliberate skew. Sign-off reads 27.0 ps of skew over all clock pins at SS, 15.1 ps at the port registers, and 29 ps of slew at the clock pins.
+
+At SS the port registers see 281 to 296 ps of insertion (target 300 ps) and 15.2 ps of skew (target 30 ps), and the mean arrival that the port budgets count from is 267.5 ps (run "Closure on the frozen outline").
 
 Scan
 ----
 
 Every flop except the four reset synchronizer flops is swapped to ``SDFHx1`` after the floorplan and stitched by location after global placement into eight chains of 453 or 454 flops.
-The 87 ``apb_clk`` flops sit as one block inside one chain, between two ``DLLx1`` lockup latches, and every chain starts and ends on a ``core_clk`` flop.
+The 87 ``apb_clk`` flops sit as one block inside one chain, between two ``DLLx1`` lockup latches, and every chain starts and ends on a ``core_clk`` flop that is known after reset.
+A chain whose patch holds no such flop takes the nearest one from another chain in exchange for its last flop.
 ``scan_en`` has its own buffer tree.
+
+Once the tree is built, the flops between the fixed points of each chain (its ends, and the flops on either side of a lockup) are ordered again by clock leaf, walking from the nearest leaf whose clock arrives no later than the current one.
+Neighbours in a chain then share a leaf or step to an earlier one, so their SI paths need few hold buffers.
+``scan_chains_placed.txt`` keeps the order as stitched, and ``scan_chains.txt`` the final one, which the scan checks and the hand-off views read.
 Hold in shift mode is repaired in a stage of its own after the tree, because in that mode both clocks come from the tester and the crossings are timed.
+
+Repair and ECO
+--------------
+
+Timing is repaired at both corners from the tree on. Hold aims at 10 ps past the SDC's 8 ps of uncertainty, and only endpoints that miss are repaired.
+After detailed routing, an ECO stage reads the routed database, extracts it, and times it at SS and FF in functional mode and then in shift mode (``flow/eco_repair.tcl``).
+It repairs slew, capacitance, setup and hold where they miss, hold to 3 ps past the uncertainty, without moving the routed cells.
+New and resized cells are legalized with every other cell locked, and ``flow/eco_route.tcl`` takes the wires off every net whose cells changed, routes globally, and lets the detailed router keep the sound wires and route the rest.
+The stage writes ``5_4_eco.odb``, which takes the route stage's place for the finish. Where nothing misses it reports "no change" and the routed database goes on as it is.
+On the final layout it added one hold buffer in shift mode, where extraction read 5.3 ps less hold at FF than the placement estimate, and run again on its own result it reported no change (run "Closure on the frozen outline").

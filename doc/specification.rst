@@ -197,19 +197,20 @@ Both figures are checked by the testbench at exactly their minimum.
 Floorplan and clocking
 ----------------------
 
-The outline is a 2:1 rectangle, wide east to west, fixed at RTL freeze from 54% utilization (cells, taps and macros over the core).
+The outline is a 2:1 rectangle, wide east to west, fixed at RTL freeze from 54% utilization (cells, taps and macros over the die).
 The plan's first estimate was 5,700 um2 of cells and 8,730 um2 of macros, about 232 x 116 um.
 The outline of the trial netlist, and how the macro arrangement follows from it, are given in "Floorplan" in the note "Physical design".
 
 The data flows west to east along the bottom of the die, and the control sits along the top:
 
-* the capture bank, eight SRAMs as a 2 x 4 array of facing pairs with 15 um channels, flush against the south edge near the west end,
+* the capture bank, eight SRAMs as a 2 x 4 array of facing pairs with 15 um channels, on the core's south edge near the west end,
 * the coefficient pair, both 64x256 SRAMs facing each other across a 15 um channel, in the north-east corner,
 * a corridor of at least 30 um of rows from south to north between them, so that no wall of macros cuts the core,
 * the corrector east of the corridor and below the coefficient pair, steps 1 to 4 ordered west to east and lanes stacked north to south,
 * the output registers in an east strip beside the east pins, and the input registers in a west strip,
 * the PLL, the APB slave and the capture control in a band along the north edge, and the LMS at the corridor's north end.
 
+The core stands 0.54 um inside the die on every side and the macros sit on its edges, so that no shape of the block reaches past the die and a neighbour can abut any edge ("Core inset" in the note "Physical design").
 Signals route on M2 to M7. M8 and M9 carry power only.
 
 ``clk`` enters on the west edge and runs as a trunk to the corridor, then as a balanced tree. The SRAM clock pins hang on the register tree.
@@ -259,8 +260,10 @@ The outline is fixed from 54% utilization of the frozen netlist with scan and th
      - 218.70 x 109.35 um, 405 rows of 0.27 um
    * - die area
      - 23,914.8 um2
+   * - core
+     - 217.62 x 108.27 um, 401 rows, 0.54 um inside the die on every side
    * - utilization of the placed scan netlist
-     - 54.1%
+     - 54.1% over the die, 54.9% over the core
    * - bump columns
      - x = 9.35, 59.35, 109.35, 159.35, 209.35 um; VDD at 9.35, 109.35 and 209.35
    * - bump rows

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) NUM_CORES=8 \
   $(ORFS_TOOLS) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan global-place place check-floorplan ir-sizing ir-map ir-map-final placement-image placed-timing \
+.PHONY: floorplan global-place place check-floorplan ir-sizing ir-map placement-image placed-timing \
   cts route final routed-timing congestion-image layout-image
 
 # NETLIST INTO THE FLOW
@@ -146,7 +146,3 @@ ir-map:
 	python3 flow/ir_map.py --csv $(PNR_OUT)/ir_VDD_1p25.csv $(PNR_OUT)/ir_VSS_1p25.csv \
 	  --die $(wordlist 3,4,$(shell grep DIE_AREA $(OUTLINE_MK) | cut -d= -f2)) --out runs/ir_sizing.png
 
-# The final layout's map is drawn from the voltages of the own ir-peak check.
-ir-map-final:
-	python3 flow/ir_map.py --csv $(OWN_DIR)/ir_peak/voltage_VDD.csv $(OWN_DIR)/ir_peak/voltage_VSS.csv \
-	  --die $(wordlist 3,4,$(shell grep DIE_AREA $(OUTLINE_MK) | cut -d= -f2)) --out runs/ir_final.png

@@ -124,3 +124,30 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,309
      - signoff_clean.rst
+   * - closure, trial: SRAM clock pins moved onto a net three levels up
+     - GDS
+     - +70.3 (ECO stage's extraction)
+     - 0
+     - +9.7 (func, FF, after the ECO stage)
+     - not read
+     - 0
+     - not read
+     - hold_repair.rst
+   * - closure, trial: own SRAM clock buffers fed from below the gate or tap
+     - sign-off
+     - +45.0
+     - 0
+     - +3.9 (shift, FF)
+     - not read
+     - 0
+     - 4,228
+     - hold_repair.rst, outline_closure.rst
+   * - Closure on the frozen outline (SIGNOFF PASS)
+     - sign-off
+     - +46.3
+     - 0
+     - +1.3 (shift, FF)
+     - 75 edges, 1 track over the derated capacity
+     - 0
+     - 4,164
+     - outline_closure.rst, hold_repair.rst, ir_final.rst

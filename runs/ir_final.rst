@@ -1,127 +1,149 @@
 IR drop on the final layout
 ===========================
 
-The own ir-peak check (static drop at 1.25 times the power, fed at the bumps, vectorless activity with
-inputs toggling in half the cycles) passed on the trial placement and fails on the routed layout, on VSS
-more than on VDD. We traced the rise to the activity estimate at one clock gate, landing in the part of
-the die that is farthest from a VSS bump. The grid is unchanged. A fix is prepared below, to be applied
-only if sign-off's ir check misses with the workload's own power.
+This is the summary of the IR report at 1.25 times the peak workload, on the layout of "Closure on the frozen outline".
+The figures come from that run's own power and ir checks. ``make views`` writes the full report into ``build/views/ale_top_ir_report.rst`` and its drop map beside it, and ``make ir-report-picture`` copies the map to ``ir_report.png`` here.
+Power and drop are estimates, because the SRAM power is the specification's figure and not the macros' own.
+
+Workload window
+---------------
+
+Power is taken over one window of the testbench's workload run, from 6,182.94 to 8,582.94 ns of its 9,557.35 ns (2,040 core cycles), starting at the capture trigger.
+The run fails unless all of these coincide in the window:
+
+* a full-scale two-tone input, valid in every cycle, which the capture writes into its SRAMs,
+* the PLL locked and tracking the test tone,
+* the LMS adapting (4 coefficient updates in the window),
+* a coefficient-set swap, commanded 600 cycles after the trigger and not refused.
+
+The activity comes from a simulation without cell delays, so glitch power is left out.
+
+Power by group
+--------------
+
+At TT in functional mode, with the routed layout's parasitics.
 
 .. list-table::
    :header-rows: 1
 
-   * - layout
-     - logic power at 1x
-     - VDD at 1.25x
-     - VSS at 1.25x
-     - worst VSS pin (um)
-   * - trial placement, grid sizing run
-     - 72.3 mW
-     - 2.45%
-     - 2.15%
-     - (181.2, 8.1)
-   * - first routed layout
-     - 105.6 mW
-     - 2.73%
-     - 3.37%
-     - (4.1, 94.0)
-   * - routed layout of "Layout fixes after the first sign-off", run 3
-     - 106.1 mW
-     - 2.72%
-     - 3.20%
-     - (3.9, 94.0)
-   * - the same layout, each placed cell at its power before the clock tree
-     - 85.3 mW
-     - 2.67%
-     - 2.63%
-     - (198.5, 14.6)
+   * - group
+     - cells
+     - power at 1x (mW)
+     - power at 1.25x (mW)
+   * - clock network (tree and trunk buffers, clock gates, SRAM clock buffers)
+     - 218
+     - 1.97
+     - 2.46
+   * - registers (flops, scan flops, lockup latches)
+     - 3,634
+     - 4.35
+     - 5.43
+   * - combinational logic
+     - 25,478
+     - 6.30
+     - 7.87
+   * - capture SRAMs ``u_capture.g_sram[0]`` to ``[7]``, each (estimate)
+     - 8
+     - 1.40
+     - 1.75
+   * - coefficient SRAMs ``u_coef.u_fg`` and ``u_coef.u_bg``, each (estimate)
+     - 2
+     - 2.20
+     - 2.75
+   * - total
+     - 29,340
+     - 28.21
+     - 35.26
 
-The drop map of run 3 is ``ir_final.png`` (VDD left, VSS right, blue 0 to red 21 mV), drawn with
-``make ir-map-final`` from the check's voltage files.
+The SRAM figures are the specification's estimates for an access in every cycle, 15.6 mW together, or 55% of the total.
 
-Why VSS rose
-------------
+Feed points and drop
+--------------------
 
-- Power in the west 20 um of the die north of y = 60 um went from 2.8 mW on the placement to 8.3 mW on
-  the routed layout at 1x. Almost all of it is the PLL's cone (``u_npll`` and the unnamed logic around
-  it). 1,436 of the 1,714 cells placed there kept their masters and still tripled their power, so
-  neither repair nor density explains it.
-- The PLL's 679 flops sit behind ``u_npll.u_gate.u_icg``. Before the tree, the timer gives their clock
-  pins the activity of the gate's enable (5.5e8 transitions/s, about a third of the clock). After the
-  tree, with buffers behind the gate, it gives them the full clock rate (1.65e9), and the vectorless
-  data activity below the flops scales with it. With the pre-tree power of each cell, the drop falls to
-  2.63% and the NW hot spot disappears.
-- The worst VSS pin lies 55 um west of the nearest VSS column (x = 59.35) and 14 um above the upper
-  bump row, right under a VDD column (x = 9.35). VSS has four bumps in two columns, so both edge strips
-  (x < 25 and x > 195) reach VSS only through the mesh. A run with the corner held at 20% density moved
-  the worst VSS pin to the east strip (208.1, 23.2) at 3.12%, so a placement change only moves the spot.
-- The VSS straps are whole: 17 M8 straps of 2 um across the die and M9 under both VSS columns. Each
-  bump column has three M9 straps, though, not five (x = 52.35, 58.35 and 64.35 for the first VSS
-  column). The grid builder keeps straps 6 um apart and drops the two between them without a message,
-  with gaps from 1.0 to 2.0 um. The sizing run had the same three straps, so its figures stand.
-
-Each layer made a hundred times less resistive in turn, on run 3:
+Supply enters only at the flip-chip bumps, columns at x = 9.35 + 50 n um (VDD at 9.35, 109.35 and 209.35, VSS at 59.35 and 159.35) and rows at y = 29.675 and 79.675 um.
+Sign-off feeds the three M9 straps under each bump at the bump row and 6 um to either side, 54 points on ``VDD`` and 36 on ``VSS``.
+The grid is linear and its sources ideal, so the drop at 1.25 times is the drop at 1x times 1.25 at the same pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - layer made nearly ideal
-     - VDD
-     - VSS
-   * - none
-     - 2.72%
-     - 3.20%
-   * - M2 (followpin rails)
-     - 1.43%
-     - 1.85%
-   * - M5, M6, M7
-     - 1.87%, 1.23%, 1.82%
-     - 1.93%, 1.42%, 1.91%
-   * - M8, M9
-     - 1.23%, 2.32%
-     - 1.41%, 2.81%
-   * - V5 to V8
-     - 2.44%
-     - 2.91%
+   * - net
+     - worst at 1x
+     - worst at 1.25x
+     - margin to 3%
+     - worst pin (um)
+   * - ``VDD``
+     - 2.35 mV (0.336%)
+     - 2.94 mV (0.419%)
+     - 2.58 points (18.1 mV)
+     - ``clkbuf_1_0_0__04665_`` at (79.38, 62.37)
+   * - ``VSS``
+     - 2.09 mV (0.298%)
+     - 2.61 mV (0.373%)
+     - 2.63 points (18.4 mV)
+     - ``clkbuf_leaf_0__04660_`` at (6.48, 88.56)
 
-No single layer holds the drop. M8 is already at its widest straps with the minimum spacing.
+The own ir-peak check, which solves the same grid in its own way with the run's instance power, read 0.47% on ``VDD`` and 0.41% on ``VSS`` at 1.25 times.
+The drop in the bumps and the package is not included, so the chip must budget its own share on top.
 
-Prepared fix
-------------
+.. image:: ir_report.png
 
-If the workload's power also misses, we would add metal in two places and leave the rest of the grid as
-it is:
+The map shows the drop at every cell's supply pin at 1x, ``VDD`` left and ``VSS`` right, from blue at 0 to red at 3 mV. Macros are black.
 
-- M9 straps of both nets between the bump columns, four 2 um straps 8 um apart in each 34 um gap. M9
-  carries no signal.
-- M7 straps of 0.8 um in place of 0.544 um, at the same 2.7 um pitch. M7 carries 12 mm of signal wire
-  against 44 mm on M6, and its supply share rises from 60% to 79%.
+Grid
+----
+
+The grid is the sized one, from "IR sizing of the power grid".
+The report compares every layer of the grid script and the flow settings with the sizing run and fails if one differs.
 
 .. list-table::
    :header-rows: 1
 
-   * - grid on run 3's cells
-     - VDD at 1.25x
-     - VSS at 1.25x
-   * - as built
-     - 2.72%
-     - 3.20%
-   * - M9 between the columns
-     - 2.59%
-     - 3.09%
-   * - M9 between the columns, M7 at 0.8 um (proposed)
-     - 2.41%
-     - 2.85%
-   * - M9 between the columns, M6 at 0.8 um
-     - 2.35%
-     - 2.81%
+   * - layer
+     - grid script and settings, width at pitch (um)
+     - sizing run
+   * - M1, M2
+     - 0.018 at 0.54, followpin rails
+     - the same
+   * - M5
+     - 0.12 at 1.08
+     - the same
+   * - M6
+     - 0.544 at 2.7
+     - the same
+   * - M7
+     - 0.544 at 2.7
+     - the same
+   * - M8
+     - 2.0 at 6.0
+     - the same
+   * - M9
+     - three straps of 2.0 under each bump column, 4 um apart
+     - the same three straps
 
-We prefer M7 to M6, because the global route already finds M6 the fullest layer.
+The sizing run asked for five 2 um straps with 1 um gaps under each column, and the grid generator built three of them, leaving out the second and fourth.
+The drop of every later run was solved on the three, and the flow settings now ask for exactly them.
+
+Vectorless power and the workload's
+-----------------------------------
+
+The earlier records of this file sized and checked the grid with vectorless power, before the workload run existed.
+That estimate sets every data input toggling in half the cycles and lets the timer carry the activity through the logic, and it gave 72 mW of logic power on the trial placement and 85 to 106 mW on the first routed layouts, against 12.6 mW of logic power in the workload window here.
+Its drop on the first routed layout reached 3.2% on ``VSS`` at 1.25 times, and a grid fix was prepared for the case that the workload's power missed too. It did not, and the fix was not applied.
+
+The vectorless figure overstates the block for three reasons:
+
+* half-rate toggling, carried through multipliers and adders as independent probabilities, gives nearly every net of the corrector and the PLL a high activity, while the real datapath toggles far less once the input is a two-tone signal,
+* the PLL and LMS work at the decimated rate, one sample in eight, and their registers sit behind clock gates whose enables the estimate does not follow once the tree is built (the first routed layout gave the PLL's 679 flops the full clock rate),
+* the coefficient and control registers hold still for most of the window.
+
+Chip integration should budget the workload figure, 28.2 mW at 1x and 35.3 mW at 1.25 times, of which the SRAMs' 15.6 mW is the specification's estimate, and take the grid's margin (2.6 points against 3%) as the room for activity above the workload.
+The vectorless figure is no operating point of the block, only a bound that the grid was sized against.
 
 What went unchecked
 -------------------
 
-- The workload's power was not available, so every figure here is vectorless.
-- The proposed grid was built on the floorplan and merged into the routed DEF for the solver only. It
-  was neither routed nor checked for DRC, and its cost to M7 routing is unknown.
-- Sign-off's own ir check was not run.
+* Glitch power, since the activity comes from a simulation without cell delays.
+* The SRAMs' own power, for which the specification's estimates stand.
+* Dynamic drop. Only the static drop at the window's average power is solved.
+* Drop in the bumps and the package, and current density, for which the kit gives no limits.
