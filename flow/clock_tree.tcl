@@ -89,9 +89,12 @@ foreach iterm $sinks {
 global_connect
 
 # TRUNK RULE
-# The trunk is wired at twice the width and spacing on M5 to M7, which halves
-# its resistance and its coupling. The nets below the tap get the default rule.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# The trunk is wired wide on M5 to M7 at twice the spacing, which cuts its
+# resistance and its coupling. The widths are the narrowest above the minimum
+# in each layer's width table, since the router tapers any other width back to
+# the minimum (it did so with twice the minimum). The nets below the tap get the
+# default rule.
+create_ndr -name clock_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5:M7 *2}
 foreach net_name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net_name
   set_dont_touch [get_nets $net_name]

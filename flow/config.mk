@@ -90,6 +90,9 @@ endif
 # restarts the flow from the stage that sources it.
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/scan_swap.tcl $(OUTLINE_MK) $(FLOW_DIR)/config.mk
+$(STAGE_DIR)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
+$(STAGE_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/tapcell.tcl
+$(STAGE_DIR)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/pdn.tcl
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/guides.tcl $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_DIR)/3_2_place_iop.odb: $(FLOW_DIR)/pins.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/checks_global.tcl

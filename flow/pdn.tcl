@@ -28,8 +28,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 2.7 -offset 1.0
 # M8 straps are at the layer's maximum width of 2 um with the 1 um spacing that
-# width needs.
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 0.5
+# width needs. The offset is the first strap's centre above the core's edge, so
+# that strap ends on the edge and keeps the die clearance of a wide strap.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 3.5 -starts_with POWER
 
 # Three 2 um straps lie under each 16 um landing. VDD and VSS columns
 # alternate, so a strap of one net repeats every two columns. Strap offsets
