@@ -10,6 +10,7 @@ views-cases: $(VIEW_FILES) $(MACRO_LIBS)
 	@awk -f tests/cases/abstract_vdd_edge_stub.awk $(VIEW_LEF) > $(VIEW_CASES)/vdd_edge_stub.lef
 	@awk -f tests/cases/abstract_vss_strap_off_column.awk $(VIEW_LEF) > $(VIEW_CASES)/vss_strap_off_column.lef
 	@python3 tests/cases/gds_past_north.py $(VIEW_CASES)/past_north.gds $(TOP) $(VIEW_DIE)
+	@awk -f tests/cases/edges_strap_at_south_edge.awk $(FINAL_DEF) > $(VIEW_CASES)/strap_at_south_edge.def
 	@failed_as_expected=0; passed_wrongly=""; \
 	run_case() { \
 	  label=$$1; expected=$$2; shift 2; \
@@ -31,5 +32,7 @@ views-cases: $(VIEW_FILES) $(MACRO_LIBS)
 	  openroad -no_init -no_splash -exit views/check_views.tcl; \
 	run_case "GDS 23 nm past the north edge" "M5 (50/0) reaches 23 nm past the north edge" \
 	  $(VIEW_GDS_CHECK) $(VIEW_CASES)/past_north.gds; \
-	echo "views-cases: $$failed_as_expected of 3 bad views failed$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
+	run_case "M8 strap 40 nm above the south edge" "M8 shape at (.*, 0.040)" \
+	  $(VIEW_EDGE_CHECK) --def $(VIEW_CASES)/strap_at_south_edge.def; \
+	echo "views-cases: $$failed_as_expected of 4 bad views failed$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
 	test -z "$$passed_wrongly"

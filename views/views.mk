@@ -40,11 +40,18 @@ VIEW_CHECK_ENV = VIEW_LEFS="$(VIEW_LEFS)" VIEW_CHECK_LIBS="$(call view_libs,SS)"
 VIEW_GDS_CHECK = python3 views/check_gds.py --top $(TOP) --die $(VIEW_DIE) --abstract-cells $(MACROS) \
   --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
 
-layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.py $(VIEW_FLOW_CONFIG)
+# Half the widest spacing of each layer that can meet a neighbour: 1 um between
+# 2 um straps on M8 and M9, 40 nm on M1 to M7, and 108 nm between wells plus the
+# 23 nm by which the cells' own layers pass their outline.
+VIEW_EDGE_CHECK = python3 views/check_edges.py --lefs $(VIEW_LEFS) --cell-clearance 0.077 --clearance 0.02 \
+  --wide-clearance 0.5 --wide-layers M8 M9
+
+layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.py views/check_edges.py $(VIEW_FLOW_CONFIG)
 	@status=0; \
 	$(VIEW_CHECK_ENV) openroad -no_init -no_splash -exit views/check_views.tcl > $(VIEW_WORK)/check_views.log 2>&1 || status=1; \
 	grep '^views:' $(VIEW_WORK)/check_views.log || status=1; \
 	$(VIEW_GDS_CHECK) $(VIEW_GDS) || status=1; \
+	$(VIEW_EDGE_CHECK) --def $(FINAL_DEF) || status=1; \
 	ls -l $(VIEW_FILES) | awk '{ printf "views: %-28s %12d bytes\n", $$NF, $$5 }'; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory ir-report || status=1; \
