@@ -26,13 +26,17 @@ Core inset
 ~~~~~~~~~~
 
 No shape of the block may reach past its boundary, and a neighbour that keeps the same rule must be able to abut any edge.
-The widest spacing that the kit's rules ask between two shapes of one layer, for the wires that can reach an edge, is 1.0 um between the 2 um straps of M8 or M9 (M8.S.8, M9.S.8, where one edge is 1 um or longer).
-Each of two abutting blocks therefore keeps half of it, 0.5 um, from its edge.
-The cells' own layers reach up to 23 nm past their row, and wells need 108 nm between them (WELL.S.1), which the same inset covers.
+Each of two abutting blocks therefore keeps half of the widest spacing that the kit's rules ask between two shapes of one layer:
+
+* 0.5 um on M8 and M9, where two edges of which one is 1 um or longer need 1.0 um (M8.S.8, M9.S.8), which every 2 um strap has,
+* 20 nm on M1 to M7, whose widest spacing is 40 nm,
+* 77 nm for the cells' outlines, since wells need 108 nm between them (WELL.S.1) and the cells' own layers reach 23 nm past their outline.
+
 The core stands 0.54 um inside the die on every side, which is two rows and ten sites, so that rows, sites and the rails' alternation stay on the die's grid.
 The macros sit on the core's edges, 0.54 um or more from the die's.
-The grid's straps end at the core's edge, so every strap and rail keeps the inset.
-Only the signal pins touch the die edge, on M2 to M7, where the top connects to them.
+The M8 straps start with a ``VDD`` strap 3 um above the core's edge; the ``VSS`` strap below it in the pattern would have straddled the core's edge, 40 nm from the die.
+The signal pins touch the die edge, and signal wires may use the strip between the core and the die, keeping 20 nm off any edge where they have no pin.
+The views check all of this on the routed layout (``views/check_edges.py``).
 The utilization over the core is 54.9% (cells, taps and macros, own utilization check on the final layout), against 54.1% over the die.
 
 .. list-table::
@@ -93,7 +97,7 @@ The plan's third row needs a die at least 116 um tall.
      - 0.544 um at a 2.7 um pitch
    * - M8
      - horizontal
-     - 2 um, the widest legal strap
+     - 2 um, the widest legal strap, each net at a 6 um pitch
    * - M9
      - vertical
      - three 2 um straps with 4 um gaps under each bump column
@@ -110,16 +114,18 @@ With the core inset, the strap offsets count from the core's edge and are set so
 Clock tree
 ----------
 
-``clk`` enters on the west edge at y = 52 um. A BUFx24 beside the port drives the 117 um trunk on M5 to M7, at twice the width and spacing, to a BUFx12 at the tap in the corridor.
+``clk`` enters on the west edge at y = 52 um. A BUFx24 beside the port drives the 117 um trunk to a BUFx12 at the tap in the corridor.
+The trunk is wired on M5 to M7 at 0.12 um on M5 and 0.16 um on M6 and M7, the narrowest widths above the minimum in each layer's width table, and at twice the spacing.
 The gated trees are built first, and the free trees are balanced against the delay behind each gate, with buffers from BUFx4 to BUFx24.
 Clock nets route on M5 to M7.
 
 The SRAM clock pins stay on the register tree, but each SRAM has a clock buffer of its own beside its pin, fed from one or two levels above the leaf that the tree gave it and never from a tree's root net.
 The SRAMs ask for 50 ps of hold on every input, while their write registers give 35 to 54 ps of clock to QN, so the earlier edge saves most hold buffers on the SRAM inputs.
 Setup into the SRAMs keeps over half a period, and the read data leaves 218 ps after the clock.
-This is deliberate skew. Sign-off reads 27.0 ps of skew over all clock pins at SS, 15.1 ps at the port registers, and 29 ps of slew at the clock pins.
+This is deliberate skew. Sign-off reads 26.8 ps of skew over the registers at SS, 13.8 ps at the port registers, and 28 ps of slew at the clock pins.
 
-At SS the port registers see 281 to 296 ps of insertion (target 300 ps) and 15.2 ps of skew (target 30 ps), and the mean arrival that the port budgets count from is 267.5 ps (run "Closure on the frozen outline").
+At SS the port registers see 285.6 to 299.0 ps of insertion (target 300 ps) and 13.4 ps of skew (target 30 ps), and the mean arrival that the port budgets count from is 271.1 ps (run "Closure on the frozen outline").
+The tree below the tap has five or six levels, set by the latency behind the clock gates, so the insertion target holds with about 1 ps to spare.
 
 Scan
 ----
@@ -142,4 +148,4 @@ After detailed routing, an ECO stage reads the routed database, extracts it, and
 It repairs slew, capacitance, setup and hold where they miss, hold to 3 ps past the uncertainty, without moving the routed cells.
 New and resized cells are legalized with every other cell locked, and ``flow/eco_route.tcl`` takes the wires off every net whose cells changed, routes globally, and lets the detailed router keep the sound wires and route the rest.
 The stage writes ``5_4_eco.odb``, which takes the route stage's place for the finish. Where nothing misses it reports "no change" and the routed database goes on as it is.
-On the final layout it added one hold buffer in shift mode, where extraction read 5.3 ps less hold at FF than the placement estimate, and run again on its own result it reported no change (run "Closure on the frozen outline").
+On the final layout it added one hold buffer in shift mode, where extraction read -1.6 ps of hold slack at FF on an endpoint that the repair before routing had left at 10 ps on its estimate, and run again on its own result it reported no change (run "Closure on the frozen outline").

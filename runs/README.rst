@@ -142,7 +142,7 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,228
      - hold_repair.rst, outline_closure.rst
-   * - Closure on the frozen outline (SIGNOFF PASS)
+   * - closure, trial: SRAM buffers below the root buffer, stronger trunk and tree buffers (first inset layout)
      - sign-off
      - +46.3
      - 0
@@ -150,4 +150,31 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 75 edges, 1 track over the derated capacity
      - 0
      - 4,164
-     - outline_closure.rst, hold_repair.rst, ir_final.rst
+     - outline_closure.rst, hold_repair.rst
+   * - closure, trial: M8 pattern shifted 0.5 um off the south edge
+     - GDS
+     - +19.6 (ECO stage's extraction)
+     - 0
+     - +6.5 (shift, FF, ECO stage)
+     - not read
+     - 0
+     - not read
+     - outline_closure.rst (port registers at 322 ps)
+   * - closure, trials: tree slew aim 45 and 55 ps, skew bound 25 and 30 ps
+     - GDS
+     - +21.7 to +53.8 (ECO stage's extraction)
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - outline_closure.rst (port registers at 318 to 324 ps)
+   * - Closure on the frozen outline (SIGNOFF PASS)
+     - sign-off
+     - +47.2
+     - 0
+     - +3.5 (shift, FF)
+     - 28 edges, 1 track over the derated capacity
+     - 0
+     - 4,171
+     - outline_closure.rst, hold_repair.rst, ir_final.rst, views_final.rst

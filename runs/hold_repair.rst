@@ -1,7 +1,7 @@
 Hold repair by class
 ====================
 
-The routed layout of "Whole sign-off, clean checkout" held 1,818 hold buffers, about 6% of its cells.
+The routed layout of "Whole sign-off from a clean checkout" held 1,818 hold buffers, about 6% of its cells.
 We classed every hold buffer by the worst hold path through it, read on the routed database with its extracted parasitics at SS and FF (``flow/hold_classes.tcl`` for each mode, ``flow/hold_summary.py`` for the tables).
 A buffer on a functional path is classed by that path, one that only shift mode times by its shift path, and any path that ends on a scan flop's SI pin counts as a scan input.
 
@@ -93,8 +93,11 @@ Trials
    * - own SRAM buffers fed from just below the clock gate or tap
      - 615
      - rejected: the branch from the free tree's root slowed the port registers' clock to 310 ps at SS, over the 300 ps target
-   * - own SRAM buffers fed from below the root buffer, stronger trunk driver and tree buffers (kept)
+   * - own SRAM buffers fed from below the root buffer, stronger trunk driver and tree buffers
      - 343
+     - kept, then the M8 straps and the trunk's width changed (outline_closure.rst)
+   * - the final layout
+     - 290
      - "Closure on the frozen outline", below
 
 After
@@ -110,32 +113,32 @@ After
      - median slack at FF (ps)
      - endpoints
    * - scan input from the previous flop
-     - 55
-     - 4.4
-     - 0 / 55
-     - 29.2
+     - 51
+     - 4.0
+     - 0 / 51
+     - 28.4
      - SI pins
    * - functional, ``core_clk``
-     - 167
-     - 12.7
-     - 0 / 167
-     - 34.1
-     - 86 on SRAM inputs, 81 on register pins
+     - 114
+     - 8.9
+     - 0 / 114
+     - 31.1
+     - 62 on SRAM inputs, 52 on register pins
    * - functional, ``apb_clk``
-     - 55
-     - 4.3
-     - 0 / 55
-     - 15.6
+     - 56
+     - 4.4
+     - 0 / 56
+     - 15.7
      - register pins
    * - crossings in shift
-     - 66
+     - 69
      - 5.8
-     - 0 / 66
-     - 30.6
+     - 0 / 69
+     - 37.9
      - register pins
    * - total
-     - 343
-     - 27.2
+     - 290
+     - 23.2
      -
      -
      -
@@ -148,16 +151,16 @@ After
      - area (um2)
      - power on the workload window
      - hold slack, SS / FF (sign-off)
-   * - clean checkout (run "Whole sign-off, clean checkout")
+   * - clean checkout (run "Whole sign-off from a clean checkout")
      - 1,818
      - 150.6
      - 0.146 mW
      - +13.7 ps at FF (shift)
    * - final (run "Closure on the frozen outline")
-     - 343
-     - 27.2
-     - 0.052 mW
-     - +24.3 ps, +1.3 ps (shift, FF)
+     - 290
+     - 23.2
+     - 0.039 mW
+     - +16.2 ps, +3.5 ps (shift, FF)
 
 The power is each layout's sign-off power on the workload window, summed over its hold buffers (``hold_summary.py --power``); the earlier layout's comes from a sign-off run with ``--only power`` on its saved copy.
 The buffers that remain still show 15 to 34 ps of median slack at FF.

@@ -32,16 +32,16 @@ At TT in functional mode, with the routed layout's parasitics.
      - power at 1.25x (mW)
    * - clock network (tree and trunk buffers, clock gates, SRAM clock buffers)
      - 218
-     - 1.97
-     - 2.46
+     - 1.96
+     - 2.45
    * - registers (flops, scan flops, lockup latches)
      - 3,634
      - 4.35
      - 5.43
    * - combinational logic
-     - 25,478
-     - 6.30
-     - 7.87
+     - 25,567
+     - 6.29
+     - 7.86
    * - capture SRAMs ``u_capture.g_sram[0]`` to ``[7]``, each (estimate)
      - 8
      - 1.40
@@ -51,9 +51,9 @@ At TT in functional mode, with the routed layout's parasitics.
      - 2.20
      - 2.75
    * - total
-     - 29,340
-     - 28.21
-     - 35.26
+     - 29,429
+     - 28.19
+     - 35.24
 
 The SRAM figures are the specification's estimates for an access in every cycle, 15.6 mW together, or 55% of the total.
 
@@ -73,15 +73,15 @@ The grid is linear and its sources ideal, so the drop at 1.25 times is the drop 
      - margin to 3%
      - worst pin (um)
    * - ``VDD``
-     - 2.35 mV (0.336%)
-     - 2.94 mV (0.419%)
-     - 2.58 points (18.1 mV)
+     - 2.32 mV (0.331%)
+     - 2.90 mV (0.414%)
+     - 2.59 points (18.1 mV)
      - ``clkbuf_1_0_0__04665_`` at (79.38, 62.37)
    * - ``VSS``
-     - 2.09 mV (0.298%)
-     - 2.61 mV (0.373%)
+     - 2.08 mV (0.297%)
+     - 2.60 mV (0.372%)
      - 2.63 points (18.4 mV)
-     - ``clkbuf_leaf_0__04660_`` at (6.48, 88.56)
+     - ``clock_trunk_0`` at (4.91, 51.84)
 
 The own ir-peak check, which solves the same grid in its own way with the run's instance power, read 0.47% on ``VDD`` and 0.41% on ``VSS`` at 1.25 times.
 The drop in the bumps and the package is not included, so the chip must budget its own share on top.
@@ -137,7 +137,7 @@ The vectorless figure overstates the block for three reasons:
 * the PLL and LMS work at the decimated rate, one sample in eight, and their registers sit behind clock gates whose enables the estimate does not follow once the tree is built (the first routed layout gave the PLL's 679 flops the full clock rate),
 * the coefficient and control registers hold still for most of the window.
 
-Chip integration should budget the workload figure, 28.2 mW at 1x and 35.3 mW at 1.25 times, of which the SRAMs' 15.6 mW is the specification's estimate, and take the grid's margin (2.6 points against 3%) as the room for activity above the workload.
+Chip integration should budget the workload figure, 28.2 mW at 1x and 35.2 mW at 1.25 times, of which the SRAMs' 15.6 mW is the specification's estimate, and take the grid's margin (2.6 points against 3%) as the room for activity above the workload.
 The vectorless figure is no operating point of the block, only a bound that the grid was sized against.
 
 What went unchecked

@@ -3,16 +3,16 @@ ale_top,bench_latency_cycles,12
 ale_top,bench_peak_end_ns,8582.94
 ale_top,bench_peak_start_ns,6182.94
 ale_top,bench_samples_per_cycle,4
-ale_top,cell_area_um2,4164.43
+ale_top,cell_area_um2,4170.74
 ale_top,core_area_um2,23561.7
 ale_top,die_area_um2,23914.8
 ale_top,excepted_endpoints,664
 ale_top,exceptions,10
-ale_top,hold_slack_ns,0.001284
+ale_top,hold_slack_ns,0.003477
 ale_top,max_delays_ns,1.17647
 ale_top,period_ns,1.17647
-ale_top,power_mw,28.2086
-ale_top,setup_slack_ns,0.046273
+ale_top,power_mw,28.1928
+ale_top,setup_slack_ns,0.047188
 ale_top,synth_cells,26483
 ale_top,timed_endpoints,16474
-ale_top,wire_length_um,246605
+ale_top,wire_length_um,246764
