@@ -3,8 +3,11 @@ Integration notes
 
 Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``, placed once per ADC channel.
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
-The top feeds it from flip-chip bumps that land on its M9 straps, and clocks, resets and budgets at its ports are as given below.
-Timing figures come from the runs "First routed layout" and "First whole sign-off run", and positions from the abstract.
+The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
+
+Layout, timing and power figures come from the run "Closure on the frozen outline", which ended in SIGNOFF PASS.
+The views, the comparison of the timing models with the flat block and the IR report come from the run "Hand-off views of the final layout", and positions from its abstract.
+A few figures were read from the same layout or views with scripts of our own, and each says so where it is given.
 
 Views
 -----
@@ -24,10 +27,10 @@ The steps and the tools behind them are listed in the note "Tools".
      - the merged GDS of the routed layout, copied
    * - abstract
      - ``ale_top.lef``
-     - ``write_abstract_lef`` on the routed DEF, every layer in use closed over the die
+     - ``write_abstract_lef`` on the routed DEF, every layer closed over the die, supply pins written again as the M9 straps alone
    * - netlist
      - ``ale_top.v``
-     - the routed netlist, logic cells only (no taps, fill or decaps)
+     - the routed netlist, logic cells and macros only (no taps, fill or decaps)
    * - parasitics
      - ``ale_top_SS.spef``, ``ale_top_TT.spef``, ``ale_top_FF.spef``
      - ``extract_parasitics`` with the platform's extraction rules and via resistances
@@ -40,106 +43,190 @@ The steps and the tools behind them are listed in the note "Tools".
    * - scan definition
      - ``ale_top_scan_chains.txt``
      - chain, position, kind, instance and clock of every scan element, from the layout flow
+   * - IR report
+     - ``ale_top_ir_report.rst``, ``ale_top_ir_map.png``
+     - power by group and static drop at 1.25 times the peak workload, from the sign-off output
 
 The target ends with a sanity read, and fails if a view is missing or cannot be read.
 OpenROAD reads the netlist, every SPEF against it, both SDC files, the abstract and the three models, and the pins of netlist, abstract and models must agree in name and direction (219 signal pins).
-KLayout checks that the GDS has the one top cell ``ale_top`` and covers the die.
+It also holds the abstract's supply pins to the bump array of the flow settings.
+KLayout checks that the GDS has the one top cell ``ale_top`` and that its extent is exactly the die.
+``views/check_edges.py`` holds the routed DEF to the clearances at the die edge given in section "Outline, keep-outs and clearances" below.
+The target then times a top with the models against the flat block (section "Timing models" below) and writes the IR report.
 
 Some points are not obvious from the files:
 
 * The platform's rules hold one extraction model, so the three SPEF files carry the same resistance and capacitance. The corners differ only in their cell libraries.
+* The router's extraction, which writes these SPEF files, reads more capacitance than the OpenROAD extraction that sign-off uses with the same rules (42.7 against 38.9 pF over all nets of the final layout, summed from the SPEF files with a script of our own). Timing with these SPEF files is therefore a little pessimistic.
 * The timing models are written in functional mode with ``scan_en`` and ``test_mode`` left free, so that the scan ports have arcs too. They are written from a copy of the SDC without ``set_driving_cell``, because the model would otherwise count the driver into every arc.
 * The SRAM macros have a typical view only, which serves at every corner, so paths through them are estimates.
-* The router's extraction reads more capacitance than OpenROAD's with the same rules, which sign-off uses (45.1 against 41.3 pF over all nets of one layout). Timing with these SPEF files is therefore a little pessimistic.
-* The port budgets in the SDC refer to the register nearest the mean clock arrival. The written SDC names that register, chosen at the slow corner, and reads without the sign-off helper.
+* The port budgets in the SDC refer to the register nearest the mean clock arrival of the port registers. The written SDC names that register, chosen at the slow corner (``u_lms.wb_set[25]`` for ``core_clk``, ``u_apb.apb_prdata[5]`` for ``apb_clk``), and reads without the sign-off command's own SDC procedures.
 * The GDS holds ``fakeram_256x64`` and ``fakeram7_64x256`` as empty cells, because the kit ships no layout for them. Chip assembly must merge the memories' layouts or treat them as abstracts in DRC and LVS, as the block's own sign-off does.
 
-Outline and pins
-----------------
+Outline, keep-outs and clearances
+---------------------------------
 
 The outline is 218.70 x 109.35 um, wide east to west, with its origin at the lower left, and the block is placed ``R0``.
-Wires and vias of the edge rails reach up to 23 nm past the north and south edges, so a neighbour must not abut those edges.
-The abstract closes M1 to M9 over the whole die, so no top-level wire may cross the block.
+The core, and with it every row, cell and macro, stands 0.54 um inside the die on every side.
+No shape reaches past the die. The GDS check reads an extent of 218.700 x 109.350 um with no layer past the die (run "Closure on the frozen outline").
 
-Every signal pin is a 0.024 x 0.084 um rectangle at the die edge.
+The abstract obstructs M1 to M9 over the whole die, so no top-level wire may cross the block.
+The top reaches the block only at the signal pins on its edges and at the M9 supply straps through the bumps.
+
+Each edge keeps half of the widest spacing that the kit asks between two shapes of one layer:
+
+* cell outlines 0.077 um,
+* wires on M1 to M7 0.02 um,
+* M8 and M9 0.5 um, since 2 um straps need 1.0 um.
+
+The inset and these clearances are derived in the note "Physical design", section "Core inset".
+Only the signal pins touch the edge, and a signal wire comes closer than 0.02 um only where its net has a pin.
+The M8 straps start with a ``VDD`` strap 3 um above the core's edge, so that no ``VSS`` strap straddles the south edge of the core.
+
+We read the shape nearest to each edge from the final DEF with a script of our own:
+
+.. list-table:: Nearest shapes to the die edge, final layout of "Closure on the frozen outline"
+   :header-rows: 1
+
+   * - shapes
+     - west
+     - south
+     - east
+     - north
+   * - cells and rows
+     - 0.540 um
+     - 0.540 um
+     - 0.540 um
+     - 0.540 um
+   * - SRAM macros
+     - 9.774 um
+     - 0.576 um
+     - 0.540 um
+     - 0.582 um
+   * - supply grid, M1 to M6
+     - 0.540 um
+     - 0.517 um
+     - 0.528 um
+     - 0.517 um
+   * - supply grid, M7 to M9
+     - 1.268 um
+     - 0.531 um
+     - 0.888 um
+     - 0.531 um
+   * - signal pins (M4 west and east, M5 north and south)
+     - 0
+     - 0
+     - 0
+     - 0
+
+The nearest supply shapes are the ends of the M5 straps, 0.517 um from the south and north edges, and the nearest M8 and M9 shapes are the ends of the M9 straps, 0.531 um from the same edges.
+Signal wires also run in the strip between the core and the die, as they must to reach the pins, and we counted 31 nets without a pin that pass through it on M2 to M6.
+
+The views check ``views/check_edges.py`` fails on any shape that comes closer than these clearances.
+On the final layout it reads (run "Hand-off views of the final layout"):
+
+.. code-block:: text
+
+   views: edges PASS, 92342 cells, 246053 supply shapes and 900090 signal route points held off the die edge by 0.077 um (cells), 0.02 um (wires) and 0.5 um (M8 M9), signal wires closer only where their net has a pin
+
+All four edges can therefore be abutted by a neighbour that keeps the same clearances.
+
+Signal pins
+-----------
+
+Every signal pin is a rectangle 0.024 um wide along its edge and 0.084 um deep, at the die edge.
+Positions are pin centres along the edge, from the abstract.
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
-     - edge
+   * - edge
      - layer
+     - ports
+     - pins
      - position (um)
-   * - ``clk``, ``rst_n``
-     - west
+   * - west
      - M4
-     - y = 52.14, 58.00
-   * - ``smp_valid``, ``smp_trig``, ``smp_data[47:0]``
-     - west
+     - ``clk``
+     - 1
+     - y = 52.044
+   * - west
      - M4
-     - y = 41.3 to 79.3
-   * - ``cor_valid``, ``cor_data[63:0]``
-     - east
+     - ``rst_n``
+     - 1
+     - y = 57.996
+   * - west
      - M4
-     - y = 2.0 to 61.0
-   * - ``pclk``, ``presetn``, ``apb_*`` (84 pins in all)
-     - north
+     - ``smp_data[47:0]``, ``smp_valid``, ``smp_trig``
+     - 50
+     - y = 31.596 to 81.612
+   * - east
+     - M4
+     - ``cor_data[63:0]``, ``cor_valid``
+     - 65
+     - y = 2.028 to 59.916
+   * - north
      - M5
-     - x = 0.8 to 107.0
-   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - south
+     - ``pclk``
+     - 1
+     - x = 99.852
+   * - north
      - M5
-     - x = 107.2 to 165.8
+     - ``presetn``
+     - 1
+     - x = 97.452
+   * - north
+     - M5
+     - ``apb_*`` (82 pins)
+     - 82
+     - x = 2.028 to 106.956
+   * - south
+     - M5
+     - ``scan_en``, ``test_mode``
+     - 2
+     - x = 107.628, 108.108
+   * - south
+     - M5
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+     - x = 107.052 to 173.388
 
-Supply
-------
+That is 52 pins on the west edge, 65 on the east, 84 on the north and 18 on the south.
+``apb_penable`` and ``apb_paddr[1:0]`` have a pin but no load inside the block, since the slave ignores the two lowest address bits and completes a transfer without PENABLE.
 
-``VDD`` and ``VSS`` enter only from bumps on a 50 um pitch with 16 um landings.
-The array is centred on the outline, which gives five columns and two rows, alternating from the west with ``VDD``.
-Under each column the block has a bundle of five 2 um M9 straps with 1 um gaps, over the full height.
-The bundles are centred 1 um west of the bump centres, so each lies inside its landing.
+Supply pins and bumps
+---------------------
 
-.. list-table::
+``VDD`` and ``VSS`` enter only from flip-chip bumps on a 50 um pitch with 16 um landings.
+The array is centred on the outline, which gives five columns and two rows, alternating from the west with ``VDD``, so ``VDD`` has six bumps and ``VSS`` four.
+Under each column the block has three 2 um M9 straps with 4 um gaps, 14 um from the first strap's west edge to the last one's east edge, which lies inside the landing.
+
+The abstract gives each supply pin as these M9 straps alone (``USE POWER`` and ``USE GROUND``), and no other feed point.
+The views check fails if a supply pin has a shape on another layer or off its bump columns.
+
+.. list-table:: Supply pins in the abstract of "Hand-off views of the final layout"
    :header-rows: 1
 
    * - net
      - bump centres x (um)
-     - M9 bundles x (um)
+     - M9 straps x (um)
+     - M9 straps y (um)
    * - ``VDD``
      - 9.35, 109.35, 209.35
-     - 1.35 to 15.35, 101.35 to 115.35, 201.35 to 215.35
+     - 1.35 to 3.35, 7.35 to 9.35, 13.35 to 15.35, and the same 100 and 200 um east
+     - 0.531 to 108.819
    * - ``VSS``
      - 59.35, 159.35
-     - 51.35 to 65.35, 151.35 to 165.35
+     - 51.35 to 53.35, 57.35 to 59.35, 63.35 to 65.35, and the same 100 um east
+     - 0.531 to 108.819
 
-Both rows lie at y = 29.675 and 79.675 um. Sign-off feeds each strap at three points, at the row and 6 um either side.
+Both bump rows lie at y = 29.675 and 79.675 um.
+Sign-off feeds each strap at three points, at the bump row and 6 um either side, which gives 54 points on ``VDD`` and 36 on ``VSS``.
 Below M9 the grid has horizontal M8 of 2 um on a 6 um pitch, vertical M7 and horizontal M6 of 0.544 um on 2.7 um, vertical M5 of 0.12 um on 1.08 um, and the M1 and M2 followpin rails.
-The supply pins also show short stubs on M1, M2, M5, M6 and M8 at the die edges. These are ends of the block's own grid, not feed points.
+The top must place no bump elsewhere over the block, and must connect no supply at the die edges.
 
-The grid was sized on the trial placement, in the run "IR sizing of the power grid", for 1.25 times the peak workload.
-The SRAM figures are the specification's estimates, because the SRAM views carry no power.
-The logic figure rests on an assumed input activity of 0.5, since the workload run has not yet given one.
-
-.. list-table::
-   :header-rows: 1
-
-   * - load
-     - power at 1x
-   * - logic, TT 0.7 V
-     - 72.3 mW
-   * - eight capture SRAMs at 1.4 mW each (estimate)
-     - 11.2 mW
-   * - two coefficient SRAMs at 2.2 mW each (estimate)
-     - 4.4 mW
-   * - total
-     - 87.9 mW
-
-At 1.25 times that load the worst static drop is 2.45% on ``VDD`` and 2.15% on ``VSS``, against the specification's 3%.
-On the routed layout, the workload's peak window gives 28.85 mW at TT (13.25 mW of logic and the 15.60 mW of SRAM estimates), and the drop is 0.32% in sign-off at 1x and 0.46% (``VSS``) at 1.25 times (run "Whole sign-off from a clean checkout").
-The drop in the bumps and package comes on top, so the chip must budget its own share below the block's.
-
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -148,104 +235,430 @@ Clocks and resets
      - port
      - period, func
      - period, shift
-     - mean register arrival SS / TT / FF
+     - source
    * - ``core_clk``
      - ``clk``
      - 1176.47 ps
      - 10 ns
-     - 310 / 231 / 186 ps
+     - divided ADC sample clock
    * - ``apb_clk``
      - ``pclk``
      - 10 ns
      - 10 ns
-     - in the timing models
+     - system clock
 
-``core_clk`` has 25.4 ps of skew and 23 ps of slew at its register pins, and the port registers lie within 8.6 ps of the mean.
-The two clocks are asynchronous in functional mode. In shift both come from one tester clock at 100 MHz.
-The SRAM clock pins hang on the register tree, so the block has no separate macro clock.
+The two clocks are asynchronous in functional mode. In shift both come from one tester source at 100 MHz.
+The SRAM clock pins hang on the register tree through buffers of their own, so the block has no separate macro clock.
 
-Both resets are active low and asynchronous at the pins. Each passes a two-flop reset synchronizer in its own domain, and the SDC bounds the path from the pin to the first stage by one core period.
+The arrivals below count from the clock edge at the block's clock pin.
+Sign-off gives the mean arrival at the port registers, to which the port budgets refer, the largest distance of a port register from that mean, and the arrival of every register.
+The project's port-clock script gives the late arrival, with the 5% derate, of the 115 registers at the west and east data ports.
+``make signoff`` runs it at SS and FF, and we ran it once more at TT on the same layout and parasitics for this note.
+
+.. list-table:: Clock arrival at the registers, run "Closure on the frozen outline" (ps)
+   :header-rows: 1
+
+   * - clock, figure
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``, mean arrival at the 130 port registers
+     - 271.1
+     - 205.3
+     - 168.6
+   * - ``core_clk``, largest distance of a port register from the mean
+     - 13.8
+     - 9.4
+     - 11.8
+   * - ``core_clk``, west and east port registers, late arrival (port-clock script)
+     - 285.6 to 299.0
+     - 215.2 to 228.2
+     - 174.2 to 188.3
+   * - ``core_clk``, skew among those port registers
+     - 13.4
+     - 13.0
+     - 14.1
+   * - ``core_clk``, all 3,544 register clock pins
+     - 263.9 to 290.8
+     - 198.0 to 218.7
+     - 161.3 to 180.4
+   * - ``core_clk``, skew among all registers
+     - 26.8
+     - 20.7
+     - 19.2
+   * - ``apb_clk``, mean arrival at the 80 port registers
+     - 135.0
+     - 97.2
+     - 76.7
+   * - ``apb_clk``, largest distance of a port register from the mean
+     - 3.9
+     - 3.8
+     - 4.1
+   * - ``apb_clk``, all 90 register clock pins
+     - 131.2 to 137.3
+     - 94.3 to 101.3
+     - 74.3 to 81.0
+
+The specification's targets for the port registers are 300 ps of insertion and 30 ps of skew, which the block meets at every corner, with 1.0 ps of insertion to spare at SS.
+The worst slew at a clock pin is 27.9 ps at TT. The SDC sets no limit on clock-path slew.
+Both modes give the same arrivals, since shift changes only the periods and the case analysis on the test ports.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins.
+Each passes a two-flop reset synchronizer in its own domain, so assertion and release both take effect on a clock edge of that domain.
+Both clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
 
    * - reset
-     - minimum low time
      - domain
+     - first stage
+     - minimum low time
+     - SDC bound, pin to first stage
+     - slack at SS
    * - ``rst_n``
+     - ``core_clk``
+     - ``u_core_rst.stage1_n``
      - 45 ns
-     - core
+     - 1176.47 ps, clock latency ignored
+     - 834.1 ps
    * - ``presetn``
+     - ``apb_clk``
+     - ``u_apb_rst.stage1_n``
      - 45 ns
-     - APB
+     - 1176.47 ps, clock latency ignored
+     - 986.3 ps
 
-Both clocks must run while either reset is low. What each reset clears is given in "Interface", section "Resets".
+The minimum lengths cover the synchronizers and the handshake between the clocks that each reset must clear, as derived in the "Ponderosa-ALE specification", section "Minimum reset lengths".
+The testbench applies each reset at exactly that length, alone and together.
+A shorter pulse may be missed, or may leave the handshake between the clocks half cleared.
+The resets have no hold check, since they have no phase relation to either clock.
+What each reset clears, and what the ports do during and after it, is given in the note "Interface", section "Resets".
 
 Port budgets
 ------------
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
-Delays count from the clock edge at the block's registers (the mean arrival above), so the top's registers on these paths must be clocked at that arrival.
+Delays count from the clock edge at the block's reference register, which is clocked at the mean arrival above.
+The top's registers on these paths must therefore be clocked at that arrival for the budgets to hold as given.
 
-.. list-table::
+.. list-table:: Budgets by mode
    :header-rows: 1
 
    * - ports
-     - mode
      - clock
-     - input delay max / min
-     - output delay max / min
+     - func, input delay max / min
+     - func, output delay max / min
+     - shift, max / min
    * - ``smp_*``
-     - func
      - ``core_clk``
      - 530 / 0 ps
      -
+     - 4 / 0 ns
    * - ``cor_*``
-     - func
      - ``core_clk``
      -
      - 590 / 0 ps
-   * - ``apb_*``
-     - func
+     - 4 / 0 ns
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
      - ``apb_clk``
      - 4 / 0 ns
+     -
      - 4 / 0 ns
-   * - ``scan_*``, ``test_mode``
-     - func
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - ``apb_clk``
+     -
+     - 4 / 0 ns
+     - 4 / 0 ns
+   * - ``scan_in``, ``scan_en``, ``test_mode``
      - ``core_clk``
      - 530 / 0 ps
+     -
+     - 4 / 0 ns
+   * - ``scan_out``
+     - ``core_clk``
+     -
      - 590 / 0 ps
-   * - every port but the resets
-     - shift
-     - ``core_clk`` or ``apb_clk``
      - 4 / 0 ns
-     - 4 / 0 ns
+   * - ``rst_n``, ``presetn``
+     - none
+     - bound of 1176.47 ps
+     -
+     - bound of 1176.47 ps
 
-The block meets these with 36.7 ps of setup slack (func, SS) and 2.3 ps of hold slack (shift, FF).
+In functional mode sign-off holds ``scan_en`` and ``test_mode`` at 0, so their budget matters only where the top leaves them free.
+Every chain starts and ends on a ``core_clk`` register, so the scan ports are budgeted against that clock.
+
+.. list-table:: Tightest port paths in sign-off, run "Closure on the frozen outline"
+   :header-rows: 1
+
+   * - ports
+     - setup slack, func, SS
+     - hold slack, FF
+   * - ``smp_*``
+     - +372.6 ps (``smp_data[22]``)
+     - +4.8 ps (``smp_data[3]``)
+   * - ``cor_*``
+     - +216.0 ps (``cor_data[8]``)
+     - +60.4 ps (``cor_data[49]``)
+   * - APB inputs
+     - +5502.5 ps (``apb_paddr[6]``)
+     - +7.5 ps (``apb_pwdata[8]``)
+   * - APB outputs
+     - +5742.4 ps (``apb_prdata[18]``)
+     - +62.6 ps (``apb_prdata[9]``)
+   * - ``scan_in``
+     - +325.4 ps (``scan_in[2]``)
+     - +13.8 ps (``scan_in[4]``)
+   * - ``scan_out``
+     - +198.6 ps (``scan_out[1]``)
+     - +76.5 ps (``scan_out[4]``)
+
+Hold is the same in both modes, since the minimum budgets are. In shift every port but the two resets keeps more than 5.5 ns of setup slack at SS.
+The smallest margin at a port is hold on ``smp_data[3]`` at FF, so the minimum input delay of 0 on the sample bus leaves the top only 4.8 ps to spare.
+Inside the block the worst setup slack is +47.2 ps (func, SS) and the worst hold slack +3.5 ps (shift, FF).
 Between the two clocks and from the resets there is no hold check.
+
+Timing models
+-------------
+
+``make views`` ends by timing a top that holds ``ale_top`` as one Liberty cell, with the abstract for its outline and no netlist inside.
+Every pin of the abstract is wired to a top port of the same name.
+The top is timed at SS and FF in both modes and compared port by port with the flat routed block under its own SDC and SPEF.
+``make model-check`` runs the comparison alone, and ``make model-check-case`` runs it on a slow model with two faults put in (one input stripped of its arcs, one output made a tenth slower), which it must fail.
+
+Each figure is a time at the port, counted from the clock edge at the clock pin:
+
+* setup and hold, the latest and the earliest arrival that an input accepts,
+* clock-to-output, the latest and the earliest arrival that an output gives.
+
+These do not depend on the port budgets, so the top and the block are compared on the same terms even where their budgets refer to different registers.
+A figure may differ by 2% of its clock period or 5 ps, whichever is larger, which is 23.5 ps on ``core_clk`` in functional mode and 200 ps on every other clock and in shift.
+A connected port without an arc fails.
+
+Both sides are set up as the models were written.
+Functional mode leaves ``scan_en`` and ``test_mode`` free, so the scan ports are compared in both modes, and no input has a driving cell.
+The top takes the block's written SDC of each mode, with every port delay moved from the block's reference register to the clock pin by the model's own insertion.
+The bounds that ignore clock latency are cut as given below, and the check fails where one comes out looser than the block's by more than the limit.
+
+.. list-table:: Largest difference between top and block, run "Hand-off views of the final layout"
+   :header-rows: 1
+
+   * - corner, mode
+     - setup
+     - hold
+     - clock-to-output max
+     - clock-to-output min
+     - limit on ``core_clk``
+   * - SS, func
+     - 0.02 ps
+     - 0.00 ps
+     - 0.57 ps
+     - 0.45 ps
+     - 23.5 ps
+   * - SS, shift
+     - 0.02 ps
+     - 0.00 ps
+     - 0.57 ps
+     - 0.45 ps
+     - 200 ps
+   * - FF, func
+     - 0.04 ps
+     - 0.01 ps
+     - 0.33 ps
+     - 0.23 ps
+     - 23.5 ps
+   * - FF, shift
+     - 0.04 ps
+     - 0.01 ps
+     - 0.33 ps
+     - 0.23 ps
+     - 200 ps
+
+In functional mode 424 figures on 214 ports agree.
+In shift 420 figures on 212 ports agree, because ``scan_en`` and ``test_mode`` are held at 1 there and neither side times them.
+The models are written in functional mode only, but every shift figure matches as well, since the scan paths are in the models and shift changes the periods, the budgets and the two test ports, not the paths.
+``apb_penable`` and ``apb_paddr[1:0]`` have no arc in the models and no load in the netlist, so they need no budget at the top.
+We repeated the SS functional comparison on these views with OpenROAD's timer on both sides, and the 424 figures agreed within 0.55 ps.
+
+The models' clock tree arcs give the insertion at zero input transition.
+The top's registers on the port paths must be clocked at this arrival for the port budgets to hold.
+
+.. list-table:: Clock insertion in the models of "Hand-off views of the final layout", early / late
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 199.1 / 280.4 ps
+     - 152.5 / 208.8 ps
+     - 126.4 / 173.8 ps
+   * - ``apb_clk``
+     - 114.6 / 127.8 ps
+     - 84.1 / 94.4 ps
+     - 67.3 / 76.4 ps
+
+What the top must give
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models' clock-to-output arcs are written without the block's 5% OCV derate, while their setup and hold arcs include it.
+The top must therefore derate the ``ale_top`` cell like any other cell, and must not exempt it.
+We timed the top on these views without the derate, with a script of our own, and the latest clock-to-output came out 30.2 ps early and the earliest 28.2 ps late at SS.
+
+.. code-block:: tcl
+
+   set_timing_derate -early 0.95
+   set_timing_derate -late 1.05
+
+The models cannot carry the reset paths.
+The block bounds ``rst_n`` and ``presetn`` to their first synchronizer stage by one core period, ignoring clock latency, and has no hold check on them.
+Each model turns the pin into an ordinary setup check against its clock, with the capture insertion already subtracted, and keeps neither exception.
+Carried unchanged to the top, the block's bound allowed 248 ps more on ``rst_n`` and 116 ps more on ``presetn`` at SS than the block itself.
+The top must cut each bound by the late insertion of its capture clock in the SS model (280.4 ps for ``core_clk``, 127.8 ps for ``apb_clk``), rounded down, which also covers the faster corners.
+The instance name ``u_ale`` below stands for the top's own.
+
+.. code-block:: tcl
+
+   set_max_delay 896 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 1048 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
+
+With these bounds the top's limit at SS was tighter than the block's by 32.3 ps on ``rst_n`` and 11.9 ps on ``presetn``.
+At FF the check cut the bounds by the FF model's insertion and was still tighter by 27.0 and 5.7 ps, so the SS values above are tighter again at FF.
+
+The models cannot carry the asynchronous crossings either, but they need nothing in their place.
+Every crossing between ``core_clk`` and ``apb_clk`` lies inside the block and is signed off there, so the models have no arc between the two clocks.
+Only ``scan_en`` and ``test_mode`` reach registers of both clocks.
+In functional mode the top holds both at 0, as the block's own SDC does, and their checks disappear.
+
+.. code-block:: tcl
+
+   set_case_analysis 0 [get_pins {u_ale/scan_en u_ale/test_mode}]
+
+The constants do not reach inside the model, which holds the arcs for both values of the two ports.
+The scan ports therefore keep their arcs in functional timing at the top, which can only be pessimistic.
+
+Where the top leaves them free, for example to repair hold on its own scan enable tree, their paths into ``apb_clk`` registers are crossings.
+Their bound must then be cut by the late APB insertion at SS, for the same reason as the resets.
+Carried unchanged, the block's bound allowed 112 ps more on ``scan_en`` and 20 ps more on ``test_mode`` at SS.
+
+.. code-block:: tcl
+
+   set_max_delay 1048 -ignore_clock_latency -from [get_clocks core_clk] \
+     -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
+   set_false_path -hold -from [get_clocks core_clk] \
+     -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
+
+With this bound the check read the top tighter than the block by 15.8 ps on ``scan_en`` and 107.4 ps on ``test_mode`` at SS.
+Each other port is checked against one clock only, so the top must drive the APB ports from ``apb_clk`` logic and every other port from ``core_clk`` logic.
+In shift both clocks come from one tester source, and the reset lines above are the only exceptions needed.
+
+Power
+-----
+
+Sign-off takes the power at TT in functional mode, with the routed parasitics, over the peak window of the testbench's workload run.
+The window lasts 2,040 core cycles from the capture trigger (6,182.94 to 8,582.94 ns).
+In it a full-scale two-tone input is valid in every cycle and written by the capture, the PLL is locked and tracking, the LMS adapts (4 updates), and a coefficient-set swap is made.
+The activity comes from a simulation without cell delays, so glitch power is left out.
+The SRAM figures are the specification's estimates for an access in every cycle (1.4 mW for each 256x64 and 2.2 mW for each 64x256), because the SRAM views carry no power.
+
+For comparison we took the vectorless estimate on the same layout with a script of our own, with every data input toggling in half the cycles and the timer carrying that activity through the logic.
+The grid was sized against this kind of load. The vectorless column uses the timer's own grouping, which is close to sign-off's.
+
+.. list-table:: Power at TT on the final layout of "Closure on the frozen outline" (mW)
+   :header-rows: 1
+
+   * - load
+     - workload window, 1x
+     - workload window, 1.25x
+     - vectorless estimate, 1x
+   * - clock network
+     - 1.96
+     - 2.45
+     - 2.39
+   * - registers
+     - 4.34
+     - 5.43
+     - 12.2
+   * - combinational logic
+     - 6.29
+     - 7.86
+     - 88.1
+   * - ten SRAMs (estimate)
+     - 15.60
+     - 19.50
+     - 15.60
+   * - total
+     - 28.19
+     - 35.24
+     - 118.3
+
+Leakage is 0.03 mW of the workload's figure.
+The layout of the run "Whole sign-off from a clean checkout" gave 28.85 mW on the same window.
+
+The static drop at 1.25 times the workload's power is 0.41% on ``VDD`` and 0.37% on ``VSS``, against the specification's 3% (IR report of "Hand-off views of the final layout", from sign-off's 0.33% and 0.30% at 1x).
+The project's ir-peak script, which solves the same grid in its own way, reads 0.47% and 0.41%.
+We ran the same script on the vectorless load, and at 1.25 times that load it reads 2.57% on ``VDD`` and 3.03% on ``VSS`` (2.06% and 2.42% at 1x).
+The worst ``VSS`` pin lies near the north-west corner, at (7.83, 92.88) um.
+The specification's 3% applies to the peak workload, which the grid meets with a wide margin, but on this pessimistic load ``VSS`` ends 0.03 points over it.
+The drop in the bumps and the package comes on top of these figures, so the chip's own share must fit in what its budget leaves.
+
+Which figure to budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The vectorless estimate gave 72.3 mW of logic power on the trial placement ("IR sizing of the power grid"), 85 to 106 mW on the first routed layouts ("IR drop on the final layout", section "Vectorless power and the workload's") and 102.7 mW on the final one, against 12.6 mW in the workload window.
+The gap does not come from the activity of the sample inputs.
+In the workload the sample bits toggle in 44 to 59% of the cycles, and the top bit of each lane in 25 to 30%, close to the half that the estimate assumes.
+It comes from the way the estimate carries that activity through the logic:
+
+* The timer treats the toggles at a gate's inputs as independent and adds them up, each weighted by how often that input decides the output. Through the datapath's multipliers and adder trees this gives the gate outputs 4.4 transitions per cycle on average, and 18,571 of the 29,387 outputs more than one. In the workload's simulation no net changes more than once a cycle, and the average is 0.24. This is the 88.1 against 6.3 mW of combinational power.
+* The estimate gives the registers 0.9 transitions per cycle on average, against 0.21 in the workload. The coefficient store, the register file and the converter hold still for nearly the whole window, the LMS registers change at 0.05 per cycle, and the PLL, which steps every second cycle, at 0.21.
+* The estimate clocks nearly every branch at the full rate, while in the workload the gated branches of the capture, the PLL, the LMS and its converter, the loader and the APB side are often closed (1.45 against 1.78 transitions per cycle on the clock nets).
+
+We read the per-net figures from the timer's vectorless activity and from sign-off's activity of the workload, on the final layout, with a script of our own.
+
+Chip integration should budget the workload figure for the supply, the package, the thermal design and the chip's share of the static drop: 28.2 mW at TT, or 35.2 mW with the specification's factor of 1.25.
+It is the specification's peak workload, in which every unit works at once.
+The factor of 1.25 should be kept, because glitch power and the SRAMs' real power are not in the figure, and the SRAM estimates are 55% of it.
+The vectorless 118.3 mW is no operating point of the block, since it rests on toggle rates that no net reaches.
+It serves only as a pessimistic bound, for example to check a supply path that several blocks use for the worst case, with the block's own drop on that load as given above.
 
 Scan and test
 -------------
 
-* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 453 to 454 flops each in the layout that these views come from.
+* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 3,628 flops in all. Chains 0 to 3 hold 454 flops and chains 4 to 7 hold 453, in the layout of "Closure on the frozen outline".
 * The scan flops (``SDFHx1``) have only an inverting output, so the data inverts at every flop. The scan definition gives each element's position.
-* Every chain starts and ends on a ``core_clk`` flop. The ``apb_clk`` flops sit in one chain between two ``DLLx1`` lockup latches.
-* The reset synchronizer flops are not in any chain.
+* Every chain starts and ends on a ``core_clk`` flop that the reset makes constant. The 87 ``apb_clk`` flops sit in chain 2 between two ``DLLx1`` lockup latches, ``scan_lockup_0`` at position 183 and ``scan_lockup_1`` at position 271, so chain 2 has 456 elements.
+* The four reset synchronizer flops are not in any chain.
 * ``test_mode`` must be 1 in every test mode and is static. It opens every clock gate. ``scan_en`` selects shift.
+* In shift both clocks run at 100 MHz from one tester source, and the crossings between them are timed.
+
+The project's scan-shift script shifted 256 bits through every chain of the routed netlist, and each came out after exactly its chain length (run "Closure on the frozen outline").
 
 What the block needs from the top
 ---------------------------------
 
-* Bumps over the five M9 bundles, as tabled above, and no other supply path.
+* Bumps over the five M9 strap columns, as tabled above, and no other supply path.
+* Neighbours at every edge kept at least 0.077 um (cells), 0.02 um (M1 to M7) and 0.5 um (M8 and M9) from the block's outline, as the block keeps on its side.
+* No top-level wire over the block, which the abstract obstructs on M1 to M9.
 * ``clk`` at 850 MHz from the ADC's divided sample clock and ``pclk`` at 100 MHz, both running through every reset. In shift, both clocks at 100 MHz from one tester source.
 * ``rst_n`` and ``presetn`` held low for at least 45 ns each.
 * Every input driven by ``BUFx4_ASAP7_75t_R`` or stronger, and no output loaded with more than 10 fF.
 * Top registers on the port paths clocked at the block's mean arrival, so that the budgets above hold.
+* The derate and the reset and crossing lines of section "What the top must give" when the top is timed with the models.
 * ``scan_en`` and ``test_mode`` held at 0 in functional mode.
-* A clear strip of at least 23 nm beside the north and south edges.
+* A power budget of 28.2 mW at TT for the block, 35.2 mW with the factor of 1.25.
 
-Open items
-----------
+What was not checked
+--------------------
 
-* The block is signed off (run "Whole sign-off from a clean checkout"). The SRAM power in every figure is the specification's estimate.
-* The views are checked for reading and pin agreement only. A top has not yet been timed with the models against flat timing.
+* The SRAM power in every power and drop figure is the specification's estimate, and the SRAM timing rests on the typical view.
+* Glitch power, dynamic drop, and the drop in the bumps and the package are not analysed.
+* The TT models are not compared with the flat block, and the comparison uses ideal edges at the pins, so only the zero-transition entries of the models' input tables are exercised.
+* No real top has yet been timed with the models against flat timing.
+* The clearances at the edges are held on the routed DEF, not on the GDS, and no DRC was run with a neighbour abutted.

@@ -139,6 +139,7 @@ The vectorless figure overstates the block for three reasons:
 
 Chip integration should budget the workload figure, 28.2 mW at 1x and 35.2 mW at 1.25 times, of which the SRAMs' 15.6 mW is the specification's estimate, and take the grid's margin (2.6 points against 3%) as the room for activity above the workload.
 The vectorless figure is no operating point of the block, only a bound that the grid was sized against.
+On the final layout the own ir-peak script, run once by hand on the vectorless load (118 mW in all), read 2.57% on ``VDD`` and 3.03% on ``VSS`` at 1.25 times that load, so the grid holds the specification's limit with the workload's power, not with the vectorless estimate.
 
 What went unchecked
 -------------------
