@@ -100,11 +100,13 @@ route: cts
 	$(MAKE) --no-print-directory $(ECO_ODB)
 	cmp -s $(ECO_ODB) $(PNR_RESULTS)/5_route.odb || cp $(ECO_ODB) $(PNR_RESULTS)/5_route.odb
 
+# The layout is copied out only where it changed, so that what was judged from
+# it keeps its date.
 final: route
 	$(ORFS_CLOSING) finish
-	cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
-	cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
-	cp $(PNR_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cmp -s $(PNR_RESULTS)/6_final.def $(FINAL_DEF) || cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
+	cmp -s $(PNR_RESULTS)/6_final.gds $(FINAL_GDS) || cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)
+	cmp -s $(PNR_RESULTS)/6_final.v $(FINAL_NETLIST) || cp $(PNR_RESULTS)/6_final.v $(FINAL_NETLIST)
 
 routed-timing: final
 	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/routed_timing.tcl) RUN_LOG_NAME_STEM=routed_func TIMING_MODE=func

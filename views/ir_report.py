@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import json
 import math
 import re
@@ -308,8 +309,13 @@ def main():
     report = load_report(args.signoff)
     if args.layout:
         need(args.layout.exists(), f"cannot read {args.layout}")
-        need((args.signoff / "report.json").stat().st_mtime >= args.layout.stat().st_mtime,
-             f"the sign-off run in {args.signoff} is older than {args.layout}")
+        # The run must have judged this very layout. Its inputs are named by
+        # path and hash, so a copy with a new date still matches.
+        inputs = report.get("inputs", {})
+        judged = [digest for path, digest in inputs.items() if Path(path).name == args.layout.name]
+        need(judged, f"the sign-off run in {args.signoff} names no input {args.layout.name}")
+        digest = hashlib.sha256(args.layout.read_bytes()).hexdigest()
+        need(digest in judged, f"the sign-off run in {args.signoff} judged another {args.layout.name} than {args.layout}")
     figures = report["figures"]
     window = workload_window(report, args.signoff)
     drops = rail_drops(report)
