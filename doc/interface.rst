@@ -189,7 +189,7 @@ It is unknown only in the first 12 cycles after power-up.
 Correction arithmetic
 ---------------------
 
-Every value is a two's complement integer. ``W`` is ``COEF_W`` (18), and ``F = W - 2``.
+Every value is a two's complement integer. ``W`` is ``COEF_W`` (20 in this release), and ``F = W - 2``.
 
 .. list-table::
    :header-rows: 1
