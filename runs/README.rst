@@ -178,3 +178,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,171
      - outline_closure.rst, hold_repair.rst, ir_final.rst, views_final.rst
+   * - Release 1.0, clean clone of ffa1d1e (SIGNOFF PASS with --release)
+     - sign-off, views, CI
+     - +47.2
+     - 0
+     - +3.5 (shift, FF)
+     - 28 edges, 1 track over the derated capacity
+     - 0
+     - 4,171
+     - release_1_0.rst

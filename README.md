@@ -7,9 +7,24 @@ The block is ASAP7, implemented flat, with ten SRAM macros.
 
 ![layout](doc/layout.png)
 
+## Release 1.0
+
+Release 1.0 is commit ffa1d1e. It was cloned afresh and run with build/ empty: `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS with nothing open and signoff/pending empty, all seven own scripts passed, `make views` wrote every hand-off view and passed its checks, each view check failed on its bad input, and CI passed (runs/release_1_0.rst, lines in runs/excerpts/release_1_0.txt).
+The layout is bit for bit the one of "Closure on the frozen outline".
+
+Signed off: function (bench, coverage, mutants, gate-level runs), equivalence and the RTL match, crossings, setup and hold in both modes at SS, TT and FF with extracted parasitics, clocks, electrical limits, placement, routing, the grid and the static drop at the workload's power, the outline goal, and the project's own scan, reset, SLVT, utilization, port-clock and IR checks. The hand-off views were checked, and a top timed with the models agrees with the flat block within 0.57 ps.
+
+Open or resting on estimates:
+
+- SRAM timing and power: typical-only views (10% derate) and the specification's power figures, so paths through the SRAMs, power and IR drop are estimates.
+- DRC: sign-off's deck runs on a sample of 49 of the die's 242 windows; two more draws were clean. There is no other deck for the kit.
+- LVS: no ASAP7 deck; the GDS's wires and vias were traced to the cells' pins, with the SRAMs as black boxes, and no device was extracted.
+- Glitch power is left out of the zero-delay activity, and only static drop is solved.
+- The design is 26,483 cells against the specification's estimate of about 48,000 at COEF_W = 20; nothing was added to reach it.
+
 ## Status
 
-The block is **signed off**. The figures below come from the whole sign-off of commit c438fff, "Closure on the frozen outline" (runs/outline_closure.rst, excerpt in runs/excerpts/outline_closure.txt), and the views from "Hand-off views of the final layout" (runs/views_final.rst).
+The block is **signed off**. The figures below come from the release run of commit ffa1d1e (runs/release_1_0.rst), which reproduced bit for bit the layout and figures of "Closure on the frozen outline" on commit c438fff (runs/outline_closure.rst); the views' figures are those of "Hand-off views of the final layout" (runs/views_final.rst), which the release run repeated.
 signoff/pending is empty.
 RTL freeze is declared at commit b1feec9 (COEF_W = 20), the last change under rtl/. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) from 54% utilization of that netlist with scan, with the bump array that the specification's "RTL freeze" section gives, and the core stands 0.54 um inside it on every side.
 
