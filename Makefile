@@ -74,7 +74,7 @@ model-test:
 	python3 -m pytest -q tests
 
 # CI
-CI_STEPS := check-tools model-test bench synth global-place eqcheck early check-floorplan
+CI_STEPS := check-tools model-test bench synth global-place eqcheck early check-floorplan check-floorplan-case
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \

@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) NUM_CORES=8 \
   $(ORFS_TOOLS) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan global-place place check-floorplan ir-sizing ir-map placement-image placed-timing \
+.PHONY: floorplan global-place place check-floorplan check-floorplan-case ir-sizing ir-map placement-image placed-timing \
   cts route final routed-timing congestion-image layout-image
 
 # NETLIST INTO THE FLOW
@@ -116,6 +116,18 @@ routed-timing: final
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --outline $(OUTLINE_MK) --chains $(PLACED_SCAN_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
+# The same check on a small placed design that breaks its rules must fail.
+check-floorplan-case:
+	@output="$$(python3 flow/check_floorplan.py --def tests/cases/floorplan_bad/placed.def --config flow/config.mk \
+	  --outline tests/cases/floorplan_bad/outline.mk --chains tests/cases/floorplan_bad/scan_chains.txt \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef 2>&1)"; status=$$?; \
+	echo "$$output" | tail -1; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q "FAIL  pin sides"; then \
+	  echo "check-floorplan-case: the bad floorplan failed, as it must"; \
+	else \
+	  echo "check-floorplan-case: FAIL, the bad floorplan passed"; exit 1; \
+	fi
 
 # IR SIZING
 ir-sizing: place

@@ -82,7 +82,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's bench checks, synthesis, the layout flow through global placement with its own failure checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the placed DEF and the floorplan check.
+It runs the sign-off command's bench checks, synthesis, the layout flow through global placement with its own failure checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the placed DEF, and the floorplan check, once on the placed design and once on a bad one that it must fail.
 `make place` goes on to detailed placement, `make final` to GDS (with the ECO stage after routing), and `make signoff` rebuilds everything and runs the whole sign-off and the project's own scripts.
 After it, `make views` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and the IR report) into build/views/ and checks them, and `make view-cases` shows each view check failing on a bad input.
 
