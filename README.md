@@ -57,6 +57,7 @@ What the figures rest on, and what was not checked:
 - Hold at FF in shift mode is the tightest figure, +3.5 ps after the 8 ps uncertainty, and the port registers' clock meets the plan's 300 ps insertion target by 1 ps.
 - The timing models carry neither the reset paths nor the crossings; the integration notes give the SDC lines a top must add in their place.
 - Three mutants survive within the bars (runs/signoff_clean.rst).
+- The grid meets the limit at the workload's power. Under the vectorless power estimate (118 mW, every input toggling in half the cycles), which is no operating point of the block, it would drop 3.03% on VSS at 1.25 times (runs/ir_final.rst).
 
 ## Layout of the repository
 
