@@ -8,7 +8,7 @@ include flow/flow.mk
 include checks/checks.mk
 include views/views.mk
 
-.PHONY: model-test all macros synth synth-count eqcheck eqcheck-synth bench early ci signoff views lock clean
+.PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean
 .DEFAULT_GOAL := all
 
 all: synth
@@ -36,10 +36,10 @@ synth-count: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS)
 
 # EQUIVALENCE
 # Proves the last netlist of the placement flow, scan stitched and held off, against the RTL.
-eqcheck: $(SYNTH_NETLIST) $(MACRO_LIBS)
+equivalence: $(SYNTH_NETLIST) $(MACRO_LIBS)
 	@$(EQCHECK_RUN) $(FLOW_NETLIST)
 
-eqcheck-synth: $(SYNTH_NETLIST) $(MACRO_LIBS)
+equivalence-synth: $(SYNTH_NETLIST) $(MACRO_LIBS)
 	@$(EQCHECK_RUN) $(SYNTH_NETLIST)
 
 # SIGN-OFF
@@ -74,7 +74,7 @@ model-test:
 	python3 -m pytest -q tests
 
 # CI
-CI_STEPS := check-tools model-test bench synth global-place eqcheck early check-floorplan check-floorplan-case
+CI_STEPS := check-tools model-test bench synth global-place equivalence early check-floorplan check-floorplan-case
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -91,4 +91,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/macros build/eqcheck build/signoff build/own build/views build/ci_summary.txt
+	rm -rf build/synth build/macros $(EQCHECK_DIR) build/signoff build/own build/views build/ci_summary.txt
