@@ -10,9 +10,17 @@ if [ -z "$netlist" ] || [ ! -f "$netlist" ]; then
   echo "eqcheck: no netlist to prove ('$netlist')" >&2
   exit 1
 fi
-: "${RTL_FILES:?eqcheck: RTL_FILES is not set}"
 : "${LIBS:?eqcheck: LIBS is not set}"
-: "${STAGES:?eqcheck: STAGES is not set}"
+# The golden is the RTL, with the synthesis stages as hints, or a reference
+# netlist given in GOLDEN_NETLIST, compared without hints.
+golden_netlist=${GOLDEN_NETLIST:-}
+if [ -z "$golden_netlist" ]; then
+  : "${RTL_FILES:?eqcheck: RTL_FILES is not set}"
+  : "${STAGES:?eqcheck: STAGES is not set}"
+elif [ ! -f "$golden_netlist" ]; then
+  echo "eqcheck: no reference netlist ('$golden_netlist')" >&2
+  exit 1
+fi
 
 # The checker refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the resolved folder with its inputs one level below.
@@ -23,19 +31,31 @@ mkdir -p "$work/in"
 
 # REFERENCE
 # Scan outputs exist only in the stitched netlist, so they leave both sides.
-gatesyn ref --top "$top" $(printf -- '--lib %s ' $LIBS) --remove-port scan_out \
-  --threads "$threads" -o "$work/in/ref.v" $RTL_FILES
+if [ -z "$golden_netlist" ]; then
+  gatesyn ref --top "$top" $(printf -- '--lib %s ' $LIBS) --remove-port scan_out \
+    --threads "$threads" -o "$work/in/ref.v" $RTL_FILES
+  golden="['in/ref.v', 'in/ref.v.boxes']"
+  boxes=", 'in/ref.v.boxes'"
+  hints="hints: ['in/stages']"
+else
+  python3 tools/netlist_for_eqcheck.py "$golden_netlist" "$work/in/ref.v" scan_out
+  golden="['in/ref.v']"
+  boxes=""
+  hints=""
+fi
 
 # CANDIDATE
 python3 tools/netlist_for_eqcheck.py "$netlist" "$work/in/net.v" scan_out
-cp -r "$STAGES" "$work/in/stages"
+if [ -z "$golden_netlist" ]; then
+  cp -r "$STAGES" "$work/in/stages"
+fi
 
 # JOB
 liberty=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+  - $golden
+  - ['in/net.v'$boxes]
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
@@ -45,7 +65,7 @@ coarse_cells: true
 clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
-hints: ['in/stages']
+$hints
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
@@ -61,4 +81,4 @@ if [ "$status" -ne 0 ]; then
   echo "eqcheck: FAIL (exit $status), see $work/eqcheck.log" >&2
   exit 1
 fi
-echo "eqcheck: PASS, $netlist equals the RTL of $top"
+echo "eqcheck: PASS, $netlist equals ${golden_netlist:-the RTL of $top}"

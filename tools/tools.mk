@@ -30,9 +30,11 @@ SHIFT_SDC := constraints/shift.sdc
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_SCRIPT := tools/synth.tcl
 
-SYNTH_RUN = gatesyn --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) \
-  top=$(TOP) out=$(SYNTH_NETLIST) stages=$(SYNTH_STAGES) sdc=$(SYNTH_SDC) threads=$(THREADS) \
-  libs="$(SLOW_LIBS)" rtl="$(RTL_FILES)"
+# $(call synth_run,FOLDER,RTL FILES) writes FOLDER/ale_top.v with its stages.
+synth_run = gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) \
+  top=$(TOP) out=$(1)/ale_top.v stages=$(1)/stages sdc=$(SYNTH_SDC) threads=$(THREADS) \
+  libs="$(SLOW_LIBS)" rtl="$(2)"
+SYNTH_RUN = $(call synth_run,$(SYNTH_DIR),$(RTL_FILES))
 
 SYNTH_COUNT_DIR := $(SYNTH_DIR)/count
 SYNTH_COUNT_RUN = gatesyn $(SYNTH_SCRIPT) \
@@ -58,10 +60,15 @@ SIM_VERILATE := poppy verilate
 SIM_CHECK := tools/sim_check.sh
 
 # EQUIVALENCE
-EQCHECK_DIR := build/eqcheck
-EQCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),SS)) $(abspath $(MACRO_LIBS))
-EQCHECK_RUN = RTL_FILES="$(RTL_FILES)" LIBS="$(EQCHECK_LIBS)" STAGES=$(SYNTH_STAGES) \
-  tools/eqcheck.sh $(TOP) $(EQCHECK_DIR) $(THREADS)
+# $(call equiv_run,FOLDER,RTL FILES,SYNTHESIS STAGES) proves the netlist given
+# after it against those RTL files.
+EQUIV_DIR := build/equivalence
+EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),SS)) $(abspath $(MACRO_LIBS))
+equiv_run = RTL_FILES="$(2)" LIBS="$(EQUIV_LIBS)" STAGES=$(3) tools/eqcheck.sh $(TOP) $(1) $(THREADS)
+EQUIV_RUN = $(call equiv_run,$(EQUIV_DIR),$(RTL_FILES),$(SYNTH_STAGES))
+# $(call equiv_netlist_run,FOLDER,REFERENCE NETLIST) proves the netlist given
+# after it against a reference netlist.
+equiv_netlist_run = GOLDEN_NETLIST=$(2) LIBS="$(EQUIV_LIBS)" tools/eqcheck.sh $(TOP) $(1) $(THREADS)
 
 # TOOL CHECK
 TOOL_COMMANDS := gatesyn laypnr poppy eqcheck signoff openroad
