@@ -6,6 +6,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include eco/eco.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean
@@ -37,10 +38,10 @@ synth-count: $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIBS)
 # EQUIVALENCE
 # Proves the last netlist of the placement flow, scan stitched and held off, against the RTL.
 equivalence: $(SYNTH_NETLIST) $(MACRO_LIBS)
-	@$(EQCHECK_RUN) $(FLOW_NETLIST)
+	@$(EQUIV_RUN) $(FLOW_NETLIST)
 
 equivalence-synth: $(SYNTH_NETLIST) $(MACRO_LIBS)
-	@$(EQCHECK_RUN) $(SYNTH_NETLIST)
+	@$(EQUIV_RUN) $(SYNTH_NETLIST)
 
 # SIGN-OFF
 lock:
@@ -56,7 +57,8 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The whole sign-off rebuilds the routed layout first, then holds it to the
-# project's own checks with the parasitics and workload power of the run.
+# project's own checks with the parasitics and workload power of the run. The
+# 1.1 ECO is then applied to that layout and signed off the same way.
 SIGNOFF_DIR := build/signoff/full
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -67,6 +69,7 @@ signoff: final
 	slow_spef=$$(ls $(SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # MODEL TESTS
@@ -74,7 +77,8 @@ model-test:
 	python3 -m pytest -q tests
 
 # CI
-CI_STEPS := check-tools model-test bench synth global-place equivalence early check-floorplan check-floorplan-case
+CI_STEPS := check-tools model-test bench synth global-place equivalence early check-floorplan check-floorplan-case \
+  eco-bench eco-early
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -91,4 +95,4 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/macros $(EQCHECK_DIR) build/signoff build/own build/views build/ci_summary.txt
+	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/ci_summary.txt
