@@ -316,13 +316,48 @@ After each update or load the accumulators stay clear until the new set is activ
 Capture
 -------
 
-``CMD.CAP_ARM`` clears the buffer's count and arms the capture; it is ignored while a capture is armed or running.
+``CMD.CAP_ARM`` clears the buffer's count and ``STATUS.CAP_DONE`` and arms the capture; it is ignored while a capture is armed or running.
 The first valid group with ``smp_trig`` high, or the first valid group after a ``CMD.CAP_TRIG``, starts the capture and is stored as word 0.
 Every later valid group is stored in order until 2,048 words are written. The capture then ends, sets ``STATUS.CAP_DONE`` and ``IRQ_STATUS.CAP_DONE``.
 ``CMD.CAP_ABORT`` stops an armed or running capture and keeps the words written so far.
+``CMD.CAP_TRIG`` is ignored unless a capture is armed or is armed by the same write.
+A write with both ``CAP_ARM`` and ``CAP_ABORT`` leaves the capture idle with ``CAP_COUNT`` 0 and ``CAP_DONE`` low.
 
-A capture word holds the four lanes, each sign-extended to 16 bits, lane 0 in bits 15:0.
+A capture word holds the four lanes, lane 0 in bits 15:0.
 Word ``n`` is in macro ``n / 256``, row ``n mod 256``.
+
+Capture source
+~~~~~~~~~~~~~~
+
+``CTRL.CAP_SRC`` selects the stream that a capture stores.
+At 0 it stores the raw groups, each 12-bit code sign-extended to 16 bits.
+At 1 it stores the corrected groups exactly as they leave the east port, so a word equals the ``cor_data`` of one cycle with ``cor_valid`` high.
+Release 1.0 has no ``CAP_SRC`` and always stores the raw groups.
+
+The source is taken from ``CTRL.CAP_SRC`` in the core cycle in which ``CMD.CAP_ARM`` is accepted, and it holds until the capture ends or is aborted.
+A write of ``CAP_SRC`` while a capture is armed or running therefore changes only the next capture.
+A core reset sets ``CAP_SRC`` to 0 and ends any capture.
+
+The capture reads its stream at one stage of the pipeline: raw groups in stage 2, corrected groups in stage 12, the east port register.
+A group keeps its trigger on its way through the corrector, so a corrected group is triggered when its raw group was sampled with ``smp_trig`` and ``smp_valid`` high.
+The rules above apply to either stream: the first triggered valid group, or the first valid group after a ``CMD.CAP_TRIG``, is word 0, and every later valid group is stored until 2,048 words are written or the capture is aborted.
+``CAP_COUNT``, ``STATUS`` and ``IRQ_STATUS.CAP_DONE`` behave the same for both sources.
+
+A command acts in one core cycle, called A here for the arm.
+The capture is armed from cycle A+1, and a group is a candidate for word 0 if it sits in the stage that the capture reads in cycle A+1 or later.
+A ``CMD.CAP_TRIG`` acting in cycle T starts the capture on the first valid group in that stage in cycle T+1 or later.
+A ``CMD.CAP_ABORT`` acting in cycle B stores no group that sits in that stage in cycle B or later, so an abort in the cycle that would write word 2,047 leaves 2,047 words and ``CAP_DONE`` low.
+A corrected group sits in stage 12 ten cycles after its raw group sat in stage 2.
+In corrected mode every command therefore meets the groups that were sampled at the west port 10 cycles earlier than those it meets in raw mode.
+This gives the following outcomes for a raw and a corrected capture of one input stream, each with its arm acting in cycle A:
+
+* Both started by ``smp_trig`` and run to 2,048 words: they hold the same groups, the corrected capture holding the correction of each raw word, unless a valid group with ``smp_trig`` high is sampled at the west port in one of the cycles A-11 to A-2.
+  Such a group is still ahead of stage 12 after the arm but already past stage 2, so it starts the corrected capture and not the raw one.
+* Both started by the same ``smp_trig`` group and aborted in the same cycle B: they begin with the same group, and the corrected capture holds fewer words, by the valid groups sampled in cycles B-12 to B-3 (N and N-10 words with ``smp_valid`` held high).
+* Both started by ``CMD.CAP_TRIG`` acting in the same cycle T: the raw capture begins with the first valid group sampled in cycle T-1 or later, the corrected capture with the first valid group sampled in cycle T-11 or later.
+  With ``smp_valid`` held high the corrected buffer is therefore 10 groups ahead of the raw one, and an abort leaves the same number of words in both.
+
+Readback is the same for both sources.
 
 ``CAP_ADDR`` selects a 32-bit half of a word: bits 11:1 are the word and bit 0 the half (0 for lanes 0 and 1).
 A read of ``CAP_DATA`` returns that half and then increments ``CAP_ADDR``, wrapping at 4,096.
@@ -351,8 +386,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x414C4501
-     - identification
+     - 0x414C4502
+     - identification (0x414C4501 in release 1.0)
    * - 0x004
      - ``APB_STATUS``
      - RO
@@ -362,7 +397,7 @@ Register map
      - ``CTRL``
      - RW
      - 0
-     - 0 ``PLL_EN``, 1 ``LMS_EN``, 2 ``AUTO_SWAP``, 3 ``USE_BG``
+     - 0 ``PLL_EN``, 1 ``LMS_EN``, 2 ``AUTO_SWAP``, 3 ``USE_BG``, 4 ``CAP_SRC`` (from release 1.1)
    * - 0x014
      - ``BIN_SEL``
      - RW
