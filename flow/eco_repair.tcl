@@ -14,11 +14,12 @@ source $::env(LAYER_PARASITICS_FILE)
 
 # EXTRACTED PARASITICS
 # One extraction serves both corners, as the platform's rules hold one model.
-# Nets that an earlier session of this stage added have no wires yet, and are
-# estimated from their placement.
+# Nets that an earlier session of this stage added, or that a functional ECO
+# changed, have no wires yet, and are estimated from their placement.
 source [file join [file dirname [info script]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
-if {$mode eq "func"} {
+set released [expr {[info exists ::env(ECO_RELEASED)] && $::env(ECO_RELEASED) == 1}]
+if {$mode eq "func" && !$released} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
@@ -68,6 +69,22 @@ while {[gets $file line] >= 0} {
 }
 close $file
 
+# On a released layout every released cell stays as it is, and repair may
+# only add cells or change those that the ECO added. The functional ECO lists
+# the released cells before its netlist change.
+set keep {}
+if {$released} {
+  set file [open $::env(RESULTS_DIR)/5_4_eco_released.txt]
+  while {[gets $file line] >= 0} {
+    set inst [$block findInst [lindex $line 0]]
+    if {$inst ne "NULL"} {
+      lappend keep $inst
+      $inst setDoNotTouch 1
+    }
+  }
+  close $file
+}
+
 # REPAIR
 # Only what misses is repaired. Hold keeps ECO_HOLD_MARGIN in hand for the
 # difference between this extraction and sign-off's. Cells are not moved, so
@@ -101,4 +118,7 @@ puts "eco: $mode, $changed cells new or resized since routing"
 # New and resized nets keep no parasitics until they are routed, so this report
 # is read with that in mind.
 eco_report after
+foreach inst $keep {
+  $inst setDoNotTouch 0
+}
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUT)

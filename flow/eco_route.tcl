@@ -8,8 +8,9 @@ read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 set block [ord::get_db_block]
 
 # CHANGED NETS
-# A net is routed again when one of its cells is new, resized or moved, or
-# when a cell that it served was taken out.
+# A net is routed again when one of its cells is new, resized or moved, when a
+# cell that it served was taken out, or when a pin of an unchanged cell moved
+# to another net.
 set base [dict create]
 set file [open $::env(RESULTS_DIR)/5_4_eco_base.txt]
 while {[gets $file line] >= 0} {
@@ -25,8 +26,21 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[dict exists $base $name]} {
-    lassign [dict get $base $name] master x y
+    lassign [dict get $base $name] master x y nets
     if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} {
+      set now {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend now [[$iterm getNet] getName]
+        }
+      }
+      if {$now ne $nets} {
+        foreach net_name [concat $nets $now] {
+          if {[$block findNet $net_name] ne "NULL"} {
+            dict set touched $net_name 1
+          }
+        }
+      }
       continue
     }
   }
@@ -49,10 +63,19 @@ dict for {name entry} $base {
     }
   }
 }
-puts "eco: $cells cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+
+# A functional ECO leaves the nets that it changed without wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+
+puts "eco: $cells cells new, resized or moved, $removed removed, [dict size $touched] nets to route again, $unrouted without wires"
 
 set status $::env(RESULTS_DIR)/5_4_eco_status.txt
-if {$cells == 0 && $removed == 0} {
+if {$cells == 0 && $removed == 0 && $unrouted == 0} {
   set out [open $status w]
   puts $out "no change"
   close $out
