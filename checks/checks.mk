@@ -84,11 +84,13 @@ slvt-share:
 
 # OUTLINE
 # Judged on the placed scan netlist, before the clock tree and repair add their buffers.
+# A layout changed after RTL freeze gives the frozen die instead (x0 y0 x1 y1 in um).
 UTILIZATION_DEF ?= $(PLACED_DEF)
+UTILIZATION_FROZEN ?=
 
 utilization:
 	@tclsh checks/utilization.tcl $(UTILIZATION_DEF) "$(CELL_LEFS) $(MACRO_LEFS)" $(UTILIZATION_PCT) $(UTILIZATION_BAND_PCT) $(OUTLINE_ASPECT) \
-	  $(OUTLINE_ASPECT_TOLERANCE_PCT)
+	  $(OUTLINE_ASPECT_TOLERANCE_PCT) "$(UTILIZATION_FROZEN)"
 
 # CLOCK AT THE PORTS
 port-clock: $(MACRO_LIBS)

@@ -1,4 +1,4 @@
-lassign $argv def lefs target_pct band_pct aspect tolerance_pct
+lassign $argv def lefs target_pct band_pct aspect tolerance_pct frozen_die
 
 foreach path [list $def {*}$lefs] {
   if {![file exists $path]} {
@@ -103,14 +103,26 @@ set ratio [expr {$die_width / $die_height}]
 
 set failures {}
 # The outline is set from the placed scan netlist, and whole rows and sites move it by a fraction of a point.
-if {abs($utilization_pct - $target_pct) > $band_pct} {
-  lappend failures [format "utilization %.1f%%, not %s%% within %s points" $utilization_pct $target_pct $band_pct]
+# A layout changed after RTL freeze is held to the frozen die instead, and its utilization is only reported.
+if {$frozen_die eq ""} {
+  if {abs($utilization_pct - $target_pct) > $band_pct} {
+    lappend failures [format "utilization %.1f%%, not %s%% within %s points" $utilization_pct $target_pct $band_pct]
+  }
+} else {
+  lassign $die dx0 dy0 dx1 dy1
+  set measured [lmap value [list $dx0 $dy0 $dx1 $dy1] {expr {$value / $dbu}}]
+  foreach value $measured frozen $frozen_die {
+    if {abs($value - $frozen) > 0.5 / $dbu} {
+      lappend failures [format "die %s um, not the frozen %s um" [join [lmap v $measured {format %.3f $v}] " "] $frozen_die]
+      break
+    }
+  }
 }
 if {abs($ratio - $aspect) > $aspect * $tolerance_pct / 100.0} {
   lappend failures [format "outline %.3f:1, not %s:1 within %s%%" $ratio $aspect $tolerance_pct]
 }
 
-set summary [format "%.1f%% (cells %.1f, %d taps %.1f, %d macros %.1f um2 over a core of %.1f um2), outline %.2f x %.2f um (%.3f:1)" \
+set summary [format "%.2f%% (cells %.1f, %d taps %.1f, %d macros %.1f um2 over a core of %.1f um2), outline %.2f x %.2f um (%.3f:1)" \
   $utilization_pct $cell_area $taps $tap_area $macros $macro_area $core_area $die_width $die_height $ratio]
 if {[llength $failures] != 0} {
   puts "utilization: FAIL, [join $failures {, }]; $summary"
