@@ -87,6 +87,7 @@ slvt-share:
 # A layout changed after RTL freeze gives the frozen die instead (x0 y0 x1 y1 in um).
 UTILIZATION_DEF ?= $(PLACED_DEF)
 UTILIZATION_FROZEN ?=
+FROZEN_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(OUTLINE_MK))
 
 utilization:
 	@tclsh checks/utilization.tcl $(UTILIZATION_DEF) "$(CELL_LEFS) $(MACRO_LEFS)" $(UTILIZATION_PCT) $(UTILIZATION_BAND_PCT) $(OUTLINE_ASPECT) \
@@ -163,9 +164,11 @@ own-cases: $(CELL_MODELS)
 	  run_case slvt-share "a netlist of 30% SLVT" "slvt-share: FAIL, 30.0%"; \
 	UTILIZATION_DEF=tests/cases/utilization_square.def \
 	  run_case utilization "a square outline" "1.000:1"; \
+	UTILIZATION_DEF=tests/cases/utilization_square.def UTILIZATION_FROZEN="$(FROZEN_DIE)" \
+	  run_case utilization "a square outline against the frozen die" "not the frozen"; \
 	CHECK_SDC_FUNC=tests/cases/port_clock_slew_limit.sdc \
 	  run_case port-clock "a clock slew limit of 5 ps" "over the slew limit"; \
 	CHECK_BUMPS_VDD=tests/cases/ir_peak_one_bump.csv \
 	  run_case ir-peak "a single VDD bump" "ir-peak VDD: worst drop"; \
-	echo "own-cases: $$failed_as_expected of 7 checks failed on their bad input$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
+	echo "own-cases: $$failed_as_expected of 8 cases failed on their bad input$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
 	test -z "$$passed_wrongly"

@@ -128,4 +128,7 @@ if {[llength $failures] != 0} {
   puts "utilization: FAIL, [join $failures {, }]; $summary"
   exit 1
 }
+if {$frozen_die ne ""} {
+  set summary "$summary, on the frozen die"
+}
 puts "utilization: PASS, $summary"
