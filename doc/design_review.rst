@@ -101,23 +101,53 @@ Second reading
      - severity
      - fix
      - covered by
-   * - 15
+   * - S1
      - Nothing tied an LMS update to a swap. With one swap per 160 windows, the register moved by 10 times the residual before the output changed, and the loop diverged. A load had the same fault.
      - high
      - After each update or load the accumulators stay clear until the new set is active and its first samples have reached the LMS. Hardware starts the swap that follows an update.
      - Model test ``test_lms_removes_third_harmonic``, with each update in place before the next window. Bench run ``pll_lms``: the third harmonic falls by at least half and ORTH3 moves towards its equilibrium.
-   * - 16
+   * - S2
      - A 42.5 MHz tone passed a check of the plain harmonics, yet the 3rd-harmonic square wave's own 3rd harmonic folds onto the fundamental, so a linear converter read a 3rd harmonic of -0.38.
      - high
      - The allowed tones of finding 4, for which every odd multiple of each replica square wave falls off the signal's harmonics 0 to 4.
      - Model test ``test_refused_bins_fold``, whose refused bins include one whose 3rd-harmonic square wave folds onto the fundamental. Bench run ``tone_refused``.
-   * - 17
+   * - S3
      - A swap accepted just after the converter had written c4 would activate c4 of the new set with c2 and c0 of the old.
      - high
      - The converter fills the whole shadow set in one cycle from the orthogonal registers. A load clears ``SHADOW_COMPLETE``, and ``CMD.SWAP`` is refused while it is clear.
      - Bench run ``swap``: a swap refused during a load and with ``LOAD`` in the same write.
-   * - 18
+   * - S4
      - Activity averaged over the whole workload run understates the capture and corrector switching of the peak, so a grid that meets 2.4% on the average misses it when everything coincides.
      - medium
      - The workload run marks a window of at most 2,048 cycles in which samples flow, capture writes, the PLL is locked, the LMS adapts and a swap occurs, and power is taken from that window only.
      - Bench run ``workload`` (its window figures) and sign-off power and ir.
+
+Release 1.1 review
+------------------
+
+The change that lets the capture store the corrected samples was read against the released design's notes and RTL before it was made, and each finding was checked against the 1.0 RTL or the 1.0 sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - The capture clock gate opens only while a capture is armed or running, a read is pending or a macro is enabled. It is closed in the cycle that an arm is accepted, so a source flop behind it never loads and a corrected capture stores raw codes while ``CTRL.CAP_SRC`` reads 1. A trigger caught in a gated delay line by an abort stays there and starts the next capture on a group without a trigger.
+     - high
+     - The source flop and the trigger delay line run on the free clock like the 1.0 capture control, on a leaf that feeds no port register. Only the 16 new write-register bits go behind the gate.
+     - Bench run ``capture``: ``CAP_SRC`` set from idle and then ``CAP_ARM``, every word of the corrected capture against the bench's corrector model, and an abort with ``smp_trig`` groups inside the corrector followed by an arm with no trigger, which must leave the capture armed with ``CAP_COUNT`` 0. With the source flop or the delay line moved behind the gate, or the delay line one stage short, the run fails. Sign-off's gate-level runs of the ECO netlist.
+   * - 16
+     - The 1.0 layout uses 54.93% of the core, 17.6 um2 below the 55% edge of the utilization band. The change adds about 23 um2 at least, so the own utilization check would fail the ECO layout.
+     - medium
+     - The outline stays as frozen at RTL freeze. The own utilization check holds the ECO layout to the frozen die and reports its utilization, and the ECO record gives the figure and its reason.
+     - Own utilization check on the ECO layout, and on a changed outline that it must fail. Sign-off's frozen outline and the die-area goal of the ECO level.
+   * - 17
+     - A soft trigger acting with the arm in cycle A stores raw groups from stage 2 in cycle A+1 and corrected groups that entered 10 cycles earlier, so the buffers are 10 words apart. Two captures of one hardware trigger aborted in the same cycle hold N and N-10 words. Word-for-word agreement is therefore false in general.
+     - medium
+     - Agreement is stated only for captures started by ``smp_trig`` and run to 2,048 words with no trigger in cycles A-11 to A-2. The 10-group offset of soft triggers and aborts is specified ("Capture source" in the note "Interface").
+     - Bench run ``capture``: raw and corrected captures of one input by ``smp_trig`` compared word for word, ``smp_trig`` held across the arm, a soft trigger and an abort in corrected mode against the 10-group offset. Model tests ``test_trigger_window_before_arm``, ``test_command_trigger_offset`` and ``test_abort_after_same_trigger``.
