@@ -149,3 +149,84 @@ It repairs slew, capacitance, setup and hold where they miss, hold to 3 ps past 
 New and resized cells are legalized with every other cell locked, and ``flow/eco_route.tcl`` takes the wires off every net whose cells changed, routes globally, and lets the detailed router keep the sound wires and route the rest.
 The stage writes ``5_4_eco.odb``, which takes the route stage's place for the finish. Where nothing misses it reports "no change" and the routed database goes on as it is.
 On the final layout it added one hold buffer in shift mode, where extraction read -1.6 ps of hold slack at FF on an endpoint that the repair before routing had left at 10 ps on its estimate, and run again on its own result it reported no change (run "Closure on the frozen outline").
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 lets the capture store the corrected samples ("Capture source" in the note "Interface").
+It is made on the routed 1.0 database, which ``make`` still builds from the 1.0 sources: the RTL and testbench changes are patches that are applied to a copy, and the layout change is a script on the released database (``eco/netlist.tcl``).
+The synthesized patched copy is the reference netlist. The ECO netlist is proved equal to it, and it to the patched RTL.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The script finds every object by query (registers by their RTL name, the east port registers by tracing back from the ports, the capture macros by master) and adds 242 cells, 28 of them scan flops.
+No released cell is removed, moved or resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells
+     - content
+   * - east port taps
+     - 65
+     - one BUFx2 beside each ``cor_data`` and ``cor_valid`` port register, on its output, giving the complement of the port as the raw codes arrive
+   * - stream select
+     - 58
+     - AO22 selects on the outputs of the 48 raw code registers and of the valid and trigger registers of the capture copy, and a BUFx4 pair a lane for the source
+   * - upper write-register bits
+     - 64
+     - for each of the 16 bits an AOI22 select, a scan flop behind the capture clock gate, its load enable copied from the lane's sign bit, and an INVx4 that drives the bit's write data pin on all eight capture macros
+   * - source flop and trigger delay
+     - 27
+     - the source flop with its arm-accept logic, and ten scan flops with their reset gates, on a free clock leaf
+   * - register file and ID
+     - 28
+     - ``CTRL.CAP_SRC`` with its write decode from the handshake registers, its read term into ``hs_rdata[4]``, and the new ``ID`` bits 1 and 0 in the local read
+
+The new flops hang on existing clock leaves, and no clock cell is added or moved:
+
+* the upper write-register bits on the gated leaves of their lane's sign bit,
+* the source flop and the trigger delay on the free leaf of the capture control, which feeds no port register, so the port registers' insertion, 1 ps inside its target, stays as released,
+* ``CAP_SRC`` on the register file's gated leaf beside the other ``CTRL`` bits.
+
+Each new flop enters a scan chain after the nearest ``core_clk`` flop whose successor is also a ``core_clk`` flop, with at most four new flops in a chain, so the chains grow from 453 or 454 flops to 454 to 458.
+The released cells are locked while the new ones are legalized into free rows beside their loads, and every net whose pins changed loses its wires.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+The post-route repair stage of 1.0 then runs twice with every released cell held as it is, so it can only add cells or change the new ones.
+The first round repairs on wires estimated from the placement and routes the changed nets. The second repairs on the extraction of that routing and routes again the nets it touched.
+The grid is not touched: no strap is added, removed or narrowed, and sign-off holds the M8 and M9 layers and the vias between them to the released layout.
+
+Corrected data path
+~~~~~~~~~~~~~~~~~~~
+
+The corrected samples leave the lanes' output registers in the east strip (x = 185 to 215 um) and are written by the write register beside the capture bank's pin channels (x = 75 to 90 um, y = 31 to 39 um), 100 to 140 um away.
+At SS with 5% derates, 35 ps of uncertainty and the scan flop's setup (its scan multiplexer included), the path takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ps
+   * - clock at the launching output register
+     - 290
+   * - clock to QN
+     - 148
+   * - tap BUFx2 and 56 to 135 um of M4 to M6 wire
+     - 95
+   * - select AO22
+     - 83
+   * - the write register's inverter and load-enable AO32
+     - 128
+   * - arrival
+     - 744
+   * - required: period, clock at the capture register behind its gate (251 ps), uncertainty, pessimism removed and setup
+     - 1,368
+
+One cycle closes with 624 ps to spare, so no pipeline register is needed and the trigger delay stays at 10 stages.
+The tightest new path is the corrected valid into the capture's write decision, where the select adds about 65 ps in front of the 1.0 logic that fans the accept out to the 64 load enables: 247 ps of slack.
+These figures were read with the sign-off extraction of the ECO layout at SS.
