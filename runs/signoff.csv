@@ -16,3 +16,20 @@ ale_top,setup_slack_ns,0.047188
 ale_top,synth_cells,26483
 ale_top,timed_endpoints,16474
 ale_top,wire_length_um,246764
+ale_top_eco1,bench_latency_cycles,12
+ale_top_eco1,bench_peak_end_ns,8582.94
+ale_top_eco1,bench_peak_start_ns,6182.94
+ale_top_eco1,bench_samples_per_cycle,4
+ale_top_eco1,cell_area_um2,4202.19
+ale_top_eco1,core_area_um2,23561.7
+ale_top_eco1,die_area_um2,23914.8
+ale_top_eco1,excepted_endpoints,666
+ale_top_eco1,exceptions,10
+ale_top_eco1,hold_slack_ns,0.003433
+ale_top_eco1,max_delays_ns,1.17647
+ale_top_eco1,period_ns,1.17647
+ale_top_eco1,power_mw,28.5153
+ale_top_eco1,setup_slack_ns,0.025041
+ale_top_eco1,synth_cells,26671
+ale_top_eco1,timed_endpoints,16586
+ale_top_eco1,wire_length_um,257265

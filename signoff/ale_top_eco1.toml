@@ -26,8 +26,10 @@ except = ["u_capture.use_y*", "u_capture.trig_delay*", "u_capture.mem_upper*", "
 reason = "new clock sinks of release 1.1: the capture source flop and the ten-stage trigger delay on a free clock leaf without port registers, the upper 16 bits of the capture write register behind the capture clock gate, and CTRL.CAP_SRC behind the register file's gate"
 
 # ECO GOALS
-# Derived in the ECO record before the run: 234 cells of the netlist change
-# and an allowance for the repair stage, and the nets that those cells touch.
+# Derived in the ECO record before the release run: the 242 cells of the
+# netlist change with an allowance of 78 for the repair stage, and the 1,186
+# nets that the netlist change touches, with two nets a repair cell and a fifth
+# more for wires that the router moves to make room.
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -42,7 +44,7 @@ max = 320
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1400
+max = 1600
 
 # MODES
 [[mode]]
