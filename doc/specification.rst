@@ -271,6 +271,19 @@ The outline is fixed from 54% utilization of the frozen netlist with scan and th
    * - bumps
      - six VDD and four VSS, 16 um landings, each feeding the three M9 straps under it
 
+Release 1.1
+-----------
+
+Release 1.1 lets the capture store the corrected samples as they leave the east port, selected by ``CTRL.CAP_SRC``, so that the correction can be measured in the system without the DDC.
+The register, the source and trigger rules and the outcomes of raw and corrected captures of one input are given in "Capture source" in the note "Interface". ``ID`` reads 0x414C4502.
+No port, pin, latency, reset rule or other register changes.
+
+The change is made as an ECO on the routed 1.0 layout, which stays buildable from the 1.0 sources.
+The RTL and testbench changes are patches that the build applies to a copy, and the synthesized patched copy is the reference netlist for equivalence.
+The ECO level is signed off with the same limits as 1.0 and holds the released ports, pins, outline, placement and clock tree, and the M8 and M9 layers, except for the 28 new flops.
+The outline stays as frozen, so the ECO layout's utilization rises above the band of the freeze and is only reported.
+The ECO is described in "Release 1.1 ECO" in the note "Physical design".
+
 Budgets
 -------
 

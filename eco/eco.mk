@@ -140,3 +140,12 @@ eco-bench: $(ECO_DESIGN)
 # synthesized netlist.
 eco-early: $(ECO_SYNTH_NETLIST)
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out build/signoff/eco1_early
+
+# PICTURE
+# The README's picture is the ECO layout, drawn as the 1.0 one was.
+.PHONY: eco-layout-image
+
+eco-layout-image: $(ECO_FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $(ECO_FINAL_DEF)) IMAGE=$(abspath $(ECO_LAYOUT)/layout_full.png) \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -exit flow/picture_route.tcl
+	convert $(ECO_LAYOUT)/layout_full.png -colors 16 -depth 4 png8:$(LAYOUT_IMAGE)
