@@ -473,9 +473,15 @@ foreach inst [$block getInsts] {
     foreach net $nets {
       dict set changed $net 1
     }
-  } elseif {$nets ne [dict get $released $name]} {
-    foreach net [concat $nets [dict get $released $name]] {
-      dict set changed $net 1
+  } else {
+    foreach before [dict get $released $name] after $nets {
+      if {$before ne $after} {
+        foreach net [list $before $after] {
+          if {$net ne ""} {
+            dict set changed $net 1
+          }
+        }
+      }
     }
   }
 }

@@ -34,10 +34,12 @@ foreach inst [$block getInsts] {
           lappend now [[$iterm getNet] getName]
         }
       }
-      if {$now ne $nets} {
-        foreach net_name [concat $nets $now] {
-          if {[$block findNet $net_name] ne "NULL"} {
-            dict set touched $net_name 1
+      foreach before $nets after $now {
+        if {$before ne $after} {
+          foreach net_name [list $before $after] {
+            if {$net_name ne "" && [$block findNet $net_name] ne "NULL"} {
+              dict set touched $net_name 1
+            }
           }
         }
       }
