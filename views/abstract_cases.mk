@@ -10,7 +10,7 @@ views-cases: $(VIEW_FILES) $(MACRO_LIBS)
 	@awk -f tests/cases/abstract_vdd_edge_stub.awk $(VIEW_LEF) > $(VIEW_CASES)/vdd_edge_stub.lef
 	@awk -f tests/cases/abstract_vss_strap_off_column.awk $(VIEW_LEF) > $(VIEW_CASES)/vss_strap_off_column.lef
 	@python3 tests/cases/gds_past_north.py $(VIEW_CASES)/past_north.gds $(TOP) $(VIEW_DIE)
-	@awk -f tests/cases/edges_strap_at_south_edge.awk $(FINAL_DEF) > $(VIEW_CASES)/strap_at_south_edge.def
+	@awk -f tests/cases/edges_strap_at_south_edge.awk $(VIEW_SOURCE_DEF) > $(VIEW_CASES)/strap_at_south_edge.def
 	@failed_as_expected=0; passed_wrongly=""; \
 	run_case() { \
 	  label=$$1; expected=$$2; shift 2; \

@@ -15,8 +15,8 @@ parser.add_argument("--flow-config", required=True, type=Path)
 parser.add_argument("--sizing", required=True, type=Path)
 parser.add_argument("--scale", required=True, type=float)
 parser.add_argument("--limit-pct", required=True, type=float)
-parser.add_argument("--own-check", type=Path)
-parser.add_argument("--layout", type=Path, help="routed DEF that the sign-off run must be newer than")
+parser.add_argument("--own-check", required=True, type=Path)
+parser.add_argument("--layout", type=Path, help="routed DEF that the sign-off run must have judged")
 parser.add_argument("--map", help="name of the drop map picture beside the report")
 parser.add_argument("--map-scale-mv", type=float, default=0.0)
 parser.add_argument("--out", required=True, type=Path)
@@ -297,12 +297,38 @@ def describe_strap(strap):
 # OWN CHECK AT 1.25 TIMES
 def own_check(path):
     text = read_text(path)
-    figures = {}
+    own = {"rails": {}}
     for rail in RAILS:
-        found = re.search(rf"^ir-peak {rail}: worst drop ([\d.]+) mV \(([\d.]+)%\) at (.*), \d+ pins", text, re.M)
+        found = re.search(rf"^ir-peak {rail}: worst drop ([\d.]+) mV \(([\d.]+)%\) at (.*), (\d+) pins", text, re.M)
         need(found, f"{path} has no worst drop for {rail}")
-        figures[rail] = (float(found.group(1)), float(found.group(2)), found.group(3))
-    return figures
+        own["rails"][rail] = {"mv": float(found.group(1)), "pct": float(found.group(2)), "pin": found.group(3),
+                              "pins": int(found.group(4))}
+    found = re.search(r"^ir-peak power: logic [\d.]+ mW \((.*)\), SRAMs [\d.]+ mW for \d+ macros .*, "
+                      r"total ([\d.]+) mW at 1x, scaled by ([\d.]+)$", text, re.M)
+    need(found, f"{path} does not give the power that it solved")
+    own["load"], own["total_mw"], own["scale"] = found.group(1), float(found.group(2)), float(found.group(3))
+    need(re.search(r"^ir-peak figures: ", text, re.M), f"{path} ends before its figures")
+    return own
+
+
+# The own check must have solved this run's load on the layout that it judged.
+def same_load(own, path, folder, power_mw):
+    table = folder / "power" / "instances.tsv"
+    source = re.fullmatch(r"workload power from (\S+)", own["load"])
+    problem = None
+    if not source or Path(source.group(1)).resolve() != table.resolve():
+        problem = f"{own['load']}, not {table}"
+    elif abs(own["total_mw"] - power_mw) > 0.001 * power_mw:
+        problem = f"{own['total_mw']:.2f} mW at 1x, and sign-off {power_mw:.2f} mW"
+    elif not math.isclose(own["scale"], args.scale):
+        problem = f"{own['scale']:g} times the power, not {args.scale:g} times"
+    need(problem is None, f"the own ir-peak check solved another load ({path}: {problem})")
+    for rail in RAILS:
+        csv = folder / "ir" / f"{rail}.voltage.csv"
+        pins = len(read_text(csv).splitlines()) - 1
+        need(own["rails"][rail]["pins"] == pins,
+             f"the own ir-peak check solved {own['rails'][rail]['pins']} {rail} pins and sign-off {pins} ({csv}), "
+             "so they read different layouts")
 
 
 def main():
@@ -332,7 +358,8 @@ def main():
     grouped = group_sources(sources, bumps, pitch)
     built = pdn_straps(args.pdn, settings)
     sized = sizing_straps(args.sizing)
-    own = own_check(args.own_check) if args.own_check else None
+    own = own_check(args.own_check)
+    same_load(own, args.own_check, args.signoff, figures["power_mw"])
 
     # The instance table and the figures must come from one run.
     logic_mw = sum(power for _, power in groups.values())
@@ -356,30 +383,29 @@ def main():
                           then[3] if then else ""])
     need(not differences, f"the grid of {args.pdn} differs from the sizing run on {', '.join(differences)}")
 
-    # DROP AT 1X AND SCALED
+    # DROP
     limit_1x = args.limit_pct / args.scale
     need(figures["ir_drop_pct"] > 0, "report.json gives an ir_drop_pct of zero")
     supply_v = figures["ir_drop_mv"] / figures["ir_drop_pct"] / 10.0
-    drop_rows = []
+    target_rows = []
+    signoff_rows = []
     verdicts = []
-    worst_scaled = None
     for rail in RAILS:
         drop = drops[rail]
         need(math.isclose(drop["limit"], limit_1x, abs_tol=0.01),
              f"sign-off judged {rail} at {drop['limit']}% and {args.limit_pct}% at {args.scale} times is {limit_1x:.2f}% at 1x")
-        scaled_pct = drop["pct"] * args.scale
-        scaled_mv = drop["mv"] * args.scale
-        margin = args.limit_pct - scaled_pct
+        solved = own["rails"][rail]
+        margin = args.limit_pct - solved["pct"]
+        target_rows.append([rail, f"{solved['mv']:.2f} ({solved['pct']:.2f}%)",
+                            f"{margin:.2f} points ({margin * supply_v * 10:.1f} mV)", solved["pin"]])
+        verdicts.append((rail, solved["pct"], margin))
         nearest = min((centre for (name, centre) in grouped if name == rail),
                       key=lambda centre: math.hypot(centre[0] - drop["x"], centre[1] - drop["y"]))
         distance = math.hypot(nearest[0] - drop["x"], nearest[1] - drop["y"])
-        drop_rows.append([rail, f"{drop['mv']:.2f} ({drop['pct']:.3f}%)", f"{scaled_mv:.2f} ({scaled_pct:.3f}%)",
-                          f"{margin:.2f} points ({margin * supply_v * 10:.1f} mV)",
-                          f"{drop['instance']} at ({drop['x']:g}, {drop['y']:g})",
-                          f"({nearest[0]:g}, {nearest[1]:g}), {distance:.0f} um"])
-        verdicts.append((rail, scaled_pct, margin))
-        if worst_scaled is None or scaled_pct > worst_scaled[1]:
-            worst_scaled = (rail, scaled_pct, margin)
+        signoff_rows.append([rail, f"{drop['mv']:.2f} ({drop['pct']:.3f}%)", f"{limit_1x:.1f}%",
+                             f"{drop['instance']} at ({drop['x']:g}, {drop['y']:g})",
+                             f"({nearest[0]:g}, {nearest[1]:g}), {distance:.0f} um"])
+    excess = {rail: 100 * (own["rails"][rail]["mv"] / (drops[rail]["mv"] * args.scale) - 1) for rail in RAILS}
 
     lines = ["IR drop of ale_top at the peak workload", "=" * 39, ""]
     lines += [
@@ -447,18 +473,28 @@ def main():
 
     lines += ["Drop", "-" * 4, ""]
     lines += [
-        f"Sign-off solves the grid at 1x. The grid is a linear resistive network fed from ideal sources, so the drop at",
-        f"{args.scale:g} times the power is the 1x drop times {args.scale:g}, at the same place. The specification's limit is",
-        f"{args.limit_pct:g}% at {args.scale:g} times, {limit_1x:.2f}% at 1x.",
+        f"The specification allows {args.limit_pct:g}% per rail at {args.scale:g} times the peak workload's power.",
+        "The project's own ir-peak check solves the grid at that power, with the instance power of the sign-off run",
+        f"and the SRAM estimates, fed at the bump landings ({args.own_check}):",
         "",
     ]
-    lines += table(["net", "worst at 1x, mV", f"worst at {args.scale:g}x, mV", f"margin to {args.limit_pct:g}%",
-                    "worst pin (um)", "nearest bump, distance"], drop_rows)
-    if own:
-        lines += [f"The project's own ir-peak check ({args.own_check}, fed at the bump landings) gives at "
-                  f"{args.scale:g} times:", ""]
-        lines += table(["net", "worst, mV", "worst pin"],
-                       [[rail, f"{own[rail][0]:.2f} ({own[rail][1]:.2f}%)", own[rail][2]] for rail in RAILS])
+    lines += table(["net", f"worst at {args.scale:g}x, mV", f"margin to {args.limit_pct:g}%", "worst pin (um)"],
+                   target_rows)
+    lines += [
+        f"Sign-off's ir check solves the same layout at 1x and holds it to {limit_1x:.1f}%, the specification's "
+        f"limit divided by {args.scale:g}:",
+        "",
+    ]
+    lines += table(["net", "worst at 1x, mV", "limit", "worst pin (um)", "nearest bump, distance"], signoff_rows)
+    more = " and ".join(f"{abs(excess[rail]):.0f}% {'more' if excess[rail] >= 0 else 'less'} on {rail}" for rail in RAILS)
+    lines += [
+        "Both solves take the same layout, layer and via resistances and instance power, and the own check reads "
+        f"{more} than sign-off's drop times {args.scale:g}.",
+        "Its solver divides the followpin via rows and the wide straps into a different network, which gives the strong "
+        "clock buffers and the SRAMs more local drop, while feeding each whole bump landing, where sign-off feeds nine "
+        "points of it, lowers its figure a little.",
+        "",
+    ]
     if args.map:
         scale = args.map_scale_mv
         need(scale > 0, "the drop map has no colour scale (--map-scale-mv)")
@@ -493,12 +529,12 @@ def main():
             lines.append(f"* {check}: {note}")
     lines.append("")
 
-    rail, scaled_pct, margin = worst_scaled
+    rail, worst_pct, margin = max(verdicts, key=lambda verdict: verdict[1])
+    signoff_rail = max(RAILS, key=lambda name: drops[name]["pct"])
     passed = all(pct <= args.limit_pct for _, pct, _ in verdicts)
-    if own and any(own[name][1] > args.limit_pct for name in RAILS):
-        passed = False
-    summary = (f"worst {scaled_pct:.2f}% ({rail}) at {args.scale:g} times {total_mw:.2f} mW, "
-               f"margin {margin:.2f} points against {args.limit_pct:g}%")
+    summary = (f"worst {worst_pct:.2f}% ({rail}) at {args.scale:g} times {total_mw:.2f} mW by the own ir-peak check, "
+               f"margin {margin:.2f} points against {args.limit_pct:g}%; sign-off {drops[signoff_rail]['pct']:.2f}% "
+               f"({signoff_rail}) at 1x against {limit_1x:.1f}%")
     lines += ["Result", "-" * 6, "", f"{'PASS' if passed else 'FAIL'}, {summary}.", ""]
 
     part = args.out.with_name(args.out.name + ".part")

@@ -1,5 +1,5 @@
 # TOP TIMED WITH THE MODELS
-MODEL_CORNERS := SS FF
+MODEL_CORNERS := SS TT FF
 MODEL_MODES := func shift
 # A port figure may differ by 2% of its clock period or 5 ps, whichever is larger.
 MODEL_LIMIT_PCT := 2

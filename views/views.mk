@@ -1,3 +1,15 @@
+# SOURCE LAYOUT
+# Release 1.1, the ECO on the routed 1.0 database, with the ECO level's sign-off
+# run. A 1.0 set is written by make layout-views after make final, with the 1.0
+# layout, chains, sign-off run and configuration and its ir-peak log
+# (IR_REPORT_OWN) on the make line.
+VIEW_SOURCE_DEF := $(ECO_FINAL_DEF)
+VIEW_SOURCE_GDS := $(ECO_FINAL_GDS)
+VIEW_SOURCE_NETLIST := $(ECO_FINAL_NETLIST)
+VIEW_SOURCE_CHAINS := $(ECO_CHAINS)
+VIEW_SIGNOFF_DIR := $(ECO_SIGNOFF_DIR)
+VIEW_SIGNOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
+
 VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
@@ -19,7 +31,7 @@ view_libs = $(foreach vt,$(VIEW_VT),$(call asap7_lib,$(vt),$(1))) $(abspath $(MA
 VIEW_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
 
-VIEW_LAYOUT = VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(FINAL_DEF) PLATFORM_DIR=$(PLATFORM_DIR)
+VIEW_LAYOUT = VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_SOURCE_DEF) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # Each mode's SDC as sign-off reads it.
 VIEW_MODE_SDC_func := constraints/func.sdc
@@ -27,9 +39,9 @@ VIEW_MODE_SDC_shift := constraints/shift.sdc
 
 .PHONY: views layout-views view-cases
 
-# The whole hand-off rebuilds the routed layout first. layout-views takes the
+# The whole hand-off rebuilds the ECO layout first. layout-views takes the
 # layout as it stands.
-views: final
+views: eco-final
 	@$(MAKE) --no-print-directory layout-views
 
 # The abstract's supply pins are held to the bump array of the flow settings.
@@ -51,7 +63,7 @@ layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.
 	$(VIEW_CHECK_ENV) openroad -no_init -no_splash -exit views/check_views.tcl > $(VIEW_WORK)/check_views.log 2>&1 || status=1; \
 	grep '^views:' $(VIEW_WORK)/check_views.log || status=1; \
 	$(VIEW_GDS_CHECK) $(VIEW_GDS) || status=1; \
-	$(VIEW_EDGE_CHECK) --def $(FINAL_DEF) || status=1; \
+	$(VIEW_EDGE_CHECK) --def $(VIEW_SOURCE_DEF) || status=1; \
 	ls -l $(VIEW_FILES) | awk '{ printf "views: %-28s %12d bytes\n", $$NF, $$5 }'; \
 	$(MAKE) --no-print-directory model-check || status=1; \
 	$(MAKE) --no-print-directory ir-report || status=1; \
@@ -61,20 +73,20 @@ layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.
 VIEW_DIE = $(wordlist 3,4,$(shell grep DIE_AREA $(OUTLINE_MK) | cut -d= -f2))
 
 # GDS, NETLIST AND SCAN DEFINITION
-$(VIEW_GDS): $(FINAL_GDS)
+$(VIEW_GDS): $(VIEW_SOURCE_GDS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEW_NETLIST): $(FINAL_NETLIST)
+$(VIEW_NETLIST): $(VIEW_SOURCE_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEW_SCAN): $(SCAN_DEF)
+$(VIEW_SCAN): $(VIEW_SOURCE_CHAINS)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # ABSTRACT AND PARASITICS
-$(VIEW_LEF) $(VIEW_SPEFS) &: $(FINAL_DEF) views/abstract.tcl views/read_layout.tcl flow/via_resistance.tcl
+$(VIEW_LEF) $(VIEW_SPEFS) &: $(VIEW_SOURCE_DEF) views/abstract.tcl views/read_layout.tcl flow/via_resistance.tcl
 	@mkdir -p $(VIEW_WORK)
 	$(VIEW_LAYOUT) VIEW_LEF=$(VIEW_LEF) VIEW_SPEFS="$(VIEW_SPEFS)" \
 	  $(PNR_RUN) views/abstract.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
