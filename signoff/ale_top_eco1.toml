@@ -27,9 +27,9 @@ reason = "new clock sinks of release 1.1: the capture source flop and the ten-st
 
 # ECO GOALS
 # Derived in the ECO record before the release run: the 242 cells of the
-# netlist change with an allowance of 78 for the repair stage, and the 1,186
-# nets that the netlist change touches, with two nets a repair cell and a fifth
-# more for wires that the router moves to make room.
+# netlist change with an allowance of 78 for the repair stage, and the 442
+# nets whose pins the netlist change moves, with two nets a repair cell and a
+# fifth more for wires that the router moves to make room.
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -44,7 +44,7 @@ max = 320
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1600
+max = 720
 
 # MODES
 [[mode]]
