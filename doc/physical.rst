@@ -191,7 +191,8 @@ The new flops hang on existing clock leaves, and no clock cell is added or moved
 * the source flop and the trigger delay on the free leaf of the capture control, which feeds no port register, so the port registers' insertion, 1 ps inside its target, stays as released,
 * ``CAP_SRC`` on the register file's gated leaf beside the other ``CTRL`` bits.
 
-Each new flop enters a scan chain after the nearest ``core_clk`` flop whose successor is also a ``core_clk`` flop, with at most four new flops in a chain, so the chains grow from 453 or 454 flops to 454 to 458.
+Each new flop enters a scan chain between two neighbouring ``core_clk`` flops where it adds the least scan wire, with at most eight new flops in a chain, so the chains grow from 453 or 454 flops to 453 to 462 (2.0% apart).
+A first form that took at most four a chain put a capture bit after a lane 2 Horner register in the east, and the long scan wire on that register's output cost its path 20 ps.
 The released cells are locked while the new ones are legalized into free rows beside their loads, and every net whose pins changed loses its wires.
 
 Repair and routing
@@ -221,12 +222,12 @@ At SS with 5% derates, 35 ps of uncertainty and the scan flop's setup (its scan 
    * - select AO22
      - 83
    * - the write register's inverter and load-enable AO32
-     - 128
+     - 127
    * - arrival
-     - 744
+     - 743
    * - required: period, clock at the capture register behind its gate (251 ps), uncertainty, pessimism removed and setup
-     - 1,368
+     - 1,369
 
-One cycle closes with 624 ps to spare, so no pipeline register is needed and the trigger delay stays at 10 stages.
+One cycle closes with 626 ps to spare, so no pipeline register is needed and the trigger delay stays at 10 stages.
 The tightest new path is the corrected valid into the capture's write decision, where the select adds about 65 ps in front of the 1.0 logic that fans the accept out to the 64 load enables: 247 ps of slack.
 These figures were read with the sign-off extraction of the ECO layout at SS.

@@ -381,9 +381,10 @@ connect $bit_one [list D [gate eco1_id_bit_one OR2x2_ASAP7_75t_R $bit_one [list 
 connect $read_data [list D [gate eco1_id_bit_zero AND2x2_ASAP7_75t_R $read_data [list A [pin_net $read_data D] B $id_read_n]]]
 
 # SCAN
-# Each new flop enters the chain after the nearest flop of the core clock whose
-# successor is a flop too, with at most four new flops a chain so that the
-# chains stay balanced.
+# Each new flop enters a chain between two neighbouring flops of the core
+# clock, where it adds the least scan wire, so that no long scan wire loads a
+# register output. At most eight new flops go into one chain, which keeps the
+# chains within 2% of each other.
 set chains {}
 set file [open $::env(ECO_CHAINS_IN)]
 gets $file header
@@ -402,7 +403,7 @@ foreach flop $new_flops {
   set best {}
   set best_distance 1e12
   for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-    if {[lindex $added_to $chain] >= 4} {
+    if {[lindex $added_to $chain] >= 8} {
       continue
     }
     set members [lindex $chains $chain]
@@ -413,7 +414,8 @@ foreach flop $new_flops {
         continue
       }
       lassign [[$block findInst $name] getLocation] x y
-      set distance [expr {abs($x - $fx) + abs($y - $fy)}]
+      lassign [[$block findInst $next_name] getLocation] nx ny
+      set distance [expr {abs($x - $fx) + abs($y - $fy) + abs($nx - $fx) + abs($ny - $fy) - abs($nx - $x) - abs($ny - $y)}]
       if {$distance < $best_distance} {
         set best [list $chain $position]
         set best_distance $distance

@@ -20,16 +20,16 @@ ale_top_eco1,bench_latency_cycles,12
 ale_top_eco1,bench_peak_end_ns,8582.94
 ale_top_eco1,bench_peak_start_ns,6182.94
 ale_top_eco1,bench_samples_per_cycle,4
-ale_top_eco1,cell_area_um2,4202.39
+ale_top_eco1,cell_area_um2,4202.26
 ale_top_eco1,core_area_um2,23561.7
 ale_top_eco1,die_area_um2,23914.8
 ale_top_eco1,excepted_endpoints,666
 ale_top_eco1,exceptions,10
-ale_top_eco1,hold_slack_ns,0.003272
+ale_top_eco1,hold_slack_ns,0.003401
 ale_top_eco1,max_delays_ns,1.17647
 ale_top_eco1,period_ns,1.17647
-ale_top_eco1,power_mw,28.5119
-ale_top_eco1,setup_slack_ns,0.027647
+ale_top_eco1,power_mw,28.5093
+ale_top_eco1,setup_slack_ns,0.023513
 ale_top_eco1,synth_cells,26671
 ale_top_eco1,timed_endpoints,16586
-ale_top_eco1,wire_length_um,259473
+ale_top_eco1,wire_length_um,258977
