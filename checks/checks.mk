@@ -133,7 +133,9 @@ own-checks:
 	test $$failed -eq 0
 
 # BAD INPUTS
-# Each check runs once on an input from tests/cases that it must fail.
+# Each check runs once on an input from tests/cases that it must fail. The bad
+# input is given on the check's make line, so that it wins over inputs given
+# on the make line of own-cases itself.
 CASES_DIR := $(OWN_DIR)/cases
 
 own-cases: $(CELL_MODELS)
@@ -145,7 +147,7 @@ own-cases: $(CELL_MODELS)
 	@failed_as_expected=0; passed_wrongly=""; \
 	run_case() { \
 	  echo "=== $$1 on $$2"; \
-	  output="$$($(MAKE) --no-print-directory $$1 2>&1)"; \
+	  output="$$($(MAKE) --no-print-directory $$1 "$${@:4}" 2>&1)"; \
 	  status=$$?; \
 	  echo "$$output" | grep -v '^make' | tail -4; \
 	  if [ $$status -ne 0 ] && echo "$$output" | grep -q -- "$$3"; then \
@@ -154,21 +156,18 @@ own-cases: $(CELL_MODELS)
 	    passed_wrongly="$$passed_wrongly $$1"; \
 	  fi; \
 	}; \
-	CHECK_RTL="$(addprefix $(CASES_DIR)/,$(CHECK_RTL))" \
-	  run_case reset-x "a clock gate without its reset" "(rtl FAIL"; \
-	CHECK_NETLIST=$(CASES_DIR)/scan_bypass.v \
-	  run_case scan-shift "a bypassed flop" "scan-shift: chain 3 of"; \
-	CHECK_CHAINS=$(CASES_DIR)/scan_chains_unbalanced.txt \
-	  run_case scan-balance "unbalanced chains without lockups" "no lockup latch"; \
-	CHECK_DEF=tests/cases/slvt_share_heavy.v \
-	  run_case slvt-share "a netlist of 30% SLVT" "slvt-share: FAIL, 30.0%"; \
-	UTILIZATION_DEF=tests/cases/utilization_square.def \
-	  run_case utilization "a square outline" "1.000:1"; \
-	UTILIZATION_DEF=tests/cases/utilization_square.def UTILIZATION_FROZEN="$(FROZEN_DIE)" \
-	  run_case utilization "a square outline against the frozen die" "not the frozen"; \
-	CHECK_SDC_FUNC=tests/cases/port_clock_slew_limit.sdc \
-	  run_case port-clock "a clock slew limit of 5 ps" "over the slew limit"; \
-	CHECK_BUMPS_VDD=tests/cases/ir_peak_one_bump.csv \
-	  run_case ir-peak "a single VDD bump" "ir-peak VDD: worst drop"; \
+	run_case reset-x "a clock gate without its reset" "(rtl FAIL" \
+	  CHECK_RTL="$(addprefix $(CASES_DIR)/rtl/,$(notdir $(CHECK_RTL)))"; \
+	run_case scan-shift "a bypassed flop" "scan-shift: chain 3 of" CHECK_NETLIST=$(CASES_DIR)/scan_bypass.v; \
+	run_case scan-balance "unbalanced chains without lockups" "no lockup latch" \
+	  CHECK_CHAINS=$(CASES_DIR)/scan_chains_unbalanced.txt; \
+	run_case slvt-share "a netlist of 30% SLVT" "slvt-share: FAIL, 30.0%" CHECK_DEF=tests/cases/slvt_share_heavy.v; \
+	run_case utilization "a square outline" "1.000:1" UTILIZATION_DEF=tests/cases/utilization_square.def \
+	  UTILIZATION_FROZEN=; \
+	run_case utilization "a square outline against the frozen die" "not the frozen" \
+	  UTILIZATION_DEF=tests/cases/utilization_square.def UTILIZATION_FROZEN="$(FROZEN_DIE)"; \
+	run_case port-clock "a clock slew limit of 5 ps" "over the slew limit" \
+	  CHECK_SDC_FUNC=tests/cases/port_clock_slew_limit.sdc; \
+	run_case ir-peak "a single VDD bump" "ir-peak VDD: worst drop" CHECK_BUMPS_VDD=tests/cases/ir_peak_one_bump.csv; \
 	echo "own-cases: $$failed_as_expected of 8 cases failed on their bad input$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
 	test -z "$$passed_wrongly"

@@ -117,7 +117,7 @@ ECO_SIGNOFF_CONFIG := signoff/ale_top_eco1.toml
 ECO_SIGNOFF_DIR := build/signoff/eco1
 ECO_OWN_DIR := build/own_eco1
 
-.PHONY: eco-signoff eco-own-checks eco-bench eco-early
+.PHONY: eco-signoff eco-own-checks eco-own-cases eco-bench eco-early
 
 eco-signoff: eco-final eco-synth
 	@status=0; \
@@ -131,6 +131,11 @@ eco-own-checks: $(ECO_DESIGN)
 	  CHECK_NETLIST=$(ECO_FINAL_NETLIST) CHECK_DEF=$(ECO_FINAL_DEF) CHECK_CHAINS=$(ECO_CHAINS) \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(ECO_SIGNOFF_DIR)/power/instances.tsv \
 	  UTILIZATION_DEF=$(ECO_FINAL_DEF) UTILIZATION_FROZEN="$(FROZEN_DIE)"
+
+# The own scripts on their bad inputs, derived from the ECO layout and RTL.
+eco-own-cases: $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory own-cases OWN_DIR=$(ECO_OWN_DIR) CHECK_RTL="$(ECO_RTL_FILES)" \
+	  CHECK_NETLIST=$(ECO_FINAL_NETLIST) CHECK_DEF=$(ECO_FINAL_DEF) CHECK_CHAINS=$(ECO_CHAINS)
 
 # Bench checks of the patched copy, as CI runs them.
 eco-bench: $(ECO_DESIGN)
