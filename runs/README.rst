@@ -187,3 +187,48 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,171
      - release_1_0.rst
+   * - 1.1 ECO, first layout: netlist change and one repair round
+     - sign-off
+     - -86.5
+     - not read
+     - +3.4 (shift, FF)
+     - n/a (incremental)
+     - 0
+     - 4,200.9
+     - eco_release_1_1.rst (99 pins over the slew limit)
+   * - 1.1 ECO, lane buffers for the source and a second repair round, wires taken off whole cells
+     - sign-off
+     - +25.0
+     - 0
+     - +3.4 (shift, FF)
+     - n/a (incremental)
+     - 0
+     - 4,202.2
+     - eco_release_1_1.rst (1,421 nets rerouted)
+   * - 1.1 ECO, nets compared pin by pin, new flops at most four a chain
+     - sign-off
+     - +27.6
+     - 0
+     - +3.3 (shift, FF)
+     - n/a (incremental)
+     - 0
+     - 4,202.4
+     - eco_release_1_1.rst
+   * - 1.1 ECO, new flops where they add the least scan wire (SIGNOFF PASS)
+     - sign-off
+     - +23.5
+     - 0
+     - +3.4 (shift, FF)
+     - n/a (incremental)
+     - 0
+     - 4,202.3
+     - eco_release_1_1.rst, ir_solvers.rst
+   * - Release 1.1, clean clone of f21f160 (SIGNOFF PASS with --release at both levels)
+     - sign-off, views, CI
+     - +23.5
+     - 0
+     - +3.4 (shift, FF)
+     - n/a (incremental)
+     - 0
+     - 4,202.3
+     - release_1_1.rst, eco_release_1_1.rst

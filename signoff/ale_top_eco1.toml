@@ -27,7 +27,7 @@ reason = "new clock sinks of release 1.1: the capture source flop and the ten-st
 
 # ECO GOALS
 # Derived in the ECO record before the release run: the 242 cells of the
-# netlist change with an allowance of 78 for the repair stage, and the 442
+# netlist change with an allowance of 78 for the repair stage, and the 440
 # nets whose pins the netlist change moves, with two nets a repair cell and a
 # fifth more for wires that the router moves to make room.
 [[goal]]
