@@ -5,14 +5,25 @@ Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``,
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
 The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
 
-Layout, timing and power figures come from the run "Closure on the frozen outline", which ended in SIGNOFF PASS.
-The views, the comparison of the timing models with the flat block and the IR report come from the run "Hand-off views of the final layout", and positions from its abstract.
-A few figures were read from the same layout or views with scripts of our own, and each says so where it is given.
+The views and figures in these notes are those of release 1.1.
+Release 1.1 is a functional ECO on the routed 1.0 layout that lets the capture store the corrected samples, selected by ``CTRL.CAP_SRC`` (bit 4), and ``ID`` reads 0x414C4502 instead of 0x414C4501.
+The register and its rules are given in the note "Interface", section "Capture source", and the layout change in the note "Physical design", section "Release 1.1 ECO".
+For the integrator this means:
+
+* The ports, pins, outline, supply pins and bumps, grid, clocks, resets and port budgets are those of 1.0.
+* The views are written from the ECO layout, so the timing models, the written SDC, the power and the IR figures are new.
+* The slow model's late ``core_clk`` insertion is 0.6 ps longer than in 1.0, and the top's bound on ``rst_n`` is 1 ps tighter (section "What the top must give").
+* The power budget is 28.5 mW at TT, 0.3 mW more than in 1.0.
+
+Layout, timing, power and IR figures come from the run "Release 1.1", the sign-off of the ECO layout with the project's own checks on it, which ended in SIGNOFF PASS.
+The views and the comparison of the timing models with the flat block come from the same release, and positions from its abstract.
+Where the ECO cannot change a figure, it is given as unchanged from 1.0 and was checked against the 1.1 files.
+A few figures were read with scripts of our own. Each says so where it is given, and says whether it was read on 1.1 or on the 1.0 layout only.
 
 Views
 -----
 
-``make views`` brings the routed layout up to date and writes the views into ``build/views/``.
+``make views`` brings the ECO layout up to date, which rebuilds the 1.0 layout from its sources and applies the ECO to it, and writes the views into ``build/views/``.
 ``make layout-views`` writes them from the layout as it stands.
 The steps and the tools behind them are listed in the note "Tools".
 
@@ -24,13 +35,13 @@ The steps and the tools behind them are listed in the note "Tools".
      - how it is made
    * - layout
      - ``ale_top.gds``
-     - the merged GDS of the routed layout, copied
+     - the merged GDS of the ECO layout, copied
    * - abstract
      - ``ale_top.lef``
-     - ``write_abstract_lef`` on the routed DEF, every layer closed over the die, supply pins written again as the M9 straps alone
+     - ``write_abstract_lef`` on the ECO layout's DEF, every layer closed over the die, supply pins written again as the M9 straps alone
    * - netlist
      - ``ale_top.v``
-     - the routed netlist, logic cells and macros only (no taps, fill or decaps)
+     - the ECO layout's netlist, logic cells and macros only (no taps, fill or decaps)
    * - parasitics
      - ``ale_top_SS.spef``, ``ale_top_TT.spef``, ``ale_top_FF.spef``
      - ``extract_parasitics`` with the platform's extraction rules and via resistances
@@ -39,28 +50,28 @@ The steps and the tools behind them are listed in the note "Tools".
      - ``write_timing_model``, one session a corner, from the routed parasitics
    * - constraints
      - ``ale_top_func.sdc``, ``ale_top_shift.sdc``
-     - the block's SDC of each mode, written back by the timer on the routed layout
+     - the block's SDC of each mode, written back by the timer on the ECO layout
    * - scan definition
      - ``ale_top_scan_chains.txt``
-     - chain, position, kind, instance and clock of every scan element, from the layout flow
+     - chain, position, kind, instance and clock of every scan element, from the ECO's chain order
    * - IR report
      - ``ale_top_ir_report.rst``, ``ale_top_ir_map.png``
-     - power by group and static drop at 1.25 times the peak workload, from the sign-off output
+     - power by group, and static drop at 1.25 times the peak workload from the project's ir-peak check beside sign-off's drop at 1x
 
 The target ends with a sanity read, and fails if a view is missing or cannot be read.
 OpenROAD reads the netlist, every SPEF against it, both SDC files, the abstract and the three models, and the pins of netlist, abstract and models must agree in name and direction (219 signal pins).
 It also holds the abstract's supply pins to the bump array of the flow settings.
 KLayout checks that the GDS has the one top cell ``ale_top`` and that its extent is exactly the die.
-``views/check_edges.py`` holds the routed DEF to the clearances at the die edge given in section "Outline, keep-outs and clearances" below.
+``views/check_edges.py`` holds the ECO layout's DEF to the clearances at the die edge given in section "Outline, keep-outs and clearances" below.
 The target then times a top with the models against the flat block (section "Timing models" below) and writes the IR report.
 
 Some points are not obvious from the files:
 
 * The platform's rules hold one extraction model, so the three SPEF files carry the same resistance and capacitance. The corners differ only in their cell libraries.
-* The router's extraction, which writes these SPEF files, reads more capacitance than the OpenROAD extraction that sign-off uses with the same rules (42.7 against 38.9 pF over all nets of the final layout, summed from the SPEF files with a script of our own). Timing with these SPEF files is therefore a little pessimistic.
+* The router's extraction, which writes these SPEF files, read more capacitance than the OpenROAD extraction that sign-off uses with the same rules on the 1.0 layout (42.7 against 38.9 pF over all nets, summed from the SPEF files with a script of our own). Timing with these SPEF files is therefore a little pessimistic. The sum was not taken again on 1.1.
 * The timing models are written in functional mode with ``scan_en`` and ``test_mode`` left free, so that the scan ports have arcs too. They are written from a copy of the SDC without ``set_driving_cell``, because the model would otherwise count the driver into every arc.
 * The SRAM macros have a typical view only, which serves at every corner, so paths through them are estimates.
-* The port budgets in the SDC refer to the register nearest the mean clock arrival of the port registers. The written SDC names that register, chosen at the slow corner (``u_lms.wb_set[25]`` for ``core_clk``, ``u_apb.apb_prdata[5]`` for ``apb_clk``), and reads without the sign-off command's own SDC procedures.
+* The port budgets in the SDC refer to the register nearest the mean clock arrival of the port registers. The written SDC names that register, chosen at the slow corner (``u_coef.load_set[65]`` for ``core_clk``, ``u_apb.apb_prdata[20]`` for ``apb_clk``), and reads without the sign-off command's own SDC procedures.
 * The GDS holds ``fakeram_256x64`` and ``fakeram7_64x256`` as empty cells, because the kit ships no layout for them. Chip assembly must merge the memories' layouts or treat them as abstracts in DRC and LVS, as the block's own sign-off does.
 
 Outline, keep-outs and clearances
@@ -68,7 +79,7 @@ Outline, keep-outs and clearances
 
 The outline is 218.70 x 109.35 um, wide east to west, with its origin at the lower left, and the block is placed ``R0``.
 The core, and with it every row, cell and macro, stands 0.54 um inside the die on every side.
-No shape reaches past the die. The GDS check reads an extent of 218.700 x 109.350 um with no layer past the die (run "Closure on the frozen outline").
+No shape reaches past the die. The GDS check reads an extent of 218.700 x 109.350 um with no layer past the die on the 1.1 GDS (run "Release 1.1").
 
 The abstract obstructs M1 to M9 over the whole die, so no top-level wire may cross the block.
 The top reaches the block only at the signal pins on its edges and at the M9 supply straps through the bumps.
@@ -83,9 +94,11 @@ The inset and these clearances are derived in the note "Physical design", sectio
 Only the signal pins touch the edge, and a signal wire comes closer than 0.02 um only where its net has a pin.
 The M8 straps start with a ``VDD`` strap 3 um above the core's edge, so that no ``VSS`` strap straddles the south edge of the core.
 
-We read the shape nearest to each edge from the final DEF with a script of our own:
+We read the shape nearest to each edge from the final 1.0 DEF with a script of our own.
+The ECO moves no row, macro, pin or supply shape, and the 1.1 DEF holds the die, rows, pins, macro placements and the whole supply grid unchanged from the 1.0 DEF, so these figures stand for 1.1.
+The script was not run again on 1.1.
 
-.. list-table:: Nearest shapes to the die edge, final layout of "Closure on the frozen outline"
+.. list-table:: Nearest shapes to the die edge, final layout of "Closure on the frozen outline", unchanged in release 1.1
    :header-rows: 1
 
    * - shapes
@@ -120,14 +133,15 @@ We read the shape nearest to each edge from the final DEF with a script of our o
      - 0
 
 The nearest supply shapes are the ends of the M5 straps, 0.517 um from the south and north edges, and the nearest M8 and M9 shapes are the ends of the M9 straps, 0.531 um from the same edges.
-Signal wires also run in the strip between the core and the die, as they must to reach the pins, and we counted 31 nets without a pin that pass through it on M2 to M6.
+Signal wires also run in the strip between the core and the die, as they must to reach the pins.
+On the 1.0 layout we counted 31 nets without a pin that pass through it on M2 to M6. The ECO rerouted some nets, and this count was not taken again on 1.1.
 
 The views check ``views/check_edges.py`` fails on any shape that comes closer than these clearances.
-On the final layout it reads (run "Hand-off views of the final layout"):
+On the 1.1 layout it reads (run "Release 1.1"):
 
 .. code-block:: text
 
-   views: edges PASS, 92342 cells, 246053 supply shapes and 900090 signal route points held off the die edge by 0.077 um (cells), 0.02 um (wires) and 0.5 um (M8 M9), signal wires closer only where their net has a pin
+   views: edges PASS, 92538 cells, 246053 supply shapes and 916855 signal route points held off the die edge by 0.077 um (cells), 0.02 um (wires) and 0.5 um (M8 M9), signal wires closer only where their net has a pin
 
 All four edges can therefore be abutted by a neighbour that keeps the same clearances.
 
@@ -135,7 +149,7 @@ Signal pins
 -----------
 
 Every signal pin is a rectangle 0.024 um wide along its edge and 0.084 um deep, at the die edge.
-Positions are pin centres along the edge, from the abstract.
+Positions are pin centres along the edge, from the 1.1 abstract, and are unchanged from 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +218,7 @@ Under each column the block has three 2 um M9 straps with 4 um gaps, 14 um from 
 The abstract gives each supply pin as these M9 straps alone (``USE POWER`` and ``USE GROUND``), and no other feed point.
 The views check fails if a supply pin has a shape on another layer or off its bump columns.
 
-.. list-table:: Supply pins in the abstract of "Hand-off views of the final layout"
+.. list-table:: Supply pins in the 1.1 abstract, unchanged from 1.0
    :header-rows: 1
 
    * - net
@@ -222,7 +236,7 @@ The views check fails if a supply pin has a shape on another layer or off its bu
 
 Both bump rows lie at y = 29.675 and 79.675 um.
 Sign-off feeds each strap at three points, at the bump row and 6 um either side, which gives 54 points on ``VDD`` and 36 on ``VSS``.
-Below M9 the grid has horizontal M8 of 2 um on a 6 um pitch, vertical M7 and horizontal M6 of 0.544 um on 2.7 um, vertical M5 of 0.12 um on 1.08 um, and the M1 and M2 followpin rails.
+The grid is unchanged from 1.0. Below M9 it has horizontal M8 of 2 um on a 6 um pitch, vertical M7 and horizontal M6 of 0.544 um on 2.7 um, vertical M5 of 0.12 um on 1.08 um, and the M1 and M2 followpin rails.
 The top must place no bump elsewhere over the block, and must connect no supply at the die edges.
 
 Clocks
@@ -253,9 +267,9 @@ The SRAM clock pins hang on the register tree through buffers of their own, so t
 The arrivals below count from the clock edge at the block's clock pin.
 Sign-off gives the mean arrival at the port registers, to which the port budgets refer, the largest distance of a port register from that mean, and the arrival of every register.
 The project's port-clock script gives the late arrival, with the 5% derate, of the 115 registers at the west and east data ports.
-``make signoff`` runs it at SS and FF, and we ran it once more at TT on the same layout and parasitics for this note.
+The sign-off of release 1.1 runs it at SS and FF, and we ran it once more at TT on the same layout and parasitics for this note.
 
-.. list-table:: Clock arrival at the registers, run "Closure on the frozen outline" (ps)
+.. list-table:: Clock arrival at the registers, run "Release 1.1" (ps)
    :header-rows: 1
 
    * - clock, figure
@@ -263,44 +277,45 @@ The project's port-clock script gives the late arrival, with the 5% derate, of t
      - TT
      - FF
    * - ``core_clk``, mean arrival at the 130 port registers
-     - 271.1
-     - 205.3
-     - 168.6
+     - 271.9
+     - 206.0
+     - 169.2
    * - ``core_clk``, largest distance of a port register from the mean
-     - 13.8
-     - 9.4
+     - 13.2
+     - 8.9
      - 11.8
    * - ``core_clk``, west and east port registers, late arrival (port-clock script)
-     - 285.6 to 299.0
-     - 215.2 to 228.2
-     - 174.2 to 188.3
+     - 287.3 to 299.1
+     - 216.3 to 228.3
+     - 175.0 to 188.4
    * - ``core_clk``, skew among those port registers
-     - 13.4
-     - 13.0
-     - 14.1
-   * - ``core_clk``, all 3,544 register clock pins
-     - 263.9 to 290.8
-     - 198.0 to 218.7
-     - 161.3 to 180.4
+     - 11.8
+     - 12.0
+     - 13.3
+   * - ``core_clk``, all 3,572 register clock pins
+     - 264.3 to 291.0
+     - 198.4 to 218.9
+     - 161.5 to 181.1
    * - ``core_clk``, skew among all registers
-     - 26.8
-     - 20.7
-     - 19.2
+     - 26.6
+     - 20.5
+     - 19.6
    * - ``apb_clk``, mean arrival at the 80 port registers
-     - 135.0
-     - 97.2
+     - 135.1
+     - 97.3
      - 76.7
    * - ``apb_clk``, largest distance of a port register from the mean
-     - 3.9
-     - 3.8
-     - 4.1
+     - 4.0
+     - 3.7
+     - 4.0
    * - ``apb_clk``, all 90 register clock pins
-     - 131.2 to 137.3
-     - 94.3 to 101.3
+     - 131.1 to 137.1
+     - 94.2 to 101.2
      - 74.3 to 81.0
 
-The specification's targets for the port registers are 300 ps of insertion and 30 ps of skew, which the block meets at every corner, with 1.0 ps of insertion to spare at SS.
-The worst slew at a clock pin is 27.9 ps at TT. The SDC sets no limit on clock-path slew.
+The specification's targets for the port registers are 300 ps of insertion and 30 ps of skew, which the block meets at every corner, with 0.9 ps of insertion to spare at SS.
+The ECO added no clock cell and hung its 28 new flops on existing leaves of the tree.
+The worst slew at a clock pin is 35.7 ps at TT, at one of the capture's new trigger delay flops, against sign-off's limit of 60 ps. The SDC sets no limit on clock-path slew.
 Both modes give the same arrivals, since shift changes only the periods and the case analysis on the test ports.
 
 Resets
@@ -324,13 +339,13 @@ Both clocks must run while either reset is low.
      - ``u_core_rst.stage1_n``
      - 45 ns
      - 1176.47 ps, clock latency ignored
-     - 834.1 ps
+     - 835.2 ps
    * - ``presetn``
      - ``apb_clk``
      - ``u_apb_rst.stage1_n``
      - 45 ns
      - 1176.47 ps, clock latency ignored
-     - 986.3 ps
+     - 986.0 ps
 
 The minimum lengths cover the synchronizers and the handshake between the clocks that each reset must clear, as derived in the "Ponderosa-ALE specification", section "Minimum reset lengths".
 The testbench applies each reset at exactly that length, alone and together.
@@ -392,34 +407,34 @@ The top's registers on these paths must therefore be clocked at that arrival for
 In functional mode sign-off holds ``scan_en`` and ``test_mode`` at 0, so their budget matters only where the top leaves them free.
 Every chain starts and ends on a ``core_clk`` register, so the scan ports are budgeted against that clock.
 
-.. list-table:: Tightest port paths in sign-off, run "Closure on the frozen outline"
+.. list-table:: Tightest port paths in sign-off, run "Release 1.1"
    :header-rows: 1
 
    * - ports
      - setup slack, func, SS
      - hold slack, FF
    * - ``smp_*``
-     - +372.6 ps (``smp_data[22]``)
-     - +4.8 ps (``smp_data[3]``)
+     - +372.1 ps (``smp_data[22]``)
+     - +4.4 ps (``smp_data[3]``)
    * - ``cor_*``
-     - +216.0 ps (``cor_data[8]``)
-     - +60.4 ps (``cor_data[49]``)
+     - +203.4 ps (``cor_data[8]``)
+     - +64.8 ps (``cor_data[49]``)
    * - APB inputs
-     - +5502.5 ps (``apb_paddr[6]``)
-     - +7.5 ps (``apb_pwdata[8]``)
+     - +5491.0 ps (``apb_paddr[7]``)
+     - +7.6 ps (``apb_pwdata[8]``)
    * - APB outputs
      - +5742.4 ps (``apb_prdata[18]``)
-     - +62.6 ps (``apb_prdata[9]``)
+     - +62.7 ps (``apb_prdata[9]``)
    * - ``scan_in``
-     - +325.4 ps (``scan_in[2]``)
-     - +13.8 ps (``scan_in[4]``)
+     - +325.8 ps (``scan_in[2]``)
+     - +13.9 ps (``scan_in[4]``)
    * - ``scan_out``
-     - +198.6 ps (``scan_out[1]``)
-     - +76.5 ps (``scan_out[4]``)
+     - +195.3 ps (``scan_out[1]``)
+     - +78.3 ps (``scan_out[4]``)
 
-Hold is the same in both modes, since the minimum budgets are. In shift every port but the two resets keeps more than 5.5 ns of setup slack at SS.
-The smallest margin at a port is hold on ``smp_data[3]`` at FF, so the minimum input delay of 0 on the sample bus leaves the top only 4.8 ps to spare.
-Inside the block the worst setup slack is +47.2 ps (func, SS) and the worst hold slack +3.5 ps (shift, FF).
+Hold is the same in both modes, since the minimum budgets are. In shift every port but the two resets keeps more than 5.4 ns of setup slack at SS.
+The smallest margin at a port is hold on ``smp_data[3]`` at FF, so the minimum input delay of 0 on the sample bus leaves the top only 4.4 ps to spare.
+Inside the block the worst setup slack is +23.5 ps (func, SS), on the bounded crossing from ``apb_clk`` into the register file's read data, and the worst hold slack +3.4 ps (shift, FF).
 Between the two clocks and from the resets there is no hold check.
 
 Timing models
@@ -427,7 +442,7 @@ Timing models
 
 ``make views`` ends by timing a top that holds ``ale_top`` as one Liberty cell, with the abstract for its outline and no netlist inside.
 Every pin of the abstract is wired to a top port of the same name.
-The top is timed at SS and FF in both modes and compared port by port with the flat routed block under its own SDC and SPEF.
+The top is timed at SS, TT and FF in both modes and compared port by port with the flat routed block under its own SDC and SPEF.
 ``make model-check`` runs the comparison alone, and ``make model-check-case`` runs it on a slow model with two faults put in (one input stripped of its arcs, one output made a tenth slower), which it must fail.
 
 Each figure is a time at the port, counted from the clock edge at the clock pin:
@@ -444,7 +459,7 @@ Functional mode leaves ``scan_en`` and ``test_mode`` free, so the scan ports are
 The top takes the block's written SDC of each mode, with every port delay moved from the block's reference register to the clock pin by the model's own insertion.
 The bounds that ignore clock latency are cut as given below, and the check fails where one comes out looser than the block's by more than the limit.
 
-.. list-table:: Largest difference between top and block, run "Hand-off views of the final layout"
+.. list-table:: Largest difference between top and block, run "Release 1.1"
    :header-rows: 1
 
    * - corner, mode
@@ -454,40 +469,52 @@ The bounds that ignore clock latency are cut as given below, and the check fails
      - clock-to-output min
      - limit on ``core_clk``
    * - SS, func
-     - 0.02 ps
+     - 0.10 ps
      - 0.00 ps
-     - 0.57 ps
+     - 0.58 ps
      - 0.45 ps
      - 23.5 ps
    * - SS, shift
-     - 0.02 ps
+     - 0.10 ps
      - 0.00 ps
-     - 0.57 ps
+     - 0.58 ps
      - 0.45 ps
      - 200 ps
+   * - TT, func
+     - 0.07 ps
+     - 0.00 ps
+     - 0.36 ps
+     - 0.36 ps
+     - 23.5 ps
+   * - TT, shift
+     - 0.07 ps
+     - 0.00 ps
+     - 0.36 ps
+     - 0.36 ps
+     - 200 ps
    * - FF, func
-     - 0.04 ps
-     - 0.01 ps
-     - 0.33 ps
-     - 0.23 ps
+     - 0.07 ps
+     - 0.00 ps
+     - 0.32 ps
+     - 0.24 ps
      - 23.5 ps
    * - FF, shift
-     - 0.04 ps
-     - 0.01 ps
-     - 0.33 ps
-     - 0.23 ps
+     - 0.07 ps
+     - 0.00 ps
+     - 0.32 ps
+     - 0.24 ps
      - 200 ps
 
-In functional mode 424 figures on 214 ports agree.
+In functional mode 424 figures on 214 ports agree at every corner.
 In shift 420 figures on 212 ports agree, because ``scan_en`` and ``test_mode`` are held at 1 there and neither side times them.
 The models are written in functional mode only, but every shift figure matches as well, since the scan paths are in the models and shift changes the periods, the budgets and the two test ports, not the paths.
 ``apb_penable`` and ``apb_paddr[1:0]`` have no arc in the models and no load in the netlist, so they need no budget at the top.
-We repeated the SS functional comparison on these views with OpenROAD's timer on both sides, and the 424 figures agreed within 0.55 ps.
+We repeated the SS functional comparison on the 1.1 views with OpenROAD's timer on both sides (``make model-check`` with OpenROAD as the timer), and the 424 figures agreed within 0.54 ps.
 
 The models' clock tree arcs give the insertion at zero input transition.
 The top's registers on the port paths must be clocked at this arrival for the port budgets to hold.
 
-.. list-table:: Clock insertion in the models of "Hand-off views of the final layout", early / late
+.. list-table:: Clock insertion in the models of release 1.1, early / late
    :header-rows: 1
 
    * - clock
@@ -495,20 +522,20 @@ The top's registers on the port paths must be clocked at this arrival for the po
      - TT
      - FF
    * - ``core_clk``
-     - 199.1 / 280.4 ps
-     - 152.5 / 208.8 ps
-     - 126.4 / 173.8 ps
+     - 199.51 / 281.01 ps
+     - 152.82 / 209.64 ps
+     - 126.68 / 174.91 ps
    * - ``apb_clk``
-     - 114.6 / 127.8 ps
-     - 84.1 / 94.4 ps
-     - 67.3 / 76.4 ps
+     - 114.68 / 127.93 ps
+     - 84.09 / 94.38 ps
+     - 67.31 / 76.45 ps
 
 What the top must give
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The models' clock-to-output arcs are written without the block's 5% OCV derate, while their setup and hold arcs include it.
 The top must therefore derate the ``ale_top`` cell like any other cell, and must not exempt it.
-We timed the top on these views without the derate, with a script of our own, and the latest clock-to-output came out 30.2 ps early and the earliest 28.2 ps late at SS.
+We timed the top on the 1.0 views without the derate, with a script of our own, and the latest clock-to-output came out 30.2 ps early and the earliest 28.2 ps late at SS. This was not repeated on the 1.1 views.
 
 .. code-block:: tcl
 
@@ -518,18 +545,19 @@ We timed the top on these views without the derate, with a script of our own, an
 The models cannot carry the reset paths.
 The block bounds ``rst_n`` and ``presetn`` to their first synchronizer stage by one core period, ignoring clock latency, and has no hold check on them.
 Each model turns the pin into an ordinary setup check against its clock, with the capture insertion already subtracted, and keeps neither exception.
-Carried unchanged to the top, the block's bound allowed 248 ps more on ``rst_n`` and 116 ps more on ``presetn`` at SS than the block itself.
-The top must cut each bound by the late insertion of its capture clock in the SS model (280.4 ps for ``core_clk``, 127.8 ps for ``apb_clk``), rounded down, which also covers the faster corners.
+The top must cut each bound by the late insertion of its capture clock in the SS model (281.01 ps for ``core_clk``, 127.93 ps for ``apb_clk``), rounded down, which also covers the faster corners.
+The ``rst_n`` bound is 1 ps tighter than in release 1.0, because the ECO lengthened the model's late insertion.
 The instance name ``u_ale`` below stands for the top's own.
 
 .. code-block:: tcl
 
-   set_max_delay 896 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 895 -ignore_clock_latency -through [get_pins u_ale/rst_n]
    set_max_delay 1048 -ignore_clock_latency -through [get_pins u_ale/presetn]
    set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
 
-With these bounds the top's limit at SS was tighter than the block's by 32.3 ps on ``rst_n`` and 11.9 ps on ``presetn``.
-At FF the check cut the bounds by the FF model's insertion and was still tighter by 27.0 and 5.7 ps, so the SS values above are tighter again at FF.
+The model check cuts each bound by the exact insertion, to 895.46 and 1048.54 ps, and the top's limit at SS then came out tighter than the block's by 32.3 ps on ``rst_n`` and 12.0 ps on ``presetn``. The rounded bounds above are tighter still.
+Carried unchanged, the block's bound would allow the late insertion less these margins, 249 ps more on ``rst_n`` and 116 ps more on ``presetn`` at SS than the block itself.
+At TT and FF the check cut the bounds by that corner's insertion and was still tighter, by 26.0 and 7.2 ps at TT and by 27.7 and 5.7 ps at FF, so the SS values above are tighter again at the faster corners.
 
 The models cannot carry the asynchronous crossings either, but they need nothing in their place.
 Every crossing between ``core_clk`` and ``apb_clk`` lies inside the block and is signed off there, so the models have no arc between the two clocks.
@@ -545,7 +573,7 @@ The scan ports therefore keep their arcs in functional timing at the top, which 
 
 Where the top leaves them free, for example to repair hold on its own scan enable tree, their paths into ``apb_clk`` registers are crossings.
 Their bound must then be cut by the late APB insertion at SS, for the same reason as the resets.
-Carried unchanged, the block's bound allowed 112 ps more on ``scan_en`` and 20 ps more on ``test_mode`` at SS.
+Carried unchanged, the block's bound would allow 112 ps more on ``scan_en`` and 20 ps more on ``test_mode`` at SS.
 
 .. code-block:: tcl
 
@@ -554,7 +582,7 @@ Carried unchanged, the block's bound allowed 112 ps more on ``scan_en`` and 20 p
    set_false_path -hold -from [get_clocks core_clk] \
      -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
 
-With this bound the check read the top tighter than the block by 15.8 ps on ``scan_en`` and 107.4 ps on ``test_mode`` at SS.
+With this bound the check read the top tighter than the block by 15.5 ps on ``scan_en`` and 107.5 ps on ``test_mode`` at SS.
 Each other port is checked against one clock only, so the top must drive the APB ports from ``apb_clk`` logic and every other port from ``core_clk`` logic.
 In shift both clocks come from one tester source, and the reset lines above are the only exceptions needed.
 
@@ -567,78 +595,101 @@ In it a full-scale two-tone input is valid in every cycle and written by the cap
 The activity comes from a simulation without cell delays, so glitch power is left out.
 The SRAM figures are the specification's estimates for an access in every cycle (1.4 mW for each 256x64 and 2.2 mW for each 64x256), because the SRAM views carry no power.
 
-For comparison we took the vectorless estimate on the same layout with a script of our own, with every data input toggling in half the cycles and the timer carrying that activity through the logic.
-The grid was sized against this kind of load. The vectorless column uses the timer's own grouping, which is close to sign-off's.
-
-.. list-table:: Power at TT on the final layout of "Closure on the frozen outline" (mW)
+.. list-table:: Power at TT on the layout of "Release 1.1" (mW)
    :header-rows: 1
 
    * - load
      - workload window, 1x
      - workload window, 1.25x
-     - vectorless estimate, 1x
    * - clock network
-     - 1.96
-     - 2.45
-     - 2.39
+     - 1.97
+     - 2.46
    * - registers
-     - 4.34
-     - 5.43
-     - 12.2
+     - 4.39
+     - 5.49
    * - combinational logic
-     - 6.29
-     - 7.86
-     - 88.1
+     - 6.54
+     - 8.18
    * - ten SRAMs (estimate)
      - 15.60
      - 19.50
-     - 15.60
    * - total
-     - 28.19
-     - 35.24
-     - 118.3
+     - 28.51
+     - 35.64
 
 Leakage is 0.03 mW of the workload's figure.
-The layout of the run "Whole sign-off from a clean checkout" gave 28.85 mW on the same window.
+The 1.0 layout gave 28.19 mW on the same window, so the ECO adds 0.32 mW.
 
-The static drop at 1.25 times the workload's power is 0.41% on ``VDD`` and 0.37% on ``VSS``, against the specification's 3% (IR report of "Hand-off views of the final layout", from sign-off's 0.33% and 0.30% at 1x).
-The project's ir-peak script, which solves the same grid in its own way, reads 0.47% and 0.41%.
-We ran the same script on the vectorless load, and at 1.25 times that load it reads 2.57% on ``VDD`` and 3.03% on ``VSS`` (2.06% and 2.42% at 1x).
-The worst ``VSS`` pin lies near the north-west corner, at (7.83, 92.88) um.
-The specification's 3% applies to the peak workload, which the grid meets with a wide margin, but on this pessimistic load ``VSS`` ends 0.03 points over it.
+For comparison we ran the project's ir-peak script on the 1.1 layout without the workload's power, so that it takes the vectorless estimate, with every data input toggling in half the cycles and the timer carrying that activity through the logic.
+The grid was sized against this kind of load.
+It gives 103.3 mW of logic power, 118.9 mW with the SRAM estimates.
+On the 1.0 layout a script of our own split the vectorless estimate by the timer's own grouping, which is close to sign-off's, into 2.39 mW of clock network, 12.2 mW of registers and 88.1 mW of combinational logic. This split was not read again on 1.1.
+
+The specification allows a static drop of 3% per rail at 1.25 times the peak workload's power.
+The project's ir-peak check solves the grid at that power and gives the figure held to the target.
+Sign-off solves the same layout at 1x and holds it to its own limit of 2.4%.
+The two solvers build different networks from the same layout, and the own check reads more, as the run "IR drop: the own check against sign-off" shows.
+
+.. list-table:: Static drop on the layout of "Release 1.1"
+   :header-rows: 1
+
+   * - solve
+     - load
+     - ``VDD``
+     - ``VSS``
+     - limit
+   * - own ir-peak check
+     - workload, 1.25x
+     - 0.47% (3.30 mV)
+     - 0.41% (2.89 mV)
+     - 3%
+   * - sign-off
+     - workload, 1x
+     - 0.33% (2.34 mV)
+     - 0.30% (2.08 mV)
+     - 2.4%
+   * - own ir-peak check
+     - vectorless estimate, 1.25x
+     - 2.57% (18.02 mV)
+     - 3.02% (21.16 mV)
+     - 3%
+
+The IR report of the views gives the first two rows with their worst pins.
+On the vectorless load the worst ``VSS`` pin lies near the north-west corner, at (7.83, 92.88) um.
+The specification's 3% applies to the peak workload, which the grid meets with a wide margin, but on this pessimistic load ``VSS`` ends 0.02 points over it.
 The drop in the bumps and the package comes on top of these figures, so the chip's own share must fit in what its budget leaves.
 
 Which figure to budget
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The vectorless estimate gave 72.3 mW of logic power on the trial placement ("IR sizing of the power grid"), 85 to 106 mW on the first routed layouts ("IR drop on the final layout", section "Vectorless power and the workload's") and 102.7 mW on the final one, against 12.6 mW in the workload window.
+The vectorless estimate gave 72.3 mW of logic power on the trial placement ("IR sizing of the power grid"), 85 to 106 mW on the first routed layouts ("IR drop on the final layout", section "Vectorless power and the workload's"), 102.7 mW on the final 1.0 layout and 103.3 mW on the 1.1 layout, against 12.9 mW in the workload window of 1.1.
 The gap does not come from the activity of the sample inputs.
 In the workload the sample bits toggle in 44 to 59% of the cycles, and the top bit of each lane in 25 to 30%, close to the half that the estimate assumes.
 It comes from the way the estimate carries that activity through the logic:
 
-* The timer treats the toggles at a gate's inputs as independent and adds them up, each weighted by how often that input decides the output. Through the datapath's multipliers and adder trees this gives the gate outputs 4.4 transitions per cycle on average, and 18,571 of the 29,387 outputs more than one. In the workload's simulation no net changes more than once a cycle, and the average is 0.24. This is the 88.1 against 6.3 mW of combinational power.
+* The timer treats the toggles at a gate's inputs as independent and adds them up, each weighted by how often that input decides the output. Through the datapath's multipliers and adder trees this gives the gate outputs 4.4 transitions per cycle on average, and 18,571 of the 29,387 outputs more than one. In the workload's simulation no net changes more than once a cycle, and the average is 0.24. On the 1.0 layout this was the 88.1 against 6.3 mW of combinational power.
 * The estimate gives the registers 0.9 transitions per cycle on average, against 0.21 in the workload. The coefficient store, the register file and the converter hold still for nearly the whole window, the LMS registers change at 0.05 per cycle, and the PLL, which steps every second cycle, at 0.21.
 * The estimate clocks nearly every branch at the full rate, while in the workload the gated branches of the capture, the PLL, the LMS and its converter, the loader and the APB side are often closed (1.45 against 1.78 transitions per cycle on the clock nets).
 
-We read the per-net figures from the timer's vectorless activity and from sign-off's activity of the workload, on the final layout, with a script of our own.
+We read these per-net figures from the timer's vectorless activity and from sign-off's activity of the workload, on the final 1.0 layout, with a script of our own. They were not read again on 1.1.
 
-Chip integration should budget the workload figure for the supply, the package, the thermal design and the chip's share of the static drop: 28.2 mW at TT, or 35.2 mW with the specification's factor of 1.25.
+Chip integration should budget the workload figure for the supply, the package, the thermal design and the chip's share of the static drop: 28.5 mW at TT, or 35.6 mW with the specification's factor of 1.25.
 It is the specification's peak workload, in which every unit works at once.
 The factor of 1.25 should be kept, because glitch power and the SRAMs' real power are not in the figure, and the SRAM estimates are 55% of it.
-The vectorless 118.3 mW is no operating point of the block, since it rests on toggle rates that no net reaches.
+The vectorless 118.9 mW is no operating point of the block, since it rests on toggle rates that no net reaches.
 It serves only as a pessimistic bound, for example to check a supply path that several blocks use for the worst case, with the block's own drop on that load as given above.
 
 Scan and test
 -------------
 
-* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 3,628 flops in all. Chains 0 to 3 hold 454 flops and chains 4 to 7 hold 453, in the layout of "Closure on the frozen outline".
+* Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 3,656 flops in all, 28 of them added by the ECO. Chains 0, 1 and 2 hold 462 flops, chain 3 holds 455, chain 4 holds 456 and chains 5 to 7 hold 453, in the layout of "Release 1.1".
 * The scan flops (``SDFHx1``) have only an inverting output, so the data inverts at every flop. The scan definition gives each element's position.
-* Every chain starts and ends on a ``core_clk`` flop that the reset makes constant. The 87 ``apb_clk`` flops sit in chain 2 between two ``DLLx1`` lockup latches, ``scan_lockup_0`` at position 183 and ``scan_lockup_1`` at position 271, so chain 2 has 456 elements.
+* Every chain starts and ends on a ``core_clk`` flop that the reset makes constant. The 87 ``apb_clk`` flops sit in chain 2 between two ``DLLx1`` lockup latches, ``scan_lockup_0`` at position 188 and ``scan_lockup_1`` at position 276, so chain 2 has 464 elements.
 * The four reset synchronizer flops are not in any chain.
 * ``test_mode`` must be 1 in every test mode and is static. It opens every clock gate. ``scan_en`` selects shift.
 * In shift both clocks run at 100 MHz from one tester source, and the crossings between them are timed.
 
-The project's scan-shift script shifted 256 bits through every chain of the routed netlist, and each came out after exactly its chain length (run "Closure on the frozen outline").
+The project's scan-shift script shifted 256 bits through every chain of the ECO netlist, and each came out after exactly its chain length (run "Release 1.1").
 
 What the block needs from the top
 ---------------------------------
@@ -652,13 +703,14 @@ What the block needs from the top
 * Top registers on the port paths clocked at the block's mean arrival, so that the budgets above hold.
 * The derate and the reset and crossing lines of section "What the top must give" when the top is timed with the models.
 * ``scan_en`` and ``test_mode`` held at 0 in functional mode.
-* A power budget of 28.2 mW at TT for the block, 35.2 mW with the factor of 1.25.
+* A power budget of 28.5 mW at TT for the block, 35.6 mW with the factor of 1.25.
 
 What was not checked
 --------------------
 
 * The SRAM power in every power and drop figure is the specification's estimate, and the SRAM timing rests on the typical view.
 * Glitch power, dynamic drop, and the drop in the bumps and the package are not analysed.
-* The TT models are not compared with the flat block, and the comparison uses ideal edges at the pins, so only the zero-transition entries of the models' input tables are exercised.
+* The comparison of the models with the flat block uses ideal edges at the pins, so only the zero-transition entries of the models' input tables are exercised.
 * No real top has yet been timed with the models against flat timing.
-* The clearances at the edges are held on the routed DEF, not on the GDS, and no DRC was run with a neighbour abutted.
+* The clearances at the edges are held on the ECO layout's DEF, not on the GDS, and no DRC was run with a neighbour abutted.
+* Some figures were read with scripts of our own on the 1.0 layout or views and not again on 1.1. These are the capacitance of the two extractions, the nets in the edge strip, the top timed without the derate, the split of the vectorless power and the per-net toggle rates, and each is marked where it is given.

@@ -188,7 +188,7 @@ No released cell is removed, moved or resized.
 The new flops hang on existing clock leaves, and no clock cell is added or moved:
 
 * the upper write-register bits on the gated leaves of their lane's sign bit,
-* the source flop and the trigger delay on the free leaf of the capture control, which feeds no port register, so the port registers' insertion, 1 ps inside its target, stays as released,
+* the source flop and the trigger delay on the free leaf of the capture control, which feeds no port register, so the port registers' insertion, 1 ps inside its target in 1.0, moves only with the extraction of the changed wires (299.1 ps at SS against 299.0 ps),
 * ``CAP_SRC`` on the register file's gated leaf beside the other ``CTRL`` bits.
 
 Each new flop enters a scan chain between two neighbouring ``core_clk`` flops where it adds the least scan wire, with at most eight new flops in a chain, so the chains grow from 453 or 454 flops to 453 to 462 (2.0% apart).
