@@ -10,18 +10,18 @@ The block is ASAP7, implemented flat, with ten SRAM macros.
 ## Release 1.1
 
 Release 1.1 lets the capture buffer hold the corrected samples, so that the correction can be measured in the system without the DDC.
-`CTRL` bit 4 `CAP_SRC` (reset 0) selects raw or corrected samples, taken when `CMD.CAP_ARM` is accepted; a group's `smp_trig` travels with it through the corrector, and the capture acts on the corrected stream as on the raw one ("Capture source" in doc/interface.rst). `ID` reads 0x414C4502. No port, pin, latency, reset rule or other register changes.
+`CTRL` bit 4 `CAP_SRC` (reset 0) selects raw or corrected samples, taken when `CMD.CAP_ARM` is accepted; a group's `smp_trig` travels with it through the corrector, and the capture acts on the corrected stream as on the raw one ("Capture source" in the note "Interface"). `ID` reads 0x414C4502. No port, pin, latency, reset rule or other register changes.
 
 The change is an ECO on the routed 1.0 database. The 1.0 RTL, testbench, scripts and layout stay as released, and `make` still builds and signs off 1.0 (its DEF is bit for bit the released one).
 The RTL and testbench changes are patches in eco/ that make applies to a copy under build/eco1; the synthesized copy is the reference netlist for equivalence.
-`eco/netlist.tcl` adds 242 cells (28 scan flops) to the released database by query, with no released cell moved, removed or resized; the post-route repair stage then runs twice and the finish writes the GDS (doc/physical.rst, "Release 1.1 ECO"; record runs/eco_release_1_1.rst).
+`eco/netlist.tcl` adds 242 cells (28 scan flops) to the released database by query, with no released cell moved, removed or resized; the post-route repair stage then runs twice and the finish writes the GDS (section "Release 1.1 ECO" of the note "Physical design", and the run record "ECO for release 1.1").
 The level `ale_top_eco1` (signoff/ale_top_eco1.toml) includes the locked limits unchanged and freezes ports, pins, pin order, outline, placement, clock tree and the M8, M9 and V8 layers, except the 28 new flops.
 
-Release 1.1 is commit f21f160. It was cloned afresh and run with build/ empty: `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS at both levels with nothing open and signoff/pending empty, all seven own scripts passed on both layouts, `make views` wrote every hand-off view from the ECO layout and passed its checks, each view check and own script failed on its bad input, the ECO netlist was proved equal to the patched RTL, and CI passed (runs/release_1_1.rst, lines in runs/excerpts/release_1_1.txt). Later commits change documents and the own scripts' bad-input runs only.
+Release 1.1 is commit f21f160. It was cloned afresh and run with build/ empty: `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS at both levels with nothing open and signoff/pending empty, all seven own scripts passed on both layouts, `make views` wrote every hand-off view from the ECO layout and passed its checks, each view check and own script failed on its bad input, the ECO netlist was proved equal to the patched RTL, and CI passed (run record "Release 1.1", with its lines in runs/excerpts/). Later commits change documents and the own scripts' bad-input runs only.
 
 ## Status
 
-The block is **signed off** at both levels. The figures below are those of the 1.1 level from the release run of commit f21f160 (runs/release_1_1.rst); the 1.0 level's figures are unchanged from release 1.0 (runs/release_1_0.rst).
+The block is **signed off** at both levels. The figures below are those of the 1.1 level from the release run of commit f21f160 (run record "Release 1.1"); the 1.0 level's figures are unchanged from release 1.0 (run record "Release 1.0").
 signoff/pending is empty.
 RTL freeze is declared at commit b1feec9 (COEF_W = 20), the last change under rtl/; release 1.1 changes the RTL only through eco/rtl.patch. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2), and the ECO layout keeps it.
 
@@ -52,7 +52,7 @@ What the figures rest on, and what was not checked:
 - The SRAMs have typical-only timing views and no power model. Timing takes a 10% derate on them, and their power is the specification's estimate (1.4 mW and 2.2 mW each), so power and IR figures are estimates.
 - The kit has no sign-off DRC deck beyond the flow's. Sign-off ran it on a sample of the die's windows. No LVS device extraction exists for ASAP7; sign-off traced the GDS's wires and vias to the cells' pins, with the SRAMs as black boxes.
 - Activity for power comes from a zero-delay simulation, so glitch power is left out. Only static drop is solved.
-- The IR target's figure is the own check's solve at 1.25 times. Sign-off's solve of the same layout reads 13 to 17% less, because the two solvers build different resistor networks from the grid (runs/ir_solvers.rst).
+- The IR target's figure is the own check's solve at 1.25 times. Sign-off's solve of the same layout reads 13 to 17% less, because the two solvers build different resistor networks from the grid (run record "IR drop: the own check against sign-off").
 - The design is 26,681 cells against the specification's estimate of about 48,000, at the widest accepted COEF_W; nothing was added to reach the estimate.
 - Hold at FF in shift mode is the tightest figure, +3.4 ps after the 8 ps uncertainty, and the port registers' clock meets the plan's 300 ps insertion target by 0.9 ps.
 - The worst setup path is the one-period bound on the APB-to-core crossing into `hs_rdata[4]`, which the `CAP_SRC` read term lengthens; the corrector keeps its 1.0 slack.
