@@ -349,6 +349,7 @@ A ``CMD.CAP_TRIG`` acting in cycle T starts the capture on the first valid group
 A ``CMD.CAP_ABORT`` acting in cycle B stores no group that sits in that stage in cycle B or later, so an abort in the cycle that would write word 2,047 leaves 2,047 words and ``CAP_DONE`` low.
 A corrected group sits in stage 12 ten cycles after its raw group sat in stage 2.
 In corrected mode every command therefore meets the groups that were sampled at the west port 10 cycles earlier than those it meets in raw mode.
+Here a group sampled in cycle c is the one on the west port in cycle c, which the edge that ends that cycle takes into stage 1, so it sits in stage k in cycle c+k.
 This gives the following outcomes for a raw and a corrected capture of one input stream, each with its arm acting in cycle A:
 
 * Both started by ``smp_trig`` and run to 2,048 words: they hold the same groups, the corrected capture holding the correction of each raw word, unless a valid group with ``smp_trig`` high is sampled at the west port in one of the cycles A-11 to A-2.
