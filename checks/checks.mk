@@ -35,7 +35,9 @@ IR_LIMIT_PCT := 3
 IR_SUPPLY_V := 0.7
 BUMP_PITCH_UM := 50
 BUMP_LANDING_UM := 16
-SRAM_MW := fakeram_256x64 1.4 fakeram7_64x256 2.2
+# Each level's SRAM power estimates, as its sign-off limits give them.
+CHECK_LIMITS ?= signoff/$(TOP).limits.toml
+SRAM_MW = $(shell python3 checks/sram_estimates.py $(CHECK_LIMITS))
 
 # VIEWS
 CHECK_VT := RVT LVT SLVT
@@ -105,6 +107,7 @@ port-clock: $(MACRO_LIBS)
 # IR DROP AT PEAK
 ir-peak: $(MACRO_LIBS)
 	@mkdir -p $(OWN_DIR)/ir_peak
+	@test -n "$(SRAM_MW)" || { echo "ir-peak: FAIL, no SRAM estimates read from $(CHECK_LIMITS)"; exit 1; }
 	@OUT_DIR=$(OWN_DIR)/ir_peak LEFS="$(CHECK_LEFS)" LIBS="$(call CHECK_LIBS,TT)" DEF=$(CHECK_DEF) \
 	  SPEF="$(CHECK_SPEF)" SDC="$(CHECK_SDC_FUNC)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  POWER="$(CHECK_POWER)" ACTIVITY="$(CHECK_ACTIVITY)" ACTIVITY_SCOPE=$(CHECK_ACTIVITY_SCOPE) MACRO_MW="$(SRAM_MW)" \

@@ -173,8 +173,9 @@ foreach net {VDD VSS} {
   }
 }
 
-puts [format "ir-peak power: logic %.2f mW (%s), SRAMs %.2f mW for %d macros (the specification's estimates), total %.2f mW at 1x, scaled by %s" \
-  [expr {$logic_w * 1e3}] $activity_note [expr {$macro_w * 1e3}] $macros [expr {($logic_w + $macro_w) * 1e3}] $scale]
+set estimates [join [lmap {master milliwatts} $::env(MACRO_MW) {format "%s %s mW" $master $milliwatts}] ", "]
+puts [format "ir-peak power: logic %.2f mW (%s), SRAMs %.2f mW for %d macros (estimates from the level's limits: %s), total %.2f mW at 1x, scaled by %s" \
+  [expr {$logic_w * 1e3}] $activity_note [expr {$macro_w * 1e3}] $macros $estimates [expr {($logic_w + $macro_w) * 1e3}] $scale]
 puts [format "ir-peak sources: %d bump columns from x = %.2f um, %d rows from y = %.2f um, parasitics %s" \
   $columns $x0 $rows $y0 $parasitics]
 puts "ir-peak figures: [join $figures {, }]"
