@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
+include g950/g950.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean
@@ -58,7 +59,8 @@ early:
 
 # The whole sign-off rebuilds the routed layout first, then holds it to the
 # project's own checks with the parasitics and workload power of the run. The
-# 1.1 ECO is then applied to that layout and signed off the same way.
+# 1.1 ECO is then applied to that layout and signed off the same way, and the
+# 950 MHz grade is built in its own folder and signed off the same way.
 SIGNOFF_DIR := build/signoff/full
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -70,6 +72,7 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory g950-signoff || status=1; \
 	exit $$status
 
 # MODEL TESTS
@@ -78,7 +81,7 @@ model-test:
 
 # CI
 CI_STEPS := check-tools model-test bench synth global-place equivalence early check-floorplan check-floorplan-case \
-  eco-bench eco-early
+  eco-bench eco-early g950-bench g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early
 
 ci:
 	@passed=0; failed=0; failed_steps=""; \
@@ -95,4 +98,5 @@ ci:
 	test $$failed -eq 0
 
 clean:
-	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/ci_summary.txt
+	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/g950 build/own_950 \
+  build/views_950 build/ci_summary.txt

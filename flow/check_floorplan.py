@@ -133,7 +133,11 @@ def box_of(component, sizes):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def check_outline(report, design, settings, outline, cell_area, tap_area, macro_area):
+def figures(text):
+    return tuple(float(v) for v in text.split())
+
+
+def check_outline(report, design, settings, outline, cell_area, tap_area, macro_area, frozen=None):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
     report.check(abs(width - 2 * height) <= 0.54 + EPS, "outline", f"{width:.3f} x {height:.3f} um is 2:1")
@@ -141,9 +145,23 @@ def check_outline(report, design, settings, outline, cell_area, tap_area, macro_
     report.check(on_grid, "outline grid", "height on the 0.27 um rows and width on the 0.054 um sites")
     utilization = (cell_area + tap_area + macro_area) / (width * height)
     target = float(settings["TARGET_UTILIZATION"])
-    planned = float(outline.get("OUTLINE_UTILIZATION", target))
-    report.check(planned <= target + EPS, "utilization at the outline",
-                 f"{100 * planned:.1f}% planned against the target of {100 * target:.0f}%")
+    if frozen is None:
+        planned = float(outline.get("OUTLINE_UTILIZATION", target))
+        report.check(planned <= target + EPS, "utilization at the outline",
+                     f"{100 * planned:.1f}% planned against the target of {100 * target:.0f}%")
+    else:
+        # The die and core are taken as fixed figures, not sized from the
+        # netlist, so the utilization is what the netlist gives on them.
+        die, core = figures(frozen["DIE_AREA"]), figures(frozen["CORE_AREA"])
+        rows = core_of(design)
+        same_die = all(abs(a - b) < EPS for a, b in zip(design["die"], die))
+        same_core = all(abs(a - b) < EPS for a, b in zip(rows, core))
+        report.check(same_die and same_core, "frozen outline",
+                     f"die {' '.join(f'{v:.3f}' for v in design['die'])} and rows {' '.join(f'{v:.3f}' for v in rows)}, "
+                     f"frozen {' '.join(f'{v:.3f}' for v in die)} and {' '.join(f'{v:.3f}' for v in core)}")
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        print(f"info  utilization on the frozen outline: {100 * utilization:.2f}% of the die, "
+              f"{100 * (cell_area + tap_area + macro_area) / core_area:.2f}% of the core")
     report.check(utilization <= target + 0.08, "utilization placed",
                  f"{100 * utilization:.1f}% (cells {cell_area:.0f}, taps {tap_area:.0f}, macros {macro_area:.0f} um2)")
 
@@ -336,6 +354,34 @@ def check_chains(report, design, settings, chains):
                      f"chain {chain}: {flops[0][1]} to {flops[-1][1]}, {missing} crossings without a lockup")
 
 
+def check_pin_places(report, design, table):
+    """The placed pins against a table of pin places in database units."""
+    wanted = {}
+    units = None
+    with open(table) as handle:
+        for line in handle:
+            if line.startswith("# units"):
+                units = float(line.split()[2])
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            wanted[words[0]] = (words[1], int(words[6]), int(words[7]))
+    if units is None or not wanted:
+        report.check(False, "pin places", f"{table} has no units or no pins")
+        return
+    moved = []
+    for name in sorted(set(wanted) | set(design["pins"])):
+        pin = design["pins"].get(name)
+        if name not in wanted or pin is None or pin["x"] is None:
+            moved.append(f"{name} {'not in the table' if name not in wanted else 'missing or unplaced'}")
+            continue
+        layer, x, y = wanted[name]
+        if pin["layer"] != layer or abs(pin["x"] - x / units) > EPS / 2 or abs(pin["y"] - y / units) > EPS / 2:
+            moved.append(f"{name} on {pin['layer']} at ({pin['x']:.3f}, {pin['y']:.3f}), "
+                         f"table {layer} at ({x / units:.3f}, {y / units:.3f})")
+    report.check(not moved, "pin places", "; ".join(moved[:6]) or f"{len(wanted)} pins where {os.path.basename(table)} has them")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -343,6 +389,8 @@ def main():
     parser.add_argument("--outline", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--frozen-die", help="make include with the frozen DIE_AREA and CORE_AREA, in um")
+    parser.add_argument("--pins", help="table of the pin places that the placed pins must keep")
     args = parser.parse_args()
 
     settings = read_make_vars(args.config)
@@ -368,11 +416,17 @@ def main():
             cell_area += area
     report.check(not unknown, "masters", ", ".join(sorted(unknown)[:4]) or "every master has a LEF")
 
-    check_outline(report, design, settings, outline, cell_area, tap_area, macro_area)
+    frozen = read_make_vars(args.frozen_die) if args.frozen_die else None
+    if frozen is not None and not ("DIE_AREA" in frozen and "CORE_AREA" in frozen):
+        report.check(False, "frozen outline", f"{args.frozen_die} gives no DIE_AREA or CORE_AREA")
+        frozen = {"DIE_AREA": "0 0 0 0", "CORE_AREA": "0 0 0 0"}
+    check_outline(report, design, settings, outline, cell_area, tap_area, macro_area, frozen)
     floorplan = check_macros(report, design, settings, outline, sizes)
     if floorplan:
         check_rows_and_taps(report, design, settings, floorplan, sizes)
         check_pins(report, design, settings, floorplan)
+    if args.pins:
+        check_pin_places(report, design, args.pins)
     check_routing_settings(report, settings)
     check_chains(report, design, settings, chains)
 

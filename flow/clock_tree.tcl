@@ -82,9 +82,19 @@ foreach x $stops {
 set tap_net $driver_net
 set trunk_nets [lrange $trunk_nets 0 end-1]
 
+# A sink held dont_touch, such as a scan lockup latch on the port's own net,
+# is released for the move and held again.
 foreach iterm $sinks {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
   $iterm disconnect
   $iterm connect $tap_net
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
 }
 global_connect
 

@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 SYNTH_NETLIST ?= build/synth/ale_top.v
 SYNTH_SDC ?= constraints/func.sdc
 PNR_RUN ?= openroad -no_init -exit
+# The flow configuration. A speed grade names its own, which includes this one.
+FLOW_CONFIG ?= flow/config.mk
 
 PNR_DIR := build/pnr
 PNR_WORK := $(abspath $(PNR_DIR))
@@ -26,7 +28,7 @@ export PNR_OUT_DIR = $(abspath $(PNR_OUT))
 export MACRO_LIB_DIR = $(abspath build/macros)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) NUM_CORES=8 \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(PNR_WORK) NUM_CORES=8 \
   $(ORFS_TOOLS) -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan global-place place check-floorplan check-floorplan-case ir-sizing ir-map placement-image placed-timing \
@@ -46,9 +48,18 @@ $(PNR_RESULTS)/1_2_yosys.sdc: $(SYNTH_SDC)
 	cp $< $@
 
 # OUTLINE
+# Sized from the netlist, unless OUTLINE_FIXED names an outline taken as
+# fixed figures, as a speed grade in the released slot does.
+OUTLINE_FIXED ?=
+ifeq ($(OUTLINE_FIXED),)
 $(OUTLINE_MK): $(PNR_RESULTS)/1_2_yosys.v flow/outline.tcl flow/config.mk
 	@mkdir -p $(PNR_OUT)
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/outline.tcl) RUN_LOG_NAME_STEM=outline
+else
+$(OUTLINE_MK): $(OUTLINE_FIXED)
+	@mkdir -p $(PNR_OUT)
+	cp $< $@
+endif
 
 # STAGES
 floorplan: $(PNR_RESULTS)/1_2_yosys.v $(PNR_RESULTS)/1_2_yosys.sdc $(OUTLINE_MK) $(MACRO_LIBS)
@@ -113,9 +124,12 @@ routed-timing: final
 	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/routed_timing.tcl) RUN_LOG_NAME_STEM=routed_shift TIMING_MODE=shift
 
 # CHECKS
+# A speed grade in the released slot adds --frozen-die and --pins here.
+CHECK_FLOORPLAN_ARGS ?=
+
 check-floorplan: $(PLACED_DEF)
 	python3 flow/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
-	  --outline $(OUTLINE_MK) --chains $(PLACED_SCAN_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+	  --outline $(OUTLINE_MK) --chains $(PLACED_SCAN_DEF) --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(CHECK_FLOORPLAN_ARGS)
 
 # The same check on a small placed design that breaks its rules must fail.
 check-floorplan-case:

@@ -247,6 +247,87 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend segments $segment
 }
 
+# FIXED SCAN PINS
+# Where the scan pins were fixed before placement (SCAN_FIXED_PINS), each
+# segment goes to the chain whose pins it lies nearest, over all assignments,
+# and runs from the end nearer its scan_in pin, so that each chain ends at its
+# own fixed scan_out pin. Elsewhere the pins are placed after stitching, next
+# to the chains.
+proc pin_centre {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    utl::error FLW 927 "scan pin $name is not placed, which SCAN_FIXED_PINS needs"
+  }
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc point_gap {inst point} {
+  lassign [$inst getLocation] x y
+  lassign $point px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    set rest [lsearch -all -inline -not -exact $items $item]
+    foreach tail [permutations $rest] {
+      lappend result [concat [list $item] $tail]
+    }
+  }
+  return $result
+}
+
+if {[info exists ::env(SCAN_FIXED_PINS)] && $::env(SCAN_FIXED_PINS) eq "1"} {
+  # cost(segment, chain) is the wire from scan_in to the first flop and from
+  # the last flop to scan_out, with the segment in its better direction.
+  set cost [dict create]
+  set reverse [dict create]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set in_point [pin_centre "scan_in\[$chain\]"]
+    set out_point [pin_centre "scan_out\[$chain\]"]
+    for {set index 0} {$index < $chains} {incr index} {
+      set segment [lindex $segments $index]
+      set forward [expr {[point_gap [lindex $segment 0] $in_point] + [point_gap [lindex $segment end] $out_point]}]
+      set backward [expr {[point_gap [lindex $segment end] $in_point] + [point_gap [lindex $segment 0] $out_point]}]
+      dict set cost $index $chain [expr {min($forward, $backward)}]
+      dict set reverse $index $chain [expr {$backward < $forward}]
+    }
+  }
+  set indices {}
+  for {set index 0} {$index < $chains} {incr index} {
+    lappend indices $index
+  }
+  set best_total 1e30
+  set best_assignment $indices
+  foreach assignment [permutations $indices] {
+    set wire 0
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set wire [expr {$wire + [dict get $cost [lindex $assignment $chain] $chain]}]
+    }
+    if {$wire < $best_total} {
+      set best_total $wire
+      set best_assignment $assignment
+    }
+  }
+  set assigned {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set index [lindex $best_assignment $chain]
+    set segment [lindex $segments $index]
+    if {[dict get $reverse $index $chain]} {
+      set segment [lreverse $segment]
+    }
+    lappend assigned $segment
+  }
+  set segments $assigned
+  puts [format "scan: segments %s go to chains 0 to %d, %.1f um of pin wire in all" \
+    [join $best_assignment {, }] [expr {$chains - 1}] [expr {$best_total / double($dbu)}]]
+}
+
 # CHAIN END
 # The last flop is swapped with the nearest one before it that is known after
 # reset, clocked by core_clk and no synchronizer first stage. A chain whose

@@ -1,0 +1,109 @@
+# 950 MHZ GRADE
+# The release 1.1 function (the patched copy that eco.mk writes) implemented
+# again at a 1052.63 ps core period, in the outline, pins, bumps and grid of
+# the released block. The flow, checks and views are those of the 850 MHz
+# block, run again by make with the grade's netlist, constraints, flow
+# configuration and build folder on the make line, so that the released files
+# and builds stay as they are.
+G950_DIR := build/g950
+G950_PERIOD_NS := 1.05263
+G950_SDC := constraints/func_950.sdc
+G950_SHIFT_SDC := constraints/shift_950.sdc
+G950_FLOW_CONFIG := flow/config_950.mk
+G950_OUTLINE := flow/outline_950.mk
+G950_PINS := flow/pins_1_0.tsv
+G950_DESIGN := $(G950_DIR)/design.json
+G950_LIMITS := signoff/ale_top_950.limits.toml
+G950_SIGNOFF_CONFIG := signoff/ale_top_950.toml
+G950_SIGNOFF_DIR := build/signoff/g950
+G950_OWN_DIR := build/own_950
+G950_PNR_OUT := $(G950_DIR)/pnr/ale_top
+G950_SYNTH_NETLIST := $(G950_DIR)/synth/ale_top.v
+G950_PLACED_DEF := $(G950_PNR_OUT)/placed.def
+G950_FINAL_DEF := $(G950_PNR_OUT)/final.def
+G950_FINAL_NETLIST := $(G950_PNR_OUT)/final.v
+G950_FROZEN_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(G950_OUTLINE))
+
+G950_VARS = SYNTH_DIR=$(G950_DIR)/synth SYNTH_NETLIST=$(G950_SYNTH_NETLIST) SYNTH_STAGES=$(G950_DIR)/synth/stages \
+  SYNTH_SDC=$(G950_SDC) SHIFT_SDC=$(G950_SHIFT_SDC) RTL_FILES="$(ECO_RTL_FILES)" \
+  PNR_DIR=$(G950_DIR)/pnr FLOW_CONFIG=$(G950_FLOW_CONFIG) OUTLINE_FIXED=$(G950_OUTLINE) \
+  EQUIV_DIR=$(G950_DIR)/equivalence OWN_DIR=$(G950_OWN_DIR) CHECK_LIMITS=$(G950_LIMITS) \
+  PLACEMENT_IMAGE=$(G950_PNR_OUT)/placement.png LAYOUT_IMAGE=$(G950_PNR_OUT)/layout.png \
+  CONGESTION_IMAGE=$(G950_PNR_OUT)/congestion.png
+G950_MAKE = $(MAKE) --no-print-directory -f Makefile $(G950_VARS)
+
+.PHONY: g950-src g950-synth g950-floorplan g950-global-place g950-place g950-cts g950-route g950-final \
+  g950-placed-timing g950-routed-timing g950-equivalence g950-check-floorplan g950-check-floorplan-case \
+  g950-pins-check g950-bench g950-early g950-signoff g950-own-checks g950-own-cases \
+  g950-placement-image g950-layout-image g950-congestion-image
+
+# SOURCES
+# The grade's design file describes the patched copy with the grade's clock.
+g950-src: $(G950_DESIGN)
+
+$(G950_DESIGN): $(ECO_DESIGN) g950/design_grade.py
+	@mkdir -p $(G950_DIR)
+	python3 g950/design_grade.py $(ECO_DESIGN) $@ $(G950_PERIOD_NS) $(G950_FLOW_CONFIG) $(G950_SDC)
+
+# SYNTHESIS AND LAYOUT
+g950-synth: $(ECO_DESIGN)
+	@$(G950_MAKE) synth
+
+g950-floorplan g950-global-place g950-place g950-cts g950-route g950-final g950-placed-timing g950-routed-timing \
+  g950-equivalence g950-placement-image g950-layout-image g950-congestion-image: g950-%: $(ECO_DESIGN)
+	@$(G950_MAKE) $*
+
+# FLOORPLAN CHECKS
+# The grade is held to the frozen outline and to the pin places of the routed
+# 1.0 layout, besides every floorplan and scan rule of the 850 MHz block.
+G950_FLOORPLAN_ARGS := --frozen-die $(G950_OUTLINE) --pins $(G950_PINS)
+
+g950-check-floorplan: $(ECO_DESIGN)
+	@$(G950_MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="$(G950_FLOORPLAN_ARGS)"
+
+# The same check on the grade's placed design with the die of the sized
+# outline that the outline script would give it (220.5 x 110.3 um) must fail.
+g950-check-floorplan-case:
+	@mkdir -p $(G950_DIR)/cases
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 220500 110268 ) ;/' $(G950_PLACED_DEF) > $(G950_DIR)/cases/placed_grown.def
+	@output="$$(python3 flow/check_floorplan.py --def $(G950_DIR)/cases/placed_grown.def --config flow/config.mk \
+	  --outline $(G950_PNR_OUT)/outline.mk --chains $(G950_PNR_OUT)/scan_chains_placed.txt \
+	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(G950_FLOORPLAN_ARGS) 2>&1)"; status=$$?; \
+	echo "$$output" | grep '^FAIL' | head -3; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q "FAIL  frozen outline"; then \
+	  echo "g950-check-floorplan-case: the grown outline failed, as it must"; \
+	else \
+	  echo "g950-check-floorplan-case: FAIL, the grown outline passed"; exit 1; \
+	fi
+
+# The pin table against the routed 1.0 layout that make rebuilds.
+g950-pins-check: $(FINAL_DEF)
+	python3 flow/pin_places.py compare $(FINAL_DEF) $(G950_PINS)
+
+# SIGN-OFF
+g950-bench: $(G950_DESIGN)
+	signoff run $(G950_SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff/g950_bench
+
+g950-early: $(G950_DESIGN)
+	signoff run $(G950_SIGNOFF_CONFIG) --early $(G950_PLACED_DEF) --out build/signoff/g950_early
+
+# The whole sign-off of the grade's layout, then the project's own scripts on
+# it with the patched RTL, the grade's chains, constraints and SRAM estimates,
+# and the parasitics and workload power of that run. Utilization is held to
+# the frozen die.
+g950-signoff: g950-final g950-pins-check $(G950_DESIGN)
+	@status=0; \
+	signoff run $(G950_SIGNOFF_CONFIG) --out $(G950_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory g950-own-checks || status=1; \
+	exit $$status
+
+g950-own-checks: $(G950_DESIGN)
+	@slow_spef=$$(ls $(G950_SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
+	$(G950_MAKE) own-checks CHECK_RTL="$(ECO_RTL_FILES)" \
+	  CHECK_NETLIST=$(G950_FINAL_NETLIST) CHECK_DEF=$(G950_FINAL_DEF) \
+	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(G950_SIGNOFF_DIR)/power/instances.tsv \
+	  UTILIZATION_FROZEN="$(G950_FROZEN_DIE)"
+
+g950-own-cases: $(G950_DESIGN)
+	@$(G950_MAKE) own-cases CHECK_RTL="$(ECO_RTL_FILES)" \
+	  CHECK_NETLIST=$(G950_FINAL_NETLIST) CHECK_DEF=$(G950_FINAL_DEF)
