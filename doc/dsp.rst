@@ -1,10 +1,11 @@
 Numerical PLL and LMS adaptation
 ================================
 
-The PLL follows lane 0 of the raw samples at one step every two core cycles, so it sees one sample in eight of the 3.4 GS/s stream (425 MS/s).
+The PLL follows lane 0 of the raw samples at one step every two core cycles, so it sees one sample in eight of the converter's stream (425 MS/s of 3.4 GS/s in the 850 MHz grade, 475 MS/s of 3.8 GS/s in the 950 MHz grade).
 A waveguide oscillator is locked to the injected test tone, and three square-wave replicas of its 2nd to 4th harmonics are taken from the oscillator's in-phase and quadrature outputs.
 The LMS loop correlates lane 0 of the corrected output with those replicas and adapts the orthogonal coefficients ``a2``, ``a3`` and ``a4``.
 After each update or load one converter fills the shadow set in power-series form, and a swap moves it into the corrector.
+Both grades run the same arithmetic cycle for cycle, so every count of steps and cycles below holds for both, and frequencies are given for both.
 
 Every quantity below is a two's complement integer unless it is marked unsigned. ``>>>`` is an arithmetic shift, ``round(v, s)`` is ``(v + 2^(s-1)) >>> s``, and ``satN`` clips to N signed bits.
 The bit-exact reference is ``model/npll.py`` (PLL) and ``model/lms.py`` (window arithmetic and update), and ``tests/test_dsp_model.py`` holds the figures quoted here.
@@ -170,7 +171,7 @@ At lock theta is the phase of the input sample, so each replica is in phase with
 Allowed tones
 -------------
 
-The rule of the note "Interface" (bins 128 to 640, divisible by neither 2 nor 3) follows from the fold at 425 MS/s.
+The rule of the note "Interface" (bins 128 to 640, divisible by neither 2 nor 3) follows from the fold of the decimated stream (425 MS/s, or 475 MS/s in the 950 MHz grade).
 For a bin B with no factor in common with 1536, every odd multiple of each replica and every signal harmonic from 0 to 4 fall on separate bins, so over a full period of 1536 steps the cross terms vanish.
 ``model/tone_check.py`` computes every correlation of replica h with ``cos(g theta)`` for g = 0 to 4, relative to the replica's own term, over one period and four start phases.
 The largest cross term over the allowed bins is 3e-13, with ideal replicas and with replicas from the comparisons above.
@@ -181,18 +182,22 @@ Of the refused bins, 35 have a cross term above 5%, for example:
 
    * - bin
      - MHz at 425 MS/s
+     - MHz at 475 MS/s
      - fold
      - cross term
    * - 384
      - 106.25 (318.75 MHz folded)
+     - 118.75 (356.25 MHz folded)
      - h = 3 onto the fundamental, h = 4 onto DC
      - 122%, 153%
    * - 192
      - 53.1
+     - 59.4
      - 3rd harmonic of the h = 3 replica onto the fundamental
      - 24%
    * - 144
      - 39.8
+     - 44.5
      - 11th harmonic of the h = 3 replica onto the fundamental
      - 11%
 
@@ -286,7 +291,7 @@ Register fields
    * - ``TONE``
      - 9:0 ``B``
      - 0
-     - tone bin of the 425 MS/s stream, at ``B * 425 MHz / 1536``; only the tone rule reads it
+     - tone bin of the decimated stream, at ``B * 425 MHz / 1536`` (``B * 475 MHz / 1536`` in the 950 MHz grade); only the tone rule reads it
    * - ``OSC_K``
      - 13:0, signed
      - 0
@@ -330,7 +335,7 @@ Register fields may be changed while the PLL runs. ``OSC_K`` then moves the notc
 Programming example
 -------------------
 
-This example locks to a tone on bin 149 (41.227 MHz at 425 MS/s) and adapts a 3rd-harmonic error.
+This example locks to a tone on bin 149 (41.227 MHz at 425 MS/s, 46.077 MHz at 475 MS/s) and adapts a 3rd-harmonic error.
 
 #. Drive every lane with ``x[n] = round(A cos(2 pi 149 n / 12288 + phi) + d cos(3 (2 pi 149 n / 12288 + phi)))``, where n counts ADC samples (four a cycle, lane 0 earliest), A is 1800 to 2047 and d is the harmonic in codes.
 #. Write ``TONE = 0x095``, ``OSC_K = 0x1A3D`` (6717) and ``OSC_Q = 0x0508`` (1288). ``STATUS.TONE_ALLOWED`` reads 1. ``PLL_GAIN``, ``PLL_LOCK`` and ``LMS_CFG`` keep their reset values.
@@ -348,4 +353,4 @@ Verification
 * The PLL RTL was compared step by step against ``model/npll.py`` on bins 131, 149, 385 and 637, with random invalid samples and the tone removed part way, in Verilator and in the simulator: replica signs, ``PLL_LOCKED`` and ``PLL_K`` agreed in every step.
 * The PLL, the LMS, the converter and the corrector were run together on bin 149 with a 3rd harmonic of 20 codes. Every update matched ``model/lms.py`` bit for bit (66 updates at the reset values, 12 at ``WIN = 6``, ``MU = 1``), ``a3`` moved from 0 to about -900, and each write-back carried the new set and count. On bin 192 no update was made.
 * The converter was run for 200,000 cycles with random changes of the orthogonal registers, loads, swap commands and ``AUTO_SWAP``, checking the swap spacing, the shadow hold, ``SWAP_BUSY``, the refusals, ``ACTIVE_CURRENT`` against the set actually swapped in, and that a complete shadow set is the conversion of the registers.
-* A trial synthesis of ``ale_npll`` alone with the slow-corner LVT and RVT libraries gave 6,717 cells (677 registers) and met 1,176 ps. The same module still met 750 ps by the synthesis estimate, so the two-cycle loop has a wide margin without SLVT cells. ``ale_lms`` gave 2,969 cells and ``ale_lms_conv`` 531.
+* A trial synthesis of ``ale_npll`` alone with the slow-corner LVT and RVT libraries gave 6,717 cells (677 registers) and met 1,176 ps. The same module still met 750 ps by the synthesis estimate, well inside the 1052.63 ps of the 950 MHz grade, so the two-cycle loop has a wide margin without SLVT cells. ``ale_lms`` gave 2,969 cells and ``ale_lms_conv`` 531.

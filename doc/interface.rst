@@ -2,6 +2,8 @@ Interface
 =========
 
 Ponderosa-ALE is seen by the ADC core on its west edge, by the DDC on its east edge, by software over APB on its north edge and by the tester on its south edge.
+It comes in two speed grades, with ``clk`` at 850 MHz (3.4 GS/s converter) and at 950 MHz (3.8 GS/s converter), which behave identically cycle for cycle.
+Every count of cycles in this note holds for both grades, and figures in hertz or seconds are given for both.
 This note gives what is seen at the ports and in the registers, fully enough to verify the block from it.
 The algorithms behind the numerical PLL and the LMS loop, and the fields of their registers, are given in the note "Numerical PLL and LMS adaptation".
 
@@ -22,7 +24,7 @@ Ports
      - 1
      - ``core_clk``
      - west
-     - core clock, 850 MHz
+     - core clock, 850 MHz or 950 MHz by grade
    * - ``rst_n``
      - in
      - 1
@@ -152,15 +154,15 @@ Both clocks must run while either reset is low.
      - clears
      - left running
    * - ``rst_n``
-     - 45 ns (four ``pclk`` periods and four ``clk`` cycles)
+     - 45 ns in both grades (four ``pclk`` periods and four ``clk`` cycles)
      - every core register except datapath pipeline data, SRAM contents and the held handshake registers
      - APB registers, ``apb_irq`` logic
    * - ``presetn``
-     - 45 ns
+     - 45 ns in both grades
      - APB state machine, request line, ``apb_pready``, ``apb_pslverr``
      - every core register, the active set and the sample stream
 
-The minimum for ``rst_n`` covers two ``clk`` cycles through the reset synchronizer, three ``pclk`` periods for the core-in-reset flag to pass the APB synchronizer, one ``pclk`` period for the APB side to drop its request, and one ``clk`` cycle of margin.
+The minimum for ``rst_n`` covers two ``clk`` cycles through the reset synchronizer, three ``pclk`` periods for the core-in-reset flag to pass the APB synchronizer, one ``pclk`` period for the APB side to drop its request, and one ``clk`` cycle of margin, which is 43.5 ns at 850 MHz and 43.16 ns at 950 MHz.
 The minimum for ``presetn`` covers two ``pclk`` periods through its synchronizer and the time for the core to see the request fall.
 
 While the core is in reset:
@@ -222,7 +224,7 @@ Each lane evaluates ``c0 + c1 x + c2 x^2 + c3 x^3 + c4 x^4`` by Horner's rule, i
 
 Products are exact, ``>>>`` is an arithmetic shift, and ``sat16`` clips to [-32768, 32767].
 For F below 15 the last line is ``y = sat16(t4 <<< (15-F))``, and for F = 15 it is ``sat16(t4)``.
-No intermediate step can overflow ``W + 3`` bits, since |t4| is below 10.
+No intermediate step can overflow ``W + 3`` bits, since ``|t4|`` is below 10.
 The identity set gives ``y = 16 x`` exactly.
 
 Coefficient sets
@@ -302,12 +304,12 @@ A read returns the row as it stood before any write granted in the same cycle, a
 Numerical PLL and LMS
 ---------------------
 
-The PLL follows lane 0 of the raw samples, one sample every two cycles (425 MS/s, one sample in eight).
+The PLL follows lane 0 of the raw samples, one sample every two cycles (one sample in eight, 425 MS/s at 850 MHz and 475 MS/s at 950 MHz).
 The LMS correlates lane 0 of the corrected samples against square-wave replicas of harmonics 2 to 4 and adapts ``a2``, ``a3`` and ``a4``.
 It adapts only while ``CTRL.LMS_EN`` is set, the PLL is locked, the programmed tone is allowed, no load is in progress, and the active set is current.
 
-The tone is programmed as a bin ``B`` of the 425 MS/s stream, at ``B * 425 MHz / 1536``.
-``B`` is allowed when it lies from 128 to 640 and is divisible by neither 2 nor 3.
+The tone is programmed as a bin ``B`` of the decimated stream, at ``B * 425 MHz / 1536`` in the 850 MHz grade and ``B * 475 MHz / 1536`` in the 950 MHz grade.
+``B`` is allowed when it lies from 128 to 640 (35.42 to 177.08 MHz at 850 MHz, 39.58 to 197.92 MHz at 950 MHz) and is divisible by neither 2 nor 3.
 For such a tone the harmonics 0 to 4 of the signal and every odd multiple of the replica square waves fall on separate bins, so no mixer sees a harmonic other than its own.
 ``STATUS.TONE_ALLOWED`` shows the result.
 
@@ -319,6 +321,7 @@ Capture
 ``CMD.CAP_ARM`` clears the buffer's count and ``STATUS.CAP_DONE`` and arms the capture; it is ignored while a capture is armed or running.
 The first valid group with ``smp_trig`` high, or the first valid group after a ``CMD.CAP_TRIG``, starts the capture and is stored as word 0.
 Every later valid group is stored in order until 2,048 words are written. The capture then ends, sets ``STATUS.CAP_DONE`` and ``IRQ_STATUS.CAP_DONE``.
+With ``smp_valid`` held high the 8,192 samples take 2,048 cycles, 2.41 us at 850 MHz and 2.16 us at 950 MHz.
 ``CMD.CAP_ABORT`` stops an armed or running capture and keeps the words written so far.
 ``CMD.CAP_TRIG`` is ignored unless a capture is armed or is armed by the same write.
 A write with both ``CAP_ARM`` and ``CAP_ABORT`` leaves the capture idle with ``CAP_COUNT`` 0 and ``CAP_DONE`` low.

@@ -1,8 +1,9 @@
 Ponderosa-ALE specification
 ===========================
 
-Ponderosa-ALE is the background linearization engine for one channel of a 3.4 GS/s RF-sampling ADC.
-It takes four 12-bit samples per 850 MHz cycle from the ADC core on the west edge, corrects each with a fourth-order polynomial, and hands four 16-bit samples per cycle to the DDC on the east edge with a fixed latency of 12 cycles.
+Ponderosa-ALE is the background linearization engine for one channel of an RF-sampling ADC.
+It comes in two speed grades, with ``core_clk`` at 850 MHz for the 3.4 GS/s converter and at 950 MHz for the 3.8 GS/s converter.
+It takes four 12-bit samples per core cycle from the ADC core on the west edge, corrects each with a fourth-order polynomial, and hands four 16-bit samples per cycle to the DDC on the east edge with a fixed latency of 12 cycles.
 A numerical PLL locks to an injected test tone, an LMS loop adapts the correction from the harmonics left in the output, and an APB slave on the north edge gives software the coefficient store and an 8,192-sample capture buffer.
 The block is implemented flat in ASAP7 with ten SRAM macros.
 
@@ -132,6 +133,7 @@ Timing therefore takes a 10% derate on them.
 
 Their Liberty views carry a placeholder clock energy and leakage of about 2.4 mW a macro.
 Sign-off is given run-time copies of both views with the power groups removed and the timing unchanged, so that the macro load is exactly the specification's estimate of 1.4 mW per capture SRAM and 2.2 mW per coefficient SRAM, accessed every cycle.
+In the 950 MHz grade these scale with the access rate to 1.565 mW and 2.459 mW.
 
 A set is kept in three forms:
 
@@ -151,21 +153,24 @@ Clocks, resets and modes
 
    * - clock
      - port
-     - period in func
-     - period in shift
+     - func, 850 MHz grade
+     - func, 950 MHz grade
+     - shift
      - source
    * - ``core_clk``
      - ``clk``
      - 1176.47 ps
+     - 1052.63 ps
      - 10 ns
      - divided ADC sample clock
    * - ``apb_clk``
      - ``pclk``
      - 10 ns
      - 10 ns
+     - 10 ns
      - system clock, asynchronous to ``core_clk``
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester and ``scan_en`` and ``test_mode`` are 1.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester in both grades, and ``scan_en`` and ``test_mode`` are 1.
 ``test_mode`` is static in every mode.
 
 Resets:
@@ -189,8 +194,10 @@ The core reset must cover two ``clk`` cycles through its synchronizer, three ``p
 
 ::
 
-   t(rst_n) >= 3 * 1.18 ns + 4 * 10 ns = 43.5 ns, taken as 45 ns
+   850 MHz:  t(rst_n) >= 3 * 1.18 ns  + 4 * 10 ns = 43.5 ns
+   950 MHz:  t(rst_n) >= 3 * 1.053 ns + 4 * 10 ns = 43.16 ns
 
+Both grades use 45 ns.
 The APB reset must cover two ``pclk`` periods through its synchronizer, one to clear the request, and the core's two-cycle synchronizer on the falling request, so 45 ns is used for it too.
 Both figures are checked by the testbench at exactly their minimum.
 
@@ -284,6 +291,27 @@ The ECO level is signed off with the same limits as 1.0 and holds the released p
 The outline stays as frozen, so the ECO layout's utilization rises above the band of the freeze and is only reported.
 The ECO is described in "Release 1.1 ECO" in the note "Physical design".
 
+Release 1.2
+-----------
+
+Release 1.2 is a second speed grade, with ``core_clk`` at 950 MHz (1052.63 ps) for the 3.8 GS/s converter.
+Its function is that of release 1.1 exactly: the same RTL and registers, ``ID`` 0x414C4502, a latency of 12 cycles, a trigger delay of 10 groups and four samples a cycle.
+It has the same outline, pins, bump array and power grid as the 850 MHz block and fits the same channel slot, so the chip floorplan takes either grade.
+The grade has its own function-mode and shift-mode constraints, which differ from the 850 MHz ones only in the 1052.63 ps period and the one-period reset and crossing bounds, and its own flow configuration.
+The released 850 MHz levels are unchanged.
+
+Cycle counts are the same in both grades. This covers the latency, the trigger delay (the window of cycles A-11 to A-2 in "Capture source" in the note "Interface"), the swap spacing of 8 cycles, the synchronizer stages, and the PLL and LMS windows.
+Figures in hertz and seconds scale by 950/850, and the notes give them for both grades.
+
+The targets of the grade are those of release 1.1, with these figures:
+
+* The port budgets stay 530 ps at the west inputs, 590 ps at the east outputs and 4 ns at APB, because the wires to the ADC core and the DDC set them, not the period.
+* The bound on the crossings and the asynchronous inputs is one core period, 1052.63 ps.
+* The SRAM power estimates scale with the access rate to 1.565 mW per capture SRAM and 2.459 mW per coefficient SRAM.
+
+Every other target is unchanged: setup at SS with 5% OCV and 35 ps of setup uncertainty, hold at SS and FF with 8 ps, SLVT at most 28% of cells, a latency of at most 13 cycles that is identical for every set, IR drop at most 3% a rail at 1.25 times the grade's own peak power, eight scan chains within 5% and none over 700 flops, and signals on M2 to M7.
+The layout is described in "Release 1.2" in the note "Physical design".
+
 Budgets
 -------
 
@@ -294,17 +322,20 @@ Budgets
      - budget
      - basis
    * - period
-     - 1176.47 ps at SS, 0.63 V, 100 C, 5% OCV
+     - 1176.47 ps (1052.63 ps in the 950 MHz grade) at SS, 0.63 V, 100 C, 5% OCV
      - 35 ps setup and 8 ps hold uncertainty
+   * - crossings and asynchronous inputs
+     - 1176.47 ps (1052.63 ps in the 950 MHz grade)
+     - one core period
    * - logic per cycle
-     - about 1,000 ps
+     - about 1,000 ps (about 876 ps in the 950 MHz grade)
      - after clock-to-output, setup, uncertainty, derate and the scan multiplexer
    * - west ports
      - 530 ps input delay
-     - leaves about 600 ps from pin to the input register
+     - leaves about 600 ps (about 475 ps in the 950 MHz grade) from pin to the input register
    * - east ports
      - 590 ps output delay
-     - leaves about 550 ps from the output register to the pin
+     - leaves about 550 ps (about 425 ps in the 950 MHz grade) from the output register to the pin
    * - APB ports
      - 4 ns in and out
      - of 10 ns
