@@ -6,8 +6,11 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
 estimate_parasitics -placement
 
-# USEFUL SKEW AND SCAN ORDER
+# USEFUL SKEW, PORT REGISTERS AND SCAN ORDER
 source [file join [file dirname [info script]] sram_clock.tcl]
+if {[info exists ::env(PORT_CLOCK_MAX)]} {
+  source [file join [file dirname [info script]] port_clock.tcl]
+}
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 report_clock_skew -setup -digits 1

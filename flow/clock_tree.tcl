@@ -102,9 +102,11 @@ global_connect
 # The trunk is wired wide on M5 to M7 at twice the spacing, which cuts its
 # resistance and its coupling. The widths are the narrowest above the minimum
 # in each layer's width table, since the router tapers any other width back to
-# the minimum (it did so with twice the minimum). The nets below the tap get the
+# the minimum (it did so with twice the minimum). CLOCK_TRUNK_SPACING may give
+# another spacing than twice the minimum. The nets below the tap get the
 # default rule.
-create_ndr -name clock_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing {M5:M7 *2}
+set trunk_spacing [expr {[info exists ::env(CLOCK_TRUNK_SPACING)] ? $::env(CLOCK_TRUNK_SPACING) : "*2"}]
+create_ndr -name clock_trunk -width {M5 0.12 M6 0.16 M7 0.16} -spacing [list M5:M7 $trunk_spacing]
 foreach net_name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net_name
   set_dont_touch [get_nets $net_name]

@@ -61,11 +61,12 @@ G950_FLOORPLAN_ARGS := --frozen-die $(G950_OUTLINE) --pins $(G950_PINS)
 g950-check-floorplan: $(ECO_DESIGN)
 	@$(G950_MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="$(G950_FLOORPLAN_ARGS)"
 
-# The same check on the grade's placed design with the die of the sized
-# outline that the outline script would give it (220.5 x 110.3 um) must fail.
+# The same check on the grade's placed design with a grown die, three rows
+# taller at 2:1 (220.32 x 110.16 um), about what the outline script would size
+# for the grade's netlist, must fail.
 g950-check-floorplan-case:
 	@mkdir -p $(G950_DIR)/cases
-	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 220500 110268 ) ;/' $(G950_PLACED_DEF) > $(G950_DIR)/cases/placed_grown.def
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 220320 110160 ) ;/' $(G950_PLACED_DEF) > $(G950_DIR)/cases/placed_grown.def
 	@output="$$(python3 flow/check_floorplan.py --def $(G950_DIR)/cases/placed_grown.def --config flow/config.mk \
 	  --outline $(G950_PNR_OUT)/outline.mk --chains $(G950_PNR_OUT)/scan_chains_placed.txt \
 	  --lef-dir $(FLOW_HOME)/platforms/asap7/lef $(G950_FLOORPLAN_ARGS) 2>&1)"; status=$$?; \
@@ -107,3 +108,20 @@ g950-own-checks: $(G950_DESIGN)
 g950-own-cases: $(G950_DESIGN)
 	@$(G950_MAKE) own-cases CHECK_RTL="$(ECO_RTL_FILES)" \
 	  CHECK_NETLIST=$(G950_FINAL_NETLIST) CHECK_DEF=$(G950_FINAL_DEF)
+
+# HAND-OFF VIEWS
+# Every view of the 850 MHz block, written and checked again from the grade's
+# layout, sign-off run, constraints and own IR check, in a folder of its own.
+G950_VIEW_VARS = VIEW_SOURCE_DEF=$(G950_FINAL_DEF) VIEW_SOURCE_GDS=$(G950_PNR_OUT)/final.gds \
+  VIEW_SOURCE_NETLIST=$(G950_FINAL_NETLIST) VIEW_SOURCE_CHAINS=$(G950_PNR_OUT)/scan_chains.txt \
+  VIEW_SIGNOFF_DIR=$(G950_SIGNOFF_DIR) VIEW_SIGNOFF_CONFIG=$(G950_SIGNOFF_CONFIG) VIEWS_DIR=build/views_950 \
+  VIEW_MODE_SDC_func=$(G950_SDC) VIEW_MODE_SDC_shift=$(G950_SHIFT_SDC) \
+  IR_REPORT_OWN=$(G950_OWN_DIR)/ir_peak/run.log IR_REPORT_PICTURE=runs/ir_report_950.png
+
+.PHONY: g950-views g950-layout-views g950-view-cases g950-ir-report-picture
+
+g950-views: g950-final
+	@$(MAKE) --no-print-directory g950-layout-views
+
+g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
+	@$(G950_MAKE) $(G950_VIEW_VARS) $*
