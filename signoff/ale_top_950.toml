@@ -118,7 +118,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "+test=workload +period_ns=1.05263"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
 
