@@ -434,7 +434,7 @@ def main():
     lines += ["Power by group", "-" * 14, ""]
     lines += [
         f"At {window['corner']}, mode {window['mode']}, from sign-off's power check ({figures['power_mw']:.2f} mW in all). The SRAM figures are the",
-        "specification's estimates for an access in every cycle, because the SRAM views carry no power.",
+        "estimates of this level's sign-off limits for an access in every cycle, because the SRAM views carry no power.",
         "",
     ]
     names = {"clock": "clock network", "registers": "registers", "combinational": "combinational logic",
@@ -517,7 +517,7 @@ def main():
     lines += [
         "* " + ("Glitch power is left out, because sign-off takes the activity from a run without cell delays."
                 if glitch else "Sign-off's power notes do not say how glitches were counted."),
-        "* The SRAM power is the specification's estimate (" +
+        "* The SRAM power is the estimate of this level's sign-off limits (" +
         ", ".join(f"{master} {value:g} mW" for master, value in sorted(macro_mw.items())) + "), so every figure is an estimate.",
         "* The drop in the bumps and the package is not included.",
         "",
