@@ -355,8 +355,9 @@ def check_chains(report, design, settings, chains):
 
 
 def check_pin_places(report, design, table):
-    """The placed pins against a table of pin places in database units."""
+    """The placed pins and macros against a table of their places in database units."""
     wanted = {}
+    wanted_macros = {}
     units = None
     with open(table) as handle:
         for line in handle:
@@ -365,10 +366,26 @@ def check_pin_places(report, design, table):
             if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
-            wanted[words[0]] = (words[1], int(words[6]), int(words[7]))
-    if units is None or not wanted:
-        report.check(False, "pin places", f"{table} has no units or no pins")
+            if words[0] == "macro":
+                wanted_macros[words[1]] = (words[2], int(words[3]), int(words[4]), words[5])
+            else:
+                wanted[words[0]] = (words[1], int(words[6]), int(words[7]))
+    if units is None or not wanted or not wanted_macros:
+        report.check(False, "pin places", f"{table} has no units, no pins or no macros")
         return
+    placed = {name: c for name, c in design["components"].items() if c["master"].startswith("fakeram")}
+    off = []
+    for name in sorted(set(wanted_macros) | set(placed)):
+        component = placed.get(name)
+        if name not in wanted_macros or component is None or component["status"] is None:
+            off.append(f"{name} {'not in the table' if name not in wanted_macros else 'missing or unplaced'}")
+            continue
+        master, x, y, orient = wanted_macros[name]
+        if (component["master"], component["orient"]) != (master, orient) or \
+                abs(component["x"] - x / units) > EPS / 2 or abs(component["y"] - y / units) > EPS / 2:
+            off.append(f"{name} {component['master']} {component['orient']} at ({component['x']:.3f}, {component['y']:.3f}), "
+                       f"table {master} {orient} at ({x / units:.3f}, {y / units:.3f})")
+    report.check(not off, "macro places", "; ".join(off[:4]) or f"{len(wanted_macros)} macros where {os.path.basename(table)} has them")
     moved = []
     for name in sorted(set(wanted) | set(design["pins"])):
         pin = design["pins"].get(name)
@@ -390,7 +407,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--frozen-die", help="make include with the frozen DIE_AREA and CORE_AREA, in um")
-    parser.add_argument("--pins", help="table of the pin places that the placed pins must keep")
+    parser.add_argument("--pins", help="table of the pin and macro places that the placed design must keep")
     args = parser.parse_args()
 
     settings = read_make_vars(args.config)

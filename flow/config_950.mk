@@ -6,11 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # PINS
 # The pins take the places of the routed 1.0 layout and are fixed before any
-# placement, so no pin placement runs. pins_1_0.tsv is written from that
+# placement, so no pin placement runs. places_1_0.tsv is written from that
 # layout by pin_places.py, and the floorplan check compares the placed pins
 # with it.
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins_fixed.tcl
-export PIN_PLACES = $(FLOW_DIR)/pins_1_0.tsv
+export PIN_PLACES = $(FLOW_DIR)/places_1_0.tsv
 
 # FIRST PLACEMENT AND SCAN
 # With the pins fixed, the stock step skips the first placement; the hook
@@ -45,6 +45,6 @@ export CLOCK_TRUNK_SPACING = *1
 export ECO_HOLD_MARGIN = 12
 
 # STAGE DEPENDENCIES
-$(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_950.mk $(FLOW_DIR)/pins_fixed.tcl $(FLOW_DIR)/pins_1_0.tsv
+$(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_950.mk $(FLOW_DIR)/pins_fixed.tcl $(FLOW_DIR)/places_1_0.tsv
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/place_fixed_pins.tcl
 $(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/port_clock.tcl

@@ -1,7 +1,8 @@
 # FIXED PINS
 # Every signal pin takes the layer, shape and place that the table PIN_PLACES
-# gives (the pins of a routed layout, written by pin_places.py), and is fixed
-# there before any placement, so that no later step chooses its slot.
+# gives (the pins and macros of a routed layout, written by pin_places.py),
+# and is fixed there before any placement, so that no later step chooses its
+# slot. The macros are placed by the floorplan's own script.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,7 +12,7 @@ while {[gets $table line] >= 0} {
   if {[regexp {^# units (\d+)} $line -> units] && $units != $dbu} {
     utl::error FLW 941 "$::env(PIN_PLACES) is in $units units a micron, the database in $dbu"
   }
-  if {[string match "#*" $line] || [string trim $line] eq ""} {
+  if {[string match "#*" $line] || [string match "macro *" $line] || [string trim $line] eq ""} {
     continue
   }
   if {[llength $line] != 9} {
