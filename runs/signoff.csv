@@ -16,6 +16,23 @@ ale_top,setup_slack_ns,0.047188
 ale_top,synth_cells,26483
 ale_top,timed_endpoints,16474
 ale_top,wire_length_um,246764
+ale_top_950,bench_latency_cycles,12
+ale_top_950,bench_peak_end_ns,10032.1
+ale_top_950,bench_peak_start_ns,7884.73
+ale_top_950,bench_samples_per_cycle,4
+ale_top_950,cell_area_um2,4304.69
+ale_top_950,core_area_um2,23561.7
+ale_top_950,die_area_um2,23914.8
+ale_top_950,excepted_endpoints,666
+ale_top_950,exceptions,10
+ale_top_950,hold_slack_ns,0.004523
+ale_top_950,max_delays_ns,1.05263
+ale_top_950,period_ns,1.05263
+ale_top_950,power_mw,32.5461
+ale_top_950,setup_slack_ns,0.100513
+ale_top_950,synth_cells,27341
+ale_top_950,timed_endpoints,16586
+ale_top_950,wire_length_um,265769
 ale_top_eco1,bench_latency_cycles,12
 ale_top_eco1,bench_peak_end_ns,8582.94
 ale_top_eco1,bench_peak_start_ns,6182.94
