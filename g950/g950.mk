@@ -125,3 +125,31 @@ g950-views: g950-final
 
 g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
 	@$(G950_MAKE) $(G950_VIEW_VARS) $*
+
+# SAME SLOT
+# The chip takes either grade in one slot, so both abstracts must be equal.
+SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef
+
+.PHONY: same-slot same-slot-case
+
+same-slot:
+	@for lef in $(SAME_SLOT_LEFS); do test -s $$lef || { echo "same-slot: FAIL, no abstract $$lef"; exit 1; }; done
+	@if cmp -s $(SAME_SLOT_LEFS); then \
+	  echo "same-slot: PASS, the abstracts $(SAME_SLOT_LEFS) are identical"; \
+	else \
+	  echo "same-slot: FAIL, the abstracts $(SAME_SLOT_LEFS) differ"; diff $(SAME_SLOT_LEFS) | head -6; exit 1; \
+	fi
+
+# The same comparison with one pin of the grade's abstract moved by one
+# manufacturing grid step must fail.
+same-slot-case:
+	@mkdir -p $(G950_DIR)/cases
+	@awk '/PIN cor_data\[0\]/ { pin = 1 } pin && $$1 == "RECT" && !done { $$2 = sprintf("%.4f", $$2 + 0.001); done = 1 } { print }' \
+	  build/views_950/ale_top.lef > $(G950_DIR)/cases/ale_top_moved_pin.lef
+	@output="$$($(MAKE) --no-print-directory same-slot SAME_SLOT_LEFS="build/views/ale_top.lef $(G950_DIR)/cases/ale_top_moved_pin.lef" 2>&1)"; \
+	status=$$?; echo "$$output" | head -1; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q "same-slot: FAIL, the abstracts"; then \
+	  echo "same-slot-case: the moved pin failed, as it must"; \
+	else \
+	  echo "same-slot-case: FAIL, the moved pin was not caught"; exit 1; \
+	fi

@@ -106,7 +106,7 @@ def workload_window(report, folder):
     clock = re.search(r"^test workload .* clk ([\d.]+) ns", text, re.M)
     need(clock, f"{log} does not give the core clock period")
     items = {item.get("name"): item.get("text", "") for item in report["checks"]["power"].get("items", [])}
-    conditions = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", items.get("total", ""))
+    conditions = re.search(r"on the run (.+?), mode (\S+), corner (\S+)$", items.get("total", ""))
     need(conditions, f"cannot read the run, mode and corner of the power item total: {items.get('total')!r}")
     return {
         "workload": conditions.group(1), "mode": conditions.group(2), "corner": conditions.group(3),

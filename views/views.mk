@@ -40,11 +40,13 @@ VIEW_MODE_SDC_shift := constraints/shift.sdc
 .PHONY: views layout-views view-cases
 
 # The whole hand-off rebuilds the ECO layout first, and then writes the views
-# of the 950 MHz grade as well. layout-views takes the layout as it stands.
+# of the 950 MHz grade as well, whose abstract must equal the 1.1 one.
+# layout-views takes the layout as it stands.
 views: eco-final
 	@status=0; \
 	$(MAKE) --no-print-directory layout-views || status=1; \
 	$(MAKE) --no-print-directory g950-views || status=1; \
+	$(MAKE) --no-print-directory same-slot || status=1; \
 	exit $$status
 
 # The abstract's supply pins are held to the bump array of the flow settings.
