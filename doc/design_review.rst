@@ -151,3 +151,48 @@ The change that lets the capture store the corrected samples was read against th
      - medium
      - Agreement is stated only for captures started by ``smp_trig`` and run to 2,048 words with no trigger in cycles A-11 to A-2. The 10-group offset of soft triggers and aborts is specified ("Capture source" in the note "Interface").
      - Bench run ``capture``: raw and corrected captures of one input by ``smp_trig`` compared word for word, ``smp_trig`` held across the arm, a soft trigger and an abort in corrected mode against the 10-group offset. Model tests ``test_trigger_window_before_arm``, ``test_command_trigger_offset`` and ``test_abort_after_same_trigger``.
+
+Release 1.2 review
+------------------
+
+The plan for the 950 MHz grade was read against the requirements, the grade's limits, and the released design's notes and constraints before the grade was built, and each finding was checked against the released flow files or the 1.1 sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The outline script sizes the die at 54% from each netlist. The grade's larger netlist would give about 220.5 x 110.3 um, past the die-area goal and the slot, with the pins and the centred bumps moved. Forcing the frozen die instead fails the floorplan check's planned-utilization bar of 54%.
+     - high
+     - The grade takes the die, core, west strip and corridor of release 1.0 as fixed figures (``flow/outline_950.mk``), and the outline script does not run for it. The floorplan check and the own utilization check hold it to the frozen die and report its utilization.
+     - Sign-off's frozen outline, pins and pin order against the routed 1.0 layout, and the die-area goal of the grade. The floorplan check on the grade's placed design in CI (``g950-check-floorplan``), and the same check on that design with the die of the sized outline, which must fail (``g950-check-floorplan-case``). The own utilization check on the grade and on a changed outline that it must fail.
+   * - 19
+     - A register added in Horner step 4 would move the east port registers from stage 12 to 13. The trigger delay of 10 then meets the wrong groups, or at 11 moves the arm window, and the locked bench checks the 10-group offset of soft triggers and aborts.
+     - medium
+     - The latency stays exactly 12 with the trigger delay of 10. An RTL change may move logic between stages, never add one. None was needed.
+     - The locked bench of release 1.1 at 1052.63 ps, every run, in CI (``g950-bench``) and in the grade's sign-off, with its latency and capture-offset checks. No RTL patch was made, so the grade's netlists are proved against the release 1.1 RTL.
+   * - 20
+     - OCV derates path delay, which does not shrink with the period, so the budgets of the corrector (about -77 ps), the crossing read path into ``hs_rdata`` (about -100 ps, the worst path) and the east outputs (about 400 ps from the latest port register) were misstated, and the closure order left the crossing path out.
+     - medium
+     - Budgets corrected, with the crossing read path as the first closure item and its one-period bound never loosened.
+     - The grade's sign-off timing at SS, TT and FF in both modes, and the before-and-after table of the crossing, corrector and port paths in the run record "950 MHz grade closure".
+   * - 21
+     - The function-mode constraints write the period as 1176.47 ps, and the shift-mode constraints write the reset bound as 1176.47 ps, over the grade's one-period limit. Editing them would change the released levels and their hand-off constraints. The own IR check held the SRAMs at 1.4 and 2.2 mW, so the grade's figure would load them at 15.6 mW instead of 17.44 mW.
+     - low
+     - The released constraints are unchanged. The grade has its own function-mode and shift-mode constraints, and the own IR check reads each level's SRAM estimates from that level's limits and prints them, which gives the released levels the same figures as before.
+     - The 1.0 layout rebuilt bit for bit and the 1.0 and 1.1 sign-off in the release run. The grade's own IR check, which states its SRAM load. Sign-off's sdc check of the grade.
+   * - 22
+     - The pin script sets only a region per edge, and the pin placer picks each slot after global placement and scan stitching. The grade's new netlist and placement would move every sample, corrected-data, APB and scan pin, so the chip's routes laid to the 1.0 pins would miss them.
+     - high
+     - The grade reads the pin places of the routed 1.0 layout (``flow/places_1_0.tsv``, written from it by ``flow/pin_places.py``) and fixes them before any placement, with no pin placement of its own. Scan stitching gives each chain the segment nearest its fixed scan pins and runs it from the end nearer its ``scan_in``.
+     - Sign-off's frozen pins and pin order against the routed 1.0 layout. The floorplan check comparing the grade's placed pins with the table, and the table compared with the rebuilt 1.0 layout in the release run (``g950-pins-check``).
+   * - 23
+     - The integration notes give the top's crossing and reset bounds as one 850 MHz period less the models' insertion. Used with the grade's views they allow about 124 ps more than the grade's own bound.
+     - low
+     - The grade's hand-off gives its own bounds, from its own models and its one 950 MHz period.
+     - The grade's view checks, in which the top is timed with the grade's models against the flat grade, with the bounds cut by the grade's model insertion.

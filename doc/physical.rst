@@ -231,3 +231,75 @@ At SS with 5% derates, 35 ps of uncertainty and the scan flop's setup (its scan 
 One cycle closes with 626 ps to spare, so no pipeline register is needed and the trigger delay stays at 10 stages.
 The tightest new path is the corrected valid into the capture's write decision, where the select adds about 65 ps in front of the 1.0 logic that fans the accept out to the 64 load enables: 247 ps of slack.
 These figures were read with the sign-off extraction of the ECO layout at SS.
+
+Release 1.2, the 950 MHz grade
+------------------------------
+
+The grade is the release 1.1 RTL laid out again for ``core_clk`` at 1052.63 ps, in the slot of the 850 MHz block.
+It runs the same flow scripts in a build folder of its own, with its own constraints and a flow configuration (``flow/config_950.mk``) that includes the 850 MHz one and changes only what is listed below.
+Every shared script takes the grade's paths by a setting that the 850 MHz configuration leaves unset, and the release run rebuilds the 1.0 layout bit for bit beside it.
+
+Same slot
+~~~~~~~~~
+
+The outline is taken as fixed figures (``flow/outline_950.mk``): the die of 218.70 x 109.35 um, the core 0.54 um inside it, the 9.23 um west strip and the 30.01 um corridor.
+The outline script does not run for the grade, since it would size a larger die from the grade's netlist.
+The macro script places the SRAMs from these figures, so they land where release 1.0 has them.
+The pins are not placed again. ``flow/places_1_0.tsv`` holds the pin shapes and places and the macro places of the routed 1.0 layout, written from it by ``flow/pin_places.py``, and every pin is fixed from it before any placement (``flow/pins_fixed.tcl``).
+With the pins fixed, the flow's first placement is made by ``flow/place_fixed_pins.tcl`` before the chains are stitched, and the stitch gives each chain the segment nearest its own scan pins, run from the end nearer its ``scan_in``.
+The bumps and the grid are built by the same scripts from the same figures.
+
+The grade's floorplan check holds the placed design to the frozen die and core, and its pins and macros to the table, and fails on a die three rows taller.
+The release run compares the table with the rebuilt 1.0 layout, and sign-off's frozen check holds the grade's ports, pin shapes, pin order, outline and its M8, M9 and V8 shapes to the routed 1.0 layout.
+
+Budgets at 950 MHz
+~~~~~~~~~~~~~~~~~~
+
+OCV derates the path delay, which does not shrink with the period, so a path loses more than the 123.8 ps of period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 850 MHz
+     - 950 MHz
+   * - period
+     - 1176.47 ps
+     - 1052.63 ps
+   * - logic per cycle, after clock to output, setup, 35 ps uncertainty, derate and the scan multiplexer
+     - about 1,000 ps
+     - about 876 ps
+   * - crossing and asynchronous-input bound, ignoring clock latency
+     - 1176.47 ps
+     - 1052.63 ps
+   * - west input, 530 ps outside, from the mean clock arrival at the port registers
+     - about 610 ps inside
+     - about 490 ps inside
+   * - east output, 590 ps outside, from the mean arrival (271 ps)
+     - about 550 ps inside
+     - about 428 ps, about 400 ps from the latest port register (300 ps)
+   * - APB and scan ports
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - SLVT
+     - at most 28% of cells
+     - at most 28% of cells
+   * - SRAM power estimates
+     - 1.4 mW and 2.2 mW
+     - 1.565 mW and 2.459 mW, scaled with the access rate
+   * - IR drop at 1.25 times the workload's power
+     - 3% a rail
+     - 3% a rail
+
+On the 1.1 layout, 294 endpoints had less than 124 ps of setup slack at 850 MHz, so closure was planned by class: the crossing read path into ``hs_rdata`` first, then the Horner steps and the oscillator loop, then placement, and RTL only where those could not close a path.
+
+Closure
+~~~~~~~
+
+Synthesis aimed at the grade's period and a fresh timing-driven placement closed every timing budget in the first run, so no RTL change was needed.
+The crossing read path had carried four hold buffers from the shift-mode hold repair on the 1.1 layout, and carries one on the grade's.
+The flow settings that the grade changes came from its port registers' clock and from hold after routing (run "950 MHz grade closure"):
+
+* A step after the tree (``flow/port_clock.tcl``) sizes clock buffers on the latest or earliest port register's path until the port registers arrive within 272 ps and 18 ps of each other on the placement estimate. The tree had hung eight sample port registers on a slow branch.
+* The clock trunk keeps its wider wires but takes the minimum spacing. At twice the spacing the global router found no three free M6 tracks across the capture bank and took the trunk round the bank's north edge, which added up to 18 ps at every register.
+* The repair after routing keeps 12 ps of hold in hand instead of 3, since sign-off's extraction read up to 8.3 ps less at FF in shift mode on the crossings into ``hs_rdata``.
