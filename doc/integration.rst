@@ -5,7 +5,7 @@ Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``,
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
 The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
 
-The views and figures in these notes are those of release 1.1.
+The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2".
 Release 1.1 is a functional ECO on the routed 1.0 layout that lets the capture store the corrected samples, selected by ``CTRL.CAP_SRC`` (bit 4), and ``ID`` reads 0x414C4502 instead of 0x414C4501.
 The register and its rules are given in the note "Interface", section "Capture source", and the layout change in the note "Physical design", section "Release 1.1 ECO".
 For the integrator this means:
@@ -697,13 +697,87 @@ What the block needs from the top
 * Bumps over the five M9 strap columns, as tabled above, and no other supply path.
 * Neighbours at every edge kept at least 0.077 um (cells), 0.02 um (M1 to M7) and 0.5 um (M8 and M9) from the block's outline, as the block keeps on its side.
 * No top-level wire over the block, which the abstract obstructs on M1 to M9.
-* ``clk`` at 850 MHz from the ADC's divided sample clock and ``pclk`` at 100 MHz, both running through every reset. In shift, both clocks at 100 MHz from one tester source.
+* ``clk`` at 850 MHz, or 950 MHz for the 950 MHz grade, from the ADC's divided sample clock and ``pclk`` at 100 MHz, both running through every reset. In shift, both clocks at 100 MHz from one tester source.
 * ``rst_n`` and ``presetn`` held low for at least 45 ns each.
 * Every input driven by ``BUFx4_ASAP7_75t_R`` or stronger, and no output loaded with more than 10 fF.
 * Top registers on the port paths clocked at the block's mean arrival, so that the budgets above hold.
 * The derate and the reset and crossing lines of section "What the top must give" when the top is timed with the models.
 * ``scan_en`` and ``test_mode`` held at 0 in functional mode.
-* A power budget of 28.5 mW at TT for the block, 35.6 mW with the factor of 1.25.
+* A power budget of 28.5 mW at TT for the block, 35.6 mW with the factor of 1.25, or 32.5 mW and 40.7 mW for the 950 MHz grade.
+
+The 950 MHz grade
+-----------------
+
+Release 1.2 adds a second grade of the block for the 3.8 GS/s converter, with ``clk`` at 950 MHz (1052.63 ps), the function of release 1.1 and the same slot.
+The chip floorplan takes either grade in the same place, because everything the floorplan and the top's routing see is the same:
+
+* The abstract ``ale_top.lef`` of the grade is byte for byte that of release 1.1 (``make same-slot``, run at the end of ``make views``). Outline, signal pins, supply pins, keep-outs and obstructions are therefore unchanged, and so are the edge clearances above.
+* The bumps, the grid up to M9 and the pin order are those of 1.0, which sign-off's frozen check holds on the grade's layout.
+* The port budgets stay 530 ps (west inputs), 590 ps (east outputs) and 4 ns (APB), from the mean clock arrival at the port registers.
+
+Each grade has its own timing views, constraints, power and scan order, and the top must take those of the grade it instantiates.
+``make views`` writes the grade's set into ``build/views_950/`` with the same names, from the grade's layout, sign-off run and own IR check, and runs the same checks on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - 850 MHz (release 1.1)
+     - 950 MHz (release 1.2)
+   * - abstract
+     - ``build/views/ale_top.lef``
+     - identical file
+   * - GDS, netlist, SPEF
+     - the ECO layout
+     - the grade's own layout
+   * - timing models
+     - SS, TT, FF
+     - SS, TT, FF, each from its own session with one corner loaded
+   * - constraints
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - ``constraints/func_950.sdc``, ``constraints/shift_950.sdc``
+   * - scan definition
+     - 8 chains of 453 to 462 flops
+     - 8 chains of 457 flops, in another order
+   * - IR report and power budget
+     - 28.5 mW at TT, 35.6 mW at 1.25 times
+     - 32.5 mW at TT, 40.7 mW at 1.25 times
+
+The grade's SRAM figures are the specification's estimates scaled with the access rate (1.565 mW for each 256x64 and 2.459 mW for each 64x256), and its IR report names them as estimates.
+On its own layout the grade's own ir-peak check reads 0.51% (``VDD``) and 0.53% (``VSS``) at 1.25 times its workload power, and sign-off 0.38% at 1x.
+
+The grade's models give this insertion, early / late:
+
+.. list-table:: Clock insertion in the models of the 950 MHz grade
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 199.59 / 276.58 ps
+     - 154.63 / 210.63 ps
+     - 129.33 / 175.00 ps
+   * - ``apb_clk``
+     - 115.25 / 127.97 ps
+     - 82.88 / 94.98 ps
+     - 65.06 / 76.03 ps
+
+The top's reset and crossing bounds of section "What the top must give" are one core period less the late insertion of the capture clock in the SS model, so they differ by grade.
+With the 850 MHz bounds the grade's top would allow about 124 ps more than the grade's own one-period bound.
+
+.. code-block:: tcl
+
+   # 950 MHz grade
+   set_max_delay 776 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 924 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
+   set_max_delay 924 -ignore_clock_latency -from [get_clocks core_clk] \
+     -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
+
+The model check of the grade timed a top with the grade's models against the flat grade, with each bound cut by the exact insertion (776.05 and 924.66 ps), and the top's limit came out tighter than the block's at every corner, by 27.25 ps on ``rst_n`` and 11.84 ps on ``presetn`` at SS.
+Its port figures agreed within 0.55 ps at SS, 0.33 ps at TT and 0.29 ps at FF, in both modes.
 
 What was not checked
 --------------------

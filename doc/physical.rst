@@ -303,3 +303,52 @@ The flow settings that the grade changes came from its port registers' clock and
 * A step after the tree (``flow/port_clock.tcl``) sizes clock buffers on the latest or earliest port register's path until the port registers arrive within 272 ps and 18 ps of each other on the placement estimate. The tree had hung eight sample port registers on a slow branch.
 * The clock trunk keeps its wider wires but takes the minimum spacing. At twice the spacing the global router found no three free M6 tracks across the capture bank and took the trunk round the bank's north edge, which added up to 18 ps at every register.
 * The repair after routing keeps 12 ps of hold in hand instead of 3, since sign-off's extraction read up to 8.3 ps less at FF in shift mode on the crossings into ``hs_rdata``.
+
+Result
+~~~~~~
+
+The figures of the grade's layout, from the run "Release 1.2" (sign-off's extraction, or the own check named), beside the 850 MHz ones of the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz (release 1.1 layout)
+     - 950 MHz
+   * - worst setup, func at SS
+     - +23.5 ps (crossing into ``hs_rdata[4]``)
+     - +100.5 ps (a Horner product of lane 2)
+   * - crossing bound into ``hs_rdata``
+     - +23.5 ps
+     - +178.9 ps
+   * - hold at SS, and at FF in func and shift
+     - +18.8 ps; +4.4 and +3.4 ps
+     - +22.2 ps; +8.0 and +4.5 ps
+   * - port registers at SS, insertion and skew (own check)
+     - 287.3 to 299.1 ps, 11.8 ps
+     - 278.5 to 296.7 ps, 18.2 ps
+   * - port registers at FF, insertion and skew (own check)
+     - up to 188.4 ps, 13.3 ps
+     - up to 189.5 ps, 16.0 ps
+   * - mean arrival at the port registers at SS (sign-off)
+     - 271.9 ps
+     - 265.7 ps
+   * - SLVT share (own check)
+     - 6.6%
+     - 12.7% (3,877 of 30,537 cells)
+   * - utilization of the frozen core, placed and final (own check)
+     - 55.35% final
+     - 55.30% and 55.79%
+   * - scan chains
+     - 453 to 462 flops
+     - 457 flops each
+   * - power on the workload window at TT
+     - 28.51 mW
+     - 32.55 mW
+   * - IR at 1.25 times (own check), at 1x (sign-off)
+     - 0.47% and 0.41%; 0.33%
+     - 0.51% and 0.53%; 0.38%
+
+The grade's utilization stays below the 58% that the plan expected, since synthesis at 1052.63 ps added only 670 cells to the 1.1 netlist.
+Global routing read about the congestion of 1.0, with M6 the fullest layer (35.7% used) and 40 gcell edges one track over the derated capacity (28 in 1.0), which detailed routing cleared.
+Hold at FF in shift mode is the tightest figure in both grades.

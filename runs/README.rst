@@ -232,3 +232,57 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,202.3
      - release_1_1.rst, eco_release_1_1.rst
+   * - 950 MHz grade, run 950-1: the released flow with the frozen outline and the 1.0 pins
+     - sign-off
+     - +92.9
+     - 0
+     - +6.1 (shift, FF)
+     - 45 edges, 1 track over the derated capacity
+     - 0
+     - 4,301.8
+     - grade_950_closure.rst (port registers 307.5 ps)
+   * - 950-2: port registers' clock buffers sized after the tree
+     - sign-off extraction, own port-clock check
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - grade_950_closure.rst (port registers 300.3 ps)
+   * - 950-3 to 950-5: wider trunk, larger leaf clusters, SLVT tree (dropped)
+     - sign-off (950-5)
+     - +88.7 (950-5)
+     - 0
+     - -5.1 (shift, FF, 950-5)
+     - not read
+     - 0
+     - 4,296.1 (950-5)
+     - grade_950_closure.rst (port registers 300.7 and 304.6 ps)
+   * - 950-6: 12 ps of hold margin after routing
+     - sign-off slack, own port-clock check
+     - met
+     - 0
+     - met
+     - not read
+     - not read
+     - not read
+     - grade_950_closure.rst (port registers 318.3 ps, trunk round the bank)
+   * - 950-7: trunk at the minimum spacing (SIGNOFF PASS, recorded)
+     - sign-off, own scripts
+     - +100.5
+     - 0
+     - +4.5 (shift, FF)
+     - not read
+     - 0
+     - 4,304.7
+     - grade_950_closure.rst (port registers 296.7 ps)
+   * - Release 1.2, clean clone of 395bda0 (SIGNOFF PASS with --release at all three levels)
+     - sign-off, views, CI
+     - +23.5 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.4 and +4.5 (shift, FF)
+     - 40 edges, 1 track over the derated capacity (950 MHz)
+     - 0
+     - 4,202.3 and 4,304.7
+     - release_1_2.rst, grade_950_closure.rst

@@ -109,6 +109,8 @@ Before and after
      - 93.3% (95%), 97.9%, 96.7%
      - 93.3% (95%), 97.9%, 96.8%
 
+The two utilization figures are read on final layouts, since the ECO layout has no placed design of its own. The 1.0 level's own check in its sign-off runs reads 54.93% instead, because it judges the placed design, before the clock tree and repair add their cells (4,101.4 against 4,170.7 um2 of cells). Both figures were read again with the own check on the 1.0 layout rebuilt for release 1.2.
+
 The worst setup path moved from +47.2 ps to +23.5 ps. It is now the bound of one core period on the APB-to-core crossing into ``hs_rdata[4]``, which the ``CAP_SRC`` read term lengthens by an OR gate. The corrector's worst paths keep their 1.0 slack (+46.7 ps).
 Sign-off counts 110 more rerouted nets than the change moved. These are the repair cells' nets and wires that the router moved to make room, mostly where the taps' 64 wires cross the corrector on their way west.
 

@@ -93,9 +93,14 @@ Run 950-7: the trunk at the minimum spacing
 -------------------------------------------
 
 With the trunk at its wider widths but the minimum spacing, its guide crossed the bank on M6 with an 8 um
-jog, the trunk took 89.3 ps again, and::
+jog and the trunk took 89.3 ps again. The port registers read 276.1 to 297.7 ps on a first layout. The
+port-clock step also had a trial that moved the latest register onto a nearby leaf, which no step ever
+took, and it was taken out. The layout after that change, recorded in runs/signoff.csv, ended in SIGNOFF
+PASS with every own script passing::
 
-  port-clock slow: 115 port registers, insertion 276.1 to 297.7 ps, skew 21.6 ps (parasitics extracted)
+  SIGNOFF PASS ale_top_950: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  port-clock: PASS, slow skew 18.2 ps, insertion 296.7 ps, parasitics extracted; fast skew 16.0 ps, insertion 189.5 ps
+  setup +100.5 ps (func, SS); hold +22.2 ps (SS), +8.0 ps (func, FF), +4.5 ps (shift, FF)
 
 Hold after routing
 ------------------
