@@ -310,7 +310,7 @@ The targets of the grade are those of release 1.1, with these figures:
 * The SRAM power estimates scale with the access rate to 1.565 mW per capture SRAM and 2.459 mW per coefficient SRAM.
 
 Every other target is unchanged: setup at SS with 5% OCV and 35 ps of setup uncertainty, hold at SS and FF with 8 ps, SLVT at most 28% of cells, a latency of at most 13 cycles that is identical for every set, IR drop at most 3% a rail at 1.25 times the grade's own peak power, eight scan chains within 5% and none over 700 flops, and signals on M2 to M7.
-The layout is described in "Release 1.2" in the note "Physical design".
+The layout is described in "Release 1.2, the 950 MHz grade" in the note "Physical design".
 
 Budgets
 -------
