@@ -32,7 +32,6 @@ The lines below are kept in full in excerpts/release_1_2.txt.
    views: model PASS, worst differences SS ... clock-to-output max 0.55 ...; TT ... 0.33 ...; FF ... 0.29 ... (950 MHz)
    ir-report: PASS, worst 0.53% (VSS) at 1.25 times 32.55 mW by the own ir-peak check, margin 2.47 points against 3%; ...
    same-slot: PASS, the abstracts build/views/ale_top.lef build/views_950/ale_top.lef are identical
-   eqcheck: PASS, build/g950/pnr/ale_top/placed.v equals the RTL of ale_top
    ci: 16 passed, 0 failed
 
 The two grades
