@@ -10,7 +10,7 @@ include eco/eco.mk
 include g950/g950.mk
 include views/views.mk
 
-.PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean
+.PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
 .DEFAULT_GOAL := all
 
 all: synth
@@ -73,6 +73,21 @@ signoff: final
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory g950-signoff || status=1; \
+	exit $$status
+
+# PATH CLASSES
+# The worst setup slack of each class of path (crossing, corrector, PLL, west
+# input, east output) from each level's sign-off run, for the run records.
+# It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
+PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950
+PATH_CLASS_BELOW ?= 124
+
+path-classes:
+	@status=0; \
+	for run in $(PATH_CLASS_RUNS); do \
+	  echo "=== $$run"; \
+	  python3 flow/path_classes.py $$run --below $(PATH_CLASS_BELOW) || status=1; \
+	done; \
 	exit $$status
 
 # MODEL TESTS

@@ -286,3 +286,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,202.3 and 4,304.7
      - release_1_2.rst, grade_950_closure.rst
+   * - Release 1.2 repeated on the replaced build machine, clean clone of 6a78b00 (SIGNOFF PASS with --release at all three levels)
+     - sign-off, views, CI, path classes
+     - +23.5 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.4 and +4.5 (shift, FF)
+     - not read
+     - 0
+     - 4,202.3 and 4,304.7
+     - release_1_2.rst (section "Repeated on the replaced build machine"; the same three DEF hashes)

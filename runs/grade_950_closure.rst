@@ -9,8 +9,9 @@ timing is sign-off's, or the own port-clock check on sign-off's SS extraction, u
 Sizing the work
 ---------------
 
-Before the first run we listed every endpoint of the 1.1 layout with less than 124 ps of setup slack at
-850 MHz, the difference between the two periods, on sign-off's SS extraction of that layout. There were
+Before the first run every endpoint of the 1.1 layout with less than 124 ps of setup slack at 850 MHz,
+the difference between the two periods, was listed from sign-off's SS timing of that layout (``make
+path-classes`` counts them again from the run's slack table, excerpt in "Release 1.2"). There were
 294: 189 in the corrector lanes (Horner products), 80 in the PLL, 18 in the capture write path, 5 in the
 register file's read data (``hs_rdata``, the crossing bound) and 2 in the LMS. On the 1.1 layout the
 worst were the crossing into ``hs_rdata[4]`` at +23.5 ps and the corrector at +46.7 ps. Shortened by a

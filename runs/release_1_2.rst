@@ -118,7 +118,7 @@ Timing is sign-off's, extracted, in ps after the uncertainty. The 850 MHz figure
      - ``ale_top.lef``
      - identical file
 
-The path figures (crossing, corrector, PLL, west and east) were read with sign-off's SS extraction of each layout by a short timer script of our own, which reads the worst path into each class of endpoints. Its worst figures agree with sign-off's setup report (+23.5 and +100.5 ps).
+The path figures (crossing, corrector, PLL, west and east) were first read from sign-off's SS extraction of each layout by a short timer script that was not kept. They are now read from the per-endpoint slack table that sign-off writes for each mode and corner, by ``make path-classes`` (flow/path_classes.py), which printed every one of them again, to the tenth of a ps, on the repeated run below. Its worst figures are sign-off's setup figures (+23.5 and +100.5 ps).
 The grade's worst path is now a Horner product, and the crossing has 178.9 ps to spare: it carries no shift-mode hold buffers on its long leg, while on the 1.1 layout four of them took 333 ps of it.
 Hold at FF in shift mode remains the tightest hold figure in both grades.
 
@@ -128,3 +128,18 @@ What was not checked
 * The SRAM timing rests on their typical-only views, and their power in every power and drop figure is an estimate, in both grades.
 * The release run did not repeat the development runs of the grade; their figures are in "950 MHz grade closure".
 * The port registers' insertion in the grade keeps 3.3 ps to the 300 ps target, and depends on the trunk's route across the capture bank.
+
+Repeated on the replaced build machine
+--------------------------------------
+
+The build machine was replaced after the release run, with the same versions of every tool (``make check-tools``).
+Main at 6a78b00, which differs from 395bda0 in documents, run records and tools/ log excerpts only, was cloned afresh beside the locked limits and run again the same way:
+
+#. ``make signoff SIGNOFF_ARGS=--release``: SIGNOFF PASS at ``ale_top`` (29), ``ale_top_eco1`` (30) and ``ale_top_950`` (30), the record check within its bars at each, all seven own scripts on each of the three layouts, the pin and macro table equal to the rebuilt 1.0 layout; 79 minutes 44 seconds, beside the CI run below on the same cores,
+#. ``make views``, ``make view-cases g950-view-cases same-slot-case``, ``make own-cases eco-own-cases g950-own-cases`` and ``make eco-equivalence g950-equivalence``: every step passed, the abstracts of the two grades identical, each check failing on its bad input; 8 minutes 34 seconds, 4 minutes 34 seconds, 2 minutes 16 seconds and 1 minute 15 seconds,
+#. ``.ci/run`` in another fresh clone with no HOME: 16 steps passed in 27 minutes 21 seconds beside the release run (12.5 minutes alone on the earlier machine),
+#. ``make path-classes`` on the release run's folders.
+
+The three layouts came out bit for bit as before (DEF sha256 68482a1c, 9e97b02c and 5cde75e2), and every figure of this record and of the README came out the same.
+The lines are kept in excerpts/release_1_2_repeat.txt, and the equivalence verdicts in tools/logs/.
+The slower run is the machine's: the same steps, with the same thread counts, took about twice as long as on the earlier machine.

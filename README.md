@@ -19,7 +19,7 @@ Its [frozen] table proves the ports, pin shapes, pin order, outline and the M8, 
 The released levels stay as they were: `make` builds 1.0 bit for bit (DEF sha256 68482a1c) and applies the 1.1 ECO to it.
 The grade closed every timing budget in its first run; its port registers' clock, the clock trunk's route and hold after routing took the further runs (section "Release 1.2, the 950 MHz grade" of the note "Physical design", run record "950 MHz grade closure").
 
-Release 1.2 is commit 395bda0. It was cloned afresh and run with build/ empty: `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS at all three levels (`ale_top`, `ale_top_eco1`, `ale_top_950`) with nothing open and signoff/pending empty, all seven own scripts passed on each of the three layouts, `make views` wrote and checked the hand-off views of both grades and found their abstracts identical, each view check and own script failed on its bad input on both grades, the grade's placed netlist and the ECO netlist were proved equal to the patched RTL, and CI passed (run record "Release 1.2", with its lines in runs/excerpts/). Later commits change documents and run records only.
+Release 1.2 is commit 395bda0. It was cloned afresh and run with build/ empty: `make signoff SIGNOFF_ARGS=--release` ended in SIGNOFF PASS at all three levels (`ale_top`, `ale_top_eco1`, `ale_top_950`) with nothing open and signoff/pending empty, all seven own scripts passed on each of the three layouts, `make views` wrote and checked the hand-off views of both grades and found their abstracts identical, each view check and own script failed on its bad input on both grades, the grade's placed netlist and the ECO netlist were proved equal to the patched RTL, and CI passed (run record "Release 1.2", with its lines in runs/excerpts/). Later commits change documents and run records, and add `make path-classes`, a report of the worst setup path of each class from sign-off's slack tables, which changes no build result. After the build machine was replaced, a fresh clone of main at 6a78b00 was run the same way and gave the same verdicts, the same three DEF hashes and the same figures (section "Repeated on the replaced build machine" of that record).
 
 ## Status
 
@@ -120,7 +120,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the model tests, the sign-off command's bench checks, synthesis, the layout flow through global placement with its own failure checks, the equivalence check of that netlist against the RTL, the sign-off command's early check on the placed DEF, and the floorplan check, once on the placed design and once on a bad one that it must fail. It then runs the bench checks of the patched 1.1 copy and the ECO level's early check on its synthesized netlist, and for the 950 MHz grade the bench checks at 1052.63 ps, synthesis and global placement, the floorplan check against the frozen outline and the 1.0 pin and macro places, the same check on a grown outline that it must fail, and the grade's early check on its placed DEF.
-`make place` goes on to detailed placement, `make final` to the 1.0 GDS (with the ECO stage after routing), `make eco-final` to the 1.1 GDS, `make g950-final` to the 950 MHz grade's GDS, and `make signoff` rebuilds everything and signs off 1.0, the 1.1 ECO and the 950 MHz grade, each with the project's own scripts. `make eco-equivalence` and `make g950-equivalence` prove the ECO and grade netlists, and `make own-cases`, `make eco-own-cases` and `make g950-own-cases` show each own script failing on a bad input.
+`make place` goes on to detailed placement, `make final` to the 1.0 GDS (with the ECO stage after routing), `make eco-final` to the 1.1 GDS, `make g950-final` to the 950 MHz grade's GDS, and `make signoff` rebuilds everything and signs off 1.0, the 1.1 ECO and the 950 MHz grade, each with the project's own scripts. `make eco-equivalence` and `make g950-equivalence` prove the ECO and grade netlists, and `make own-cases`, `make eco-own-cases` and `make g950-own-cases` show each own script failing on a bad input. `make path-classes` then prints the worst setup path of each class (crossing, corrector, PLL, west input, east output) from each level's sign-off run.
 After it, `make views` writes the hand-off views of both grades (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and the IR report) into build/views/ and build/views_950/, checks them and compares the two abstracts, and `make view-cases`, `make g950-view-cases` and `make same-slot-case` show each view check failing on a bad input.
 
 Needed tools: the sign-off command `signoff`, OpenROAD-flow-scripts with the asap7 platform, OpenROAD, KLayout, ImageMagick, Verilator, Python 3 with pytest, and the team's synthesis, layout, simulation and equivalence tools, which tools/README.rst names with their versions and steps.
