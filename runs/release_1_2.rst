@@ -142,4 +142,5 @@ Main at 6a78b00, which differs from 395bda0 in documents, run records and tools/
 
 The three layouts came out bit for bit as before (DEF sha256 68482a1c, 9e97b02c and 5cde75e2), and every figure of this record and of the README came out the same.
 The lines are kept in excerpts/release_1_2_repeat.txt, and the equivalence verdicts in tools/logs/.
+``.ci/run`` on a fresh clone of 238e413, which adds ``make path-classes`` and its model tests, passed all 16 steps alone in 21 minutes 22 seconds, with 180 model tests passing and 2 skipped (corrector widths whose last step has no rounding).
 The slower run is the machine's: the same steps, with the same thread counts, took about twice as long as on the earlier machine.
