@@ -8,6 +8,7 @@ include flow/flow.mk
 include checks/checks.mk
 include eco/eco.mk
 include g950/g950.mk
+include spare/spare.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
@@ -59,8 +60,10 @@ early:
 
 # The whole sign-off rebuilds the routed layout first, then holds it to the
 # project's own checks with the parasitics and workload power of the run. The
-# 1.1 ECO is then applied to that layout and signed off the same way, and the
-# 950 MHz grade is built in its own folder and signed off the same way.
+# 1.1 ECO is then applied to that layout and signed off the same way, the
+# 950 MHz grade is built in its own folder and signed off the same way, and
+# the spare cells of release 1.3 are added to the product layout of each grade
+# and both spare levels are signed off the same way.
 SIGNOFF_DIR := build/signoff/full
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -73,13 +76,14 @@ signoff: final
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory g950-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	exit $$status
 
 # PATH CLASSES
 # The worst setup slack of each class of path (crossing, corrector, PLL, west
 # input, east output) from each level's sign-off run, for the run records.
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
-PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950
+PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950
 PATH_CLASS_BELOW ?= 124
 
 path-classes:
@@ -95,23 +99,48 @@ model-test:
 	python3 -m pytest -q tests
 
 # CI
-CI_STEPS := check-tools model-test bench synth global-place equivalence early check-floorplan check-floorplan-case \
-  eco-bench eco-early g950-bench g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early
+# Independent groups of steps run side by side, each in its own order and
+# build folders, with the thread counts that tools.mk and the flow pin. A step
+# that fails does not stop the rest of its group. The shared sources (SRAM
+# views and the patched copies) are written first.
+CI_PREPARE := check-tools
+CI_GROUP_models := model-test bench
+CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place spare-850-placed
+CI_GROUP_eco := eco-bench eco-early spare-850-early
+CI_GROUP_bench950 := g950-bench
+CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early g950-place \
+  spare-950-placed spare-950-early
+CI_GROUPS := models layout eco bench950 layout950
+CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+CI_LOG_DIR := build/ci
 
 ci:
-	@passed=0; failed=0; failed_steps=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); failed_steps="$$failed_steps $$step"; \
-	  fi; \
-	done; \
+	@mkdir -p $(CI_LOG_DIR); rm -f $(CI_LOG_DIR)/*.log; \
+	run_steps() { \
+	  for step in "$$@"; do \
+	    echo "=== ci: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=failed; fi; \
+	    echo "ci-step: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	}; \
+	start=$$(date +%s); \
+	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
+	$(MAKE) --no-print-directory macros eco-src g950-src >> $(CI_LOG_DIR)/prepare.log 2>&1; \
+	cat $(CI_LOG_DIR)/prepare.log; \
+	pids=""; \
+	$(foreach group,$(CI_GROUPS),run_steps $(CI_GROUP_$(group)) > $(CI_LOG_DIR)/$(group).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid; done; \
+	for group in $(CI_GROUPS); do echo "##### ci group $$group"; cat $(CI_LOG_DIR)/$$group.log; done; \
+	passed=$$(cat $(CI_LOG_DIR)/*.log | grep -c '^ci-step: .* passed in'); \
+	failed_steps=$$(cat $(CI_LOG_DIR)/*.log | sed -n 's/^ci-step: \(.*\) failed in .*/\1/p' | tr '\n' ' '); \
+	failed=$$(echo $$failed_steps | wc -w); \
+	grep -h '^ci-step:' $(CI_LOG_DIR)/*.log; \
+	echo "ci: all groups done in $$(( $$(date +%s) - start )) s"; \
 	mkdir -p build; \
-	echo "ci: $$passed passed, $$failed failed$${failed_steps:+ (}$${failed_steps# }$${failed_steps:+)}" | tee build/ci_summary.txt; \
-	test $$failed -eq 0
+	echo "ci: $$passed passed, $$failed failed$${failed_steps:+ (}$${failed_steps% }$${failed_steps:+)}" | tee build/ci_summary.txt; \
+	test $$failed -eq 0 -a $$passed -eq $(words $(CI_STEPS))
 
 clean:
 	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/g950 build/own_950 \
-  build/views_950 build/ci_summary.txt
+  build/views_950 build/ci_summary.txt build/spare build/own_spare build/own_spare_950 build/ci
