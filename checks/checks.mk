@@ -22,6 +22,8 @@ SCAN_CHAINS_REQUIRED := 8
 SCAN_MAX_FLOPS := 700
 SCAN_BALANCE_PCT := 5
 SCAN_EXEMPT := u_core_rst.* u_apb_rst.*
+# Spare flops, on the layouts that hold them, are left out of the chains.
+SCAN_SPARES ?=
 SLVT_MAX_PCT := 28
 UTILIZATION_PCT := 54
 UTILIZATION_BAND_PCT := 1
@@ -78,7 +80,7 @@ scan-shift: $(CELL_MODELS) $(MACRO_MODELS)
 
 scan-balance:
 	@tclsh checks/scan_balance.tcl $(CHECK_CHAINS) $(CHECK_NETLIST) $(SCAN_CHAINS_REQUIRED) $(SCAN_MAX_FLOPS) \
-	  $(SCAN_BALANCE_PCT) "$(SCAN_EXEMPT)"
+	  $(SCAN_BALANCE_PCT) "$(SCAN_EXEMPT)" "$(SCAN_SPARES)"
 
 # THRESHOLD VOLTAGE
 slvt-share:

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] netlist.tcl]
 
-lassign $argv chain_file netlist chain_count max_length balance_pct exempt
+lassign $argv chain_file netlist chain_count max_length balance_pct exempt spares
 set failures {}
 
 lassign [read_netlist $netlist] instances ports
@@ -171,6 +171,7 @@ if {$spread_pct > $balance_pct} {
 # COVERAGE
 set unchained 0
 set exempted 0
+set spared 0
 dict for {instance entry} $instances {
   if {![is_flop [lindex $entry 0]]} {
     continue
@@ -181,7 +182,19 @@ dict for {instance entry} $instances {
       set is_exempt 1
     }
   }
-  if {$is_exempt} {
+  # Spare flops stay out of the chains: their clock and scan pins are tied.
+  set is_spare 0
+  foreach pattern $spares {
+    if {[string match $pattern $instance]} {
+      set is_spare 1
+    }
+  }
+  if {$is_spare} {
+    incr spared
+    if {[dict exists $chained $instance]} {
+      lappend failures "$instance is a spare flop but sits in chain [dict get $chained $instance]"
+    }
+  } elseif {$is_exempt} {
     incr exempted
     if {[dict exists $chained $instance]} {
       lappend failures "$instance is a reset synchronizer flop but sits in chain [dict get $chained $instance]"
@@ -200,6 +213,9 @@ if {$unchained > 5} {
 # RESULT
 set summary [format "%d chains of %d to %d flops (%.1f%% apart), %d left out as reset synchronizer flops, %d synchronizer first stages" \
   [dict size $chains] $shortest $longest $spread_pct $exempted [dict size $first_stages]]
+if {[llength $spares] > 0} {
+  append summary [format ", %d spare flops left out (clock, data and scan pins tied, no clock sink)" $spared]
+}
 foreach failure $failures {
   puts "scan-balance: $failure"
 }
