@@ -112,33 +112,43 @@ g950-own-cases: $(G950_DESIGN)
 # HAND-OFF VIEWS
 # Every view of the 850 MHz block, written and checked again from the grade's
 # layout, sign-off run, constraints and own IR check, in a folder of its own.
-G950_VIEW_VARS = VIEW_SOURCE_DEF=$(G950_FINAL_DEF) VIEW_SOURCE_GDS=$(G950_PNR_OUT)/final.gds \
-  VIEW_SOURCE_NETLIST=$(G950_FINAL_NETLIST) VIEW_SOURCE_CHAINS=$(G950_PNR_OUT)/scan_chains.txt \
-  VIEW_SIGNOFF_DIR=$(G950_SIGNOFF_DIR) VIEW_SIGNOFF_CONFIG=$(G950_SIGNOFF_CONFIG) VIEWS_DIR=build/views_950 \
+# Release 1.3 takes them from the grade's spare layout and its sign-off run.
+G950_VIEW_VARS = VIEW_SOURCE_DEF=build/spare/950/layout/final.def VIEW_SOURCE_GDS=build/spare/950/layout/final.gds \
+  VIEW_SOURCE_NETLIST=build/spare/950/layout/final.v VIEW_SOURCE_CHAINS=build/spare/950/layout/scan_chains.txt \
+  VIEW_SIGNOFF_DIR=build/signoff/spare_950 VIEW_SIGNOFF_CONFIG=signoff/ale_top_950_spare.toml VIEWS_DIR=build/views_950 \
   VIEW_MODE_SDC_func=$(G950_SDC) VIEW_MODE_SDC_shift=$(G950_SHIFT_SDC) \
-  IR_REPORT_OWN=$(G950_OWN_DIR)/ir_peak/run.log IR_REPORT_PICTURE=runs/ir_report_950.png
+  IR_REPORT_OWN=build/own_spare_950/ir_peak/run.log IR_REPORT_PICTURE=runs/ir_report_950.png
 
 .PHONY: g950-views g950-layout-views g950-view-cases g950-ir-report-picture
 
-g950-views: g950-final
+g950-views: spare-950-final
 	@$(MAKE) --no-print-directory g950-layout-views
 
 g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
 	@$(G950_MAKE) $(G950_VIEW_VARS) $*
 
 # SAME SLOT
-# The chip takes either grade in one slot, so both abstracts must be equal.
-SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef
+# The chip takes either grade in one slot, so both abstracts must be equal,
+# and equal to the abstract of the released 1.1 layout, which release 1.3
+# changes only by its spare cells.
+SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef build/views_1_2/ale_top.lef
 
-.PHONY: same-slot same-slot-case
+.PHONY: same-slot same-slot-case released-abstract
 
 same-slot:
 	@for lef in $(SAME_SLOT_LEFS); do test -s $$lef || { echo "same-slot: FAIL, no abstract $$lef"; exit 1; }; done
-	@if cmp -s $(SAME_SLOT_LEFS); then \
-	  echo "same-slot: PASS, the abstracts $(SAME_SLOT_LEFS) are identical"; \
-	else \
-	  echo "same-slot: FAIL, the abstracts $(SAME_SLOT_LEFS) differ"; diff $(SAME_SLOT_LEFS) | head -6; exit 1; \
-	fi
+	@first=$(firstword $(SAME_SLOT_LEFS)); status=0; \
+	for lef in $(wordlist 2,$(words $(SAME_SLOT_LEFS)),$(SAME_SLOT_LEFS)); do \
+	  cmp -s $$first $$lef || { echo "same-slot: FAIL, the abstracts $$first and $$lef differ"; diff $$first $$lef | head -6; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "same-slot: PASS, the abstracts $(SAME_SLOT_LEFS) are identical"; fi; \
+	exit $$status
+
+# The abstract of the released 1.1 layout, written as the hand-off writes it.
+released-abstract: eco-final
+	@mkdir -p build/views_1_2/work
+	@$(MAKE) --no-print-directory build/views_1_2/ale_top.lef VIEWS_DIR=build/views_1_2 \
+	  VIEW_SOURCE_DEF=$(ECO_FINAL_DEF)
 
 # The same comparison with one pin of the grade's abstract moved by one
 # manufacturing grid step must fail.

@@ -1,14 +1,15 @@
 # SOURCE LAYOUT
-# Release 1.1, the ECO on the routed 1.0 database, with the ECO level's sign-off
-# run. A 1.0 set is written by make layout-views after make final, with the 1.0
-# layout, chains, sign-off run and configuration and its ir-peak log
-# (IR_REPORT_OWN) on the make line.
-VIEW_SOURCE_DEF := $(ECO_FINAL_DEF)
-VIEW_SOURCE_GDS := $(ECO_FINAL_GDS)
-VIEW_SOURCE_NETLIST := $(ECO_FINAL_NETLIST)
-VIEW_SOURCE_CHAINS := $(ECO_CHAINS)
-VIEW_SIGNOFF_DIR := $(ECO_SIGNOFF_DIR)
-VIEW_SIGNOFF_CONFIG := $(ECO_SIGNOFF_CONFIG)
+# Release 1.3, the 850 MHz product layout with spare cells (the 1.1 ECO layout
+# with the spare clusters), with that level's sign-off run. Another layout's
+# set (1.0 or 1.1) is written by make layout-views with its layout, chains,
+# sign-off run and configuration and its ir-peak log (IR_REPORT_OWN) on the
+# make line.
+VIEW_SOURCE_DEF := $(call spare_layout,850)/final.def
+VIEW_SOURCE_GDS := $(call spare_layout,850)/final.gds
+VIEW_SOURCE_NETLIST := $(call spare_layout,850)/final.v
+VIEW_SOURCE_CHAINS := $(call spare_layout,850)/scan_chains.txt
+VIEW_SIGNOFF_DIR := $(SPARE_SIGNOFF_DIR_850)
+VIEW_SIGNOFF_CONFIG := $(SPARE_SIGNOFF_CONFIG_850)
 
 VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
@@ -39,13 +40,14 @@ VIEW_MODE_SDC_shift := constraints/shift.sdc
 
 .PHONY: views layout-views view-cases
 
-# The whole hand-off rebuilds the ECO layout first, and then writes the views
-# of the 950 MHz grade as well, whose abstract must equal the 1.1 one.
-# layout-views takes the layout as it stands.
-views: eco-final
+# The whole hand-off rebuilds both spare layouts first, and then writes the
+# views of each grade, whose abstracts must be equal. layout-views takes the
+# layout as it stands.
+views: spare-final
 	@status=0; \
 	$(MAKE) --no-print-directory layout-views || status=1; \
-	$(MAKE) --no-print-directory g950-views || status=1; \
+	$(MAKE) --no-print-directory g950-layout-views || status=1; \
+	$(MAKE) --no-print-directory released-abstract || status=1; \
 	$(MAKE) --no-print-directory same-slot || status=1; \
 	exit $$status
 
