@@ -33,6 +33,23 @@ ale_top_950,setup_slack_ns,0.100513
 ale_top_950,synth_cells,27341
 ale_top_950,timed_endpoints,16586
 ale_top_950,wire_length_um,265769
+ale_top_950_spare,bench_latency_cycles,12
+ale_top_950_spare,bench_peak_end_ns,10032.1
+ale_top_950_spare,bench_peak_start_ns,7884.73
+ale_top_950_spare,bench_samples_per_cycle,4
+ale_top_950_spare,cell_area_um2,4376.93
+ale_top_950_spare,core_area_um2,23561.7
+ale_top_950_spare,die_area_um2,23914.8
+ale_top_950_spare,excepted_endpoints,666
+ale_top_950_spare,exceptions,10
+ale_top_950_spare,hold_slack_ns,0.004558
+ale_top_950_spare,max_delays_ns,1.05263
+ale_top_950_spare,period_ns,1.05263
+ale_top_950_spare,power_mw,32.5474
+ale_top_950_spare,setup_slack_ns,0.100513
+ale_top_950_spare,synth_cells,27341
+ale_top_950_spare,timed_endpoints,16586
+ale_top_950_spare,wire_length_um,266132
 ale_top_eco1,bench_latency_cycles,12
 ale_top_eco1,bench_peak_end_ns,8582.94
 ale_top_eco1,bench_peak_start_ns,6182.94
@@ -50,3 +67,20 @@ ale_top_eco1,setup_slack_ns,0.023513
 ale_top_eco1,synth_cells,26671
 ale_top_eco1,timed_endpoints,16586
 ale_top_eco1,wire_length_um,258977
+ale_top_spare,bench_latency_cycles,12
+ale_top_spare,bench_peak_end_ns,8582.94
+ale_top_spare,bench_peak_start_ns,6182.94
+ale_top_spare,bench_samples_per_cycle,4
+ale_top_spare,cell_area_um2,4275.92
+ale_top_spare,core_area_um2,23561.7
+ale_top_spare,die_area_um2,23914.8
+ale_top_spare,excepted_endpoints,666
+ale_top_spare,exceptions,10
+ale_top_spare,hold_slack_ns,0.003404
+ale_top_spare,max_delays_ns,1.17647
+ale_top_spare,period_ns,1.17647
+ale_top_spare,power_mw,28.5106
+ale_top_spare,setup_slack_ns,0.023512
+ale_top_spare,synth_cells,26671
+ale_top_spare,timed_endpoints,16586
+ale_top_spare,wire_length_um,259334
