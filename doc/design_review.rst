@@ -196,3 +196,43 @@ The plan for the 950 MHz grade was read against the requirements, the grade's li
      - low
      - The grade's hand-off gives its own bounds, from its own models and its one 950 MHz period.
      - The grade's view checks, in which the top is timed with the grade's models against the flat grade, with the bounds cut by the grade's model insertion.
+
+Release 1.3 review
+------------------
+
+The plan for the spare cells of both grades was read against the requirements, the plan, the sign-off command's notes on [frozen] tables and ECO routing, and the kit's LEF and Liberty views before the spares were placed, and each finding was checked against the as-built floorplan figures and the release figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - With the macro channels closed to spares, the 20 um reach cannot be met. The capture channels are 15 um wide and open only to the north. A hold buffer at the pins at (82.7, 40) is 26 um from the corridor and 46 um from the north band, and a loader cell at (178, 100) in the coefficient channel is about 40 um from the rows below the pair. The fixes most likely to come, at the capture SRAMs' pins where the 1.1 ECO worked, would have no spare within reach.
+     - high
+     - Channel clusters of 8 cells (with two BUFx2 for hold) at named sites about every 21 um along each channel. Each capture channel needed four sites, not three, because with three its corner cells lie at least 20.3 um from the nearest site. The coefficient channel has two. The spare check allows channel spares only at those sites and holds channel logic to 20 um of a channel cluster in its own channel.
+     - The own spare check on both spare layouts, and its bad input with a channel cluster removed, which must fail (case ``removed_channel`` of ``spare-850-own-cases`` and ``spare-950-own-cases``).
+   * - 25
+     - With only the clock nets held, the router rips up the signal nets on the former filler sites under used M2 and M3 tracks, where each full cluster has 25 tied inputs. nets_rerouted then passes the tie-net count, and the moved wires change the paths that the record compares with the release.
+     - medium
+     - Every released net is made special wiring with its shapes as they are in a scratch session, only the tie nets are routed there, and their entries are spliced into the patched DEF. Spares are placed only where the router can reach their pins on free M2 tracks (note "Physical design", section "Release 1.3, spare cells").
+     - Sign-off's [frozen] placement and clock_tree, and the nets_rerouted goal at the tie-net count (56 and 55), on both spare levels. The setup, hold and port paths against the release figures in the run record "Spare insertion".
+   * - 26
+     - A spare flop joined to the nearest leaf breaks the port-register insertion or its clock domain. In the east strip the nearest leaf feeds port registers that meet 300 ps by 0.9 ps, and the flop's clock pin with 5 to 20 um of wire (1.2 to 4.1 fF) adds 0.5 to 5 ps at SS. In the north-west band the nearest leaf can be ``apb_clk``, and near the capture control it can be the gated leaf, on which a control flop like those of 1.1 never loads.
+     - medium
+     - The procedure for metal-only fixes takes a leaf of the flop's own clock and gating that feeds no port register, the 1.1 ECO's free-clock leaf near the east or west edge, and checks port-register insertion and hold again (note "Physical design", section "Release 1.3, spare cells").
+     - The procedure in the physical design note, to be exercised by the first metal-only fix with the own port-clock check. No such fix was made in this release, so the procedure has not been exercised.
+   * - 27
+     - A spare flop in RVT, while every flop of the design is LVT, cannot be made LVT in metal. An RVT SDFHx1 at SS is 24 to 30 ps slower from clock to QN and 11 ps worse in setup, so a fix on the crossing path (+23.5 ps at 850 MHz) would end at about -0.2 ps with no metal change to recover it.
+     - medium
+     - LVT spare flops in every cluster. LVT gates in the clusters among the registers of ``u_corrector`` (with the east strip) and ``u_npll``, RVT elsewhere, and no SLVT spare.
+     - The spare check, which fails on an RVT spare flop (case ``rvt_flop``) and passes on both spare layouts. The own SLVT share check on both spare layouts.
+   * - 28
+     - CI cannot build the routed start databases, so the spare levels' early checks fall back to the synthesized netlists, which hold no spares, and the spare script and check would never run in CI.
+     - low
+     - The physical design note says that the spare levels' early checks in CI read the synthesized netlists. CI also runs the spare script on the database that its own flow places for each grade, followed by the spare check.
+     - CI steps ``spare-850-placed`` and ``spare-950-placed``: the spare script on the detailed-placement database of CI's own flow for each grade, then the spare check without the product layouts' cluster counts and without tie-net wiring. The early checks of the spare levels in CI (``spare-850-early``, ``spare-950-early``) read the synthesized netlists, which hold no spares.

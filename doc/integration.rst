@@ -74,6 +74,20 @@ Some points are not obvious from the files:
 * The port budgets in the SDC refer to the register nearest the mean clock arrival of the port registers. The written SDC names that register, chosen at the slow corner (``u_coef.load_set[65]`` for ``core_clk``, ``u_apb.apb_prdata[20]`` for ``apb_clk``), and reads without the sign-off command's own SDC procedures.
 * The GDS holds ``fakeram_256x64`` and ``fakeram7_64x256`` as empty cells, because the kit ships no layout for them. Chip assembly must merge the memories' layouts or treat them as abstracts in DRC and LVS, as the block's own sign-off does.
 
+Spare cells of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the views of both grades are written from the spare layouts, which are the routed product layouts with clusters of spare cells added on free sites for later fixes in metal (note "Physical design", section "Release 1.3, spare cells").
+The abstracts do not change, because the spares change no pin or blockage. ``make views`` holds the abstracts of the two grades to each other and to the abstract of the released 1.1 layout.
+
+The hand-off netlist of each grade carries the spares as unconnected cells, 632 at 850 MHz and 620 at 950 MHz:
+
+* They are named ``spare_<cluster>_<kind><n>`` (for example ``spare_f07_nand1``).
+* Every input is tied low at the cluster's ``TIELOx1`` on the net ``spare_<cluster>_tie``, and every output is open.
+* The spare flops are LVT ``SDFHx1`` with a tied clock. They are no clock sinks and sit in no scan chain, so the scan definition does not list them.
+
+A chip-level equivalence run must expect these cells. They drive nothing, so they are unobservable, and a checker that reports unmatched or unobservable instances will list them.
+
 Outline, keep-outs and clearances
 ---------------------------------
 

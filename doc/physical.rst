@@ -352,3 +352,252 @@ The figures of the grade's layout, from the run "Release 1.2" (sign-off's extrac
 The grade's utilization stays below the 58% that the plan expected, since synthesis at 1052.63 ps added only 670 cells to the 1.1 netlist.
 Global routing read about the congestion of 1.0, with M6 the fullest layer (35.7% used) and 40 gcell edges one track over the derated capacity (28 in 1.0), which detailed routing cleared.
 Hold at FF in shift mode is the tightest figure in both grades.
+
+Release 1.3, spare cells
+------------------------
+
+Release 1.3 adds clusters of spare cells to the routed product layout of each grade, the 1.1 ECO layout at 850 MHz and the 1.2 layout at 950 MHz, so that a later fix can be made in metal alone.
+The spares take free sites in place of fill. No released cell is removed, moved or resized, every released net keeps its wiring, and the only new nets are the tie nets of the clusters.
+Function, RTL, constraints, grid and limits do not change, and ``make`` builds the released layouts from their own sources as before, each as the start database of its grade.
+The same scripts serve both grades (``flow/spare_cells.tcl``, ``flow/spare_route.tcl`` and ``flow/spare_splice.py``), with their settings in ``flow/spares.mk``. A grade differs only in its start database and flow configuration.
+
+Clusters
+~~~~~~~~
+
+A full cluster holds twelve cells and a channel cluster eight, chosen from the kinds of cell that a small fix of this design needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - full
+     - channel
+     - use in a fix
+   * - ``SDFHx1``, LVT
+     - 1
+     - 1
+     - a state or pipeline fix, with the design's own flop master and its scan pins
+   * - ``TIELOx1``
+     - 1
+     - 1
+     - ties every input of the cluster
+   * - ``NAND2x1``
+     - 2
+     - 2
+     - enables, gating and general logic
+   * - ``NOR2x1``
+     - 2
+     - 1
+     - enables, gating and general logic
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     -
+     - select terms, which made up most of the 1.1 ECO (66 of its cells were AO22 selects, beside AOI22, NOR2, INV, BUFx2 and BUFx4)
+   * - ``XNOR2x1``
+     - 1
+     -
+     - compare and polarity
+   * - ``INVx1``
+     - 2
+     - 1
+     - polarity, since ``SDFHx1`` has only an inverting output
+   * - ``BUFx4``
+     - 1
+     -
+     - a longer new wire or a split load
+   * - ``BUFx2``
+     -
+     - 2
+     - hold buffers at the SRAM inputs, which ask for about 50 ps of hold and whose hold buffers in the design are BUFx2
+   * - width in one row of 0.27 um, area
+     - 5.238 um, 1.414 um2
+     - 3.186 um, 0.86 um2
+     -
+
+The gates are x1, the smallest sizes that the flow's own repair may use (the platform bars the xp sizes from it), because a metal-only fix may have to drive up to 20 um of new wire.
+The plan lists exactly these twelve cells, and the figures above replace its count of 13 and its area of about 1.18 um2, which assumed the xp sizes.
+
+The flop is LVT in every cluster, like every flop of the design.
+An RVT ``SDFHx1`` is 24 to 30 ps slower from clock to QN and 11 ps worse in setup at SS, and no metal change can recover that.
+Gates are LVT where most registers within 15 um of the cluster's anchor belong to ``u_corrector`` (which also holds the east output registers) or ``u_npll`` (the PLL with its oscillator loop), and RVT elsewhere.
+No spare is SLVT.
+
+Every input of a cluster, the flop's clock, data, scan data and scan enable included, is on the cluster's one tie net ``spare_<cluster>_tie``, driven by its TIELO, and every output is open.
+A tied flop is no clock sink, so the clock trees keep their sinks. Sign-off's frozen check still counts every added flop in its clock-tree comparison, so the spare flops are listed under the [frozen] table's ``except`` with that reason.
+The spare flops stay out of the scan chains, and the own scan-balance check lists them as left out.
+
+Spares are named ``spare_<cluster>_<kind><n>``, so that a later ECO script and the checks find them by query:
+
+* full clusters ``f01`` to ``f46`` (``f45`` at 950 MHz), numbered in order of x and then y, and channel clusters ``c1`` to ``c10``,
+* kinds ``flop``, ``tie``, ``nand``, ``nor``, ``aoi``, ``oai``, ``xnor``, ``inv`` and ``buf``, with n counted from 0 in each cluster (for example ``spare_f07_nand1`` on the tie net ``spare_f07_tie``).
+
+Full clusters
+~~~~~~~~~~~~~
+
+Every logic cell outside the macro channels must lie within 20 um (Manhattan) of the centre of a full cluster's cells, which is the spare check's reach limit.
+Candidate anchors lie on a 2 um grid over the open rows, away from the channels, from each macro's halo plus 3 um and from the closed rows below.
+Anchors are chosen greedily until every open logic cell is within 18 um of one. The 2 um margin covers the spread of a cluster's cells around its anchor.
+A cluster is then dropped where every logic cell that it serves is also within reach of another.
+Finally a cluster that serves more than 900 logic cells is split by adding the candidate that takes the most of its cells, so clusters stand denser where the logic is.
+Each cell goes on the free site nearest its anchor within 3 um, or within 6 or 9 um where no site is free nearer.
+
+Channel clusters
+~~~~~~~~~~~~~~~~
+
+The channels are found from the macros, as gaps of at most 20 um between facing macros, merged over the two macro rows.
+Each channel holds sites about every 21 um along its length, and each site is a box 1 um clear of each macro's edge and 4 um above and below its centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - x (um)
+     - y (um)
+     - site centres, y (um)
+   * - first capture channel
+     - 26.494 to 41.494
+     - 0.576 to 84.768
+     - 11.1, 32.2, 53.2, 74.2
+   * - second capture channel
+     - 74.934 to 89.934
+     - 0.576 to 84.768
+     - 11.1, 32.2, 53.2, 74.2
+   * - coefficient channel
+     - 169.91 to 184.91
+     - 61.968 to 108.768
+     - 73.7, 97.1
+
+The channels hold logic along their whole length and at both pin edges, about 2,540 and 1,890 cells in the two capture channels and 1,570 in the coefficient channel on the 950 MHz layout.
+With three sites in a capture channel, the channel's corner cells would lie at least 20.3 um from the nearest site centre even at the best placement of the three (20.6 to 20.8 um when evenly spaced), past the reach limit. Each capture channel therefore takes four sites.
+The box is 8 um tall because the dense channel rows, with the track rules below, left no place for the flop in a box of 5 um.
+Channel logic is held to 20 um of a channel cluster in its own channel, and the spare check allows a spare in a channel only inside a site.
+
+Closed places
+~~~~~~~~~~~~~
+
+No spare stands:
+
+* in a macro halo (0.4 um in x and 1.0 um in y, the flow's macro halo),
+* in a port register's row within 5 um of the register. The port registers are found by timing, as the fan-out of ``smp_*`` and the fan-in of ``cor_*`` (50 west and 65 east). On these layouts the sample port registers sit in the second capture channel and the north-west band, not in the west strip.
+* on the clock trunk's wires (the nets into the ``clock_trunk_*`` buffers), each wire shape with 1 um around it. The trunk runs at y = 43 um across the capture bank at 850 MHz, and at y = 61.5 and 54.1 um at 950 MHz, with a jog inside the second capture channel.
+
+On the routed layout the router can reach a spare's pins only on free M2 tracks, so a place is taken only where:
+
+* no released M1 or V1 shape comes within 72 nm of the cell,
+* the cell's own M2 shapes (``SDFHx1`` and ``XNOR2x1`` have M2 inside them) keep 36 nm from every released M2 wire,
+* at least 3 of the 6 M2 tracks inside the row carry no released wire over the cell and 0.1 um beside it,
+* every signal pin has 2 such free tracks across it.
+
+A first trial without these rules left 68 routing violations in 27 of 56 clusters. 47 of them were M2 shorts, mostly released wires across the spare flop's own M2, and the others included end-of-line violations.
+With the M2 rules the router still found no access for three pins, and with the rule for each pin every tie net routed clean.
+
+The fillers and decaps under the spares (591 at 850 MHz, 565 at 950 MHz) are removed, and the gaps are filled again with the flow's fill cells (``filler_placement``).
+
+Routing of the tie nets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbours and rips up wires on the former filler sites whatever their wire type or ``dont_touch``.
+The tie nets are therefore routed in a scratch session read from the patched DEF, in which every released net (33,611 at 850 MHz, 34,545 at 950 MHz, about 638,000 wire and via shapes) is made special wiring with its shapes as they are, so the router treats it as fixed metal.
+Only the tie nets are routed there, globally and then in detail, with 0 violations and 0 wiring faults in about 8 s.
+Their NETS entries are then spliced into the patched DEF, and every other line stays as written from the released database.
+The wiring of every released net is therefore exactly the released one, and sign-off's nets_rerouted goal can count at most the tie nets.
+
+Each spare layout is signed off as a level of its own with the locked limits of its grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - start
+     - cells_added
+     - nets_rerouted
+   * - ``ale_top_spare``
+     - the routed 1.1 ECO layout, 850 MHz limits
+     - exactly 632
+     - at most 56
+   * - ``ale_top_950_spare``
+     - the routed 1.2 layout, 950 MHz limits
+     - exactly 620
+     - at most 55
+
+The goals also ask for 0 cells removed, moved or resized, and the [frozen] table of each level keeps the ports, pins, pin order, outline, placement and clock tree of its start, and its M8, M9 and V8 shapes.
+
+Result
+~~~~~~
+
+From the spare script, the spare check and the own utilization check on each layout (run record "Spare insertion", run S-7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 850 MHz
+     - 950 MHz
+   * - full clusters: chosen, after dropping, after splitting
+     - 42, 42, 46
+     - 41, 37, 45
+   * - channel clusters
+     - 10
+     - 10
+   * - spare cells
+     - 632 (46 x 12 + 10 x 8)
+     - 620 (45 x 12 + 10 x 8)
+   * - share of the logic cells that the spare check counts
+     - 2.1% of 29,680
+     - 2.0% of 30,537
+   * - spare area
+     - 73.7 um2
+     - 72.2 um2
+   * - utilization of the frozen core (own check), before and with the spares
+     - 55.35%, 55.67%
+     - 55.79%, 56.09%
+   * - farthest open logic cell from a full cluster
+     - 18.46 um
+     - 17.96 um
+   * - farthest channel logic cell from a channel cluster
+     - 18.22 um
+     - 18.61 um
+   * - tie nets routed, routing violations
+     - 56, 0
+     - 55, 0
+
+The pictures ``doc/spare_map_850.png`` and ``doc/spare_map_950.png`` (``make spare-maps``) show each cluster at the centre of its cells over the SRAMs and the logic density, with the reach of each full cluster, LVT clusters in red and RVT clusters in blue.
+
+.. image:: spare_map_850.png
+
+Checks
+~~~~~~
+
+The spare check (``checks/spare_cells.py``) reads the final DEF and netlist, derives the channels and their sites from the macros by itself, and fails where:
+
+* a cluster is missing or incomplete, or a channel site holds no cluster,
+* a spare input is not on its cluster's tie net, the tie net is not driven by the cluster's TIELO, or it has no wiring,
+* a spare output drives anything,
+* a spare flop is clocked or is not LVT, or a spare is SLVT,
+* a logic cell is farther than the reach limit from its nearest cluster,
+* a spare stands in a macro halo, or in a channel outside a site.
+
+It runs with every other own script on both spare layouts, and on bad inputs written from each layout, each of which must fail with its own fault: a full cluster removed, a channel cluster removed, an untied input, an RVT flop and a clocked flop.
+The equivalence checker compares each spare netlist, with scan held off, with its grade's synthesized netlist. The spares drive nothing, so the comparison must find them unobservable.
+
+CI cannot build the routed start databases, so the early checks of the spare levels in CI read the grades' synthesized netlists, which hold no spares.
+CI therefore also runs the spare script on the detailed-placement database of its own flow for each grade, and the spare check on the result without the product layouts' cluster counts and without tie-net wiring (``spare-850-placed`` and ``spare-950-placed``).
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix on a spare layout changes only the wiring on M2 to M7 and the vias that join it to the pins it uses:
+
+* Spares are taken from the nearest cluster, and from a channel cluster for a fix at the capture SRAMs' pins or at the loader by the coefficient SRAMs.
+* Only the inputs that the fix uses are taken off the tie net, by cutting the tie wire in metal. They and the outputs used are wired on M2 to M7, and every other input stays tied.
+* Cells, fill and taps, M1 and the vias down to it at the cell pins stay as they are, apart from the new connections. M8, M9 and V8 are not touched.
+
+A spare flop takes its clock from a leaf of its own clock and gating:
+
+* never an ``apb_clk`` leaf for a ``core_clk`` flop,
+* the capture's gated leaf only where the fix belongs behind that gate,
+* never a leaf that drives a port register. The leaves of the east strip feed port registers that meet the 300 ps insertion target by 0.9 ps at 850 MHz, and the flop's clock pin with 5 to 20 um of wire adds 0.5 to 5 ps at SS.
+
+Near the east or west edge the flop takes the free-clock leaf that the 1.1 ECO's source flop and trigger delay line use.
+After the change, insertion at the port registers (own port-clock check) and hold at FF in both modes are checked again, and the fix is signed off as a level of its own with a [frozen] table like those of the spare levels.
+If the flop joins a scan chain, the chain files and the scan-balance check must follow it.

@@ -215,3 +215,14 @@ spare-850-equivalence: eco-equivalence-synth
 spare-950-equivalence: $(ECO_DESIGN)
 	@$(G950_MAKE) equivalence-synth
 	@$(call equiv_netlist_run,$(SPARE_DIR_950)/equivalence,$(abspath $(G950_SYNTH_NETLIST))) $(call spare_layout,950)/final.v
+
+# PICTURES
+# The clusters of each spare layout over its macros and logic density, for the
+# documents (doc/spare_map_850.png and doc/spare_map_950.png, written here).
+.PHONY: spare-maps
+
+spare-maps:
+	@for grade in 850 950; do \
+	  python3 flow/spare_map.py build/spare/$$grade/layout/final.def $(ASAP7_LEF_DIR) build/spare/$$grade/spare_map.svg || exit 1; \
+	  convert -font DejaVu-Sans build/spare/$$grade/spare_map.svg -colors 32 png8:doc/spare_map_$$grade.png || exit 1; \
+	done
