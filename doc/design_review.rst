@@ -227,7 +227,7 @@ The plan for the spare cells of both grades was read against the requirements, t
      - The procedure for metal-only fixes takes a leaf of the flop's own clock and gating that feeds no port register, the 1.1 ECO's free-clock leaf near the east or west edge, and checks port-register insertion and hold again (note "Physical design", section "Release 1.3, spare cells").
      - The procedure in the physical design note, to be exercised by the first metal-only fix with the own port-clock check. No such fix was made in this release, so the procedure has not been exercised.
    * - 27
-     - A spare flop in RVT, while every flop of the design is LVT, cannot be made LVT in metal. An RVT SDFHx1 at SS is 24 to 30 ps slower from clock to QN and 11 ps worse in setup, so a fix on the crossing path (+23.5 ps at 850 MHz) would end at about -0.2 ps with no metal change to recover it.
+     - A spare flop in RVT cannot be made LVT in metal, while the flops on the tight paths that a fix is most likely to touch are LVT or SLVT. An RVT SDFHx1 at SS is 24 to 30 ps slower from clock to QN and 11 ps worse in setup, so a fix on the crossing path (+23.5 ps at 850 MHz) would end at about -0.2 ps with no metal change to recover it.
      - medium
      - LVT spare flops in every cluster. LVT gates in the clusters among the registers of ``u_corrector`` (with the east strip) and ``u_npll``, RVT elsewhere, and no SLVT spare.
      - The spare check, which fails on an RVT spare flop (case ``rvt_flop``) and passes on both spare layouts. The own SLVT share check on both spare layouts.

@@ -417,7 +417,7 @@ A full cluster holds twelve cells and a channel cluster eight, chosen from the k
 The gates are x1, the smallest sizes that the flow's own repair may use (the platform bars the xp sizes from it), because a metal-only fix may have to drive up to 20 um of new wire.
 The plan lists exactly these twelve cells, and the figures above replace its count of 13 and its area of about 1.18 um2, which assumed the xp sizes.
 
-The flop is LVT in every cluster, like every flop of the design.
+The flop is LVT in every cluster. The design's own flops are mostly RVT, as synthesis chose them by timing (at 850 MHz 3,197 of the 3,656 scan flops are RVT, 426 LVT and 33 SLVT; at 950 MHz 3,291 RVT and 365 LVT), but a fix in metal most likely lands on a path that is short of time, and there the flop must be fast.
 An RVT ``SDFHx1`` is 24 to 30 ps slower from clock to QN and 11 ps worse in setup at SS, and no metal change can recover that.
 Gates are LVT where most registers within 15 um of the cluster's anchor belong to ``u_corrector`` (which also holds the east output registers) or ``u_npll`` (the PLL with its oscillator loop), and RVT elsewhere.
 No spare is SLVT.

@@ -225,7 +225,7 @@ The port registers on both edges are balanced to the mean arrival. Targets: inse
 Clock gates (``ICGx1_ASAP7_75t_R`` behind ``ale_clock_gate``, test enable on ``test_mode``) sit on the capture write path, the PLL, the LMS, the loader and converter, and the APB staging registers.
 The corrector runs ungated, since it is busy every cycle under load.
 
-Threshold voltage: LVT for flops and clock buffers, RVT for area, SLVT only on the paths that need it (the oscillator loop and Horner steps). The specification caps SLVT at 28% of cells.
+Threshold voltage: LVT for clock buffers, LVT or RVT for flops and logic as timing needs (synthesis and repair choose; most flops come out RVT), SLVT only on the paths that need it (the oscillator loop and Horner steps). The specification caps SLVT at 28% of cells.
 
 Scan
 ----

@@ -295,3 +295,39 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,202.3 and 4,304.7
      - release_1_2.rst (section "Repeated on the replaced build machine"; the same three DEF hashes)
+   * - S-1: spare grid and channel sites (three sites a capture channel)
+     - spare script
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - spare_insertion.rst (channel logic 20.89 um from a channel cluster; four sites taken)
+   * - S-2 to S-5: spare pin access on the routed layout
+     - tie-net routing in the scratch session
+     - not timed
+     - n/a
+     - not timed
+     - n/a
+     - 68, 64, stopped, 0
+     - n/a
+     - spare_insertion.rst (M2 track, own-M2 and pin rules)
+   * - S-6: first sign-off of the spare levels
+     - sign-off
+     - +23.5 (850 MHz)
+     - 0
+     - +3.4 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9
+     - spare_insertion.rst (frozen clock tree counted the spare flops; reference netlist not built)
+   * - S-7: both spare levels (SIGNOFF PASS, recorded)
+     - sign-off, own scripts, own cases, equivalence
+     - +23.5 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.4 and +4.6 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9 and 4,376.9
+     - spare_insertion.rst

@@ -49,6 +49,7 @@ What the figures rest on, and what stays open:
 - Hold at FF in shift mode is the tightest hold figure: +3.4 ps at 850 MHz and +4.6 ps at 950 MHz, after the 8 ps uncertainty.
 - The design is 26,671 cells (850 MHz) and 27,341 (950 MHz) after synthesis against the specification's estimate of about 48,000; nothing was added to reach it.
 - Each capture channel holds four spare sites, not the plan's three: with three, channel logic at the channels' corners lies more than 20 um from the nearest site (section "Release 1.3, spare cells" of the note "Physical design"). A full cluster is the plan's list of twelve cells, whose count the plan gave as 13.
+- Earlier notes said that the design's flops come out in LVT. As built, most are RVT (at 850 MHz 3,197 of 3,656 scan flops, with 426 LVT and 33 SLVT), chosen by synthesis and repair for timing; the notes now say so. The spare flops are LVT.
 - The metal-only fix procedure, with its choice of clock leaf for a spare flop, is written down but has not been exercised by a fix.
 - CI builds no routed layout, so its early checks of the spare levels read the synthesized netlists, which hold no spares. CI runs the spare script and the spare check on its own detail-placed databases instead.
 - The bench cannot see the cycle in which a command acts. Its checks of the 10-group offset of soft triggers and aborts rely on commands started at the same `pclk` phase acting alike; the bench is locked, so a check from the ports waits for the next bench change.
