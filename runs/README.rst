@@ -331,3 +331,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9 and 4,376.9
      - spare_insertion.rst
+   * - Release 1.3, clean clone of 4f614aa (SIGNOFF PASS with --release at all five levels)
+     - sign-off, own scripts and cases, equivalence, views, CI
+     - +23.5 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.4 and +4.6 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9 and 4,376.9 (spare layouts)
+     - release_1_3.rst (released layouts bit for bit; CI alone 12 min 21 s)

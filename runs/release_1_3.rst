@@ -55,3 +55,8 @@ CI
 --
 
 ``.ci/run`` in a fresh clone of 1b3fa9f (which adds documents and the spare-map picture script to 4f614aa), with no HOME, beside the release run on the same cores, passed 22 of 22 steps in 18 minutes 49 seconds.
+
+Alone on the machine, ``.ci/run`` in a fresh clone of a9411eb (documents, run records and tools/ notes after 4f614aa), with no HOME, passed 22 of 22 steps in 12 minutes 21 seconds, against 21 minutes 22 seconds for the 16 steps run one after another in release 1.2. The groups ended after 731 s, set by the three bench runs (527 to 566 s each) and the grade's early check (397 s)::
+
+  ci: all groups done in 731 s
+  ci: 22 passed, 0 failed

@@ -15,7 +15,7 @@ The spare clusters of the 950 MHz layout over its SRAMs (grey) and logic density
 ## Status
 
 Release 1.3 is the current release: the product layouts of both grades with spare cells, as the levels `ale_top_spare` (850 MHz) and `ale_top_950_spare` (950 MHz).
-Both are **signed off**. The figures below come from the sign-off runs of both spare levels at commit 4f614aa (run record "Spare insertion", run S-7) and the project's own scripts on those layouts; the release run of the same commit is recorded in "Release 1.3".
+Both are **signed off**, with the three released levels, in the release run of commit 4f614aa from a fresh clone (run record "Release 1.3"). The figures below come from that run and the project's own scripts on its layouts; they equal those of run S-7 in the run record "Spare insertion". Later commits change documents, run records, tools/ notes and the spare-map picture script only.
 signoff/pending and tb/pending are empty. RTL freeze is declared at commit b1feec9 (COEF_W = 20); the released function is the 1.0 RTL with eco/rtl.patch. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) for both grades.
 
 | target (specification) | 850 MHz (`ale_top_spare`) | 950 MHz (`ale_top_950_spare`) | status |
@@ -62,7 +62,7 @@ The project's sign-off is the machine's `signoff` command; only its SIGNOFF PASS
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
-| 1.3 | spare clusters in the product layouts of both grades, levels `ale_top_spare` and `ale_top_950_spare` | see "Release 1.3" | runs/release_1_3.rst, runs/spare_insertion.rst |
+| 1.3 | spare clusters in the product layouts of both grades, levels `ale_top_spare` and `ale_top_950_spare` | 4f614aa | runs/release_1_3.rst, runs/spare_insertion.rst |
 | 1.2 | the 950 MHz grade `ale_top_950` of the 1.1 function in the same slot | 395bda0 | runs/release_1_2.rst, runs/grade_950_closure.rst |
 | 1.1 | capture of the corrected samples (`CTRL.CAP_SRC`), an ECO on the routed 1.0 layout, level `ale_top_eco1` | f21f160 | runs/release_1_1.rst, runs/eco_release_1_1.rst |
 | 1.0 | the 850 MHz block, level `ale_top` | ffa1d1e | runs/release_1_0.rst |
@@ -96,7 +96,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, in five groups side by side, the model tests and the sign-off command's bench checks of each level (850 MHz, the patched 1.1 copy, 950 MHz at 1052.63 ps), synthesis and placement of both grades with the flow's own failure checks, the equivalence check of the 850 MHz placed netlist against the RTL, the early checks on the placed DEFs and on the synthesized netlists of the ECO and spare levels, the floorplan checks once on each placed design and once on a bad one that they must fail, and the spare script with the spare check on each grade's detail-placed database. It prints the time of each step and ends with `ci: N passed, N failed`.
+It runs, in five groups side by side, the model tests and the sign-off command's bench checks of each level (850 MHz, the patched 1.1 copy, 950 MHz at 1052.63 ps), synthesis and placement of both grades with the flow's own failure checks, the equivalence check of the 850 MHz placed netlist against the RTL, the early checks on the placed DEFs and on the synthesized netlists of the ECO and spare levels, the floorplan checks once on each placed design and once on a bad one that they must fail, and the spare script with the spare check on each grade's detail-placed database. It prints the time of each step and ends with `ci: N passed, N failed`. In a fresh clone alone on the build machine its 22 steps took 12 minutes 21 seconds (run record "Release 1.3").
 `make final` builds the 1.0 GDS, `make eco-final` the 1.1 GDS, `make g950-final` the 950 MHz grade's GDS, and `make spare-final` both spare layouts from those. `make signoff` rebuilds everything and signs off all five levels, each with the project's own scripts (the spare levels with the spare check as well). `make eco-equivalence`, `make g950-equivalence` and `make spare-equivalence` prove the ECO, grade and spare netlists, and `make own-cases`, `make eco-own-cases`, `make g950-own-cases`, `make spare-850-own-cases` and `make spare-950-own-cases` show each own script failing on a bad input. `make path-classes` prints the worst setup path of each class (crossing, corrector, PLL, west input, east output) from each level's sign-off run.
 After it, `make views` writes the hand-off views of both grades from their spare layouts (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and the IR report) into build/views/ and build/views_950/, checks them, and compares the two abstracts with each other and with that of the released 1.1 layout. `make view-cases`, `make g950-view-cases` and `make same-slot-case` show each view check failing on a bad input.
 
