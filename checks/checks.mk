@@ -15,6 +15,8 @@ CHECK_ACTIVITY_SCOPE ?= ale_tb/dut
 CHECK_BUMPS_VDD ?=
 
 OWN_DIR := build/own
+# Parent of each check's folder
+CHECK_OUT = $(OWN_DIR)
 SIM_CHECK ?= tools/sim_check.sh
 
 # TARGETS
@@ -62,20 +64,20 @@ OWN_CHECKS := reset-x scan-shift scan-balance slvt-share utilization port-clock 
 
 # RESET
 reset-x: $(CELL_MODELS) $(MACRO_MODELS)
-	@THREADS=$(THREADS) SIM_CHECK=$(SIM_CHECK) checks/reset_x.sh $(OWN_DIR)/reset_x "$(CHECK_RTL)" "$(CHECK_NETLIST)" \
+	@THREADS=$(THREADS) SIM_CHECK=$(SIM_CHECK) checks/reset_x.sh $(CHECK_OUT)/reset_x "$(CHECK_RTL)" "$(CHECK_NETLIST)" \
 	  "$(MACRO_MODELS) $(CELL_MODEL_FILES)"
 
 # SCAN
 scan-shift: $(CELL_MODELS) $(MACRO_MODELS)
-	@mkdir -p $(OWN_DIR)/scan_shift
+	@mkdir -p $(CHECK_OUT)/scan_shift
 	@chains="$$(tclsh checks/scan_plusargs.tcl $(CHECK_CHAINS) $(CHECK_NETLIST))" || \
 	  { echo "scan-shift: FAIL, cannot run: $(CHECK_CHAINS) does not match $(CHECK_NETLIST)"; exit 1; }; \
 	THREADS=$(THREADS) $(SIM_CHECK) scan_shift_tb $(CHECK_NETLIST) $(MACRO_MODELS) $(CELL_MODEL_FILES) checks/scan_shift_tb.sv $$chains \
-	  > $(OWN_DIR)/scan_shift/sim.log 2>&1; \
+	  > $(CHECK_OUT)/scan_shift/sim.log 2>&1; \
 	status=$$?; \
-	grep -h '^scan-shift: chain' $(OWN_DIR)/scan_shift/sim.log | head -8; \
-	result="$$(grep -h '^scan-shift: \(PASS\|FAIL\)' $(OWN_DIR)/scan_shift/sim.log)"; \
-	echo "$${result:-scan-shift: FAIL, no result (exit $$status), see $(OWN_DIR)/scan_shift/sim.log}"; \
+	grep -h '^scan-shift: chain' $(CHECK_OUT)/scan_shift/sim.log | head -8; \
+	result="$$(grep -h '^scan-shift: \(PASS\|FAIL\)' $(CHECK_OUT)/scan_shift/sim.log)"; \
+	echo "$${result:-scan-shift: FAIL, no result (exit $$status), see $(CHECK_OUT)/scan_shift/sim.log}"; \
 	test $$status -eq 0 -a -n "$$result"
 
 scan-balance:
@@ -104,23 +106,23 @@ port-clock: $(MACRO_LIBS)
 	  SDC_FUNC="$(CHECK_SDC_FUNC)" SDC_SHIFT="$(CHECK_SDC_SHIFT)" \
 	  WEST_PORTS="smp_valid smp_data[*] smp_trig" EAST_PORTS="cor_valid cor_data[*]" \
 	  SKEW_PS=$(PORT_SKEW_PS) INSERTION_PS=$(PORT_INSERTION_PS) \
-	  checks/port_clock.sh $(OWN_DIR)/port_clock
+	  checks/port_clock.sh $(CHECK_OUT)/port_clock
 
 # IR DROP AT PEAK
 ir-peak: $(MACRO_LIBS)
-	@mkdir -p $(OWN_DIR)/ir_peak
+	@mkdir -p $(CHECK_OUT)/ir_peak
 	@test -n "$(SRAM_MW)" || { echo "ir-peak: FAIL, no SRAM estimates read from $(CHECK_LIMITS)"; exit 1; }
-	@OUT_DIR=$(OWN_DIR)/ir_peak LEFS="$(CHECK_LEFS)" LIBS="$(call CHECK_LIBS,TT)" DEF=$(CHECK_DEF) \
+	@OUT_DIR=$(CHECK_OUT)/ir_peak LEFS="$(CHECK_LEFS)" LIBS="$(call CHECK_LIBS,TT)" DEF=$(CHECK_DEF) \
 	  SPEF="$(CHECK_SPEF)" SDC="$(CHECK_SDC_FUNC)" RC_SCRIPT=$(PLATFORM_DIR)/setRC.tcl \
 	  POWER="$(CHECK_POWER)" ACTIVITY="$(CHECK_ACTIVITY)" ACTIVITY_SCOPE=$(CHECK_ACTIVITY_SCOPE) MACRO_MW="$(SRAM_MW)" \
 	  SCALE=$(IR_SCALE) LIMIT_PCT=$(IR_LIMIT_PCT) SUPPLY=$(IR_SUPPLY_V) \
 	  BUMP_PITCH=$(BUMP_PITCH_UM) BUMP_SIZE=$(BUMP_LANDING_UM) BUMPS_VDD="$(CHECK_BUMPS_VDD)" \
-	  $(PNR_RUN) checks/ir_peak.tcl > $(OWN_DIR)/ir_peak/run.log 2>&1; \
+	  $(PNR_RUN) checks/ir_peak.tcl > $(CHECK_OUT)/ir_peak/run.log 2>&1; \
 	status=$$?; \
-	grep -h '^ir-peak' $(OWN_DIR)/ir_peak/run.log; \
-	figures="$$(sed -n 's/^ir-peak figures: //p' $(OWN_DIR)/ir_peak/run.log)"; \
+	grep -h '^ir-peak' $(CHECK_OUT)/ir_peak/run.log; \
+	figures="$$(sed -n 's/^ir-peak figures: //p' $(CHECK_OUT)/ir_peak/run.log)"; \
 	if [ $$status -eq 0 ] && [ -n "$$figures" ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "ir-peak: $$verdict, $${figures:-no result, see $(OWN_DIR)/ir_peak/run.log} at $(IR_SCALE) times the power, limit $(IR_LIMIT_PCT)% a rail"; \
+	echo "ir-peak: $$verdict, $${figures:-no result, see $(CHECK_OUT)/ir_peak/run.log} at $(IR_SCALE) times the power, limit $(IR_LIMIT_PCT)% a rail"; \
 	test $$verdict = PASS
 
 # ALL
@@ -140,39 +142,46 @@ own-checks:
 # BAD INPUTS
 # Each check runs once on an input from tests/cases that it must fail. The bad
 # input is given on the check's make line, so that it wins over inputs given
-# on the make line of own-cases itself.
+# on the make line of own-cases itself. Each case writes its input and its
+# check's folder under a folder of its own, because the views read the folders
+# that own-checks writes.
 CASES_DIR := $(OWN_DIR)/cases
 
 own-cases: $(CELL_MODELS)
-	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)/rtl
-	@cp $(CHECK_RTL) $(CASES_DIR)/rtl/
-	@patch -s -d $(CASES_DIR) -p1 < tests/cases/reset_x_gate_without_reset.patch
-	@tclsh tests/cases/scan_shift_bypass.tcl $(CHECK_CHAINS) $(CHECK_NETLIST) $(CASES_DIR)/scan_bypass.v
-	@awk -f tests/cases/scan_balance_chains.awk $(CHECK_CHAINS) > $(CASES_DIR)/scan_chains_unbalanced.txt
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR)/reset_x_gate/rtl $(CASES_DIR)/scan_shift_bypass $(CASES_DIR)/scan_balance_chains
+	@cp $(CHECK_RTL) $(CASES_DIR)/reset_x_gate/rtl/
+	@patch -s -d $(CASES_DIR)/reset_x_gate -p1 < tests/cases/reset_x_gate_without_reset.patch
+	@tclsh tests/cases/scan_shift_bypass.tcl $(CHECK_CHAINS) $(CHECK_NETLIST) $(CASES_DIR)/scan_shift_bypass/netlist.v
+	@awk -f tests/cases/scan_balance_chains.awk $(CHECK_CHAINS) > $(CASES_DIR)/scan_balance_chains/scan_chains.txt
 	@failed_as_expected=0; passed_wrongly=""; \
 	run_case() { \
-	  echo "=== $$1 on $$2"; \
-	  output="$$($(MAKE) --no-print-directory $$1 "$${@:4}" 2>&1)"; \
+	  name=$$1; check=$$2; label=$$3; expected=$$4; shift 4; \
+	  echo "=== $$check on $$label"; \
+	  mkdir -p $(CASES_DIR)/$$name; \
+	  output="$$($(MAKE) --no-print-directory $$check CHECK_OUT=$(CASES_DIR)/$$name "$$@" 2>&1)"; \
 	  status=$$?; \
 	  echo "$$output" | grep -v '^make' | tail -4; \
-	  if [ $$status -ne 0 ] && echo "$$output" | grep -q -- "$$3"; then \
+	  if [ $$status -ne 0 ] && echo "$$output" | grep -q -- "$$expected"; then \
 	    failed_as_expected=$$((failed_as_expected + 1)); \
 	  else \
-	    passed_wrongly="$$passed_wrongly $$1"; \
+	    passed_wrongly="$$passed_wrongly $$name"; \
 	  fi; \
 	}; \
-	run_case reset-x "a clock gate without its reset" "(rtl FAIL" \
-	  CHECK_RTL="$(addprefix $(CASES_DIR)/rtl/,$(notdir $(CHECK_RTL)))"; \
-	run_case scan-shift "a bypassed flop" "scan-shift: chain 3 of" CHECK_NETLIST=$(CASES_DIR)/scan_bypass.v; \
-	run_case scan-balance "unbalanced chains without lockups" "no lockup latch" \
-	  CHECK_CHAINS=$(CASES_DIR)/scan_chains_unbalanced.txt; \
-	run_case slvt-share "a netlist of 30% SLVT" "slvt-share: FAIL, 30.0%" CHECK_DEF=tests/cases/slvt_share_heavy.v; \
-	run_case utilization "a square outline" "1.000:1" UTILIZATION_DEF=tests/cases/utilization_square.def \
-	  UTILIZATION_FROZEN=; \
-	run_case utilization "a square outline against the frozen die" "not the frozen" \
+	run_case reset_x_gate reset-x "a clock gate without its reset" "(rtl FAIL" \
+	  CHECK_RTL="$(addprefix $(CASES_DIR)/reset_x_gate/rtl/,$(notdir $(CHECK_RTL)))"; \
+	run_case scan_shift_bypass scan-shift "a bypassed flop" "scan-shift: chain 3 of" \
+	  CHECK_NETLIST=$(CASES_DIR)/scan_shift_bypass/netlist.v; \
+	run_case scan_balance_chains scan-balance "unbalanced chains without lockups" "no lockup latch" \
+	  CHECK_CHAINS=$(CASES_DIR)/scan_balance_chains/scan_chains.txt; \
+	run_case slvt_share_heavy slvt-share "a netlist of 30% SLVT" "slvt-share: FAIL, 30.0%" \
+	  CHECK_DEF=tests/cases/slvt_share_heavy.v; \
+	run_case utilization_square utilization "a square outline" "1.000:1" \
+	  UTILIZATION_DEF=tests/cases/utilization_square.def UTILIZATION_FROZEN=; \
+	run_case utilization_square_frozen utilization "a square outline against the frozen die" "not the frozen" \
 	  UTILIZATION_DEF=tests/cases/utilization_square.def UTILIZATION_FROZEN="$(FROZEN_DIE)"; \
-	run_case port-clock "a clock slew limit of 5 ps" "over the slew limit" \
+	run_case port_clock_slew_limit port-clock "a clock slew limit of 5 ps" "over the slew limit" \
 	  CHECK_SDC_FUNC=tests/cases/port_clock_slew_limit.sdc; \
-	run_case ir-peak "a single VDD bump" "ir-peak VDD: worst drop" CHECK_BUMPS_VDD=tests/cases/ir_peak_one_bump.csv; \
+	run_case ir_peak_one_bump ir-peak "a single VDD bump" "ir-peak VDD: worst drop" \
+	  CHECK_BUMPS_VDD=tests/cases/ir_peak_one_bump.csv; \
 	echo "own-cases: $$failed_as_expected of 8 cases failed on their bad input$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
 	test -z "$$passed_wrongly"

@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Print the SRAM power estimates of a level's sign-off limits as 'MACRO MW ...'.
-
-The own IR check loads each SRAM at the figure that sign-off's power uses for
-the same level ([power] macro_mw of the limits file), so that the two solves
-load the memories alike.
-"""
 import sys
 import tomllib
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan rules."""
-
 import argparse
 import glob
 import math
@@ -355,7 +353,6 @@ def check_chains(report, design, settings, chains):
 
 
 def check_pin_places(report, design, table):
-    """The placed pins and macros against a table of their places in database units."""
     wanted = {}
     wanted_macros = {}
     units = None
@@ -400,7 +397,7 @@ def check_pin_places(report, design, table):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Floorplan and scan rules of a placed design and the flow's settings")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--outline", required=True)

@@ -1,15 +1,3 @@
-"""Summarize the hold buffers of a routed layout by the class of path they fix.
-
-Reads the two files that hold_classes.tcl writes for one layout (functional
-and shift mode) and prints, for each class, the number of buffers, their area,
-the corner at which the path through them is tightest, and the slack there.
-
-A buffer is classed by the functional path through it where one is timed, since
-the functional mode is where most repair happens; a buffer that the functional
-mode does not time is classed by its shift-mode path. A path that ends on a
-scan flop's SI pin is a scan input path in either mode.
-"""
-
 import argparse
 import csv
 import sys
@@ -48,7 +36,7 @@ def endpoint_kind(endpoint):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Hold buffers of a routed layout by the class of path they fix")
     parser.add_argument("--func", required=True)
     parser.add_argument("--shift", required=True)
     parser.add_argument("--label", required=True)

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Draw the static drop at each cell's supply pin as a PNG heat map."""
-
 import argparse
 import csv
 import struct
@@ -32,7 +30,7 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description="Static drop at each cell's supply pin as a PNG heat map")
     parser.add_argument("--csv", nargs=2, required=True, metavar=("VDD", "VSS"))
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("W", "H"))
     parser.add_argument("--supply", type=float, default=0.7)

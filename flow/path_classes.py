@@ -1,28 +1,3 @@
-"""Print the worst setup slack of each class of path from a sign-off run.
-
-Reads the per-endpoint slack table that the sign-off command writes for each
-mode and corner (timing/MODE/CORNER/sta.tsv under the run's folder) and prints,
-for each class below, the worst setup slack in ps, its endpoint and startpoint.
-This is a report for the run records (the table "The two grades" of the run
-record "Release 1.2" and the before-and-after figures of "950 MHz grade
-closure"), not a check: sign-off judges the slack.
-
-Classes, by endpoint and startpoint:
-  crossing    the one-period read path into the register file's hs_rdata
-  corrector   endpoints in the corrector
-  pll         endpoints in the numerical PLL
-  west input  paths from the west sample ports (smp_*)
-  east output paths to the east corrected-sample ports (cor_*)
-  all         every setup endpoint
-
-With --below PS it also counts, by top-level unit, the setup endpoints with
-less slack than PS (124 ps sized the 950 MHz grade's work on the 1.1 layout:
-the difference between the two periods).
-
-It fails when the table is missing, holds no setup rows, has a slack row that
-it cannot parse, or leaves a class empty.
-"""
-
 import argparse
 import os
 import sys
@@ -66,7 +41,7 @@ def read_setup(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Worst setup slack of each class of path in a sign-off run")
     parser.add_argument("run", help="a sign-off run's folder, such as build/signoff/g950")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Write the signal pin and macro places of a routed DEF as a table, or compare a DEF with one.
-
-    pin_places.py write DEF TABLE    the table of DEF's signal pins and macros
-    pin_places.py compare DEF TABLE  exit 1 unless DEF's signal pins and macros are those of TABLE
-
-A pin row gives the pin's name, its layer, its shape relative to its place,
-its place and its orientation. A macro row starts with 'macro' and gives the
-instance, its master, its place and its orientation. Places are in database
-units. Supply pins are left out.
-"""
-
 import hashlib
 import re
 import sys
@@ -116,7 +105,7 @@ def compare(def_path, table_path):
 
 if __name__ == "__main__":
     if len(sys.argv) != 4 or sys.argv[1] not in ("write", "compare"):
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: pin_places.py write|compare DEF TABLE")
     if sys.argv[1] == "write":
         write(sys.argv[2], sys.argv[3])
         sys.exit(0)

@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Draw a spare layout's clusters over its macros and logic density, as an SVG.
-
-Usage: spare_map.py DEF LEF_DIR OUT_SVG
-
-Logic cells are counted in 2 um bins and shaded by their area share; macros
-are grey, a channel cluster has a dashed box, and each cluster is a dot at the centre of its
-cells with the 20 um reach of a full cluster drawn as a faint diamond. LVT
-clusters are red, RVT clusters blue.
-"""
 import glob
 import os
 import re
@@ -18,6 +9,8 @@ BIN = 2.0
 
 
 def main():
+    if len(sys.argv) != 4:
+        sys.exit('usage: spare_map.py DEF LEF_DIR OUT_SVG')
     def_path, lef_dir, out_path = sys.argv[1:4]
     sizes = {}
     for path in glob.glob(os.path.join(lef_dir, 'asap7sc7p5t_28_*_1x_*.lef')) + glob.glob(os.path.join(lef_dir, 'fakeram*.lef')):

@@ -1,6 +1,3 @@
-"""The path-class report of the run records: its figures on a small table, and
-its failure on a missing table, an unparsed slack row and an empty class."""
-
 import os
 import subprocess
 import sys
