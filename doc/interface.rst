@@ -390,8 +390,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x414C4502
-     - identification (0x414C4501 in release 1.0)
+     - 0x414C4503
+     - identification (0x414C4501 in release 1.0, 0x414C4502 in releases 1.1 to 1.3)
    * - 0x004
      - ``APB_STATUS``
      - RO
@@ -515,7 +515,46 @@ Register map
 
 ``CMD`` bits written together act in the same core cycle.
 ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. ``apb_irq`` is high while any bit of ``IRQ_STATUS`` is set with its bit of ``IRQ_ENABLE``, two to three ``pclk`` periods after the core sets it.
-``LOCK_LOST`` is set when ``PLL_LOCKED`` falls, and ``LOCK_ACQUIRED`` when it rises.
+
+Lock events
+~~~~~~~~~~~
+
+``LOCK_LOST`` is set when ``PLL_LOCKED`` falls, and ``LOCK_ACQUIRED`` when it rises, provided that ``CTRL.PLL_EN`` is set in the core cycle after the change.
+A driver that clears ``PLL_EN``, for example to program a new tone, therefore takes no interrupt for its own write.
+The rule gates the events alone. A bit that is already set stays set through a disable until it is written with 1, so a ``LOCK_LOST`` from a loss while enabled is kept.
+Up to release 1.3 every change of ``PLL_LOCKED`` was recorded, and clearing ``PLL_EN`` while the PLL was locked set ``LOCK_LOST``.
+
+``PLL_LOCKED`` changes only at a window end while ``PLL_EN`` is set, and when the PLL is disabled.
+For a write of ``PLL_EN = 0`` that acts in core cycle W:
+
+* ``CTRL.PLL_EN`` is low from cycle W+1.
+* The PLL's clock gate is still open in W+1, and ``PLL_LOCKED`` is cleared at the edge that ends W+1. That fall is not recorded.
+* ``PLL_LOCKED`` can be high with ``PLL_EN`` low in cycle W+1 alone.
+
+.. list-table:: Lock changes near a disable that acts in cycle W
+   :header-rows: 1
+
+   * - change of ``PLL_LOCKED``
+     - at the edge that ends cycle
+     - outcome
+   * - rise at a window end
+     - W-1 or earlier
+     - ``LOCK_ACQUIRED`` set
+   * - fall at a window end
+     - W-1 or earlier
+     - ``LOCK_LOST`` set
+   * - rise at a window end
+     - W
+     - not recorded, and the lock lasts for cycle W+1 alone
+   * - fall at a window end
+     - W
+     - not recorded
+   * - fall by the disable
+     - W+1
+     - not recorded
+
+A lock that rises at the edge that ends W-1 sets ``LOCK_ACQUIRED``, and its fall at the disable sets nothing.
+``apb_irq`` follows ``IRQ_STATUS`` and ``IRQ_ENABLE`` as above, so a disable with the status clear leaves it low.
 
 Coefficient memory window
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -312,6 +312,20 @@ The targets of the grade are those of release 1.1, with these figures:
 Every other target is unchanged: setup at SS with 5% OCV and 35 ps of setup uncertainty, hold at SS and FF with 8 ps, SLVT at most 28% of cells, a latency of at most 13 cycles that is identical for every set, IR drop at most 3% a rail at 1.25 times the grade's own peak power, eight scan chains within 5% and none over 700 flops, and signals on M2 to M7.
 The layout is described in "Release 1.2, the 950 MHz grade" in the note "Physical design".
 
+Release 1.4
+-----------
+
+Release 1.4 changes when the lock events are recorded, so that a driver that clears ``CTRL.PLL_EN`` to program a new tone takes no interrupt for its own write.
+A change of ``PLL_LOCKED`` sets ``IRQ_STATUS.LOCK_LOST`` or ``LOCK_ACQUIRED`` only if ``PLL_EN`` is set in the core cycle after the change. Bits already set are not gated and stay set through a disable until they are cleared.
+With the write acting in core cycle W, ``PLL_EN`` is low from W+1 and the PLL clears ``PLL_LOCKED`` at the edge that ends W+1. That fall is not recorded, and neither is a lock change at a window end on the edge that ends W.
+The rule and its cycles are given in "Lock events" in the note "Interface".
+``ID`` reads 0x414C4503 in both grades, against 0x414C4502 in releases 1.1 to 1.3, so that software can tell a 1.4 part from a 1.3 part.
+No port, pin, latency, reset rule or other register changes.
+
+The change is made in metal alone on the spare layout of each grade: cells, fill, taps and placement stay as they are, the grid is untouched, and only signal wiring on V1 to M7 changes.
+As for release 1.1, the RTL and testbench changes are patches that the build applies to a copy after those of release 1.1, and the synthesized 1.4 copy is the reference netlist of both metal levels.
+The top-level testbench checks a disable of a locked PLL with the status clear, and a loss while enabled followed by a disable. It cannot place a write in a chosen core cycle, so both same-edge cases are covered by a testbench of the register file alone, with the PLL's clear timing.
+
 Budgets
 -------
 
