@@ -1,23 +1,4 @@
 #!/usr/bin/env python3
-"""Spare check: the spare clusters of a layout against the rules of flow/spares.mk.
-
-Reads the final DEF and netlist and fails where
-- a cluster is missing (a gap in the numbering, fewer clusters than --counts,
-  a channel site without its cluster) or incomplete (its cells differ from
-  SPARE_FULL or SPARE_CHANNEL),
-- a spare input is not on its cluster's tie net, or that net is not driven by
-  the cluster's tie cell, or has no wiring in the DEF,
-- a spare output drives anything,
-- a spare flop is clocked (its clock is on another net than the tie) or is not
-  LVT, or any spare is SLVT,
-- a logic cell outside the channels is farther than SPARE_REACH (Manhattan)
-  from the centre of the nearest full cluster, or a channel's logic cell
-  farther than that from the nearest channel cluster of its channel,
-- a spare stands in a macro's halo, or in a channel outside the named sites.
-
-The channels and their sites are derived from the macros of the DEF and the
-settings, independently of the script that placed the spares.
-"""
 import argparse
 import glob
 import os
@@ -102,6 +83,36 @@ def read_netlist(path):
     return instances, loads
 
 
+def plain(name):
+    return name.replace('\\', '')
+
+
+def read_used(path):
+    """Spare -> {cluster, master, pins: {pin: net}} of the fix's list of used spares."""
+    header = ['# spare', 'cluster', 'master', 'pin', 'net']
+    lines = open(path).read().splitlines()
+    if not lines or lines[0].split('\t') != header:
+        raise SystemExit('spare-check: FAIL, cannot run: %s does not begin with the header %s' % (path, '\\t'.join(header)))
+    used = {}
+    faults = []
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        fields = line.split('\t')
+        if len(fields) != 5 or not all(field.strip() for field in fields):
+            raise SystemExit('spare-check: FAIL, cannot run: %s line %d is not spare, cluster, master, pin and net' % (path, number))
+        spare, cluster, master, pin, net = (field.strip() for field in fields)
+        entry = used.setdefault(spare, {'cluster': cluster, 'master': master, 'pins': {}})
+        if (cluster, master) != (entry['cluster'], entry['master']):
+            faults.append('used list line %d gives %s another cluster or master' % (number, spare))
+        if pin in entry['pins']:
+            faults.append('used list line %d lists %s/%s again' % (number, spare, pin))
+        entry['pins'][pin] = net
+    if not used:
+        raise SystemExit('spare-check: FAIL, cannot run: %s lists no spare' % path)
+    return used, faults
+
+
 def channels_of(macros, channel_max):
     gaps = []
     for ax0, ay0, ax1, ay1 in macros:
@@ -139,9 +150,10 @@ def main():
                         help='a placed design before routing: tie nets need no wiring yet')
     parser.add_argument('--counts', nargs=2, type=int, metavar=('FULL', 'CHANNEL'),
                         help='clusters the layout must hold; without it only gaps in the numbering count')
+    parser.add_argument('--used', help="a fix's list of used spares, one row a connected pin: spare, cluster, master, pin, net")
     args = parser.parse_args()
 
-    for path in (args.def_path, args.netlist, args.settings, args.flow_config):
+    for path in (args.def_path, args.netlist, args.settings, args.flow_config) + ((args.used,) if args.used else ()):
         if not os.path.isfile(path):
             raise SystemExit('spare-check: FAIL, cannot run: %s is missing' % path)
     spare = settings(args.settings)
@@ -164,6 +176,10 @@ def main():
     components, def_nets, routed = read_def(args.def_path)
     instances, loads = read_netlist(args.netlist)
     faults = []
+    used = {}
+    if args.used:
+        used, faults = read_used(args.used)
+    def_pins = {plain(net): set(pins) for net, pins in def_nets.items()}
 
     # Macros, halos, channels and their sites.
     macros = []
@@ -204,6 +220,19 @@ def main():
     netlist_spares = {n for n in instances if SPARE_NAME.match(n)}
     for name in sorted(spare_names ^ netlist_spares):
         faults.append('%s is in the %s only' % (name, 'DEF' if name in spare_names else 'netlist'))
+    for name, entry in sorted(used.items()):
+        match = SPARE_NAME.match(name)
+        if name not in netlist_spares or not match:
+            faults.append('used spare %s is not a spare of the netlist' % name)
+            continue
+        kind, number = match.group(1), int(match.group(2))
+        label = '%s%s' % (kind, ('%02d' if kind == 'f' else '%d') % number)
+        if entry['cluster'] != label:
+            faults.append('used spare %s is listed in cluster %s, not %s' % (name, entry['cluster'], label))
+        if entry['master'] != instances[name][0]:
+            faults.append('used spare %s is listed as %s, the netlist has %s' % (name, entry['master'], instances[name][0]))
+        if match.group(3) == 'tie':
+            faults.append('tie cell %s is listed as a used spare' % name)
 
     for kind in 'fc':
         numbers = sorted(n for k, n in clusters if k == kind)
@@ -247,9 +276,23 @@ def main():
             if name not in instances:
                 continue
             _, connections = instances[name]
+            listed = used.get(name, {}).get('pins', {})
+            for pin in sorted(set(listed) - set(pins)):
+                faults.append('used spare %s has no pin %s' % (name, pin))
             for pin, direction in sorted(pins.items()):
                 net = connections.get(pin, '')
-                if role == 'tie' and direction == 'OUTPUT':
+                if pin in listed:
+                    # A used pin, from the netlist and from the DEF's nets.
+                    if plain(net) != plain(listed[pin]):
+                        faults.append('used spare %s/%s is on %s, not on %s as listed' % (
+                            name, pin, net or 'nothing', listed[pin]))
+                    elif plain(listed[pin]) == tie_net:
+                        faults.append('used spare %s/%s is listed on its tie net' % (name, pin))
+                    if (name, pin) not in def_pins.get(plain(listed[pin]), ()):
+                        faults.append('used spare %s/%s is not on %s in the DEF' % (name, pin, listed[pin]))
+                    if plain(listed[pin]) != tie_net and (name, pin) in def_pins.get(tie_net, ()):
+                        faults.append('used spare %s/%s is still on %s in the DEF' % (name, pin, tie_net))
+                elif role == 'tie' and direction == 'OUTPUT':
                     if net != tie_net:
                         faults.append('tie cell %s drives %s, not %s' % (name, net or 'nothing', tie_net))
                 elif direction == 'INPUT':
@@ -319,11 +362,24 @@ def main():
     if logic == 0:
         faults.append('no logic cells in the DEF')
 
+    # Spares left in each cluster drawn on.
+    drawn = sorted({(SPARE_NAME.match(name).group(1), int(SPARE_NAME.match(name).group(2)))
+                    for name in used if SPARE_NAME.match(name)})
+    for kind, number in drawn:
+        members = clusters.get((kind, number), [])
+        label = '%s%s' % (kind, ('%02d' if kind == 'f' else '%d') % number)
+        taken = ['%s (%s)' % (name.split('_', 2)[2], ' '.join(sorted(used[name]['pins'])))
+                 for name, _, _, _, _ in sorted(members) if name in used]
+        left = [name.split('_', 2)[2] for name, _, _, _, role in sorted(members) if name not in used and role != 'tie']
+        print('spare-check: cluster %s: used %s; left %s' % (label, ', '.join(taken), ' '.join(left) or 'none'))
+
     spares = len(spare_names)
     summary = '%d clusters (%d full, %d channel), %d spare cells, %d logic cells; farthest open logic cell %.2f um ' \
               'from a full cluster, channel logic %.2f um from a channel cluster (limit %.1f um); %d channel sites' % (
                   len(clusters), len(centres['f']), len(centres['c']), spares, logic,
                   worst['open'][0], worst['channel'][0], reach, len(sites))
+    if args.used:
+        summary += '; used spares: %d in %d clusters' % (len(used), len(drawn))
     if faults:
         for fault in faults[:12]:
             print('spare-check: %s' % fault)

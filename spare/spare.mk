@@ -112,27 +112,33 @@ SPARE_COUNTS_850 := 46 10
 SPARE_COUNTS_950 := 45 10
 SPARE_CHECK_COUNTS ?=
 SPARE_CHECK_PLACED ?=
+# A fix's list of used spares, which the check holds the layout to.
+SPARE_CHECK_USED ?=
 
 .PHONY: spare-check spare-check-cases
 
 spare-check:
 	@python3 checks/spare_cells.py --def $(SPARE_CHECK_DEF) --netlist $(SPARE_CHECK_NETLIST) \
 	  --lef-dir $(ASAP7_LEF_DIR) --settings flow/spares.mk --flow-config flow/config.mk \
-	  $(if $(strip $(SPARE_CHECK_COUNTS)),--counts $(SPARE_CHECK_COUNTS)) $(if $(SPARE_CHECK_PLACED),--placed)
+	  $(if $(strip $(SPARE_CHECK_COUNTS)),--counts $(SPARE_CHECK_COUNTS)) $(if $(SPARE_CHECK_PLACED),--placed) \
+	  $(if $(SPARE_CHECK_USED),--used $(SPARE_CHECK_USED))
 
 # The spare check on bad inputs written from the layout: each must fail with
 # its own fault.
 SPARE_CASES_DIR ?= build/spare/cases
 
 spare-check-cases:
-	@python3 tests/cases/spare_cases.py $(SPARE_CHECK_DEF) $(SPARE_CHECK_NETLIST) $(SPARE_CASES_DIR)
+	@python3 tests/cases/spare_cases.py $(SPARE_CHECK_DEF) $(SPARE_CHECK_NETLIST) $(SPARE_CASES_DIR) $(SPARE_CHECK_USED)
 	@failed_as_expected=0; passed_wrongly=""; \
 	for entry in "removed_full:cluster f01 is missing" "removed_channel:holds no cluster" \
-	  "untied_input:is not tied" "rvt_flop:is not LVT" "clocked_flop:is clocked by clk"; do \
+	  "untied_input:is not tied" "rvt_flop:is not LVT" "clocked_flop:is clocked by clk" \
+	  "used_tied_input:not on .* as listed"; do \
 	  case=$${entry%%:*}; expect=$${entry#*:}; \
+	  used=$$(test -f $(SPARE_CASES_DIR)/$$case/used.tsv && echo $(SPARE_CASES_DIR)/$$case/used.tsv); \
 	  echo "=== spare-check on $$case"; \
 	  output="$$($(MAKE) --no-print-directory spare-check SPARE_CHECK_DEF=$(SPARE_CASES_DIR)/$$case/final.def \
-	    SPARE_CHECK_NETLIST=$(SPARE_CASES_DIR)/$$case/final.v SPARE_CHECK_COUNTS="$(SPARE_CHECK_COUNTS)" 2>&1)"; \
+	    SPARE_CHECK_NETLIST=$(SPARE_CASES_DIR)/$$case/final.v SPARE_CHECK_COUNTS="$(SPARE_CHECK_COUNTS)" \
+	    SPARE_CHECK_USED=$$used 2>&1)"; \
 	  status=$$?; echo "$$output" | grep -v '^make' | head -2; \
 	  if [ $$status -ne 0 ] && echo "$$output" | grep -q -- "$$expect"; then \
 	    failed_as_expected=$$((failed_as_expected + 1)); \
@@ -140,7 +146,7 @@ spare-check-cases:
 	    passed_wrongly="$$passed_wrongly $$case"; \
 	  fi; \
 	done; \
-	echo "spare-check-cases: $$failed_as_expected of 5 cases failed on their bad input$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
+	echo "spare-check-cases: $$failed_as_expected of 6 cases failed on their bad input$${passed_wrongly:+; not as expected:}$$passed_wrongly"; \
 	test -z "$$passed_wrongly"
 
 # SIGN-OFF OF THE SPARE LEVELS

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the bad inputs of the spare check from a good spare layout.
-
-Usage: spare_cases.py DEF NETLIST OUT_DIR
-
-Each case is a DEF and netlist pair in OUT_DIR/CASE/: a full cluster removed
-(removed_full), a channel cluster removed (removed_channel), a spare input
-left untied (untied_input), a spare flop swapped to RVT (rvt_flop) and a spare
-flop joined to the clock (clocked_flop). The first cluster of each kind is
-the one changed.
-"""
 import os
 import re
 import sys
@@ -23,7 +13,13 @@ def drop_cluster(def_text, verilog, label):
 
 
 def main():
+    if len(sys.argv) not in (4, 5):
+        sys.exit('usage: spare_cases.py DEF NETLIST OUT_DIR [USED_LIST]')
     def_path, netlist_path, out_dir = sys.argv[1:4]
+    # A layout changed by a fix keeps its own used spares listed in every case.
+    used_rows = ''
+    if len(sys.argv) == 5:
+        used_rows = ''.join(line for line in open(sys.argv[4]) if not line.startswith('#'))
     def_text = open(def_path).read()
     verilog = open(netlist_path).read()
     full = sorted(set(re.findall(r'spare_(f\d+)_', def_text)))[0]
@@ -43,10 +39,30 @@ def main():
     clocked, count = re.subn(r'(%s \(.*?\.CLK\()spare_%s_tie(\))' % (flop, full), r'\1clk\2', verilog, count=1, flags=re.S)
     assert count == 1, 'no tied clock on %s' % flop
     cases['clocked_flop'] = (def_text, clocked)
+
+    # Used by a fix, with input A listed on a design net but still tied.
+    used_gate = 'spare_%s_nand1' % full
+    master = re.search(r'^\s*(\S+) %s \(' % used_gate, verilog, re.M).group(1)
+    design_net = next(net for net in re.findall(r'\.A\((\w+)\)', verilog) if not net.startswith('spare_'))
+    output_net = '%s_y' % used_gate
+    used_verilog, count = re.subn(r'(%s \(.*?)\);' % used_gate, r'\1,\n    .Y(%s));' % output_net, verilog,
+                                  count=1, flags=re.S)
+    assert count == 1, 'no %s in the netlist' % used_gate
+    used_def, count = re.subn(r'^(NETS \d+ ;\n)', r'\1    - %s ( %s Y ) + USE SIGNAL ;\n' % (output_net, used_gate),
+                              def_text, count=1, flags=re.M)
+    assert count == 1, 'no NETS section in the DEF'
+    cases['used_tied_input'] = (used_def, used_verilog)
+    used_list = '# spare\tcluster\tmaster\tpin\tnet\n' + used_rows + ''.join(
+        '%s\t%s\t%s\t%s\t%s\n' % (used_gate, full, master, pin, net) for pin, net in (('A', design_net), ('Y', output_net)))
     for name, (case_def, case_verilog) in cases.items():
         os.makedirs(os.path.join(out_dir, name), exist_ok=True)
         open(os.path.join(out_dir, name, 'final.def'), 'w').write(case_def)
         open(os.path.join(out_dir, name, 'final.v'), 'w').write(case_verilog)
+    open(os.path.join(out_dir, 'used_tied_input', 'used.tsv'), 'w').write(used_list)
+    if used_rows:
+        for name in cases:
+            if name != 'used_tied_input':
+                open(os.path.join(out_dir, name, 'used.tsv'), 'w').write('# spare\tcluster\tmaster\tpin\tnet\n' + used_rows)
     print('spare cases: %s written to %s (clusters %s and %s)' % (' '.join(cases), out_dir, full, channel))
 
 
