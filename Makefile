@@ -9,6 +9,9 @@ include checks/checks.mk
 include eco/eco.mk
 include g950/g950.mk
 include spare/spare.mk
+include metal/metal.mk
+include metal/masks.mk
+include metal/lock_events.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
@@ -77,13 +80,15 @@ signoff: final
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory g950-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # PATH CLASSES
 # The worst setup slack of each class of path (crossing, corrector, PLL, west
 # input, east output) from each level's sign-off run, for the run records.
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
-PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950
+PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950 \
+  build/signoff/metal_850 build/signoff/metal_950
 PATH_CLASS_BELOW ?= 124
 
 path-classes:
@@ -105,12 +110,15 @@ model-test:
 # views and the patched copies) are written first.
 CI_PREPARE := check-tools
 CI_GROUP_models := model-test bench
-CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place spare-850-placed
+CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place spare-850-placed \
+  metal-850-placed
 CI_GROUP_eco := eco-bench eco-early spare-850-early
 CI_GROUP_bench950 := g950-bench
 CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early g950-place \
-  spare-950-placed spare-950-early
-CI_GROUPS := models layout eco bench950 layout950
+  spare-950-placed spare-950-early metal-950-placed
+CI_GROUP_metal := metal-bench metal-lock-events metal-lock-events-case metal-equivalence-synth \
+  metal-events-equivalence-synth metal-850-early metal-950-early
+CI_GROUPS := models layout eco bench950 layout950 metal
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci
 
@@ -126,7 +134,7 @@ ci:
 	}; \
 	start=$$(date +%s); \
 	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
-	$(MAKE) --no-print-directory macros eco-src g950-src >> $(CI_LOG_DIR)/prepare.log 2>&1; \
+	$(MAKE) --no-print-directory macros eco-src g950-src metal-src metal-synth $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
 	cat $(CI_LOG_DIR)/prepare.log; \
 	pids=""; \
 	$(foreach group,$(CI_GROUPS),run_steps $(CI_GROUP_$(group)) > $(CI_LOG_DIR)/$(group).log 2>&1 & pids="$$pids $$!";) \
@@ -143,4 +151,5 @@ ci:
 
 clean:
 	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/g950 build/own_950 \
-  build/views_950 build/ci_summary.txt build/spare build/own_spare build/own_spare_950 build/ci
+  build/views_950 build/ci_summary.txt build/spare build/own_spare build/own_spare_950 build/ci build/m14 build/metal \
+  build/own_metal build/own_metal_950 build/views_1_2 build/views_1_3

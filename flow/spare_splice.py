@@ -1,21 +1,10 @@
 #!/usr/bin/env python3
-"""Splice the routed tie nets of the spare clusters into the patched DEF.
-
-Usage: spare_splice.py PATCHED_DEF ROUTED_DEF PATTERN OUT_DEF
-
-PATCHED_DEF is the DEF with the spares placed and their tie nets unrouted,
-ROUTED_DEF the scratch session's DEF in which only the tie nets were routed.
-Every net whose name matches PATTERN (a shell pattern) takes its entry from
-ROUTED_DEF; every other line of PATCHED_DEF is copied unchanged. It fails
-where a tie net is missing from either file or has no wiring.
-"""
 import fnmatch
 import re
 import sys
 
 
 def net_entries(lines):
-    """Entries of the NETS section: name -> (first line, last line) indices."""
     entries = {}
     start = None
     i = 0
@@ -41,23 +30,31 @@ def net_entries(lines):
 
 def main():
     if len(sys.argv) != 5:
-        sys.exit(__doc__)
+        sys.exit('usage: spare_splice.py PATCHED_DEF ROUTED_DEF PATTERN|@NAMES OUT_DEF')
     patched_path, routed_path, pattern, out_path = sys.argv[1:]
     patched = open(patched_path).read().split('\n')
     routed = open(routed_path).read().split('\n')
     patched_nets = net_entries(patched)
     routed_nets = net_entries(routed)
-    ties = sorted(n for n in patched_nets if fnmatch.fnmatchcase(n, pattern))
+    # A list of names in a file takes the place of the pattern.
+    if pattern.startswith('@'):
+        listed = [line.strip() for line in open(pattern[1:]) if line.strip()]
+        missing = [name for name in listed if name not in patched_nets]
+        if missing:
+            sys.exit('spare-splice: FAIL, %s not in %s' % (' '.join(missing), patched_path))
+        ties = sorted(listed)
+    else:
+        ties = sorted(n for n in patched_nets if fnmatch.fnmatchcase(n, pattern))
     if not ties:
         sys.exit('spare-splice: FAIL, no net matches %s' % pattern)
     replacement = {}
     for name in ties:
         if name not in routed_nets:
-            sys.exit('spare-splice: FAIL, tie net %s is not in %s' % (name, routed_path))
+            sys.exit('spare-splice: FAIL, net %s is not in %s' % (name, routed_path))
         first, last = routed_nets[name]
         entry = routed[first:last + 1]
         if not any('ROUTED' in line for line in entry):
-            sys.exit('spare-splice: FAIL, tie net %s has no wiring in %s' % (name, routed_path))
+            sys.exit('spare-splice: FAIL, net %s has no wiring in %s' % (name, routed_path))
         replacement[patched_nets[name][0]] = (patched_nets[name][1], entry)
     out = []
     i = 0
@@ -71,7 +68,7 @@ def main():
             i += 1
     with open(out_path, 'w') as handle:
         handle.write('\n'.join(out))
-    print('spare-splice: %d tie nets spliced into %s' % (len(ties), out_path))
+    print('spare-splice: %d nets spliced into %s' % (len(ties), out_path))
 
 
 if __name__ == '__main__':

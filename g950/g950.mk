@@ -112,16 +112,16 @@ g950-own-cases: $(G950_DESIGN)
 # HAND-OFF VIEWS
 # Every view of the 850 MHz block, written and checked again from the grade's
 # layout, sign-off run, constraints and own IR check, in a folder of its own.
-# Release 1.3 takes them from the grade's spare layout and its sign-off run.
-G950_VIEW_VARS = VIEW_SOURCE_DEF=build/spare/950/layout/final.def VIEW_SOURCE_GDS=build/spare/950/layout/final.gds \
-  VIEW_SOURCE_NETLIST=build/spare/950/layout/final.v VIEW_SOURCE_CHAINS=build/spare/950/layout/scan_chains.txt \
-  VIEW_SIGNOFF_DIR=build/signoff/spare_950 VIEW_SIGNOFF_CONFIG=signoff/ale_top_950_spare.toml VIEWS_DIR=build/views_950 \
+# Release 1.4 takes them from the grade's metal layout and its sign-off run.
+G950_VIEW_VARS = VIEW_SOURCE_DEF=build/metal/950/layout/final.def VIEW_SOURCE_GDS=build/metal/950/layout/final.gds \
+  VIEW_SOURCE_NETLIST=build/metal/950/layout/final.v VIEW_SOURCE_CHAINS=build/metal/950/layout/scan_chains.txt \
+  VIEW_SIGNOFF_DIR=build/signoff/metal_950 VIEW_SIGNOFF_CONFIG=signoff/ale_top_950_metal.toml VIEWS_DIR=build/views_950 \
   VIEW_MODE_SDC_func=$(G950_SDC) VIEW_MODE_SDC_shift=$(G950_SHIFT_SDC) \
-  IR_REPORT_OWN=build/own_spare_950/ir_peak/run.log IR_REPORT_PICTURE=runs/ir_report_950.png
+  IR_REPORT_OWN=build/own_metal_950/ir_peak/run.log IR_REPORT_PICTURE=runs/ir_report_950.png
 
 .PHONY: g950-views g950-layout-views g950-view-cases g950-ir-report-picture
 
-g950-views: spare-950-final
+g950-views: metal-950-final
 	@$(MAKE) --no-print-directory g950-layout-views
 
 g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
@@ -129,9 +129,10 @@ g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
 
 # SAME SLOT
 # The chip takes either grade in one slot, so both abstracts must be equal,
-# and equal to the abstract of the released 1.1 layout, which release 1.3
-# changes only by its spare cells.
-SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef build/views_1_2/ale_top.lef
+# and equal to the abstracts of the released 1.1 layout and of the 850 MHz 1.3
+# spare layout, which releases 1.3 and 1.4 change only inside the block.
+SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef build/views_1_2/ale_top.lef \
+  build/views_1_3/ale_top.lef
 
 .PHONY: same-slot same-slot-case released-abstract
 
@@ -144,11 +145,14 @@ same-slot:
 	if [ $$status -eq 0 ]; then echo "same-slot: PASS, the abstracts $(SAME_SLOT_LEFS) are identical"; fi; \
 	exit $$status
 
-# The abstract of the released 1.1 layout, written as the hand-off writes it.
-released-abstract: eco-final
-	@mkdir -p build/views_1_2/work
+# The abstracts of the released 1.1 and 1.3 layouts, written as the hand-off
+# writes them.
+released-abstract: eco-final spare-850-final
+	@mkdir -p build/views_1_2/work build/views_1_3/work
 	@$(MAKE) --no-print-directory build/views_1_2/ale_top.lef VIEWS_DIR=build/views_1_2 \
 	  VIEW_SOURCE_DEF=$(ECO_FINAL_DEF)
+	@$(MAKE) --no-print-directory build/views_1_3/ale_top.lef VIEWS_DIR=build/views_1_3 \
+	  VIEW_SOURCE_DEF=$(call spare_layout,850)/final.def
 
 # The same comparison with one pin of the grade's abstract moved by one
 # manufacturing grid step must fail.

@@ -1,15 +1,15 @@
 # SOURCE LAYOUT
-# Release 1.3, the 850 MHz product layout with spare cells (the 1.1 ECO layout
-# with the spare clusters), with that level's sign-off run. Another layout's
-# set (1.0 or 1.1) is written by make layout-views with its layout, chains,
-# sign-off run and configuration and its ir-peak log (IR_REPORT_OWN) on the
-# make line.
-VIEW_SOURCE_DEF := $(call spare_layout,850)/final.def
-VIEW_SOURCE_GDS := $(call spare_layout,850)/final.gds
-VIEW_SOURCE_NETLIST := $(call spare_layout,850)/final.v
-VIEW_SOURCE_CHAINS := $(call spare_layout,850)/scan_chains.txt
-VIEW_SIGNOFF_DIR := $(SPARE_SIGNOFF_DIR_850)
-VIEW_SIGNOFF_CONFIG := $(SPARE_SIGNOFF_CONFIG_850)
+# Release 1.4, the 850 MHz product layout changed in metal alone (the 1.3
+# spare layout with the lock-event and ID change), with that level's sign-off
+# run. Another layout's set (1.0 to 1.3) is written by make layout-views with
+# its layout, chains, sign-off run and configuration and its ir-peak log
+# (IR_REPORT_OWN) on the make line.
+VIEW_SOURCE_DEF := $(call metal_layout,850)/final.def
+VIEW_SOURCE_GDS := $(call metal_layout,850)/final.gds
+VIEW_SOURCE_NETLIST := $(call metal_layout,850)/final.v
+VIEW_SOURCE_CHAINS := $(call metal_layout,850)/scan_chains.txt
+VIEW_SIGNOFF_DIR := $(METAL_SIGNOFF_DIR_850)
+VIEW_SIGNOFF_CONFIG := $(METAL_SIGNOFF_CONFIG_850)
 
 VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
@@ -40,10 +40,10 @@ VIEW_MODE_SDC_shift := constraints/shift.sdc
 
 .PHONY: views layout-views view-cases
 
-# The whole hand-off rebuilds both spare layouts first, and then writes the
+# The whole hand-off rebuilds both metal layouts first, and then writes the
 # views of each grade, whose abstracts must be equal. layout-views takes the
 # layout as it stands.
-views: spare-final
+views: metal-final
 	@status=0; \
 	$(MAKE) --no-print-directory layout-views || status=1; \
 	$(MAKE) --no-print-directory g950-layout-views || status=1; \
