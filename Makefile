@@ -61,26 +61,50 @@ bench:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The whole sign-off rebuilds the routed layout first, then holds it to the
-# project's own checks with the parasitics and workload power of the run. The
-# 1.1 ECO is then applied to that layout and signed off the same way, the
-# 950 MHz grade is built in its own folder and signed off the same way, and
-# the spare cells of release 1.3 are added to the product layout of each grade
-# and both spare levels are signed off the same way.
+# The whole sign-off builds and signs off the levels of each grade in order,
+# both grades side by side. At 850 MHz: the 1.0 layout flow to GDS, the 1.1
+# ECO on that layout, the 1.3 spare cells on the ECO layout and the 1.4 change
+# in metal on the spare layout. At 950 MHz: the grade's layout, its spare cells
+# and its change in metal. Each level is held to the project's own checks with
+# the parasitics and workload power of its run. The sources that both grades
+# read are written first, so that the two chains never write the same file.
 SIGNOFF_DIR := build/signoff/full
+SIGNOFF_LOG_DIR := build/signoff/logs
+SIGNOFF_SOURCES := macros eco-src g950-src metal-src eco-synth g950-synth metal-synth
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-signoff: final
+.PHONY: signoff-850 signoff-950
+
+signoff:
+	@$(MAKE) --no-print-directory $(SIGNOFF_SOURCES)
+	@mkdir -p $(SIGNOFF_LOG_DIR); status=0; \
+	$(MAKE) --no-print-directory signoff-850 > $(SIGNOFF_LOG_DIR)/850.log 2>&1 & chain_850=$$!; \
+	$(MAKE) --no-print-directory signoff-950 G950_SIGNOFF_PINS= > $(SIGNOFF_LOG_DIR)/950.log 2>&1 & chain_950=$$!; \
+	wait $$chain_850 || status=1; \
+	wait $$chain_950 || status=1; \
+	cat $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log; \
+	$(MAKE) --no-print-directory g950-pins-check || status=1; \
+	echo "=== signoff: verdicts"; \
+	grep -h '^SIGNOFF \|^own-checks: ' $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log; \
+	exit $$status
+
+signoff-850: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	slow_spef=$$(ls $(SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-850-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-850-signoff || status=1; \
+	exit $$status
+
+signoff-950:
+	@status=0; \
 	$(MAKE) --no-print-directory g950-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-950-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-950-signoff || status=1; \
 	exit $$status
 
 # PATH CLASSES

@@ -92,7 +92,11 @@ g950-early: $(G950_DESIGN)
 # it with the patched RTL, the grade's chains, constraints and SRAM estimates,
 # and the parasitics and workload power of that run. Utilization is held to
 # the frozen die.
-g950-signoff: g950-final g950-pins-check $(G950_DESIGN)
+# The whole sign-off compares the pins after both grades are built, since the
+# 1.0 layout is built beside the grade there.
+G950_SIGNOFF_PINS ?= g950-pins-check
+
+g950-signoff: g950-final $(G950_SIGNOFF_PINS) $(G950_DESIGN)
 	@status=0; \
 	signoff run $(G950_SIGNOFF_CONFIG) --out $(G950_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory g950-own-checks || status=1; \
