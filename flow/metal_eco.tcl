@@ -300,7 +300,8 @@ close $report
 # LISTS OF THE CHANGE
 # The spares used with each connection, and every net that changed with its
 # sinks: start nets that keep a load are routed again, start nets left with
-# their driver alone keep no wiring, and the new nets are routed.
+# their driver alone keep no wiring, and the new nets are routed. Each cut pin
+# is listed with its start net and its new net.
 set out [open $::env(METAL_USED_OUT) w]
 puts $out "# spare\tcluster\tmaster\tpin\tnet"
 set tie_nets {}
@@ -356,6 +357,12 @@ foreach name $emptied {
 }
 foreach name [lsort -unique $new] {
   puts $out [join [list new $name [join [sinks [net_of $name]] " "]] \t]
+}
+foreach change $changes {
+  lassign $change target rewrite
+  lassign $rewrite name pin old_name
+  set iterm [[inst_of $name] findITerm $pin]
+  puts $out [join [list cut $name/$pin "$old_name -> [[$iterm getNet] getName]"] \t]
 }
 close $out
 set route [open $::env(METAL_ROUTE_LIST) w]

@@ -269,3 +269,49 @@ metal-850-placed metal-950-placed: metal-%-placed: $(METAL_PLACED_REFERENCE_850)
 	  SPARE_CHECK_NETLIST=build/metal/$*/placed/metal_edit.v SPARE_CHECK_PLACED=1 \
 	  SPARE_CHECK_USED=build/metal/$*/placed/metal_spares.tsv
 	@$(call equiv_netlist_run,build/metal/$*/placed/equivalence,$(abspath $(METAL_PLACED_REFERENCE_$*))) build/metal/$*/placed/metal_edit.v
+
+# PATHS OF THE CHANGE
+# The worst setup path at SS and the worst hold path at FF through every
+# changed net and cut pin, in both modes, on the spare layout before and the
+# metal layout after, each with the parasitics of its own sign-off run and one
+# corner a session. The table goes into the run record.
+METAL_MODE_SDC_850_func := $(SYNTH_SDC)
+METAL_MODE_SDC_850_shift := $(SHIFT_SDC)
+METAL_MODE_SDC_950_func := $(G950_SDC)
+METAL_MODE_SDC_950_shift := $(G950_SHIFT_SDC)
+METAL_BEFORE_850 := $(call spare_layout,850)/final.def $(SPARE_SIGNOFF_DIR_850)
+METAL_BEFORE_950 := $(call spare_layout,950)/final.def $(SPARE_SIGNOFF_DIR_950)
+METAL_AFTER_850 := $(call metal_layout,850)/final.def $(METAL_SIGNOFF_DIR_850)
+METAL_AFTER_950 := $(call metal_layout,950)/final.def $(METAL_SIGNOFF_DIR_950)
+
+.PHONY: metal-paths
+
+metal-paths:
+	@status=0; \
+	for grade in 850 950; do \
+	  mkdir -p build/metal/$$grade/paths; \
+	  for run in before after; do \
+	    case $$grade$$run in \
+	      850before) set -- $(METAL_BEFORE_850);; 850after) set -- $(METAL_AFTER_850);; \
+	      950before) set -- $(METAL_BEFORE_950);; 950after) set -- $(METAL_AFTER_950);; \
+	    esac; \
+	    def=$$1; dir=$$2; \
+	    for mode in func shift; do \
+	      case $$grade$$mode in \
+	        850func) sdc=$(METAL_MODE_SDC_850_func);; 850shift) sdc=$(METAL_MODE_SDC_850_shift);; \
+	        950func) sdc=$(METAL_MODE_SDC_950_func);; 950shift) sdc=$(METAL_MODE_SDC_950_shift);; \
+	      esac; \
+	      for corner in SS FF; do \
+	        if [ $$corner = SS ]; then delay=max; libs="$(call view_libs,SS)"; else delay=min; libs="$(call view_libs,FF)"; fi; \
+	        test -f $$dir/parasitics/$$corner.spef || { echo "metal-paths: FAIL, no $$dir/parasitics/$$corner.spef"; status=1; continue; }; \
+	        LEFS="$(VIEW_LEFS)" LIBS="$$libs" DEF=$$def SDC=$$sdc SPEF=$$dir/parasitics/$$corner.spef \
+	          NETS=$(call metal_layout,$$grade)/metal_nets.tsv DELAY=$$delay LABEL="$$run $$mode $$corner" \
+	          OUT=build/metal/$$grade/paths/$${run}_$${mode}_$$corner.tsv \
+	          $(PNR_RUN) flow/metal_paths.tcl > build/metal/$$grade/paths/$${run}_$${mode}_$$corner.log 2>&1 & \
+	      done; \
+	    done; \
+	  done; \
+	  wait; \
+	  python3 flow/metal_paths.py build/metal/$$grade/paths $$grade || status=1; \
+	done; \
+	exit $$status
