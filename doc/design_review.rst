@@ -236,3 +236,48 @@ The plan for the spare cells of both grades was read against the requirements, t
      - low
      - The physical design note says that the spare levels' early checks in CI read the synthesized netlists. CI also runs the spare script on the database that its own flow places for each grade, followed by the spare check.
      - CI steps ``spare-850-placed`` and ``spare-950-placed``: the spare script on the detailed-placement database of CI's own flow for each grade, then the spare check without the product layouts' cluster counts and without tie-net wiring. The early checks of the spare levels in CI (``spare-850-early``, ``spare-950-early``) read the synthesized netlists, which hold no spares.
+
+Release 1.4 review
+------------------
+
+The plan for the change in metal alone was read against the requirements, the released RTL, the power-grid script and the 1.3 sign-off figures before the change was made, with one reading on function, verification and mode changes and one on the metal-only layout, its frozen state and its budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 29
+     - The start holds no M1 routing, so M1 seemed safe to freeze. Every V1 via lands on M1, and taking a spare input off its tie net removes one while wiring it adds one, so a [frozen] table with M1 fails at both levels on the first net.
+     - high
+     - M1 is left out of the frozen layers and V7 is added beside M8, V8 and M9. The cells are held by placement and base_layers, and V1 pads stay inside the cell pins. The own mask check fails below M1 and lists M1 if a pad leaves its pin.
+     - The [frozen] tables of ``ale_top_metal`` and ``ale_top_950_metal`` in the release run. The own mask check on both metal layouts (12 layers V1 to M7 differ, M1 does not) and its bad inputs, a spare moved by one site and a grid strap removed (``mask-check-cases`` of both grades).
+   * - 30
+     - A patch that forces ``irq_status[1]`` low while ``pll_en`` is low loses a ``LOCK_LOST`` already set when the PLL is then disabled, and passes a bench whose disable starts from a clear status. Gating ``locked_seen`` for both events sets ``LOCK_ACQUIRED`` in W+1, hidden because the status still holds it from the first lock. Equivalence compares with the patched RTL, so a wrong patch passes every other check.
+     - medium
+     - The bench clears ``IRQ_STATUS`` and reads it as 0 after lock, then checks that a disable sets neither bit, and that after a loss while enabled and a disable ``LOCK_LOST`` stays set until its clear while ``LOCK_ACQUIRED`` stays clear, with ``apb_irq`` followed.
+     - The 1.4 bench on the RTL and, by sign-off's gatesim, on both netlists of each grade in the release run. The bench fails on both wrong patches and on the 1.3 RTL. Mutants and coverage of the 1.4 copy.
+   * - 31
+     - A window end at the edge that ends W sets ``locked``. In W+1 ``pll_locked`` is 1, ``locked_seen`` 0 and ``pll_en`` already 0, so an ungated event 4 sets ``LOCK_ACQUIRED`` for a lock that lasts one cycle after the driver's own disable.
+     - low
+     - Event 4 is gated by ``pll_en`` as well. The rule is that a lock change is recorded only if ``PLL_EN`` is set in the cycle after it.
+     - The block-level test of ``ale_apb_regs`` with the PLL's clear timing (``metal-lock-events``), with both same-edge cases. It fails on the 1.3 RTL and on both wrong patches (``metal-lock-events-case``). Both run in CI.
+   * - 32
+     - ``ctrl[0]`` is an x1 flop output that also feeds the PLL's clear and gate enable and, through the read multiplexer, the crossing into ``hs_rdata``. A 20 um branch and a pin add about 4 fF and 10 to 20 ps at SS to every path out of it, and nothing can be resized in metal.
+     - medium
+     - Taps and clusters are chosen by the slack of every path through the tapped, cut and new nets, estimated on the spare layout for each trial. The script lists each changed net's sinks.
+     - The run record "Metal-only change": the worst setup and hold path through each changed net and cut pin in both modes and grades, before and after, and every class of path, the port-register insertion and FF hold against 1.3.
+   * - 33
+     - The ``ID`` bit's old read term loses its only load. The router skips a one-pin net and the 1.3 splice only added wiring, so the old wire and via would stay on the multiplexer pin, now on the new net, and LVS would fail. A goal of exactly the script's count also fails if sign-off counts emptied or new nets differently.
+     - medium
+     - The script deletes the start wiring of every changed net before the layout is written, so an emptied net keeps no wiring, and it reports start nets rerouted, emptied and new apart. The goal is at most their sum.
+     - Sign-off's LVS and routing checks of both metal levels, and the nets_rerouted goal reconciled with the script's counts in the run record "Metal-only change".
+   * - 34
+     - The spare check confirms only that the spares are wired as the script's own list says, and CI's bench runs on the RTL. A query that cuts the wrong pin, or lands in the wrong event's cone in one grade, would first show in the release run's equivalence.
+     - medium
+     - CI proves the netlist that the change script writes on its own placed spare layouts equal to the reference, which CI also proves equal to its RTL.
+     - CI steps ``metal-850-placed`` and ``metal-950-placed``, each ending in the equivalence verdict of the changed netlist, and ``metal-equivalence-synth`` and ``metal-events-equivalence-synth`` for the references. At 850 MHz CI's placement holds the 1.0 function, so that proof covers the two event bits against the 1.0 RTL with the lock-event patch, and the ID bit's rewrite is proved only in the release run.

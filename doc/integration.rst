@@ -77,7 +77,7 @@ Some points are not obvious from the files:
 Spare cells of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.3 the views of both grades are written from the spare layouts, which are the routed product layouts with clusters of spare cells added on free sites for later fixes in metal (note "Physical design", section "Release 1.3, spare cells").
+In release 1.3 the views of both grades were written from the spare layouts, which are the routed product layouts with clusters of spare cells added on free sites for later fixes in metal (note "Physical design", section "Release 1.3, spare cells").
 The abstracts do not change, because the spares change no pin or blockage. ``make views`` holds the abstracts of the two grades to each other and to the abstract of the released 1.1 layout.
 
 The hand-off netlist of each grade carries the spares as unconnected cells, 632 at 850 MHz and 620 at 950 MHz:
@@ -87,6 +87,18 @@ The hand-off netlist of each grade carries the spares as unconnected cells, 632 
 * The spare flops are LVT ``SDFHx1`` with a tied clock. They are no clock sinks and sit in no scan chain, so the scan definition does not list them.
 
 A chip-level equivalence run must expect these cells. They drive nothing, so they are unobservable, and a checker that reports unmatched or unobservable instances will list them.
+
+The change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes both grades in metal alone, on the spare layouts (note "Physical design", section "Release 1.4, a change in metal alone"):
+
+* ``IRQ_STATUS.LOCK_LOST`` and ``LOCK_ACQUIRED`` record a lock change only if ``CTRL.PLL_EN`` is set in the cycle after it, so a driver that disables the PLL to program a new tone takes no interrupt for its own action. A ``LOCK_LOST`` set before the disable stays set until it is cleared. The cycles are given in the note "Interface", section "Lock events".
+* ``ID`` reads 0x414C4503. It read 0x414C4501 in release 1.0 and 0x414C4502 in releases 1.1 to 1.3, so software can tell the releases apart.
+
+The masks to remake are the twelve layers from V1 to M7 (V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7), the same list in both grades. The base layers, M1 and the layers from V7 up are unchanged, and so is the grid.
+The views of both grades are written from the metal layouts, and the abstracts are identical to those of releases 1.1 to 1.3, so the top needs no change.
+In the hand-off netlist of each grade the spares used by the change drive their new nets (two at 850 MHz and three at 950 MHz, listed in the note "Physical design"); every other spare is unconnected as in release 1.3.
 
 Outline, keep-outs and clearances
 ---------------------------------

@@ -601,3 +601,98 @@ A spare flop takes its clock from a leaf of its own clock and gating:
 Near the east or west edge the flop takes the free-clock leaf that the 1.1 ECO's source flop and trigger delay line use.
 After the change, insertion at the port registers (own port-clock check) and hold at FF in both modes are checked again, and the fix is signed off as a level of its own with a [frozen] table like those of the spare levels.
 If the flop joins a scan chain, the chain files and the scan-balance check must follow it.
+
+Release 1.4, a change in metal alone
+------------------------------------
+
+Release 1.4 makes one functional change in both product layouts with spare gates and signal wiring alone: lock events are recorded only while ``CTRL.PLL_EN`` is set, and ``ID`` reads 0x414C4503 (note "Interface", section "Lock events").
+The 1.3 spare layouts are the start. Cells, fill, taps and places stay exactly as they are, the grid is not touched, and only wiring and vias from V1 to M7 change.
+One set of scripts serves both grades (``flow/metal_eco.py``, ``flow/metal_eco.tcl``, ``flow/metal_route.tcl`` and the splice of release 1.3), with its rules in ``metal/metal.mk``.
+
+Finding the change
+~~~~~~~~~~~~~~~~~~
+
+The two grades' netlists were synthesized apart and differ, so no instance is named.
+For each changed register bit (``u_regs.irq_status[1]``, ``u_regs.irq_status[4]`` and ``u_apb.apb_prdata[0]``) the script takes the fan-in cone of its D pin in the grade's own netlist, back to registers and ports, and the cone of the same register in the grade's synthesis of the 1.4 RTL.
+Register names are kept by synthesis, so the two cones meet at the same inputs, 18 to 21 of them.
+Both cones are simulated over every combination of those inputs from the cells' Liberty functions.
+
+A pin may be cut where it is the register's D pin or an input of a cone cell that feeds this register alone.
+For each such pin the script finds where the register's next state depends on the pin's value, and lists every new driver that gives the 1.4 next state on all input combinations: an existing net (a wire), or one spare INV, NAND2 or NOR2 fed by two nets of the cone or by buffered and inverted copies of its inputs.
+At 850 MHz it lists 2, 14 and 478 rewrites for the three bits, at 950 MHz 1, 14 and 3 (run record "Metal-only change", run M-2).
+
+The 850 MHz ID bit differs because its netlist is the 1.0 netlist changed by the 1.1 ECO, which forced bit 0 low behind an AND gate (``eco1_id_bit_zero``). Taking that gate's second input from the APB reset restores the 1.0 term, which is the 1.4 value, with no spare.
+At 950 MHz the grade's own synthesis built bit 0 as ``NOR2(core_up, ~paddr[2])``, and a spare NAND2 of ``core_up`` and ``paddr[2]`` takes its place at the read multiplexer. The old term is then left with its driver alone.
+
+Choice by slack
+~~~~~~~~~~~~~~~
+
+Nothing can be resized in metal, and a tap adds a branch and a pin to its net (``ctrl[0]`` also feeds the PLL's clear and gate enable, and the read multiplexer into ``hs_rdata``).
+The script therefore tries each rewrite on the spare layout with the three nearest clusters that still hold the gate, estimates the wires from placement, and reads the worst setup and hold slack of every path through the tapped nets, the cut pin's net and the new net.
+The rewrite whose worst path keeps the most setup slack wins. Within 1 ps, the spread of the estimate, a rewrite without a spare wins, then the one whose changed nets have fewer sinks to route again, then the shorter wire.
+A rewrite may not take hold at the fast corner below zero. Where a wire alone serves, no spare gate is tried, so that the spares stay for later fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - 850 MHz
+     - 950 MHz
+   * - ``irq_status[1]``
+     - ``spare_f18_nand1`` of the PLL's ``locked`` (QN) and ``pll_en`` into the event gate's ``C1``
+     - ``spare_f14_nand1`` of the same two signals into the event gate's ``C1``
+   * - ``irq_status[4]``
+     - ``spare_f18_nor1`` of ``~pll_en`` and ``~locked`` into the event gate's ``A2``
+     - ``spare_f20_nor0`` of ``~locked`` and ``~pll_en`` into the event gate's ``A2``
+   * - ``apb_prdata[0]``
+     - wire: ``eco1_id_bit_zero/B`` from the APB reset
+     - ``spare_f14_nand0`` of ``core_up`` and ``paddr[2]`` into the read gate's ``A3``
+
+The script writes the rewrites found, every trial with its slacks, the spares used with each connection, and the changed nets with their sinks (``metal_rewrites.tsv``, ``metal_choice.tsv``, ``metal_spares.tsv`` and ``metal_nets.tsv`` in each metal layout's folder).
+It counts three kinds of changed net apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - 850 MHz
+     - 950 MHz
+   * - start nets routed again (a pin lost or gained, tie nets of the clusters drawn on included)
+     - 8
+     - 8
+   * - start nets emptied (driver alone, no wiring kept)
+     - 0
+     - 1
+   * - new nets
+     - 2
+     - 3
+   * - spares used, clusters drawn on
+     - 2, 1 (f18)
+     - 3, 2 (f14, f20)
+
+No spare flop is needed, so the spare-flop clock procedure of section "Release 1.3, spare cells" is still not exercised.
+The spares left in each cluster drawn on are listed by the spare check: f18 keeps 10 of its 12 cells at 850 MHz, and at 950 MHz f14 keeps 10 and f20 keeps 11.
+
+Routing of the change
+~~~~~~~~~~~~~~~~~~~~~
+
+A net that loses a pin keeps no start wire, because a wire left on that pin would short it to the pin's new net. The script therefore deletes the start wiring of every changed net before the layout is written, and a net left with its driver alone stays unwired.
+A net that only gains a pin is also routed again whole: in the scratch session the router routes only nets without wiring and holds every other net as fixed metal, so it cannot add a branch to kept wiring.
+As in release 1.3, a scratch session read from the edited DEF makes every other net, clock nets included, special wiring with its shapes as they are (33,659 nets at 850 MHz and 34,592 at 950 MHz), routes the changed and new nets globally and in detail, and checks wiring and antennas. Their NETS entries are then spliced into the edited DEF.
+Both grades routed with 0 violations, 0 wiring faults and 0 antenna faults, so no antenna diode was needed.
+No cell was added, removed or moved, and the router kept every V1 pad inside its cell pin, so M1 is unchanged (section "Masks" below).
+
+Each metal layout is signed off as a level of its own with the locked limits of its grade. The [frozen] table keeps the ports, pins, pin order, outline, placement, base layers and clock tree of the spare layout, and its V7, M8, V8 and M9 shapes. M1 is left out, because every V1 via that the change adds or removes lands on it; the cells that own M1 are held by placement and base_layers.
+The goals ask for 0 cells added, removed, moved or resized, and for at most the script's total of changed and new nets to be rerouted: 10 at 850 MHz and 12 at 950 MHz.
+
+Masks
+~~~~~
+
+The own mask check (``checks/masks.py``) XORs each metal layout's GDS with its spare layout's, layer by layer on merged shapes, and compares the special nets of both DEFs.
+It fails where a layer below M1 or above M7 differs or where the special nets differ, and it lists M1 where a V1 pad left its pin.
+In both grades exactly the twelve layers from V1 to M7 differ, and the special nets are identical, so the masks to remake are V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7.
+The check fails on a spare moved by one site and on a grid strap removed.
+
+CI cannot build the routed spare layouts. It runs the same scripts on the spare layout that it places itself for each grade, then the spare check with the list of used spares and an equivalence proof of the netlist that the change writes (``metal-850-placed`` and ``metal-950-placed``).
+CI's 850 MHz placement holds the 1.0 function, because the 1.1 change exists only as an ECO on the routed 1.0 layout. There the reference is the 1.0 RTL with the lock-event part of the 1.4 patch, and the ID bit, which 1.0 already reads as 1.4 does, is left as it is. The 850 MHz ID rewrite is therefore made only by the release run.
+Routing, the mask check, the frozen comparison and sign-off of the metal levels run only in the release run.
