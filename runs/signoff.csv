@@ -33,6 +33,23 @@ ale_top_950,setup_slack_ns,0.100513
 ale_top_950,synth_cells,27341
 ale_top_950,timed_endpoints,16586
 ale_top_950,wire_length_um,265769
+ale_top_950_metal,bench_latency_cycles,12
+ale_top_950_metal,bench_peak_end_ns,10032.1
+ale_top_950_metal,bench_peak_start_ns,7884.73
+ale_top_950_metal,bench_samples_per_cycle,4
+ale_top_950_metal,cell_area_um2,4376.93
+ale_top_950_metal,core_area_um2,23561.7
+ale_top_950_metal,die_area_um2,23914.8
+ale_top_950_metal,excepted_endpoints,666
+ale_top_950_metal,exceptions,10
+ale_top_950_metal,hold_slack_ns,0.004551
+ale_top_950_metal,max_delays_ns,1.05263
+ale_top_950_metal,period_ns,1.05263
+ale_top_950_metal,power_mw,32.5477
+ale_top_950_metal,setup_slack_ns,0.100513
+ale_top_950_metal,synth_cells,27327
+ale_top_950_metal,timed_endpoints,16586
+ale_top_950_metal,wire_length_um,266209
 ale_top_950_spare,bench_latency_cycles,12
 ale_top_950_spare,bench_peak_end_ns,10032.1
 ale_top_950_spare,bench_peak_start_ns,7884.73
@@ -67,6 +84,23 @@ ale_top_eco1,setup_slack_ns,0.023513
 ale_top_eco1,synth_cells,26671
 ale_top_eco1,timed_endpoints,16586
 ale_top_eco1,wire_length_um,258977
+ale_top_metal,bench_latency_cycles,12
+ale_top_metal,bench_peak_end_ns,8582.94
+ale_top_metal,bench_peak_start_ns,6182.94
+ale_top_metal,bench_samples_per_cycle,4
+ale_top_metal,cell_area_um2,4275.92
+ale_top_metal,core_area_um2,23561.7
+ale_top_metal,die_area_um2,23914.8
+ale_top_metal,excepted_endpoints,666
+ale_top_metal,exceptions,10
+ale_top_metal,hold_slack_ns,0.003317
+ale_top_metal,max_delays_ns,1.17647
+ale_top_metal,period_ns,1.17647
+ale_top_metal,power_mw,28.5109
+ale_top_metal,setup_slack_ns,0.023073
+ale_top_metal,synth_cells,26754
+ale_top_metal,timed_endpoints,16586
+ale_top_metal,wire_length_um,259410
 ale_top_spare,bench_latency_cycles,12
 ale_top_spare,bench_peak_end_ns,8582.94
 ale_top_spare,bench_peak_start_ns,6182.94
