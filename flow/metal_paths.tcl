@@ -46,16 +46,36 @@ proc pin_name {pin} {
   return [get_full_name $pin]
 }
 
-set out [open $::env(OUT) w]
-foreach point $points {
-  lassign $point name pin
-  set path [find_timing_paths -through $pin -path_delay $::env(DELAY) -group_path_count 1]
+# The other sinks of the tapped nets that the change must not spoil: the
+# PLL's clock-gate enable, its registers (cleared while PLL_EN is low) and the
+# crossing into hs_rdata.
+set groups [list \
+  "PLL gate enable" [get_pins -quiet {u_npll.u_gate.u_icg/ENA}] \
+  "PLL registers" [get_pins -quiet -hierarchical {u_npll.*/D}] \
+  "crossing into hs_rdata" [get_pins -quiet -hierarchical {u_regs.hs_rdata*/D}]]
+
+proc write_path {out name path} {
   if {$path eq "" || [$path is_unconstrained]} {
     puts $out [join [list $::env(LABEL) $name $::env(DELAY) - - -] \t]
-    continue
+    return
   }
   puts $out [join [list $::env(LABEL) $name $::env(DELAY) [format %.1f [expr {[$path slack] * 1e12}]] \
     [pin_name [$path startpoint]] [pin_name [$path pin]]] \t]
+}
+
+set out [open $::env(OUT) w]
+foreach point $points {
+  lassign $point name pin
+  write_path $out $name [find_timing_paths -through $pin -path_delay $::env(DELAY) -group_path_count 1]
+  foreach {group ends} $groups {
+    if {[llength $ends] == 0} {
+      error "metal-paths: no pins for $group"
+    }
+    set path [find_timing_paths -through $pin -to $ends -path_delay $::env(DELAY) -group_path_count 1]
+    if {$path ne "" && ![$path is_unconstrained]} {
+      write_path $out "$name to $group" $path
+    }
+  }
 }
 close $out
 puts "metal-paths: [llength $points] points of the change written to $::env(OUT)"
