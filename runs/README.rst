@@ -340,3 +340,21 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9 and 4,376.9 (spare layouts)
      - release_1_3.rst (released layouts bit for bit; CI alone 12 min 21 s)
+   * - M-4: both metal levels, first sign-off
+     - sign-off
+     - +23.1 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.3 and +4.6 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9 and 4,376.9
+     - metal_change.rst (no record rows yet; 950 MHz equiv undecided against the 850 MHz synthesis)
+   * - M-6: both metal levels (SIGNOFF PASS, recorded)
+     - sign-off, own scripts, own cases, mask check, equivalence, paths of the change
+     - +23.1 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.3 and +4.6 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9 and 4,376.9
+     - metal_change.rst
