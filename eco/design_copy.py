@@ -1,4 +1,3 @@
-"""Write the design description of the patched copy, with its sources under the copy's folder."""
 import json
 import sys
 

@@ -1,9 +1,3 @@
-"""Write the design description of the 950 MHz grade from that of the patched copy.
-
-The grade is the release 1.1 function, so its sources and bench are those of
-the patched copy. Only the core clock differs: its period, the bench's period
-argument on every run, and the grade's flow configuration and constraints.
-"""
 import json
 import sys
 

@@ -1,10 +1,3 @@
-"""Step model of the LMS adaptation and of the whole loop at the decimated rate.
-
-The window arithmetic and the coefficient update are bit-exact. The gap between two windows
-(write-back, conversion, swap and settling) depends on handshakes and is modelled as a fixed
-number of skipped steps.
-"""
-
 import numpy as np
 
 from model import corrector

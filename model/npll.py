@@ -1,9 +1,3 @@
-"""Bit-exact step model of the numerical PLL at the decimated rate (one step every two core cycles).
-
-Every quantity is an integer. A model instance runs one case when built from Python ints, or
-many cases side by side when built from numpy arrays of equal length.
-"""
-
 import numpy as np
 
 # SIZES AND SCALES

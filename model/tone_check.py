@@ -1,11 +1,3 @@
-"""Fold check of the tone rule: which tone bins give the square-wave replicas cross terms.
-
-For a tone on bin B of the 425 MS/s stream the phase advances by 2 pi B / 1536 a sample. Over
-the full period of 1536 samples the mixer for harmonic h correlates the corrected signal with
-sign(cos(h theta)). The check computes, for every bin, the correlation of each replica with
-cos(g theta) for g = 0 to 4 and a few start phases, relative to the replica's own term (g = h).
-"""
-
 import numpy as np
 
 from model.npll import BINS, replica_signs, tone_allowed

@@ -1,10 +1,3 @@
-"""Hold the routed layout's shapes to their clearance from the die edge.
-
-Every shape must stand half the widest spacing of its layer off each edge, so
-that a neighbour that does the same can abut. A signal wire may come closer only
-where its net has a pin on that edge.
-"""
-
 import argparse
 import glob
 import os
