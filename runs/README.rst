@@ -358,3 +358,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9 and 4,376.9
      - metal_change.rst
+   * - Release 1.4, clean clone of 2b4b122 (SIGNOFF PASS with --release at all seven levels)
+     - sign-off, own scripts and cases, equivalence, views, paths of the change, CI
+     - +23.1 (850 MHz), +100.5 (950 MHz)
+     - 0
+     - +3.3 and +4.6 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9 and 4,376.9 (metal layouts)
+     - release_1_4.rst (released layouts bit for bit; metal layouts equal to M-6)

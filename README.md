@@ -50,7 +50,7 @@ What the figures rest on, and what stays open:
 - Hold at FF in shift mode is the tightest hold figure: +3.3 ps at 850 MHz and +4.6 ps at 950 MHz, after the 8 ps uncertainty.
 - The metal change picks its rewrites by slack with wires estimated from placement. Routed, the taps cost up to 110 ps more than estimated on the paths from the PLL's `locked` flop at 850 MHz; every path through a changed net still keeps at least 219.7 ps (run record "Metal-only change").
 - No spare flop was needed, so the spare-flop clock procedure of the note "Physical design" is still not exercised.
-- CI builds no routed layout. It runs the change on its own placed spare layouts with the spare check and an equivalence proof, but its 850 MHz placement holds the 1.0 function, so there the proof covers the two lock-event bits against the 1.0 RTL with the lock-event patch, and the 850 MHz ID rewrite is proved only by the release run. Routing, masks and sign-off of the metal levels run only in the release run.
+- CI builds no routed layout. It runs the change on its own placed spare layouts with the spare check and an equivalence proof, but its 850 MHz placement holds the 1.0 function, so there the proof covers the two lock-event bits against the 1.0 RTL with the lock-event patch, and the 850 MHz ID rewrite is proved only by the release run. Routing, masks and sign-off of the metal levels run only in the release run. CI covers the 1.4 bench (lock, design and bench checks), the block-level lock-event test and its bad inputs, both 1.4 syntheses and their equivalence with the RTL, the metal levels' early checks on the synthesized netlists, and the change on its placed layouts.
 - The design is 26,754 cells (850 MHz) and 27,327 (950 MHz) after synthesis of the 1.4 RTL against the specification's estimate of about 48,000; nothing was added to reach it.
 - Each capture channel holds four spare sites, not the plan's three; a full cluster is the plan's list of twelve cells (section "Release 1.3, spare cells" of the note "Physical design"). Most design flops are RVT; the spare flops are LVT.
 - The top bench cannot place a write in a chosen core cycle. The two same-edge lock cases are covered by the block-level test of the register file, and the 10-group offset checks of soft triggers and aborts rely on commands started at the same `pclk` phase acting alike.
@@ -99,7 +99,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, in six groups side by side, the model tests and the sign-off command's bench checks of each level (850 MHz, the patched 1.1 copy, 950 MHz at 1052.63 ps, and the lock, design and bench checks of the 1.4 copy), the block-level lock-event test with its bad inputs, synthesis and placement of both grades with the flow's own failure checks, the equivalence checks of the 850 MHz placed netlist and of the 1.4 syntheses against their RTL, the early checks on the placed DEFs and on the synthesized netlists of the ECO, spare and metal levels, the floorplan checks once on each placed design and once on a bad one that they must fail, and the spare script, the spare check, the metal change and its equivalence proof on each grade's own placed database. It prints the time of each step and ends with `ci: N passed, N failed`. Alone on the build machine in a fresh clone its 31 steps took the time given in the run record "Release 1.4".
+It runs, in six groups side by side, the model tests and the sign-off command's bench checks of each level (850 MHz, the patched 1.1 copy, 950 MHz at 1052.63 ps, and the lock, design and bench checks of the 1.4 copy), the block-level lock-event test with its bad inputs, synthesis and placement of both grades with the flow's own failure checks, the equivalence checks of the 850 MHz placed netlist and of the 1.4 syntheses against their RTL, the early checks on the placed DEFs and on the synthesized netlists of the ECO, spare and metal levels, the floorplan checks once on each placed design and once on a bad one that they must fail, and the spare script, the spare check, the metal change and its equivalence proof on each grade's own placed database. It prints the time of each step and ends with `ci: N passed, N failed`. Alone on the build machine in a fresh clone its 31 steps took 11 minutes 10 seconds (run record "Release 1.4").
 `make final` builds the 1.0 GDS, `make eco-final` the 1.1 GDS, `make g950-final` the 950 MHz grade's GDS, `make spare-final` both spare layouts from those, and `make metal-final` both metal layouts from the spare layouts. `make signoff` rebuilds everything and signs off all seven levels, the two grades side by side, each with the project's own scripts (the spare levels with the spare check, the metal levels with the spare check on the used spares and the mask check as well). `make eco-equivalence`, `make g950-equivalence`, `make spare-equivalence` and `make metal-equivalence` prove the ECO, grade, spare and metal netlists, and `make own-cases`, `make eco-own-cases`, `make g950-own-cases`, `make spare-850-own-cases`, `make spare-950-own-cases`, `make metal-850-own-cases` and `make metal-950-own-cases` show each own script failing on a bad input, each case in a folder of its own. `make path-classes` prints the worst setup path of each class from each level's sign-off run, and `make metal-paths` the paths through the changed nets before and after.
 After it, `make views` writes the hand-off views of both grades from their metal layouts (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and the IR report) into build/views/ and build/views_950/, checks them, and compares the two abstracts with each other and with those of the released 1.1 and 1.3 layouts. `make view-cases`, `make g950-view-cases` and `make same-slot-case` show each view check failing on a bad input.
 
