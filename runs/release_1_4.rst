@@ -52,4 +52,5 @@ CI
 
   ci: all groups done in 662 s
   ci: 31 passed, 0 failed
+
 Beside two metal-level sign-offs, a fresh clone of e8e9978 had passed 31 of 31 in 18 minutes 32 seconds.
