@@ -27,8 +27,8 @@ The lines below are kept in full in excerpts/release_1_3.txt.
    spare-check: PASS, 55 clusters (45 full, 10 channel), 620 spare cells, 30537 logic cells; farthest open logic cell 17.96 um ...
    own-cases: 8 of 8 cases failed on their bad input          (both spare layouts)
    spare-check-cases: 5 of 5 cases failed on their bad input  (both spare layouts)
-   eqcheck: PASS, build/spare/850/layout/final.v equals .../build/eco1/synth/ale_top.v
-   eqcheck: PASS, build/spare/950/layout/final.v equals .../build/g950/synth/ale_top.v
+   equivalence: PASS, build/spare/850/layout/final.v equals .../build/eco1/synth/ale_top.v
+   equivalence: PASS, build/spare/950/layout/final.v equals .../build/g950/synth/ale_top.v
    views: model PASS, worst differences SS ... clock-to-output max 0.58 ...; TT ... 0.37 ...; FF ... 0.32 ... (850 MHz)
    views: model PASS, worst differences SS ... clock-to-output max 0.55 ...; TT ... 0.33 ...; FF ... 0.29 ... (950 MHz)
    same-slot: PASS, the abstracts build/views/ale_top.lef build/views_950/ale_top.lef build/views_1_2/ale_top.lef are identical

@@ -12,7 +12,7 @@ Commit 2b4b122 was cloned afresh beside the locked limits, with build/ an empty 
 Sign-off passed at every level with nothing open, and signoff/pending and tb/pending are empty.
 The released layouts came out bit for bit: 1.0 (DEF sha256 68482a1c), the 1.1 ECO (9e97b02c), the 950 MHz grade (5cde75e2) and the spare layouts (ef51d0ed at 850 MHz, cdc0b26d at 950 MHz).
 The metal layouts came out bit for bit those of run M-6 in "Metal-only change" (DEF 1705b283 at 850 MHz and ad276387 at 950 MHz, and the same netlists), and the record check found every figure of the seven levels within its bars.
-The lines below are kept in full in excerpts/release_1_4.txt.
+The lines below are kept in full in excerpts/release_1_4.txt, and the equivalence verdicts as the checker printed them under tools/logs/
 
 .. code-block:: text
 
@@ -31,10 +31,10 @@ The lines below are kept in full in excerpts/release_1_4.txt.
    own-cases: 8 of 8 cases failed on their bad input          (every layout)
    spare-check-cases: 6 of 6 cases failed on their bad input  (both spare and both metal layouts)
    mask-check-cases: 2 of 2 cases failed on their bad input   (both grades)
-   eqcheck: PASS, build/m14/synth/ale_top.v equals the RTL of ale_top
-   eqcheck: PASS, build/m14/synth_950/ale_top.v equals the RTL of ale_top
-   eqcheck: PASS, build/metal/850/layout/final.v equals .../build/m14/synth/ale_top.v
-   eqcheck: PASS, build/metal/950/layout/final.v equals .../build/m14/synth_950/ale_top.v
+   equivalence: PASS, build/m14/synth/ale_top.v equals the RTL of ale_top
+   equivalence: PASS, build/m14/synth_950/ale_top.v equals the RTL of ale_top
+   equivalence: PASS, build/metal/850/layout/final.v equals .../build/m14/synth/ale_top.v
+   equivalence: PASS, build/metal/950/layout/final.v equals .../build/m14/synth_950/ale_top.v
    ir-report: PASS, worst 0.47% (VDD) at 1.25 times 28.51 mW by the own ir-peak check, margin 2.53 points against 3%; sign-off 0.33% (VDD) at 1x
    ir-report: PASS, worst 0.53% (VSS) at 1.25 times 32.55 mW by the own ir-peak check, margin 2.47 points against 3%; sign-off 0.38% (VDD) at 1x
    views: model PASS, worst differences SS ... clock-to-output max 0.57 ...; TT ... 0.36 ... (850 MHz)

@@ -15,7 +15,7 @@ The spare clusters of the 950 MHz layout over its SRAMs (grey) and logic density
 ## Status
 
 Release 1.4 is the current release: lock events are recorded only while `CTRL.PLL_EN` is set, and `ID` reads 0x414C4503, made in metal alone on the spare layouts of both grades, as the levels `ale_top_metal` (850 MHz) and `ale_top_950_metal` (950 MHz). These are the product of each grade.
-Both are **signed off**, with the five released levels, in the release run of commit 2b4b122 from a fresh clone (run record "Release 1.4"). The figures below come from that run and the project's own scripts on its layouts; they equal those of run M-6 in the run record "Metal-only change". Later commits change documents, run records, tools/ notes and the report of the paths through the changed nets only.
+Both are **signed off**, with the five released levels, in the release run of commit 2b4b122 from a fresh clone (run record "Release 1.4"). The figures below come from that run and the project's own scripts on its layouts; they equal those of run M-6 in the run record "Metal-only change". Later commits change documents, run records, tools/ notes, the report of the paths through the changed nets and the Python files' headers only.
 signoff/pending and tb/pending are empty. RTL freeze is declared at commit b1feec9 (COEF_W = 20); the released function is the 1.0 RTL with eco/rtl.patch and eco/rtl_1_4.patch. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) for both grades.
 
 | target (specification) | 850 MHz (`ale_top_metal`) | 950 MHz (`ale_top_950_metal`) | status |
