@@ -26,7 +26,7 @@ fi
 # folder, so it runs in the resolved folder with its inputs one level below.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/in"
+rm -rf "$work/in" "$work/verdict"
 mkdir -p "$work/in"
 
 # REFERENCE
@@ -51,7 +51,14 @@ if [ -z "$golden_netlist" ]; then
 fi
 
 # JOB
+# GATES_AS_ENABLES=1 lets a library clock gate of the netlist stand for an
+# enable of the reference, for RTL that gates registers that the reference's
+# RTL writes with an enable alone. The pass line then names the key.
 liberty=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
+gates=""
+if [ "${GATES_AS_ENABLES:-0}" = 1 ]; then
+  gates="clock_gates: as_enables"
+fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - $golden
@@ -66,6 +73,7 @@ clock: ['clk', 'pclk']
 control_rule: off
 constants: {scan_en: 0}
 $hints
+$gates
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: $threads
@@ -73,10 +81,17 @@ budget_wall_s: 1800
 EOF
 
 # PROOF
-# Only exit 0 is a proof. A run that gives no answer (2) fails as well.
+# Only exit 0 is a proof. A run that gives no answer (2) fails as well. The
+# verdict file tells a proved difference from every other failure.
 cd "$work"
 status=0
 eqcheck --config job.yaml || status=$?
+case $status in
+  0) echo equivalent > verdict ;;
+  1) echo different > verdict ;;
+  2) echo undecided > verdict ;;
+  *) echo "not run (exit $status)" > verdict ;;
+esac
 if [ "$status" -ne 0 ]; then
   echo "eqcheck: FAIL (exit $status), see $work/eqcheck.log" >&2
   exit 1

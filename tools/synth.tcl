@@ -39,12 +39,25 @@ if {[info exists option(hierarchy)] && $option(hierarchy) eq "keep"} {
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $option(sdc)
 
+# ACTIVITY
+# A weight on power prices switching by a run of the ports, from the reset on.
+# It would also turn enables into clock gates of its own, without the test
+# enable that scan needs, so gating stays with the RTL's gates.
+set build_options {}
+if {[info exists option(power)]} {
+  set_clock_gating -off
+  if {[info exists option(activity)]} {
+    read_activity -scope $option(activity_scope) $option(activity)
+  }
+  lappend build_options -power $option(power)
+}
+
 # BUILD
 if {[info exists option(stages)]} {
   file mkdir $option(stages)
-  synthesize -stages $option(stages)
+  synthesize -stages $option(stages) {*}$build_options
 } else {
-  synthesize
+  synthesize {*}$build_options
 }
 
 # REPORTS

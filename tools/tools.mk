@@ -31,9 +31,14 @@ SYNTH_STAGES := $(SYNTH_DIR)/stages
 SYNTH_SCRIPT := tools/synth.tcl
 
 # $(call synth_run,FOLDER,RTL FILES) writes FOLDER/ale_top.v with its stages.
+# SYNTH_POWER_ACTIVITY names a dump of the ports from the reset on, and a
+# weight on power is then set beside area and speed.
+SYNTH_POWER_ACTIVITY ?=
+SYNTH_POWER_WEIGHT ?= 1
 synth_run = gatesyn --run-record $(1)/run.json $(SYNTH_SCRIPT) \
   top=$(TOP) out=$(1)/ale_top.v stages=$(1)/stages sdc=$(SYNTH_SDC) threads=$(THREADS) \
-  libs="$(SLOW_LIBS)" rtl="$(2)"
+  libs="$(SLOW_LIBS)" rtl="$(2)" \
+  $(if $(SYNTH_POWER_ACTIVITY),power=$(SYNTH_POWER_WEIGHT) activity=$(abspath $(SYNTH_POWER_ACTIVITY)) activity_scope=ale_tb/dut)
 SYNTH_RUN = $(call synth_run,$(SYNTH_DIR),$(RTL_FILES))
 
 SYNTH_COUNT_DIR := $(SYNTH_DIR)/count
@@ -66,6 +71,10 @@ EQUIV_DIR := build/equivalence
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),SS)) $(abspath $(MACRO_LIBS))
 equiv_run = RTL_FILES="$(2)" LIBS="$(EQUIV_LIBS)" STAGES=$(3) tools/eqcheck.sh $(TOP) $(1) $(THREADS)
 EQUIV_RUN = $(call equiv_run,$(EQUIV_DIR),$(RTL_FILES),$(SYNTH_STAGES))
+# $(call equiv_gated_run,FOLDER,RTL FILES,SYNTHESIS STAGES) is equiv_run for
+# RTL without some of the netlist's clock gates: each such gate stands for the
+# enable that the RTL writes its registers with.
+equiv_gated_run = GATES_AS_ENABLES=1 $(call equiv_run,$(1),$(2),$(3))
 # $(call equiv_netlist_run,FOLDER,REFERENCE NETLIST) proves the netlist given
 # after it against a reference netlist.
 equiv_netlist_run = GOLDEN_NETLIST=$(2) LIBS="$(EQUIV_LIBS)" tools/eqcheck.sh $(TOP) $(1) $(THREADS)
