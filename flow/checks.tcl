@@ -20,12 +20,23 @@ foreach line [split $sdc_log \n] {
 # from their asynchronous ports alone, so they are the only endpoints that may
 # stay without a check.
 tee -quiet -variable setup_log "check_setup -verbose -unconstrained_endpoints -no_clock"
+# Spare flops have their clock pin tied, so they are the only registers that
+# may stay unclocked.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    incr spare_flops
+  }
+}
 set listing 0
 set unconstrained {}
 foreach line [split $setup_log \n] {
   if {[regexp {unconstrained endpoint} $line]} {
     set listing 1
-  } elseif {[regexp {unclocked register|no clock} $line] && [regexp {([0-9]+)} $line -> count] && $count > 0} {
+  } elseif {[regexp {unclocked register} $line] && [regexp {([0-9]+)} $line -> count] && $count > $spare_flops} {
+    lappend faults "[string trim $line] ($spare_flops spare flops)"
+    set listing 0
+  } elseif {[regexp {no clock} $line] && [regexp {([0-9]+)} $line -> count] && $count > 0} {
     lappend faults [string trim $line]
     set listing 0
   } elseif {$listing && [string match "  *" $line]} {

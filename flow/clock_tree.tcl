@@ -41,7 +41,8 @@ set stops [list [expr {$bank_west / 2.0}] [expr {($bank_east + $pair_west) / 2.0
 # one drives the tap net, from which the tree is built.
 # The buffer beside the port drives the whole 117 um trunk, and with a BUFx12
 # its slew gave the buffer at the tap 51 ps. It is twice as strong.
-set trunk_masters [list [$db findMaster BUFx24_ASAP7_75t_L] [$db findMaster BUFx12_ASAP7_75t_L]]
+set trunk_cells [expr {[info exists ::env(CLOCK_TRUNK_CELLS)] ? $::env(CLOCK_TRUNK_CELLS) : "BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L"}]
+set trunk_masters [lmap cell $trunk_cells {$db findMaster $cell}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_w [micron [$site getWidth]]
 set row_h [micron [$site getHeight]]
@@ -135,5 +136,6 @@ clock_tree_synthesis -clk_nets $gated {*}$tree_options
 # it, the coefficient SRAMs landed on leaves 47 to 62 um away and were clocked
 # 170 ps after their registers, which took 2,279 hold buffers.
 set roots [list [$tap_net getName] [[[$block findBTerm pclk] getNet] getName]]
-set ::env(CTS_ARGS) [list -clk_nets $roots -root_buf BUFx12_ASAP7_75t_L {*}$tree_options]
+set root_cell [expr {[info exists ::env(CLOCK_ROOT_CELL)] ? $::env(CLOCK_ROOT_CELL) : "BUFx12_ASAP7_75t_L"}]
+set ::env(CTS_ARGS) [list -clk_nets $roots -root_buf $root_cell {*}$tree_options]
 puts "clock: gated trees on $gated, free trees on $roots"

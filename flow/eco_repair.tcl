@@ -87,11 +87,12 @@ if {$released} {
 
 # REPAIR
 # Only what misses is repaired. Hold keeps ECO_HOLD_MARGIN in hand for the
-# difference between this extraction and sign-off's. Cells are not moved, so
+# difference between this extraction and sign-off's, and setup ECO_SETUP_MARGIN
+# (none unless set). Cells are not moved, so
 # the clock tree and the routed neighbours stay as they are.
 remove_fillers
 repair_design
-repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing -setup -setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}] -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves {*}$::env(HOLD_REPAIR_OPTIONS)
 
 # PLACEMENT OF NEW AND RESIZED CELLS

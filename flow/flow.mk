@@ -106,14 +106,44 @@ $(ECO_ODB): $(PNR_RESULTS)/5_3_fillcell.odb flow/eco_repair.tcl flow/eco_route.t
 	if grep -qx "no change" $(PNR_RESULTS)/5_4_eco_status.txt; then cp $(PNR_RESULTS)/5_3_fillcell.odb $@; fi
 	@echo "eco: $$(cat $(PNR_RESULTS)/5_4_eco_status.txt)"
 
+# With POWER_RECOVERY=1 cells on paths with slack are downsized after global
+# routing, in a session of its own, from the database that the global-route
+# stage saved before it wrote its own, and the result takes that stage's place.
+POWER_RECOVERY ?=
+RECOVERY_ODB := $(PNR_RESULTS)/5_1_recovery.odb
+
+$(RECOVERY_ODB): $(PNR_RESULTS)/5_1_grt_repaired.odb flow/power_recovery.tcl
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/power_recovery.tcl) RUN_LOG_NAME_STEM=5_1_recovery \
+	  RECOVERY_IN=5_1_grt_repaired.odb RECOVERY_OUT=5_1_recovery.odb
+
 route: cts
+	$(if $(POWER_RECOVERY),$(ORFS_CLOSING) $(PNR_RESULTS)/5_1_grt.odb)
+	$(if $(POWER_RECOVERY),$(MAKE) --no-print-directory $(RECOVERY_ODB))
+	$(if $(POWER_RECOVERY),cmp -s $(RECOVERY_ODB) $(PNR_RESULTS)/5_1_grt.odb || cp $(RECOVERY_ODB) $(PNR_RESULTS)/5_1_grt.odb)
 	$(ORFS_CLOSING) route
 	$(MAKE) --no-print-directory $(ECO_ODB)
 	cmp -s $(ECO_ODB) $(PNR_RESULTS)/5_route.odb || cp $(ECO_ODB) $(PNR_RESULTS)/5_route.odb
 
+# With ROUTE_GATE=route-gate the routed design is timed in both modes at both
+# corners after the last repair, and the flow stops there if setup falls under
+# the configuration's ROUTE_SETUP_FLOOR or hold is missed.
+ROUTE_GATE ?=
+
+.PHONY: route-gate
+
+route-gate: route
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/route_gate.tcl) RUN_LOG_NAME_STEM=5_5_gate_func$(GATE_LOG) \
+	  TIMING_MODE=func GATE_IN=$(GATE_IN) GATE_ALLOW_FAULTS=$(GATE_ALLOW_FAULTS)
+	$(ORFS_CLOSING) run RUN_SCRIPT=$(abspath flow/route_gate.tcl) RUN_LOG_NAME_STEM=5_5_gate_shift$(GATE_LOG) \
+	  TIMING_MODE=shift GATE_IN=$(GATE_IN) GATE_ALLOW_FAULTS=$(GATE_ALLOW_FAULTS)
+
+GATE_IN ?= 5_route.odb
+GATE_LOG ?=
+GATE_ALLOW_FAULTS ?= 0
+
 # The layout is copied out only where it changed, so that what was judged from
 # it keeps its date.
-final: route
+final: route $(ROUTE_GATE)
 	$(ORFS_CLOSING) finish
 	cmp -s $(PNR_RESULTS)/6_final.def $(FINAL_DEF) || cp $(PNR_RESULTS)/6_final.def $(FINAL_DEF)
 	cmp -s $(PNR_RESULTS)/6_final.gds $(FINAL_GDS) || cp $(PNR_RESULTS)/6_final.gds $(FINAL_GDS)

@@ -125,10 +125,10 @@ proc fed_by {net target} {
       return 1
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [set master [[[$driver getInst] getMaster] getName]]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [set master [[[$driver getInst] getMaster] getName]]]} {
       return 0
     }
-    if {[string match INV* $master]} {
+    if {[string match INV* $master] || [string match CKINV* $master]} {
       incr inversions
     }
     set net [[[$driver getInst] findITerm A] getNet]
@@ -156,14 +156,16 @@ set runs 0
 set out [open $chains_file.new w]
 puts $out $header
 dict for {chain list} $items {
-  # A flop is fixed when it is the chain's last or stands next to a lockup.
+  # A flop is fixed when it is the chain's last or stands next to a lockup,
+  # and the first as well where the stitch put the ends on ungated flops.
+  set first_fixed [expr {[info exists ::env(SCAN_ENDS_UNGATED)] && $::env(SCAN_ENDS_UNGATED) eq "1"}]
   set fixed {}
   set count [llength $list]
   for {set index 0} {$index < $count} {incr index} {
     lassign [lindex $list $index] kind
     set next [expr {$index + 1 < $count ? [lindex [lindex $list [expr {$index + 1}]] 0] : "end"}]
     set previous [expr {$index > 0 ? [lindex [lindex $list [expr {$index - 1}]] 0] : "start"}]
-    lappend fixed [expr {$kind ne "flop" || $next ne "flop" || $previous eq "lockup"}]
+    lappend fixed [expr {$kind ne "flop" || $next ne "flop" || $previous eq "lockup" || ($first_fixed && $previous eq "start")}]
   }
 
   set new_list {}
@@ -237,7 +239,7 @@ set removed 0
 while 1 {
   set dead {}
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]

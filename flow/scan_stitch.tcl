@@ -336,9 +336,31 @@ if {[info exists ::env(SCAN_FIXED_PINS)] && $::env(SCAN_FIXED_PINS) eq "1"} {
 set ::reset_known $reset_known
 set ::first_stage $first_stage
 set ::domain $domain
+# With SCAN_ENDS_UNGATED=1 the first and last flops of a chain also hang on
+# no clock gate. They are port registers of the scan pins, and a branch behind
+# a gate that holds nested gates reaches its own flops far ahead of the rest.
+set ::ends_ungated [expr {[info exists ::env(SCAN_ENDS_UNGATED)] && $::env(SCAN_ENDS_UNGATED) eq "1"}]
+proc ungated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 0
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
 proc chain_end {inst} {
   return [expr {[dict exists $::reset_known $inst] && ![dict exists $::first_stage $inst] \
-    && [dict get $::domain $inst] eq "clk"}]
+    && [dict get $::domain $inst] eq "clk" && (!$::ends_ungated || [ungated $inst])}]
 }
 
 proc ends_in {segment} {
@@ -397,6 +419,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lset segments $chain $segment
   puts [format "scan: chain %d ends on %s from chain %d, %.1f um away" $chain [$candidate getName] $other \
     [expr {$best_gap / double($dbu)}]]
+}
+# CHAIN START
+# Where the ends hang on no gate, so does the first flop: the nearest such
+# flop of the chain's first half takes its place.
+if {$::ends_ungated} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set segment [lindex $segments $chain]
+    if {[ungated [lindex $segment 0]] && ![dict exists $::first_stage [lindex $segment 0]]} {
+      continue
+    }
+    set half [expr {[llength $segment] / 2}]
+    for {set index 1} {$index < $half} {incr index} {
+      set candidate [lindex $segment $index]
+      if {[ungated $candidate] && ![dict exists $::first_stage $candidate] && [dict get $::domain $candidate] eq "clk"} {
+        lset segment $index [lindex $segment 0]
+        lset segment 0 $candidate
+        lset segments $chain $segment
+        puts "scan: chain $chain starts on [$candidate getName], $index places in"
+        break
+      }
+    }
+  }
 }
 set order $segments
 

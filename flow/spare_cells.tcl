@@ -1,10 +1,13 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-
 # START DATABASE
 # No cell of the design moves, changes or goes. Fillers under a new cell are
 # removed, and on a routed design (SPARE_ROUTED=1) the gaps are filled again.
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(SPARE_IN)
+# Without SPARE_IN the script works on the design of the step that sources it,
+# at global level, as the placement of a new layout does.
+if {[info exists ::env(SPARE_IN)]} {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(SPARE_IN)
+}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -1057,7 +1060,9 @@ if {$routed} {
   filler_placement $::env(FILL_CELLS)
   check_placement
 }
-write_def $::env(SPARE_OUT)
+if {[info exists ::env(SPARE_OUT)]} {
+  write_def $::env(SPARE_OUT)
+}
 if {[info exists ::env(SPARE_NETLIST_OUT)]} {
   write_verilog $::env(SPARE_NETLIST_OUT) -remove_cells [find_physical_only_masters]
 }
