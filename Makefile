@@ -12,6 +12,7 @@ include spare/spare.mk
 include metal/metal.mk
 include metal/masks.mk
 include metal/lock_events.mk
+include lp/lp.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
@@ -70,7 +71,7 @@ early:
 # read are written first, so that the two chains never write the same file.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_LOG_DIR := build/signoff/logs
-SIGNOFF_SOURCES := macros eco-src g950-src metal-src eco-synth g950-synth metal-synth
+SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src eco-synth g950-synth metal-synth
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
@@ -81,12 +82,14 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOG_DIR); status=0; \
 	$(MAKE) --no-print-directory signoff-850 > $(SIGNOFF_LOG_DIR)/850.log 2>&1 & chain_850=$$!; \
 	$(MAKE) --no-print-directory signoff-950 G950_SIGNOFF_PINS= > $(SIGNOFF_LOG_DIR)/950.log 2>&1 & chain_950=$$!; \
+	$(MAKE) --no-print-directory lp-signoff > $(SIGNOFF_LOG_DIR)/lp.log 2>&1 & chain_lp=$$!; \
 	wait $$chain_850 || status=1; \
 	wait $$chain_950 || status=1; \
-	cat $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log; \
+	wait $$chain_lp || status=1; \
+	cat $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log $(SIGNOFF_LOG_DIR)/lp.log; \
 	$(MAKE) --no-print-directory g950-pins-check || status=1; \
 	echo "=== signoff: verdicts"; \
-	grep -h '^SIGNOFF \|^own-checks: ' $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log; \
+	grep -h '^SIGNOFF \|^own-checks: ' $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log $(SIGNOFF_LOG_DIR)/lp.log; \
 	exit $$status
 
 signoff-850: final
@@ -112,7 +115,7 @@ signoff-950:
 # input, east output) from each level's sign-off run, for the run records.
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
 PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950 \
-  build/signoff/metal_850 build/signoff/metal_950
+  build/signoff/metal_850 build/signoff/metal_950 $(LP_SIGNOFF_DIR)
 PATH_CLASS_BELOW ?= 124
 
 path-classes:
@@ -142,7 +145,9 @@ CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorpla
   spare-950-placed spare-950-early metal-950-placed
 CI_GROUP_metal := metal-bench metal-lock-events metal-lock-events-case metal-equivalence-synth \
   metal-events-equivalence-synth metal-850-early metal-950-early
-CI_GROUPS := models layout eco bench950 layout950 metal
+CI_GROUP_lp := lp-bench lp-lock-events lp-rev-global-place lp-equivalence-placed lp-early lp-check-floorplan \
+  lp-check-floorplan-case
+CI_GROUPS := models layout eco bench950 layout950 metal lp
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci
 
@@ -158,7 +163,7 @@ ci:
 	}; \
 	start=$$(date +%s); \
 	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
-	$(MAKE) --no-print-directory macros eco-src g950-src metal-src metal-synth $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
+	$(MAKE) --no-print-directory macros eco-src g950-src metal-src lp-src metal-synth $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
 	cat $(CI_LOG_DIR)/prepare.log; \
 	pids=""; \
 	$(foreach group,$(CI_GROUPS),run_steps $(CI_GROUP_$(group)) > $(CI_LOG_DIR)/$(group).log 2>&1 & pids="$$pids $$!";) \

@@ -1,0 +1,5 @@
+# GLOBAL ROUTE SAVED FOR RECOVERY
+# The stage's checks, then its database under a name of its own, which the
+# power recovery starts from.
+source [file join [file dirname [info script]] route_checks.tcl]
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb

@@ -1,0 +1,92 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# POWER RECOVERY AFTER GLOBAL ROUTING
+# Cells on paths with slack at both corners are downsized, or take a higher
+# threshold, down to the slack that the recovery keeps for the wires to come.
+# The handshake crossings hold a one-period bound that a later shift-mode
+# hold repair can spend, so the logic behind their start registers stays out.
+load_design $::env(RECOVERY_IN) 5_1_grt.sdc
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# The spare flops stay LVT, as the spare rules ask. They were left free for
+# the tree builder, which is done, and are held from here on.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "recovery: $spare_flops spare flops held"
+
+set starts {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(RECOVERY_KEEP_FROM) {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lappend starts $inst
+      break
+    }
+  }
+}
+if {[llength $starts] == 0} {
+  utl::error FLW 951 "power recovery: no start register matches $::env(RECOVERY_KEEP_FROM)"
+}
+
+# Every cell on a path from a start register to the next registers.
+set held {}
+set seen [dict create]
+set nets {}
+foreach inst $starts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+}
+while {[llength $nets] > 0} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend nets [$out getNet]
+      }
+    }
+  }
+}
+puts "recovery: [llength $held] cells on the paths of [llength $starts] crossing start registers held"
+
+# The router's recovery trades only where the worst path stands well above
+# the slack it aims to keep for the wires to come, which is smaller on the
+# global route's parasitics (12.5 ps) than on the placement estimate (17.9 ps).
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -recover_power $::env(RECOVERY_PERCENT) -setup_margin 0 -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(RECOVERY_OUT)

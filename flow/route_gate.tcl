@@ -1,0 +1,50 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# TIMING GATE AFTER THE LAST REPAIR
+# One session a mode on the routed design's own extraction, read for each
+# corner. Setup, which holds the one-period bounds of the crossings as well,
+# must keep ROUTE_SETUP_FLOOR, and hold must be met, in both modes at both
+# corners; otherwise the flow stops before the finish.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(GATE_IN)
+set ::clock_tree_built 1
+set mode $::env(TIMING_MODE)
+if {$mode eq "shift"} {
+  read_sdc $::env(SHIFT_SDC_FILE)
+} else {
+  set ::env(SDC_TEST_FREE) 0
+  read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+}
+source $::env(LAYER_PARASITICS_FILE)
+source [file join [file dirname [info script]] via_resistance.tcl]
+define_process_corner -ext_model_index 0 X
+# A bad input whose new cells are not routed takes GATE_ALLOW_FAULTS=1.
+if {[info exists ::env(GATE_ALLOW_FAULTS)] && $::env(GATE_ALLOW_FAULTS) eq "1"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+set spef $::env(RESULTS_DIR)/5_5_gate_$mode.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set faults 0
+foreach corner $::env(CORNERS) {
+  set setup [sta::worst_slack -max -scene $corner]
+  set hold [sta::worst_slack -min -scene $corner]
+  set verdict ok
+  if {$setup < $::env(ROUTE_SETUP_FLOOR) || $hold < 0} {
+    set verdict FAIL
+    incr faults
+    report_checks -path_delay [expr {$setup < $::env(ROUTE_SETUP_FLOOR) ? "max" : "min"}] -scenes $corner \
+      -group_path_count 3 -format end -digits 1
+  }
+  puts [format "gate: %s at %s, setup %.1f ps (floor %s), hold %.1f ps, %s" $mode $corner $setup \
+    $::env(ROUTE_SETUP_FLOOR) $hold $verdict]
+}
+file delete $spef
+if {$faults > 0} {
+  utl::error FLW 961 "timing gate: $mode misses the setup floor or hold at $faults corner(s)"
+}

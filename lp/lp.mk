@@ -1,0 +1,255 @@
+# RELEASE 1.5: LOW-POWER REVISION OF THE 850 MHZ GRADE
+# The 1.4 function laid out again in the released slot at 850 MHz, with its
+# power recovered. The flow, checks and views are those of the other layouts,
+# run by make with the revision's netlist, flow configuration and build folder
+# on the make line. The baseline is the same flow with the 1.4 netlist and the
+# 850 MHz settings; it sets the power estimate of each stage against
+# sign-off, and every lever is judged against it.
+LP_DIR := build/lp
+LP_SIGNOFF_CONFIG := signoff/ale_top_lp.toml
+LP_FROZEN_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(G950_OUTLINE))
+LP_POWER_WINDOW := $(LP_DIR)/power/window.txt
+LP_PORTS_VCD := $(LP_DIR)/power/ports.vcd
+
+# SOURCES
+# The power patch follows the 1.1 and 1.4 patches on a copy of the released
+# RTL and testbench. It adds clock gates to registers that the RTL already
+# writes with an enable, and changes no register's value in any cycle.
+LP_SRC := $(LP_DIR)/src
+LP_DESIGN := $(LP_DIR)/design.json
+LP_POWER_PATCH := eco/rtl_1_5.patch
+LP_PATCHES := $(METAL_PATCHES) $(LP_POWER_PATCH)
+LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(RTL_FILES))
+
+.PHONY: lp-src
+
+lp-src: $(LP_DESIGN)
+
+$(LP_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard $(LP_PATCHES)) eco/design_copy.py
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r rtl tb design.json $(LP_SRC)/
+	for patch in $(LP_PATCHES); do patch -s -d $(LP_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/design_copy.py $(LP_SRC)/design.json $(LP_SRC) $@
+
+# $(call lp_vars,FOLDER,RTL FILES,FLOW CONFIGURATION) names the build of one layout.
+lp_vars = SYNTH_DIR=$(1)/synth SYNTH_NETLIST=$(1)/synth/ale_top.v SYNTH_STAGES=$(1)/synth/stages RTL_FILES="$(2)" \
+  SYNTH_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc ROUTE_GATE=route-gate \
+  PNR_DIR=$(1)/pnr FLOW_CONFIG=$(3) OUTLINE_FIXED=$(G950_OUTLINE) \
+  EQUIV_DIR=$(1)/equivalence PLACEMENT_IMAGE=$(1)/pnr/ale_top/placement.png \
+  LAYOUT_IMAGE=$(1)/pnr/ale_top/layout.png CONGESTION_IMAGE=$(1)/pnr/ale_top/congestion.png
+
+# BASELINE
+LP_BASE_DIR := $(LP_DIR)/base
+LP_BASE_MAKE = $(MAKE) --no-print-directory -f Makefile \
+  $(call lp_vars,$(LP_BASE_DIR),$(METAL_RTL_FILES),flow/config_lp_base.mk)
+
+.PHONY: lp-base-synth lp-base-global-place lp-base-place lp-base-cts lp-base-route lp-base-final
+
+lp-base-synth lp-base-global-place lp-base-place lp-base-cts lp-base-route lp-base-final: lp-base-%: $(METAL_DESIGN) $(MACRO_LIBS)
+	@$(LP_BASE_MAKE) $*
+
+# REVISION
+# The power patch's netlist with every lever of the flow. The levers of the
+# flow alone, on the 1.4 netlist, are a variant of their own, so that their
+# gain is read apart from the patch's.
+LP_REV_DIR := $(LP_DIR)/rev
+LP_REV_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_REV_DIR),$(LP_RTL_FILES),flow/config_lp.mk) \
+  POWER_RECOVERY=1 SYNTH_POWER_ACTIVITY=$(LP_PORTS_VCD)
+LP_LEVERS_DIR := $(LP_DIR)/levers
+LP_LEVERS_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_LEVERS_DIR),$(METAL_RTL_FILES),flow/config_lp.mk) \
+  POWER_RECOVERY=1
+LP_STAGES := synth floorplan global-place place cts route final placed-timing routed-timing
+
+.PHONY: $(addprefix lp-rev-,$(LP_STAGES)) $(addprefix lp-levers-,$(LP_STAGES))
+
+$(addprefix lp-rev-,$(LP_STAGES)): lp-rev-%: $(LP_DESIGN) $(MACRO_LIBS) $(LP_PORTS_VCD)
+	@$(LP_REV_MAKE) $*
+
+$(addprefix lp-levers-,$(LP_STAGES)): lp-levers-%: $(METAL_DESIGN) $(MACRO_LIBS)
+	@$(LP_LEVERS_MAKE) $*
+
+# SYNTHESIS WITH A WEIGHT ON POWER
+# The revision's synthesis prices switching by a run of the ports from the
+# reset to the end of the workload's window.
+$(LP_PORTS_VCD): $(LP_POWER_WINDOW)
+	read from until < $(LP_POWER_WINDOW); \
+	THREADS=$(THREADS) $(SIM_CHECK) ale_tb,power_window $(LP_BENCH_INCS) --timescale 1ns/1ps $(MACRO_MODELS) \
+	  $(addprefix -v ,$(CELL_MODEL_FILES)) $(METAL_RTL_FILES) $(LP_BENCH_FILES) flow/power_window.sv +test=workload \
+	  +power_vcd=$@ +power_from_ns=0 +power_until_ns=$$until > $(LP_DIR)/power/ports.log 2>&1
+
+# POWER ESTIMATE AT EACH STAGE
+# Typical corner and wires, the SRAMs at their fixed estimates, and the
+# activity of the workload's peak window from a simulation of the stage's own
+# netlist under the 1.4 bench. The window is the one that the bench reports on
+# the RTL.
+LP_POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),TT)) $(abspath $(MACRO_LIBS))
+LP_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(METAL_DESIGN)")); print(" ".join(d["bench"]["files"]))')
+LP_BENCH_INCS = $(shell python3 -c 'import json; d = json.load(open("$(METAL_DESIGN)")); print(" ".join("-I" + i for i in d["bench"]["inc"] + d["inc"]))')
+LP_POWER_STAGES := place cts grt route
+lp_stage_odb_place := 3_place.odb
+lp_stage_odb_cts := 4_cts.odb
+lp_stage_odb_grt := 5_1_grt.odb
+lp_stage_odb_route := 6_final.odb
+
+$(LP_POWER_WINDOW): $(METAL_DESIGN) $(CELL_MODELS) $(MACRO_MODELS)
+	@mkdir -p $(dir $@)
+	THREADS=$(THREADS) $(SIM_CHECK) ale_tb $(LP_BENCH_INCS) --timescale 1ns/1ps $(MACRO_MODELS) \
+	  $(addprefix -v ,$(CELL_MODEL_FILES)) $(METAL_RTL_FILES) $(LP_BENCH_FILES) +test=workload > $(dir $@)/window.log 2>&1
+	@sed -n 's/^FIGURE peak_start_ns //p' $(dir $@)/window.log > $@.start
+	@sed -n 's/^FIGURE peak_end_ns //p' $(dir $@)/window.log > $@.end
+	@test -s $@.start && test -s $@.end || { echo "power: no peak window in $(dir $@)/window.log"; exit 1; }
+	@echo "$$(cat $@.start) $$(cat $@.end)" > $@
+	@rm -f $@.start $@.end
+	@echo "power: workload peak window $$(cat $@) ns"
+
+# $(call lp_power_rules,FOLDER,STAGE) estimates one stage of the layout in FOLDER.
+define lp_power_rules
+$(1)/power/$(2).vcd: $(1)/pnr/results/asap7/ale_top/base/$(lp_stage_odb_$(2)) $(LP_POWER_WINDOW) flow/power_netlist.tcl \
+  flow/power_window.sv $(CELL_MODELS)
+	@mkdir -p $(1)/power
+	POWER_ODB=$$< POWER_NETLIST=$(1)/power/$(2).v $$(PNR_RUN) flow/power_netlist.tcl > $(1)/power/$(2)_netlist.log 2>&1
+	read from until < $$(LP_POWER_WINDOW); \
+	THREADS=$$(THREADS) $$(SIM_CHECK) ale_tb,power_window $$(LP_BENCH_INCS) --timescale 1ns/1ps $$(MACRO_MODELS) \
+	  $$(addprefix -v ,$$(CELL_MODEL_FILES)) $$(METAL_SRC)/rtl/ale_pkg.sv $(1)/power/$(2).v $$(LP_BENCH_FILES) \
+	  flow/power_window.sv +test=workload +power_vcd=$$@ +power_from_ns=$$$$from +power_until_ns=$$$$until \
+	  > $(1)/power/$(2)_sim.log 2>&1
+
+$(1)/power/$(2).txt: $(1)/power/$(2).vcd flow/power_estimate.tcl
+	read from until < $$(LP_POWER_WINDOW); \
+	POWER_LIBS="$$(LP_POWER_LIBS)" POWER_ODB=$(1)/pnr/results/asap7/ale_top/base/$(lp_stage_odb_$(2)) \
+	  POWER_SDC=constraints/func.sdc POWER_STAGE=$(2) PLATFORM_DIR=$$(PLATFORM_DIR) POWER_SCOPE=ale_tb/dut POWER_VCD=$$< \
+	  POWER_FROM_PS=$$$$(python3 -c "print(round($$$$from * 1000))") POWER_UNTIL_PS=$$$$(python3 -c "print(round($$$$until * 1000))") \
+	  POWER_OUT=$$@ POWER_SRAM_MW=$$(SRAM_TOTAL_MW) $$(PNR_RUN) flow/power_estimate.tcl > $(1)/power/$(2).log 2>&1 || \
+	  { tail -5 $(1)/power/$(2).log; exit 1; }
+	rm -f $$@.spef
+	@cat $$@
+endef
+
+# The fixed SRAM estimates of the 850 MHz limits, for the eight capture and
+# two coefficient SRAMs.
+SRAM_TOTAL_MW = $(shell python3 -c 'import tomllib; m = tomllib.load(open("signoff/ale_top.limits.toml", "rb"))["power"]["macro_mw"]; \
+  print(round(8 * m["fakeram_256x64"] + 2 * m["fakeram7_64x256"], 3))')
+
+$(foreach dir,$(LP_BASE_DIR) $(LP_LEVERS_DIR) $(LP_REV_DIR),$(foreach stage,$(LP_POWER_STAGES),$(eval $(call lp_power_rules,$(dir),$(stage)))))
+
+.PHONY: lp-base-power lp-levers-power lp-rev-power
+
+lp-base-power lp-levers-power lp-rev-power: lp-%-power:
+	@$(MAKE) --no-print-directory $(foreach stage,$(LP_POWER_STAGES),$(LP_DIR)/$*/power/$(stage).txt)
+	@cat $(foreach stage,$(LP_POWER_STAGES),$(LP_DIR)/$*/power/$(stage).txt)
+
+include lp/patch.mk
+
+# SIGN-OFF
+# The whole sign-off of the revision's layout, then every own script on it,
+# the spare check included, with the revision's RTL, chains and the
+# parasitics and workload power of that run. The own IR check reads its SRAM
+# estimates from the 850 MHz limits, which the revision's limits include.
+LP_LAYOUT := $(LP_REV_DIR)/pnr/ale_top
+LP_SIGNOFF_DIR := build/signoff/lp
+LP_OWN_DIR := build/own_lp
+LP_CHECK_VARS = OWN_DIR=$(LP_OWN_DIR) CHECK_RTL="$(LP_RTL_FILES)" CHECK_LIMITS=signoff/ale_top.limits.toml \
+  CHECK_NETLIST=$(LP_LAYOUT)/final.v CHECK_DEF=$(LP_LAYOUT)/final.def CHECK_CHAINS=$(LP_LAYOUT)/scan_chains.txt
+
+.PHONY: lp-signoff lp-own-checks lp-own-cases lp-early lp-equivalence lp-equivalence-synth lp-check-floorplan \
+  lp-check-floorplan-case lp-gate-case
+
+# In the whole sign-off the routed 1.0 layout, which [frozen] compares with,
+# comes from the 850 MHz chain beside this one, so the run waits for it.
+LP_FROZEN_START := $(FINAL_DEF)
+
+lp-signoff: lp-rev-final $(LP_DESIGN)
+	@for wait in $$(seq 360); do \
+	  size=$$(stat -c %s $(LP_FROZEN_START) 2>/dev/null); sleep 10; \
+	  [ -n "$$size" ] && [ "$$size" = "$$(stat -c %s $(LP_FROZEN_START) 2>/dev/null)" ] && break; \
+	done; \
+	test -s $(LP_FROZEN_START) || { echo "lp-signoff: FAIL, no routed 1.0 layout $(LP_FROZEN_START) after an hour"; exit 1; }
+	@status=0; \
+	signoff run $(LP_SIGNOFF_CONFIG) --out $(LP_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lp-own-checks || status=1; \
+	exit $$status
+
+lp-own-checks: $(LP_DESIGN)
+	@slow_spef=$$(ls $(LP_SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
+	$(MAKE) --no-print-directory own-checks $(LP_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) spare-check" SCAN_SPARES="spare_*" \
+	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(LP_SIGNOFF_DIR)/power/instances.tsv \
+	  UTILIZATION_DEF=$(LP_LAYOUT)/final.def UTILIZATION_FROZEN="$(LP_FROZEN_DIE)" \
+	  SPARE_CHECK_DEF=$(LP_LAYOUT)/final.def SPARE_CHECK_NETLIST=$(LP_LAYOUT)/final.v
+
+# Every own script on its bad inputs from the revision's layout, then the
+# spare check on its own bad inputs.
+lp-own-cases: $(LP_DESIGN)
+	@status=0; \
+	$(MAKE) --no-print-directory own-cases $(LP_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory spare-check-cases SPARE_CASES_DIR=$(LP_DIR)/cases/spare \
+	  SPARE_CHECK_DEF=$(LP_LAYOUT)/final.def SPARE_CHECK_NETLIST=$(LP_LAYOUT)/final.v || status=1; \
+	exit $$status
+
+lp-early: $(LP_DESIGN)
+	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_REV_DIR)/pnr/ale_top/placed.def --out build/signoff/lp_early
+
+# FLOORPLAN CHECKS
+# The revision is held to the frozen outline and to the pin places of the
+# routed 1.0 layout, as the 950 MHz grade is, and the grown outline of that
+# grade's case must fail on its placement too.
+lp-check-floorplan: $(LP_DESIGN)
+	@$(LP_REV_MAKE) check-floorplan CHECK_FLOORPLAN_ARGS="$(G950_FLOORPLAN_ARGS)"
+
+lp-check-floorplan-case:
+	@$(MAKE) --no-print-directory g950-check-floorplan-case G950_PLACED_DEF=$(LP_REV_DIR)/pnr/ale_top/placed.def \
+	  G950_PNR_OUT=$(LP_REV_DIR)/pnr/ale_top G950_DIR=$(LP_DIR)
+
+# EQUIVALENCE
+# The revision's synthesis against its RTL, and the final netlist, scan held
+# off, against that synthesis. CI proves the placed netlist against the RTL.
+lp-equivalence-synth: $(LP_DESIGN)
+	@$(LP_REV_MAKE) equivalence-synth
+
+lp-equivalence: lp-equivalence-synth
+	@$(call equiv_netlist_run,$(LP_REV_DIR)/equivalence_final,$(abspath $(LP_REV_DIR)/synth/ale_top.v)) $(LP_LAYOUT)/final.v
+
+lp-equivalence-placed: $(LP_DESIGN)
+	@$(LP_REV_MAKE) equivalence
+
+# TIMING GATE ON A BAD INPUT
+# The routed design with four hold buffers behind a handshake register, as a
+# shift-mode hold repair could leave it, must stop the flow at the gate in
+# functional mode. The buffers are not routed, so extraction takes the open
+# nets, and the logs go apart from the layout's own.
+lp-gate-case: $(LP_DESIGN)
+	@$(LP_REV_MAKE) route
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_lp.mk) \
+	  WORK_HOME=$(abspath $(LP_REV_DIR)/pnr) NUM_CORES=$(THREADS) $(ORFS_TOOLS) FLOW_CLOSING=1 \
+	  OUTLINE_MK=$(abspath $(LP_LAYOUT)/outline.mk) PNR_OUT_DIR=$(abspath $(LP_LAYOUT)) \
+	  SYNTH_NETLIST_FILES=$(abspath $(LP_REV_DIR)/synth/ale_top.v) \
+	  run RUN_SCRIPT=$(abspath tests/cases/gate_crossing_delay.tcl) RUN_LOG_NAME_STEM=5_5_gate_case > $(LP_DIR)/gate_case.log 2>&1 || \
+	  { tail -5 $(LP_DIR)/gate_case.log; exit 1; }
+	@output="$$($(LP_REV_MAKE) route-gate GATE_IN=5_route_gate_case.odb GATE_LOG=_case GATE_ALLOW_FAULTS=1 2>&1)"; status=$$?; \
+	echo "$$output" | grep '^gate: '; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'gate: func at slow.*FAIL'; then \
+	  echo "lp-gate-case: the delayed crossing stopped the flow, as it must"; \
+	else \
+	  echo "lp-gate-case: FAIL, the delayed crossing passed the gate"; exit 1; \
+	fi
+
+
+# POWER BREAKDOWN
+# Power by class, unit and register activity from sign-off's per-instance
+# power of the 1.4 product and of the revision.
+LP_BREAKDOWN_DIR := $(LP_DIR)/breakdown
+LP_BREAKDOWN_RUNS := metal_850:build/signoff/metal_850 lp:$(LP_SIGNOFF_DIR)
+
+.PHONY: lp-breakdown
+
+lp-breakdown:
+	@mkdir -p $(LP_BREAKDOWN_DIR)
+	@for entry in $(LP_BREAKDOWN_RUNS); do \
+	  name=$${entry%%:*}; run=$${entry#*:}; \
+	  python3 flow/power_breakdown.py --instances $$run/power/instances.tsv --activity $$run/activity/activity.tcl \
+	    --netlist $$run/layout/final.v --sram-mw $(SRAM_TOTAL_MW) --clock-hz 850e6 \
+	    --registers $(LP_BREAKDOWN_DIR)/registers_$$name.tsv --group-registers $(LP_BREAKDOWN_DIR)/groups_$$name.tsv \
+	    > $(LP_BREAKDOWN_DIR)/breakdown_$$name.md || exit 1; \
+	  echo "=== $$name: $$(head -1 $(LP_BREAKDOWN_DIR)/breakdown_$$name.md)"; \
+	done
+
