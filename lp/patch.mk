@@ -61,8 +61,9 @@ lp-patch-equivalence-direct: $(LP_PATCH_NETLIST) $(METAL_SYNTH_NETLIST) $(MACRO_
 
 # BAD INPUT
 # The patch with the gate of coef3 opened by the strobe of coef2, so that coef3
-# never loads after reset. The proof against the 1.4 synthesis must end in a
-# difference, and the bench must fail on it.
+# never loads after reset. The proof against the 1.4 synthesis must not pass,
+# the direct proof against the 1.4 RTL, which the good patch leaves undecided,
+# must end in a difference, and the bench must fail on it.
 LP_WRONG_PATCH := tests/cases/power_patch_wrong.patch
 LP_WRONG_DIR := $(LP_PATCH_DIR)/wrong
 LP_WRONG_SRC := $(LP_WRONG_DIR)/src
@@ -86,11 +87,14 @@ $(LP_WRONG_NETLIST): $(LP_WRONG_DESIGN) $(SYNTH_SDC) $(SYNTH_SCRIPT) $(MACRO_LIB
 
 lp-patch-equivalence-case: $(LP_WRONG_NETLIST) $(METAL_SYNTH_NETLIST) $(MACRO_LIBS)
 	@GATES_AS_ENABLES=1 $(call equiv_netlist_run,$(LP_WRONG_DIR)/equivalence,$(abspath $(METAL_SYNTH_NETLIST))) $(LP_WRONG_NETLIST); \
-	verdict="$$(cat $(LP_WRONG_DIR)/equivalence/verdict 2>/dev/null)"; \
-	if [ "$$verdict" = different ]; then \
-	  echo "lp-patch-equivalence-case: PASS, the wrong patch is proved different from the 1.4 synthesis"; \
+	$(call equiv_gated_run,$(LP_WRONG_DIR)/equivalence_direct,$(METAL_RTL_FILES),$(METAL_SYNTH_DIR)/stages) $(LP_WRONG_NETLIST); \
+	netlist="$$(cat $(LP_WRONG_DIR)/equivalence/verdict 2>/dev/null)"; \
+	direct="$$(cat $(LP_WRONG_DIR)/equivalence_direct/verdict 2>/dev/null)"; \
+	echo "lp-patch-equivalence-case: against the 1.4 synthesis '$${netlist:-no verdict}', against the 1.4 RTL '$${direct:-no verdict}'"; \
+	if [ -n "$$netlist" ] && [ "$$netlist" != equivalent ] && [ "$$direct" = different ]; then \
+	  echo "lp-patch-equivalence-case: PASS, the wrong patch does not pass, and is proved different from the 1.4 RTL"; \
 	else \
-	  echo "lp-patch-equivalence-case: FAIL, the proof on the wrong patch ended as '$${verdict:-no verdict}', not as a difference"; \
+	  echo "lp-patch-equivalence-case: FAIL, the wrong patch passed or was not proved different"; \
 	  exit 1; \
 	fi
 
