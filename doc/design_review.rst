@@ -281,3 +281,58 @@ The plan for the change in metal alone was read against the requirements, the re
      - medium
      - CI proves the netlist that the change script writes on its own placed spare layouts equal to the reference, which CI also proves equal to its RTL.
      - CI steps ``metal-850-placed`` and ``metal-950-placed``, each ending in the equivalence verdict of the changed netlist, and ``metal-equivalence-synth`` and ``metal-events-equivalence-synth`` for the references. At 850 MHz CI's placement holds the 1.0 function, so that proof covers the two event bits against the 1.0 RTL with the lock-event patch, and the ID bit's rewrite is proved only in the release run.
+
+Release 1.5 review
+------------------
+
+The plan for the low-power revision of the 850 MHz grade was read against the requirements, the kit's TT Liberty tables, the integration notes' power table, the flow's hold settings and the 950 MHz closure record before layout started, with one reading on ordinary operation and the budgets and one on limits, errors and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - The goal leaves 11.60 mW of logic, 1.31 mW under 1.4, while leakage is 0.03 mW at TT and the hold buffers draw 0.04 mW. Every cell at RVT saves under 0.1 mW, and RVT's internal energy is only about 5% under LVT's, so threshold voltage cannot reach the goal.
+     - high
+     - Threshold voltage follows timing. The 1.31 mW comes from register clocking (gates on held registers, an RTL patch), the clock network and combinational sizing, budgeted from the 1.4 breakdown before layout.
+     - The run record "Power recovery": the breakdown of the 1.4 product by class, unit and register activity, the budget of each lever, each lever's gain at its stage, and the revision's breakdown. Sign-off's power goal of ``ale_top_lp`` in the release run.
+   * - 36
+     - On a new tree the 950 MHz grade's sign-off read up to 8.3 ps less hold at FF in shift than the flow, so the 850 MHz repair margin of 3 ps after routing would leave misses.
+     - high
+     - The post-route repair keeps 12 ps of hold in hand.
+     - Sign-off's hold at FF in both modes of ``ale_top_lp`` against the flow's own figures after the last repair, in the run record "Power recovery".
+   * - 37
+     - Recovery can leave a crossing path with little slack, and a shift-mode hold buffer on it then breaks its one-period bound in functional mode, which no step times before sign-off.
+     - high
+     - The cells on the handshake crossings are held through the power recovery. After the last repair the flow times both modes at both corners and stops if setup falls under +20 ps (the bounds included) or hold is missed.
+     - Sign-off's timing of both modes. The flow's timing gate (``make route-gate`` in each layout's flow) on every revision run, and ``make lp-gate-case``, in which four hold buffers behind a handshake register stop the flow in functional mode.
+   * - 38
+     - A floor of +10 ps leaves no room for a metal fix on a traded path, and leaves sized at the slew limit break the spare-flop procedure.
+     - medium
+     - Floor of +20 ps at SS after routing. The units whose paths were traded below +110 ps are named in the physical design note. Leaves keep at most 45 ps of clock-pin slew.
+     - The run record "Power recovery" (endpoints under +110 ps by unit against the baseline), sign-off's clock-pin slew, and the physical design note, section "Release 1.5, the low-power revision".
+   * - 39
+     - The 1.4 product's stage databases hold the 1.0 netlist, and the flow's sessions are at SS and FF, where leakage is ten times that at TT, with SRAM views that credit stopped clocks.
+     - medium
+     - A stage estimate at TT with typical wire values, SRAM views without power and the fixed 15.6 mW, and a baseline of the revision's flow with the 850 MHz settings taken to sign-off.
+     - The run record "Power recovery": the baseline's estimate at each stage against its sign-off figure (``make lp-base-power``).
+   * - 40
+     - Moving the 850 MHz views to a level that misses its goal would hand off a layout that is not signed off.
+     - medium
+     - The views move to ``ale_top_lp`` only after SIGNOFF PASS with nothing open in a ``--release`` run.
+     - The release 1.5 run and the README.
+   * - 41
+     - The locked limits of the revision are absent from the project until copied, so the lock check fails in every CI step that runs it.
+     - low
+     - The first commit of the release copies the lock's new files.
+     - The CI log of the first landing of release 1.5.
+   * - 42
+     - The own IR check's reader of SRAM estimates does not follow an include, and the revision's limits file holds only an include and the goal.
+     - low
+     - The revision's own checks read the SRAM estimates from the 850 MHz limits.
+     - ir-peak of ``make lp-own-checks`` on the revision's layout, which reads ``signoff/ale_top.limits.toml``.

@@ -100,6 +100,45 @@ The masks to remake are the twelve layers from V1 to M7 (V1, M2, V2, M3, V3, M4,
 The views of both grades are written from the metal layouts, and the abstracts are identical to those of releases 1.1 to 1.3, so the top needs no change.
 In the hand-off netlist of each grade the spares used by the change drive their new nets (two at 850 MHz and three at 950 MHz, listed in the note "Physical design"); every other spare is unconnected as in release 1.3.
 
+The low-power revision of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 lays the 850 MHz grade out again from the 1.4 function in the same slot, as level ``ale_top_lp``, with its power recovered (note "Physical design", section "Release 1.5, the low-power revision").
+Function, registers, ports, pins, pin order, outline, bumps and grid are those of release 1.4, and all masks are new.
+The revision gives SIGNOFF PASS, but the project's own check of the port registers reads 300.9 ps of insertion against the 300 ps target, so it is not handed off: the 850 MHz views, and the bounds below that come from their models, stay those of ``ale_top_metal``.
+Its power on the workload window, beside 1.4 (the SRAM figures are the specification's estimates, the same in both):
+
+.. list-table:: Power at TT on the workload window (mW)
+   :header-rows: 1
+
+   * - load
+     - 1.4, 1x
+     - 1.5, 1x
+     - 1.5, 1.25x
+   * - clock network
+     - 1.97
+     - 2.05
+     - 2.56
+   * - registers
+     - 4.39
+     - 3.60
+     - 4.51
+   * - combinational logic and hold buffers
+     - 6.54
+     - 5.83
+     - 7.29
+   * - ten SRAMs (estimate)
+     - 15.60
+     - 15.60
+     - 19.50
+   * - total
+     - 28.51
+     - 27.08
+     - 33.85
+
+The own ir-peak check reads 0.45% on ``VDD`` and 0.43% on ``VSS`` at 1.25 times, against 0.47% and 0.41% in 1.4, and sign-off 0.32% at 1x.
+The revision's models have not been written, because views move only to a level that is signed off with nothing open, so no top-level bound is given from them. The port registers' mean arrival at SS is 274.0 ps against 272.1 ps in 1.4, so the top's reset and crossing bounds would tighten by about 2 ps.
+
 Outline, keep-outs and clearances
 ---------------------------------
 

@@ -696,3 +696,99 @@ The check fails on a spare moved by one site and on a grid strap removed.
 CI cannot build the routed spare layouts. It runs the same scripts on the spare layout that it places itself for each grade, then the spare check with the list of used spares and an equivalence proof of the netlist that the change writes (``metal-850-placed`` and ``metal-950-placed``).
 CI's 850 MHz placement holds the 1.0 function, because the 1.1 change exists only as an ECO on the routed 1.0 layout. There the reference is the 1.0 RTL with the lock-event part of the 1.4 patch, and the ID bit, which 1.0 already reads as 1.4 does, is left as it is. The 850 MHz ID rewrite is therefore made only by the release run.
 Routing, the mask check, the frozen comparison and sign-off of the metal levels run only in the release run.
+Release 1.5, the low-power revision
+-----------------------------------
+
+Release 1.5 lays the 850 MHz grade out again from the 1.4 function, in the released slot, with its power recovered (level ``ale_top_lp``).
+The die, the core inset, the macros, the pin places of the routed 1.0 layout, the bumps and the sized grid are those of every 850 MHz release. Placement and the clock tree are new.
+The flow is the 950 MHz grade's, run at 850 MHz (``flow/config_lp_base.mk``), with the spare clusters placed after detailed placement and the revision's own levers (``flow/config_lp.mk``, ``lp/lp.mk``).
+The run record "Power recovery" gives the breakdown, the budget of each lever and each lever's gain.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Of the 12.91 mW of logic in 1.4, the corrector takes 6.1 mW, the PLL 2.4 mW, the ingest and capture 1.4 mW, the LMS 0.8 mW and the clock network 2.0 mW.
+Registers take 4.4 mW, nearly all of it in their clock pins. The 456 registers on the free tree that hold through the window still cost 0.46 mW, about 1.0 uW each, and another 1,138 that hold behind open gates cost as much again.
+Leakage is 0.03 mW and the hold buffers 0.04 mW, so threshold voltage is no lever at TT and follows timing as before.
+
+Gates on held registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The power patch (``eco/rtl_1_5.patch``, after the 1.4 patch) puts 18 clock gates through ``ale_clock_gate``, each with ``test_mode`` on its test enable, so that shift clocks every flop behind it.
+Each gate is enabled by the condition under which the RTL already writes its registers, and each register keeps its enable in its own logic, so no value changes in any cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - bits
+     - gate enable
+     - clock in
+   * - corrector active set ``coef0`` to ``coef4``
+     - 5 x 20
+     - ``swap_go`` and ``swap_delay[1]``, ``[3]``, ``[5]``, ``[7]``
+     - ``clk``
+   * - coefficient store ``fg_valid``, ``bg_valid``
+     - 64 + 64
+     - APB write of the foreground bank, write-back grant
+     - ``clk``
+   * - capture ``rd_data``, ``rd_word``
+     - 64 + 11
+     - read sample, read request
+     - ``clk``
+   * - LMS ``delta``; ``a``, ``lms_count``, ``orth_bin``; ``wb_set``, ``wb_count``, ``wb_bin``
+     - 63, 122, 122
+     - the LMS gate's enable and the update state, a load or an apply, an apply
+     - ``clk``
+   * - LMS accumulators
+     - 108
+     - the LMS gate's enable and a tap strobe while accumulating, or any other state
+     - ``clk``
+   * - PLL step registers (oscillator, observation, phase detector, notch delay line, loop filter, replicas)
+     - 532
+     - the PLL gate's enable and ``clear | step[j]``, j = 0 to 4
+     - ``clk``
+
+Every gate stands at the root of the branch that it stops, so the tree behind it stops with its registers.
+The gates of the LMS sets and of the PLL steps were first placed behind their unit's own gate (run P-7 of the record). The tree builder balanced the PLL's tree to the step gates, so the flops that that gate drives directly came 78 ps ahead of the rest, and sign-off's port skew failed where a scan chain ended on one of them; balancing it the other way made the PLL the latest branch and pushed the port registers to 317 to 328 ps.
+Each of these gates now takes its unit's enable ANDed with its own on ``clk``, which clocks its registers in exactly the same cycles (the wrapper's reset term holds both forms open in reset), and no register sits behind two gates.
+
+Clock tree
+~~~~~~~~~~
+
+A fresh tree in the released slot reaches the port registers later than the 1.0 tree did: the baseline, with the 850 MHz settings, read 309.1 to 318.4 ps at SS on extraction, against the 300 ps target, because the tree builder delays the west port registers through chains of single BUFx6f to the latest branch under its 20 ps bound on all skew.
+The revision eases that bound to 45 ps, the figure that the tree builder's own report leaves room for, and drives the trunk's second stage and the tree's root with BUFx24 in place of BUFx12.
+The port registers are still sized together after the tree to within 18 ps on the placement estimate (``flow/port_clock.tcl``).
+The chains' first and last flops are port registers of the scan pins, so the stitch puts them on flops behind no gate (``SCAN_ENDS_UNGATED``) and the reorder keeps both in place.
+Leaves aim at 37.8 ps of clock-pin slew, under the 45 ps that a spare flop hung on a leaf in metal needs, and the tree's buffers are the tree builder's LVT sizes. Driving the clusters with LVT BUFx4 to BUFx8 added 32 leaves and 0.29 mW and was taken back (run P-3).
+
+Sizing
+~~~~~~
+
+Synthesis prices switching by a run of the ports from the reset to the end of the workload's window (``build/lp/power/ports.vcd``), beside area and the clock, with no clock gate of its own, so every gate is one of the RTL's.
+After global routing, a session of its own gives the slack of every path that repair left to power and area, on the global route's parasitics: cells are downsized or take a higher threshold while the worst setup slack stays above about +12 ps there (``flow/power_recovery.tcl``). The cells on the handshake crossings are held through it (2,171 cells behind 80 start registers), so that a later shift-mode hold repair cannot take a crossing past its one-period bound.
+The post-route repair then restores 22 ps of setup where a path falls under it, and keeps 12 ps of hold in hand, as the 950 MHz grade does.
+
+After the last repair the flow times both modes at both corners on its own extraction and stops before the finish if setup falls under +20 ps or hold is missed (``flow/route_gate.tcl``, ``ROUTE_SETUP_FLOOR``). The setup checks hold the one-period bounds of the crossings too. ``make lp-gate-case`` puts four hold buffers behind a handshake address register of the routed design, as a shift-mode hold repair could, and the gate stops the flow in functional mode.
+
+Spares
+~~~~~~
+
+The 1.3 script places the clusters in the flow, on the legal placement after detailed placement, with the 1.3 rules and settings (``flow/place_spares.tcl``): 620 cells in 45 full and 10 channel clusters, the farthest open logic cell 18.09 um from a full cluster and channel logic 18.15 um from a channel cluster.
+Before detailed placement the cells are not yet legal, and some overlapped the macros, 37.7 um from any candidate place, so the script could not run after global placement as the plan said.
+The spare gates and their tie nets are held, so that repair neither sizes nor removes them. The spare flops stay free until the tree is built, since a held flop stops the tree builder, and are held from the power recovery on: left free, the recovery gave all 55 an RVT master, which the spare rules bar. The flow's layout checks allow exactly the spare flops as unclocked registers.
+
+Result
+~~~~~~
+
+Sign-off gives SIGNOFF PASS at 27.083 mW, 11.483 mW of logic against 12.911 mW in 1.4 (run record "Power recovery", run P-9).
+Setup is +36.8 ps at SS in functional mode (+23.1 ps in 1.4), hold +6.3 ps at FF in shift mode and +11.6 ps in functional mode, with 505 hold buffers.
+The port registers read 284.4 to 300.9 ps at SS on sign-off's extraction, with 16.5 ps of skew: 0.9 ps over the 300 ps target, at ``u_ingest.in_trig`` on the west side. The revision is therefore not the product, and the miss stands in signoff/pending.
+The largest clock-pin slew is 28.1 ps, SLVT is 6.4% of the cells, utilization 56.0% of the frozen core, and the static drop at 1.25 times the power 0.45% on ``VDD`` and 0.43% on ``VSS``.
+
+Traded units
+~~~~~~~~~~~~
+
+The recovery and the power-priced synthesis left more paths under the +110 ps that a routed tap cost in 1.4 (section "Release 1.4, a change in metal alone"). Against the baseline the count at SS rose in the corrector (216 endpoints against 181) and in the PLL (155 against 108), and fell in the LMS (57 against 63).
+A later metal fix that taps a net of the corrector or the PLL must therefore be judged on a routed trial, not on the placement estimate that the 1.4 change script uses.
+No path is traded below +20 ps after routing: the timing gate read +21.8 ps on the flow's own extraction and sign-off +36.8 ps. The handshake crossings were held, and the worst of them keeps +213.2 ps against its one-period bound.

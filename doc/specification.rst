@@ -326,6 +326,13 @@ The change is made in metal alone on the spare layout of each grade: cells, fill
 As for release 1.1, the RTL and testbench changes are patches that the build applies to a copy after those of release 1.1, and the synthesized 1.4 copy is the reference netlist of both metal levels.
 The top-level testbench checks a disable of a locked PLL with the status clear, and a loss while enabled followed by a disable. It cannot place a write in a chosen core cycle, so both same-edge cases are covered by a testbench of the register file alone, with the PLL's clear timing.
 
+Release 1.5
+-----------
+
+Release 1.5 lays the 850 MHz grade out again from the 1.4 function, in the same slot, with its power on the workload window at most 27.2 mW (at most 11.60 mW beside the SRAM estimates). The function, ``ID`` (0x414C4503), the registers, the ports and their pins, the latency and the throughput are those of release 1.4.
+The RTL adds clock gates, each through the gate wrapper with its test enable, to registers that it already writes with an enable. A gate stops a register's clock only in cycles in which its enable would hold its value, so no register changes in any cycle, and shift reaches every flop.
+Every other target of the 850 MHz grade holds, with the plan's 300 ps insertion and 30 ps skew at the port registers. The layout is described in "Release 1.5, the low-power revision" in the note "Physical design".
+
 Budgets
 -------
 

@@ -367,3 +367,30 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9 and 4,376.9 (metal layouts)
      - release_1_4.rst (released layouts bit for bit; metal layouts equal to M-6)
+   * - 1.5 P-1, baseline: the 1.4 netlist in the revision's flow with the 850 MHz settings (28.767 mW, goal failed)
+     - sign-off
+     - +42.6
+     - 0
+     - +8.2 (shift, FF)
+     - not read
+     - 0
+     - 4,296.5
+     - power_recovery.rst
+   * - 1.5 P-7, power patch with nested gates, synthesis priced for power, recovery (26.988 mW; port skew 77.8 ps failed)
+     - sign-off
+     - +38.0
+     - 0
+     - +8.3 (shift, FF)
+     - not read
+     - 0
+     - not read
+     - power_recovery.rst
+   * - 1.5 P-9, the revision: gates beside their unit's gate, tree for the insertion target, recovery on the global route (27.083 mW, SIGNOFF PASS; port-register insertion 300.9 ps, own check failed)
+     - sign-off, own scripts
+     - +36.8
+     - 0
+     - +6.3 (shift, FF)
+     - not read
+     - 0
+     - 4,354.7
+     - power_recovery.rst
