@@ -394,3 +394,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,354.7
      - power_recovery.rst
+   * - Release 1.5, clean clone of 5fc407e (SIGNOFF PASS with --release at all eight levels; the revision again at c882e42)
+     - sign-off, own scripts and cases, equivalence, views, CI
+     - +23.1 (850 MHz product), +100.5 (950 MHz), +36.8 (revision)
+     - 0
+     - +3.3, +4.6 and +6.3 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9, 4,376.9 and 4,354.7
+     - release_1_5.rst (released layouts bit for bit; the revision equal to P-9; its port-register insertion 300.9 ps, open)

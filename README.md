@@ -14,9 +14,25 @@ The spare clusters of the 950 MHz layout over its SRAMs (grey) and logic density
 
 ## Status
 
-Release 1.4 is the current release: lock events are recorded only while `CTRL.PLL_EN` is set, and `ID` reads 0x414C4503, made in metal alone on the spare layouts of both grades, as the levels `ale_top_metal` (850 MHz) and `ale_top_950_metal` (950 MHz). These are the product of each grade.
-Both are **signed off**, with the five released levels, in the release run of commit 2b4b122 from a fresh clone (run record "Release 1.4"). The figures below come from that run and the project's own scripts on its layouts; they equal those of run M-6 in the run record "Metal-only change". Later commits change documents, run records, tools/ notes, the report of the paths through the changed nets and the Python files' headers only.
-signoff/pending and tb/pending are empty. RTL freeze is declared at commit b1feec9 (COEF_W = 20); the released function is the 1.0 RTL with eco/rtl.patch and eco/rtl_1_4.patch. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) for both grades.
+Release 1.4 is still the product: lock events are recorded only while `CTRL.PLL_EN` is set, and `ID` reads 0x414C4503, made in metal alone on the spare layouts of both grades, as the levels `ale_top_metal` (850 MHz) and `ale_top_950_metal` (950 MHz).
+Both were **signed off**, with the five earlier levels, in the release run of commit 2b4b122 from a fresh clone (run record "Release 1.4"). The table below gives their figures from that run and the project's own scripts on its layouts.
+
+Release 1.5 adds `ale_top_lp`, the 850 MHz grade laid out again from the 1.4 function in the same slot with its power recovered (run record "Power recovery", note "Physical design", section "Release 1.5, the low-power revision").
+It gives SIGNOFF PASS at 27.083 mW against the goal of 27.2 mW (28.511 mW in 1.4), with every sign-off check passed, but the project's own port-clock check reads 300.9 ps of insertion at the port registers against the plan's 300 ps.
+The revision is therefore **not signed off for hand-off**: the miss stands in signoff/pending, and the 850 MHz views stay on `ale_top_metal`. The release run of commit 5fc407e from a fresh clone (run record "Release 1.5") gave SIGNOFF PASS at all eight levels, the seven released layouts bit for bit and the revision's equal to its development run; its own figures below come from that run. Later commits change documents, run records and the key of the open row in signoff/pending, under which the revision was signed off again at c882e42.
+RTL freeze is declared at commit b1feec9 (COEF_W = 20); the released function is the 1.0 RTL with eco/rtl.patch and eco/rtl_1_4.patch, and the revision adds eco/rtl_1_5.patch, clock gates alone. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) for both grades.
+
+![layout of the 850 MHz low-power revision](doc/layout_lp.png)
+
+| figure | 850 MHz 1.4 (`ale_top_metal`) | 850 MHz revision (`ale_top_lp`, open) |
+| --- | --- | --- |
+| power on the workload window | 28.51 mW | 27.08 mW (goal 27.2) |
+| setup at SS, functional | +23.1 ps | +36.8 ps |
+| hold at FF, functional and shift | +5.2 ps, +3.3 ps | +11.6 ps, +6.3 ps |
+| port-register insertion and skew (plan: 300 ps, 30 ps) | up to 299.3 ps, 11.9 ps | up to 300.9 ps, 16.5 ps, **missed by 0.9 ps** |
+| SLVT share | 6.5% | 6.4% |
+| IR at 1.25 times, own check | 0.47%, 0.41% | 0.45%, 0.43% |
+| cells synthesized, placed | 26,754, 30,312 | 28,847, 32,632 |
 
 | target (specification) | 850 MHz (`ale_top_metal`) | 950 MHz (`ale_top_950_metal`) | status |
 | --- | --- | --- | --- |
@@ -42,6 +58,13 @@ signoff/pending and tb/pending are empty. RTL freeze is declared at commit b1fee
 
 What the figures rest on, and what stays open:
 
+- The low-power revision `ale_top_lp` misses the plan's 300 ps insertion at the port registers by 0.9 ps (300.9 ps at `u_ingest.in_trig`, own port-clock check), which keeps it from hand-off. A fresh tree in the slot reaches the port registers later than the 1.0 tree did (318.4 ps in the baseline with the 850 MHz settings); with an eased skew bound and BUFx24 trunk and root the revision reads 300.9 ps.
+- The direct proof of the power patch against the 1.4 RTL, with the added gates taken as enables, ended undecided after 30 minutes (`make lp-patch-equivalence-direct`). The patch is proved through the 1.4 synthesis instead, in three proofs that pass. On the wrong patch the proof against the 1.4 synthesis ended undecided as well, and the direct proof proved the difference.
+- The router's power recovery traded in only some runs on the placement estimate. The revision runs it on the global route's parasitics, and the post-route repair (22 ps of setup) and the flow's timing gate (+20 ps floor in both modes at both corners) hold the floor whatever it trades. The revision's paths under +110 ps grew in the corrector and the PLL, where a later metal fix must be judged on a routed trial.
+- The revision's spare clusters are placed after detailed placement, not after global placement as the plan asked: before legalization some cells overlap the macros and the 1.3 script cannot place clusters for them.
+- The stage power estimates are calibrated on one baseline; the route estimate read 0.21 to 0.22 mW high in every run taken to sign-off.
+- CI takes the revision through global placement only; its routing, recovery, timing gate and sign-off run in the release run.
+
 - The SRAMs have typical-only timing views and no power model. Timing takes a 10% derate on them, and their power is an estimate: 1.4 mW and 2.2 mW at 850 MHz, scaled with the access rate to 1.565 mW and 2.459 mW at 950 MHz. They are over half of each grade's power, so power and IR figures are estimates.
 - The kit has no sign-off DRC deck beyond the flow's, which sign-off ran on a sample of the die's windows. No LVS device extraction exists for ASAP7; sign-off traced the GDS's wires and vias to the cells' pins, with the SRAMs as black boxes.
 - Activity for power comes from a zero-delay simulation, so glitch power is left out. Only static drop is solved. The IR target's figure is the own check's solve at 1.25 times; sign-off's solve reads less because the two solvers build different resistor networks (run record "IR drop: the own check against sign-off"). The vectorless case of 1.0 was not solved again on later layouts.
@@ -54,6 +77,7 @@ What the figures rest on, and what stays open:
 - The design is 26,754 cells (850 MHz) and 27,327 (950 MHz) after synthesis of the 1.4 RTL against the specification's estimate of about 48,000; nothing was added to reach it.
 - Each capture channel holds four spare sites, not the plan's three; a full cluster is the plan's list of twelve cells (section "Release 1.3, spare cells" of the note "Physical design"). Most design flops are RVT; the spare flops are LVT.
 - The top bench cannot place a write in a chosen core cycle. The two same-edge lock cases are covered by the block-level test of the register file, and the 10-group offset checks of soft triggers and aborts rely on commands started at the same `pclk` phase acting alike.
+- The top-level bounds of the integration notes come from the 1.4 models; the revision's models are not written while it is open.
 - The timing models carry neither the reset paths nor the crossings; the integration notes give the SDC lines a top must add in their place, with bounds of their own for each grade.
 - Three mutants survive within the bars in each grade, the same three as in 1.0 (runs/signoff_clean.rst); none is in the logic that 1.4 changes.
 
@@ -63,23 +87,25 @@ The project's sign-off is the machine's `signoff` command; only its SIGNOFF PASS
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
+| 1.5 | the low-power revision `ale_top_lp` of the 850 MHz grade, open (port-register insertion 0.9 ps over the plan's target) | 5fc407e | runs/release_1_5.rst, runs/power_recovery.rst |
 | 1.4 | lock events gated by `PLL_EN` and `ID` 0x414C4503, in metal alone on both spare layouts, levels `ale_top_metal` and `ale_top_950_metal` | 2b4b122 | runs/release_1_4.rst, runs/metal_change.rst |
 | 1.3 | spare clusters in the product layouts of both grades, levels `ale_top_spare` and `ale_top_950_spare` | 4f614aa | runs/release_1_3.rst, runs/spare_insertion.rst |
 | 1.2 | the 950 MHz grade `ale_top_950` of the 1.1 function in the same slot | 395bda0 | runs/release_1_2.rst, runs/grade_950_closure.rst |
 | 1.1 | capture of the corrected samples (`CTRL.CAP_SRC`), an ECO on the routed 1.0 layout, level `ale_top_eco1` | f21f160 | runs/release_1_1.rst, runs/eco_release_1_1.rst |
 | 1.0 | the 850 MHz block, level `ale_top` | ffa1d1e | runs/release_1_0.rst |
 
-Every release run rebuilds the released levels from their own sources: `make` builds 1.0 bit for bit (DEF sha256 68482a1c), the 1.1 ECO on it (9e97b02c), the 950 MHz grade (5cde75e2) and both spare layouts (ef51d0ed, cdc0b26d), and signs each of them off again.
+Every release run rebuilds the released levels from their own sources: `make` builds 1.0 bit for bit (DEF sha256 68482a1c), the 1.1 ECO on it (9e97b02c), the 950 MHz grade (5cde75e2), both spare layouts (ef51d0ed, cdc0b26d) and both metal layouts (1705b283, ad276387), and signs each of them off again.
 
 ## Layout of the repository
 
 | folder | content |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
-| `eco/` | the 1.1 and 1.4 RTL and testbench patches, the ECO netlist change on the routed 1.0 database, and its make rules |
+| `eco/` | the 1.1 and 1.4 RTL and testbench patches, the 1.5 power patch, the ECO netlist change on the routed 1.0 database, and its make rules |
 | `g950/` | the make rules of the 950 MHz grade and the script that writes its design file |
 | `spare/` | the make rules of the spare layouts of both grades, their sign-off, checks and equivalence |
 | `metal/` | the make rules of the 1.4 copy, the change in metal on both spare layouts, its sign-off, mask check, lock-event test and equivalence |
+| `lp/` | the make rules of the low-power revision: the power patch's copy, bench and proofs, the baseline, the revision's flow and stage power estimates, its sign-off, checks and breakdown |
 | `macros/` | behavioural models of the two SRAM macros and the script for their run-time Liberty copies |
 | `model/` | Python reference models of the corrector, the PLL, the LMS and the capture |
 | `tb/` | the self-checking top-level testbench of release 1.0 (1.1 patches it) |
@@ -99,8 +125,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs, in six groups side by side, the model tests and the sign-off command's bench checks of each level (850 MHz, the patched 1.1 copy, 950 MHz at 1052.63 ps, and the lock, design and bench checks of the 1.4 copy), the block-level lock-event test with its bad inputs, synthesis and placement of both grades with the flow's own failure checks, the equivalence checks of the 850 MHz placed netlist and of the 1.4 syntheses against their RTL, the early checks on the placed DEFs and on the synthesized netlists of the ECO, spare and metal levels, the floorplan checks once on each placed design and once on a bad one that they must fail, and the spare script, the spare check, the metal change and its equivalence proof on each grade's own placed database. It prints the time of each step and ends with `ci: N passed, N failed`. Alone on the build machine in a fresh clone its 31 steps took 11 minutes 10 seconds (run record "Release 1.4").
-`make final` builds the 1.0 GDS, `make eco-final` the 1.1 GDS, `make g950-final` the 950 MHz grade's GDS, `make spare-final` both spare layouts from those, and `make metal-final` both metal layouts from the spare layouts. `make signoff` rebuilds everything and signs off all seven levels, the two grades side by side, each with the project's own scripts (the spare levels with the spare check, the metal levels with the spare check on the used spares and the mask check as well). `make eco-equivalence`, `make g950-equivalence`, `make spare-equivalence` and `make metal-equivalence` prove the ECO, grade, spare and metal netlists, and `make own-cases`, `make eco-own-cases`, `make g950-own-cases`, `make spare-850-own-cases`, `make spare-950-own-cases`, `make metal-850-own-cases` and `make metal-950-own-cases` show each own script failing on a bad input, each case in a folder of its own. `make path-classes` prints the worst setup path of each class from each level's sign-off run, and `make metal-paths` the paths through the changed nets before and after.
+It runs, in seven groups side by side, the model tests and the sign-off command's bench checks of each level (850 MHz, the patched 1.1 copy, 950 MHz at 1052.63 ps, and the lock, design and bench checks of the 1.4 copy), the block-level lock-event test with its bad inputs, synthesis and placement of both grades with the flow's own failure checks, the equivalence checks of the 850 MHz placed netlist and of the 1.4 syntheses against their RTL, the early checks on the placed DEFs and on the synthesized netlists of the ECO, spare and metal levels, the floorplan checks once on each placed design and once on a bad one that they must fail, the spare script, the spare check, the metal change and its equivalence proof on each grade's own placed database, and, for the low-power revision, the power patch's bench and lock-event runs, its synthesis and placement, the equivalence of its placed netlist with its RTL, its early and floorplan checks. It prints the time of each step and ends with `ci: N passed, N failed`. Alone on the build machine in a fresh clone its 38 steps took 14 minutes 46 seconds (run record "Release 1.5").
+`make final` builds the 1.0 GDS, `make eco-final` the 1.1 GDS, `make g950-final` the 950 MHz grade's GDS, `make spare-final` both spare layouts from those, and `make metal-final` both metal layouts from the spare layouts. `make lp-rev-final` builds the low-power revision. `make signoff` rebuilds everything and signs off all eight levels, the two grades and the revision side by side, each with the project's own scripts (the spare levels with the spare check, the metal levels with the spare check on the used spares and the mask check as well). `make eco-equivalence`, `make g950-equivalence`, `make spare-equivalence` and `make metal-equivalence` prove the ECO, grade, spare and metal netlists, and `make own-cases`, `make eco-own-cases`, `make g950-own-cases`, `make spare-850-own-cases`, `make spare-950-own-cases`, `make metal-850-own-cases` and `make metal-950-own-cases` show each own script failing on a bad input, each case in a folder of its own. `make lp-equivalence`, `make lp-patch-equivalence`, `make lp-own-cases`, `make lp-gate-case` and `make lp-patch-equivalence-case` prove and test the revision, `make lp-base-power` and `make lp-rev-power` estimate the power of each stage, and `make lp-breakdown` splits sign-off's power by class and unit. `make path-classes` prints the worst setup path of each class from each level's sign-off run, and `make metal-paths` the paths through the changed nets before and after.
 After it, `make views` writes the hand-off views of both grades from their metal layouts (GDS, LEF, Liberty, netlist, SPEF, SDC, scan chains and the IR report) into build/views/ and build/views_950/, checks them, and compares the two abstracts with each other and with those of the released 1.1 and 1.3 layouts. `make view-cases`, `make g950-view-cases` and `make same-slot-case` show each view check failing on a bad input.
 
 Needed tools: the sign-off command `signoff`, OpenROAD-flow-scripts with the asap7 platform, OpenROAD, KLayout, ImageMagick, Verilator, Python 3 with pytest, and the team's synthesis, layout, simulation and equivalence tools, which tools/README.rst names with their versions and steps.
