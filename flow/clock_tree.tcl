@@ -114,6 +114,62 @@ foreach net_name $trunk_nets {
 }
 set_dont_touch [get_cells clock_trunk_*]
 
+# GATES AT THEIR SINKS
+# With CLOCK_GATES_AT_SINKS set (um), a clock gate that stands further than
+# that (in x plus y) from the centre of its sinks' clock pins is moved to that
+# centre before its tree is built, and legalised there. Placement puts a gate
+# beside its enable logic, and the tree below a gate far from its sinks runs
+# the whole way to them through extra levels. Off unless set.
+if {[info exists ::env(CLOCK_GATES_AT_SINKS)] && $::env(CLOCK_GATES_AT_SINKS) ne ""} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    set gate_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set gate_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set distance [micron [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]]
+    if {$distance <= $::env(CLOCK_GATES_AT_SINKS)} {
+      continue
+    }
+    $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    puts [format "clock: gate %s moved %.1f um to its %d sinks' centre (%.1f, %.1f)" [$inst getName] $distance $count \
+      [micron $centre_x] [micron $centre_y]]
+    incr moved
+  }
+  if {$moved > 0} {
+    set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+      -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    check_placement
+  }
+  puts "clock: $moved gates moved to their sinks"
+}
+
 # GATED TREES
 # The trees behind the clock gates are built first. Built in one call with the
 # free trees, each tree was balanced on its own, and registers behind a gate

@@ -32,6 +32,29 @@ export CTS_MAX_SKEW = 45
 export CLOCK_TRUNK_CELLS = BUFx24_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_L
 
+# GATES AT THEIR SINKS
+# Placement put the gates beside their enable logic: on the layout of release
+# 1.5 (P-9), seven of the 27 gates stood 34 to 58 um from the centre of their
+# sinks, the capture gate 47.6 um north of the bank that it clocks. Its tree
+# ran 4 levels and 535 um to reach its 89 sinks, 152.6 ps from the gate's
+# clock pin to its latest register on sign-off's extraction at SS, the
+# deepest branch of the tree, and every free register was balanced to it.
+# Each gate further than 10 um from its sinks' centre is moved there before
+# its tree is built.
+export CLOCK_GATES_AT_SINKS = 10
+
+# PORT REGISTERS
+# The placement estimate read the port registers 11.4 ps (P-9) to 17.2 ps
+# (the baseline) early against sign-off's extraction. The port-register step
+# aims with the larger offset: 280 ps on the estimate for 297 ps at sign-off,
+# 3 ps inside the 300 ps target. The port registers and the clock cells on
+# their paths are held through the power recovery and the post-route repair,
+# and the timing gate times them on the flow's own extraction.
+export PORT_CLOCK_MAX = 280
+export PORT_CLOCK_HOLD = 1
+export PORT_GATE_MAX = 300
+export PORT_GATE_SKEW = 30
+
 # SCAN ENDS
 # The first and last flop of each chain are port registers of the scan pins.
 # Behind the PLL's gate, which holds the step gates, the flops that the gate
@@ -42,3 +65,4 @@ export SCAN_ENDS_UNGATED = 1
 # STAGE DEPENDENCIES
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_lp.mk
 $(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt_save.tcl
+$(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/port_registers.tcl

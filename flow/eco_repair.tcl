@@ -85,6 +85,15 @@ if {$released} {
   close $file
 }
 
+# With PORT_CLOCK_HOLD=1 the port registers and the clock cells on their
+# paths are held as well, so that repair keeps their insertion.
+if {[info exists ::env(PORT_CLOCK_HOLD)] && $::env(PORT_CLOCK_HOLD) eq "1"} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set port_held [hold_port_clock_cells]
+  puts "eco: $mode, [llength $port_held] port registers and clock cells on their paths held"
+  lappend keep {*}$port_held
+}
+
 # REPAIR
 # Only what misses is repaired. Hold keeps ECO_HOLD_MARGIN in hand for the
 # difference between this extraction and sign-off's, and setup ECO_SETUP_MARGIN

@@ -70,14 +70,37 @@ while {[llength $nets] > 0} {
 }
 puts "recovery: [llength $held] cells on the paths of [llength $starts] crossing start registers held"
 
+# With PORT_CLOCK_HOLD=1 the port registers and the clock cells on their
+# paths stay as the port-register step left them, so that their insertion is
+# that of the tree stage.
+if {[info exists ::env(PORT_CLOCK_HOLD)] && $::env(PORT_CLOCK_HOLD) eq "1"} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set port_held [hold_port_clock_cells]
+  puts "recovery: [llength $port_held] port registers and clock cells on their paths held"
+  lappend held {*}$port_held
+}
+
 # The router's recovery trades only where the worst path stands well above
 # the slack it aims to keep for the wires to come, which is smaller on the
 # global route's parasitics (12.5 ps) than on the placement estimate (17.9 ps).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set worst_before [sta::worst_slack -max]
 global_route -start_incremental
 repair_timing -recover_power $::env(RECOVERY_PERCENT) -setup_margin 0 -verbose
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts [format "recovery: worst setup %.1f ps before, %d cells resized or swapped" $worst_before $resized]
 foreach inst $held {
   $inst setDoNotTouch 0
 }

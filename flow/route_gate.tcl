@@ -44,7 +44,40 @@ foreach corner $::env(CORNERS) {
   puts [format "gate: %s at %s, setup %.1f ps (floor %s), hold %.1f ps, %s" $mode $corner $setup \
     $::env(ROUTE_SETUP_FLOOR) $hold $verdict]
 }
+# PORT REGISTERS
+# With PORT_GATE_MAX and PORT_GATE_SKEW set (ps), the functional session also
+# times the clock at the port registers (the latest arrival, which is the
+# slow corner's), and the flow
+# stops where the latest arrives after PORT_GATE_MAX or the spread exceeds
+# PORT_GATE_SKEW.
+if {$mode eq "func" && [info exists ::env(PORT_GATE_MAX)] && $::env(PORT_GATE_MAX) ne ""} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set latest -1e9
+  set earliest 1e9
+  set count 0
+  foreach pin [port_register_clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    incr count
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_name [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_name [get_full_name $pin]
+    }
+  }
+  set skew [expr {$latest - $earliest}]
+  set verdict ok
+  if {$count == 0 || $latest > $::env(PORT_GATE_MAX) || $skew > $::env(PORT_GATE_SKEW)} {
+    set verdict FAIL
+    incr faults
+  }
+  puts [format "gate: port registers, %d, insertion %.1f to %.1f ps (limit %s), skew %.1f ps (limit %s), latest %s, %s" \
+    $count $earliest $latest $::env(PORT_GATE_MAX) $skew $::env(PORT_GATE_SKEW) $latest_name $verdict]
+}
+
 file delete $spef
 if {$faults > 0} {
-  utl::error FLW 961 "timing gate: $mode misses the setup floor or hold at $faults corner(s)"
+  utl::error FLW 961 "timing gate: $mode misses the setup floor, hold or the port-register clock ($faults fault(s))"
 }

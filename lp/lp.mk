@@ -55,7 +55,8 @@ lp-base-synth lp-base-global-place lp-base-place lp-base-cts lp-base-route lp-ba
 # gain is read apart from the patch's.
 LP_REV_DIR := $(LP_DIR)/rev
 LP_REV_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_REV_DIR),$(LP_RTL_FILES),flow/config_lp.mk) \
-  POWER_RECOVERY=1 SYNTH_POWER_ACTIVITY=$(LP_PORTS_VCD)
+  POWER_RECOVERY=1 SYNTH_POWER_ACTIVITY=$(LP_PORTS_VCD) ROUTE_GATE="route-gate route-power-gate" \
+  ROUTE_POWER_MAX=$(LP_ROUTE_POWER_MAX)
 LP_LEVERS_DIR := $(LP_DIR)/levers
 LP_LEVERS_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_LEVERS_DIR),$(METAL_RTL_FILES),flow/config_lp.mk) \
   POWER_RECOVERY=1
@@ -86,11 +87,13 @@ $(LP_PORTS_VCD): $(LP_POWER_WINDOW)
 LP_POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),TT)) $(abspath $(MACRO_LIBS))
 LP_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(METAL_DESIGN)")); print(" ".join(d["bench"]["files"]))')
 LP_BENCH_INCS = $(shell python3 -c 'import json; d = json.load(open("$(METAL_DESIGN)")); print(" ".join("-I" + i for i in d["bench"]["inc"] + d["inc"]))')
+# The route stage reads the database that the timing gate reads; the finish
+# changes no cell and no wire of it.
 LP_POWER_STAGES := place cts grt route
 lp_stage_odb_place := 3_place.odb
 lp_stage_odb_cts := 4_cts.odb
 lp_stage_odb_grt := 5_1_grt.odb
-lp_stage_odb_route := 6_final.odb
+lp_stage_odb_route := 5_route.odb
 
 $(LP_POWER_WINDOW): $(METAL_DESIGN) $(CELL_MODELS) $(MACRO_MODELS)
 	@mkdir -p $(dir $@)
@@ -133,6 +136,31 @@ SRAM_TOTAL_MW = $(shell python3 -c 'import tomllib; m = tomllib.load(open("signo
 
 $(foreach dir,$(LP_BASE_DIR) $(LP_LEVERS_DIR) $(LP_REV_DIR),$(foreach stage,$(LP_POWER_STAGES),$(eval $(call lp_power_rules,$(dir),$(stage)))))
 
+# POWER GATE
+# The revision keeps 0.117 mW in hand under its 27.2 mW goal at sign-off, and
+# sign-off has read 0.21 mW of logic under the route estimate (P-7, P-9). With
+# ROUTE_POWER_MAX set, the flow stops after the timing gate when the route
+# estimate's logic power is over it: 11.80 mW foretells 27.19 mW at sign-off.
+LP_ROUTE_POWER_MAX := 11.80
+ROUTE_POWER_MAX ?=
+ROUTE_POWER_TXT = $(patsubst %/pnr,%,$(PNR_DIR))/power/route.txt
+
+.PHONY: route-power-gate route-power-check
+
+route-power-gate: route-gate
+	@$(MAKE) --no-print-directory -f Makefile $(ROUTE_POWER_TXT)
+	@$(MAKE) --no-print-directory -f Makefile route-power-check
+
+route-power-check:
+	@test -n "$(ROUTE_POWER_MAX)" || { echo "gate: FAIL, no ROUTE_POWER_MAX given"; exit 1; }
+	@logic=$$(sed -n 's/^stage route logic_mw \([0-9.]*\) .*/\1/p' $(ROUTE_POWER_TXT)); \
+	test -n "$$logic" || { echo "gate: FAIL, no route estimate in $(ROUTE_POWER_TXT)"; exit 1; }; \
+	if python3 -c "import sys; sys.exit(0 if $$logic <= $(ROUTE_POWER_MAX) else 1)"; then \
+	  echo "gate: route estimate $$logic mW of logic (limit $(ROUTE_POWER_MAX)), ok"; \
+	else \
+	  echo "gate: route estimate $$logic mW of logic (limit $(ROUTE_POWER_MAX)), FAIL"; exit 1; \
+	fi
+
 .PHONY: lp-base-power lp-levers-power lp-rev-power
 
 lp-base-power lp-levers-power lp-rev-power: lp-%-power:
@@ -153,7 +181,7 @@ LP_CHECK_VARS = OWN_DIR=$(LP_OWN_DIR) CHECK_RTL="$(LP_RTL_FILES)" CHECK_LIMITS=s
   CHECK_NETLIST=$(LP_LAYOUT)/final.v CHECK_DEF=$(LP_LAYOUT)/final.def CHECK_CHAINS=$(LP_LAYOUT)/scan_chains.txt
 
 .PHONY: lp-signoff lp-own-checks lp-own-cases lp-early lp-equivalence lp-equivalence-synth lp-check-floorplan \
-  lp-check-floorplan-case lp-gate-case
+  lp-check-floorplan-case lp-gate-case lp-gate-port-case lp-gate-power-case
 
 # In the whole sign-off the routed 1.0 layout, which [frozen] compares with,
 # comes from the 850 MHz chain beside this one, so the run waits for it.
@@ -233,6 +261,36 @@ lp-gate-case: $(LP_DESIGN)
 	  echo "lp-gate-case: FAIL, the delayed crossing passed the gate"; exit 1; \
 	fi
 
+# The routed design with two delay cells ahead of a west port register's
+# clock pin must stop the flow at the gate's port-register timing.
+lp-gate-port-case: $(LP_DESIGN)
+	@$(LP_REV_MAKE) route
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_lp.mk) \
+	  WORK_HOME=$(abspath $(LP_REV_DIR)/pnr) NUM_CORES=$(THREADS) $(ORFS_TOOLS) FLOW_CLOSING=1 \
+	  OUTLINE_MK=$(abspath $(LP_LAYOUT)/outline.mk) PNR_OUT_DIR=$(abspath $(LP_LAYOUT)) \
+	  SYNTH_NETLIST_FILES=$(abspath $(LP_REV_DIR)/synth/ale_top.v) \
+	  run RUN_SCRIPT=$(abspath tests/cases/gate_port_clock_delay.tcl) RUN_LOG_NAME_STEM=5_5_gate_port_case \
+	  > $(LP_DIR)/gate_port_case.log 2>&1 || { tail -5 $(LP_DIR)/gate_port_case.log; exit 1; }
+	@output="$$($(LP_REV_MAKE) route-gate GATE_IN=5_route_gate_port_case.odb GATE_LOG=_port_case GATE_ALLOW_FAULTS=1 2>&1)"; \
+	status=$$?; echo "$$output" | grep '^gate: '; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'gate: port registers.*FAIL'; then \
+	  echo "lp-gate-port-case: the late port register stopped the flow, as it must"; \
+	else \
+	  echo "lp-gate-port-case: FAIL, the late port register passed the gate"; exit 1; \
+	fi
+
+# The baseline's routed layout, which keeps none of the power levers, must
+# stop the revision's power gate on its route estimate.
+lp-gate-power-case: $(METAL_DESIGN) $(MACRO_LIBS)
+	@$(LP_BASE_MAKE) route
+	@$(MAKE) --no-print-directory $(LP_BASE_DIR)/power/route.txt
+	@output="$$($(MAKE) --no-print-directory route-power-check ROUTE_POWER_TXT=$(LP_BASE_DIR)/power/route.txt \
+	  ROUTE_POWER_MAX=$(LP_ROUTE_POWER_MAX) 2>&1)"; status=$$?; echo "$$output" | grep '^gate: '; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'gate: route estimate.*FAIL'; then \
+	  echo "lp-gate-power-case: the baseline's route estimate stopped the flow, as it must"; \
+	else \
+	  echo "lp-gate-power-case: FAIL, the baseline's route estimate passed the power gate"; exit 1; \
+	fi
 
 # POWER BREAKDOWN
 # Power by class, unit and register activity from sign-off's per-instance
@@ -253,3 +311,21 @@ lp-breakdown:
 	  echo "=== $$name: $$(head -1 $(LP_BREAKDOWN_DIR)/breakdown_$$name.md)"; \
 	done
 
+
+# CLOCK PATHS
+# The clock paths of the revision's latest port register and latest register,
+# each gate's branch and the west port registers' levels, on sign-off's
+# extraction at SS (make lp-clock-paths) or on any layout and SPEF given.
+CLOCK_PATHS_DEF ?= $(LP_LAYOUT)/final.def
+CLOCK_PATHS_SPEF ?= $(LP_SIGNOFF_DIR)/parasitics/SS.spef
+CLOCK_PATHS_OUT ?= $(LP_DIR)/clock_paths.txt
+
+.PHONY: lp-clock-paths
+
+lp-clock-paths: $(MACRO_LIBS)
+	@test -s $(CLOCK_PATHS_SPEF) || { echo "lp-clock-paths: FAIL, no SPEF $(CLOCK_PATHS_SPEF)"; exit 1; }
+	@LEFS="$(CHECK_LEFS)" LIBS="$(call CHECK_LIBS,SS)" DEF=$(CLOCK_PATHS_DEF) SPEF=$(CLOCK_PATHS_SPEF) \
+	  SDC=constraints/func.sdc WEST_PORTS="smp_valid smp_data[*] smp_trig" EAST_PORTS="cor_valid cor_data[*]" \
+	  $(PNR_RUN) flow/clock_paths.tcl > $(CLOCK_PATHS_OUT).log 2>&1 || { tail -5 $(CLOCK_PATHS_OUT).log; exit 1; }
+	@grep '^clock-paths' $(CLOCK_PATHS_OUT).log > $(CLOCK_PATHS_OUT)
+	@grep -c . $(CLOCK_PATHS_OUT)
