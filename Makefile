@@ -181,4 +181,4 @@ ci:
 clean:
 	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/g950 build/own_950 \
   build/views_950 build/ci_summary.txt build/spare build/own_spare build/own_spare_950 build/ci build/m14 build/metal \
-  build/own_metal build/own_metal_950 build/views_1_2 build/views_1_3
+  build/own_metal build/own_metal_950 build/views_1_2 build/views_1_3 build/views_1_4

@@ -126,6 +126,7 @@ ir-peak: $(MACRO_LIBS)
 	test $$verdict = PASS
 
 # ALL
+# The summary and the sha256 of the layout checked go to own_checks.txt as well.
 own-checks:
 	@passed=0; failed=0; failed_checks=""; \
 	for check in $(OWN_CHECKS); do \
@@ -136,7 +137,10 @@ own-checks:
 	    failed=$$((failed + 1)); failed_checks="$$failed_checks $$check"; \
 	  fi; \
 	done; \
-	echo "own-checks: $$passed passed, $$failed failed$${failed_checks:+ (}$${failed_checks# }$${failed_checks:+)}"; \
+	summary="own-checks: $$passed passed, $$failed failed$${failed_checks:+ (}$${failed_checks# }$${failed_checks:+)}"; \
+	echo "$$summary"; \
+	mkdir -p $(CHECK_OUT); \
+	{ echo "$$summary"; echo "layout sha256 $$(sha256sum $(CHECK_DEF) | cut -d' ' -f1)"; } > $(CHECK_OUT)/own_checks.txt; \
 	test $$failed -eq 0
 
 # BAD INPUTS

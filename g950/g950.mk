@@ -133,10 +133,11 @@ g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
 
 # SAME SLOT
 # The chip takes either grade in one slot, so both abstracts must be equal,
-# and equal to the abstracts of the released 1.1 layout and of the 850 MHz 1.3
-# spare layout, which releases 1.3 and 1.4 change only inside the block.
+# and equal to the abstracts of the released 850 MHz layouts: 1.1, the 1.3
+# spare layout and the 1.4 metal layout, which change only inside the block.
+# From release 1.6 the 850 MHz views are the low-power revision's.
 SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef build/views_1_2/ale_top.lef \
-  build/views_1_3/ale_top.lef
+  build/views_1_3/ale_top.lef build/views_1_4/ale_top.lef
 
 .PHONY: same-slot same-slot-case released-abstract
 
@@ -149,14 +150,16 @@ same-slot:
 	if [ $$status -eq 0 ]; then echo "same-slot: PASS, the abstracts $(SAME_SLOT_LEFS) are identical"; fi; \
 	exit $$status
 
-# The abstracts of the released 1.1 and 1.3 layouts, written as the hand-off
+# The abstracts of the released 1.1, 1.3 and 1.4 850 MHz layouts, written as the hand-off
 # writes them.
-released-abstract: eco-final spare-850-final
-	@mkdir -p build/views_1_2/work build/views_1_3/work
+released-abstract: eco-final spare-850-final metal-850-final
+	@mkdir -p build/views_1_2/work build/views_1_3/work build/views_1_4/work
 	@$(MAKE) --no-print-directory build/views_1_2/ale_top.lef VIEWS_DIR=build/views_1_2 \
 	  VIEW_SOURCE_DEF=$(ECO_FINAL_DEF)
 	@$(MAKE) --no-print-directory build/views_1_3/ale_top.lef VIEWS_DIR=build/views_1_3 \
 	  VIEW_SOURCE_DEF=$(call spare_layout,850)/final.def
+	@$(MAKE) --no-print-directory build/views_1_4/ale_top.lef VIEWS_DIR=build/views_1_4 \
+	  VIEW_SOURCE_DEF=$(call metal_layout,850)/final.def
 
 # The same comparison with one pin of the grade's abstract moved by one
 # manufacturing grid step must fail.

@@ -329,3 +329,54 @@ lp-clock-paths: $(MACRO_LIBS)
 	  $(PNR_RUN) flow/clock_paths.tcl > $(CLOCK_PATHS_OUT).log 2>&1 || { tail -5 $(CLOCK_PATHS_OUT).log; exit 1; }
 	@grep '^clock-paths' $(CLOCK_PATHS_OUT).log > $(CLOCK_PATHS_OUT)
 	@grep -c . $(CLOCK_PATHS_OUT)
+
+# HAND-OFF
+# The 850 MHz views come from the revision only when its release sign-off
+# passed on the layout as it stands, its own checks on that layout report
+# none failed, and signoff/pending holds no row of it. make views stops
+# otherwise. The cases give a failed own check and a pending row of the
+# revision; each must stop the hand-off.
+LP_HANDOFF_PENDING ?= signoff/pending
+LP_HANDOFF_OWN ?= $(LP_OWN_DIR)/own_checks.txt
+LP_HANDOFF_CASES := $(LP_DIR)/cases/handoff
+
+.PHONY: lp-handoff-ready lp-handoff-cases
+
+lp-handoff-ready:
+	@python3 views/handoff_ready.py --level ale_top_lp --def $(LP_LAYOUT)/final.def \
+	  --report $(LP_SIGNOFF_DIR)/report.json --own $(LP_HANDOFF_OWN) --pending $(LP_HANDOFF_PENDING)
+
+lp-handoff-cases:
+	@mkdir -p $(LP_HANDOFF_CASES)
+	@{ echo "own-checks: 7 passed, 1 failed (port-clock)"; \
+	  echo "layout sha256 $$(sha256sum $(LP_LAYOUT)/final.def | cut -d' ' -f1)"; } > $(LP_HANDOFF_CASES)/own_failed.txt
+	@{ grep -v -- '-ale_top_lp \|^ale_top_lp:' $(LP_HANDOFF_PENDING); \
+	  echo "port-clock-ale_top_lp  a row of the revision, as a miss would leave it"; } > $(LP_HANDOFF_CASES)/pending_row
+	@grep -v -- '-ale_top_lp \|^ale_top_lp:' $(LP_HANDOFF_PENDING) > $(LP_HANDOFF_CASES)/pending_clean || true
+	@status=0; \
+	for case in own_failed pending_row; do \
+	  if [ $$case = own_failed ]; then \
+	    args="LP_HANDOFF_OWN=$(LP_HANDOFF_CASES)/own_failed.txt LP_HANDOFF_PENDING=$(LP_HANDOFF_CASES)/pending_clean"; \
+	    reason="own checks 7 passed, 1 failed"; \
+	  else \
+	    args="LP_HANDOFF_PENDING=$(LP_HANDOFF_CASES)/pending_row"; reason="pending row"; \
+	  fi; \
+	  output="$$($(MAKE) --no-print-directory views $$args 2>&1)"; result=$$?; \
+	  echo "$$output" | grep '^handoff: ' | tail -2; \
+	  if [ $$result -ne 0 ] && echo "$$output" | grep '^handoff: FAIL' | grep -q "$$reason" && \
+	    ! echo "$$output" | grep -q '^views: '; then \
+	    echo "lp-handoff-cases: $$case stopped make views before any view, as it must"; \
+	  else \
+	    echo "lp-handoff-cases: FAIL, $$case did not stop make views"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# SPARE MAP
+# The revision's clusters over its macros and logic density, for the physical
+# design note (doc/spare_map_lp.png, written here).
+.PHONY: lp-spare-map
+
+lp-spare-map:
+	python3 flow/spare_map.py $(LP_LAYOUT)/final.def $(ASAP7_LEF_DIR) $(LP_DIR)/spare_map.svg
+	convert -font DejaVu-Sans $(LP_DIR)/spare_map.svg -colors 32 png8:doc/spare_map_lp.png

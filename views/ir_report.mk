@@ -7,7 +7,7 @@ IR_REPORT := $(VIEWS_DIR)/$(TOP)_ir_report.rst
 IR_REPORT_MAP := $(VIEWS_DIR)/$(TOP)_ir_map.png
 IR_REPORT_PICTURE := runs/ir_report.png
 IR_REPORT_SIZING := views/ir_sizing_grid.tsv
-IR_REPORT_OWN ?= $(METAL_OWN_DIR_850)/ir_peak/run.log
+IR_REPORT_OWN ?= $(LP_OWN_DIR)/ir_peak/run.log
 # Red at 3 mV at 1x. The routed layout drops at most 2.3 mV, and a scale at the
 # limit (16.8 mV) would show the whole die in one colour.
 IR_MAP_SCALE_MV := 3
@@ -21,7 +21,7 @@ IR_REPORT_RUN = python3 views/ir_report.py --config $(VIEW_SIGNOFF_CONFIG) --pdn
 ir-report: views/ir_report.py $(IR_REPORT_SIZING)
 	@mkdir -p $(VIEW_WORK)
 	@test -f $(IR_REPORT_OWN) || \
-	  { echo "ir-report: FAIL, no own ir-peak log $(IR_REPORT_OWN) (make metal-850-own-checks writes it)" >&2; exit 1; }
+	  { echo "ir-report: FAIL, no own ir-peak log $(IR_REPORT_OWN) (the level's own checks write it)" >&2; exit 1; }
 	@python3 flow/ir_map.py --csv $(VIEW_SIGNOFF_DIR)/ir/VDD.voltage.csv $(VIEW_SIGNOFF_DIR)/ir/VSS.voltage.csv \
 	  --die $(VIEW_DIE) --scale-mv $(IR_MAP_SCALE_MV) --out $(VIEW_WORK)/ir_map_full.png > $(VIEW_WORK)/ir_map.log 2>&1 || \
 	  { tail -3 $(VIEW_WORK)/ir_map.log; echo "ir-report: FAIL, no drop map from $(VIEW_SIGNOFF_DIR)/ir" >&2; exit 1; }
@@ -41,7 +41,7 @@ IR_REPORT_CASE := $(VIEW_WORK)/ir_case
 ir-report-case: views/ir_report.py tests/cases/ir_report_without_drop.py tests/cases/ir_report_own_other_load.awk
 	@rm -rf $(IR_REPORT_CASE) && mkdir -p $(IR_REPORT_CASE)
 	@test -f $(IR_REPORT_OWN) || \
-	  { echo "ir-report-case: FAIL, no own ir-peak log $(IR_REPORT_OWN) (make metal-850-own-checks writes it)" >&2; exit 1; }
+	  { echo "ir-report-case: FAIL, no own ir-peak log $(IR_REPORT_OWN) (the level's own checks write it)" >&2; exit 1; }
 	@for part in activity ir layout power; do ln -s $(abspath $(VIEW_SIGNOFF_DIR))/$$part $(IR_REPORT_CASE)/$$part; done
 	@python3 tests/cases/ir_report_without_drop.py $(VIEW_SIGNOFF_DIR)/report.json $(IR_REPORT_CASE)/report.json
 	@awk -f tests/cases/ir_report_own_other_load.awk $(IR_REPORT_OWN) > $(IR_REPORT_CASE)/own_other_load.log

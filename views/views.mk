@@ -1,15 +1,18 @@
 # SOURCE LAYOUT
-# Release 1.4, the 850 MHz product layout changed in metal alone (the 1.3
-# spare layout with the lock-event and ID change), with that level's sign-off
-# run. Another layout's set (1.0 to 1.3) is written by make layout-views with
-# its layout, chains, sign-off run and configuration and its ir-peak log
-# (IR_REPORT_OWN) on the make line.
-VIEW_SOURCE_DEF := $(call metal_layout,850)/final.def
-VIEW_SOURCE_GDS := $(call metal_layout,850)/final.gds
-VIEW_SOURCE_NETLIST := $(call metal_layout,850)/final.v
-VIEW_SOURCE_CHAINS := $(call metal_layout,850)/scan_chains.txt
-VIEW_SIGNOFF_DIR := $(METAL_SIGNOFF_DIR_850)
-VIEW_SIGNOFF_CONFIG := $(METAL_SIGNOFF_CONFIG_850)
+# Release 1.6: the 850 MHz product is the low-power revision (ale_top_lp),
+# with that level's sign-off run and its own ir-peak log. make views writes
+# its views only once the revision is ready for hand-off (lp-handoff-ready:
+# a release sign-off PASS on this layout, its own checks none failed, and no
+# row of it in signoff/pending), and stops otherwise. Another layout's set
+# (1.0 to 1.4) is written by make layout-views with its layout, chains,
+# sign-off run and configuration and its ir-peak log (IR_REPORT_OWN) on the
+# make line.
+VIEW_SOURCE_DEF := $(LP_LAYOUT)/final.def
+VIEW_SOURCE_GDS := $(LP_LAYOUT)/final.gds
+VIEW_SOURCE_NETLIST := $(LP_LAYOUT)/final.v
+VIEW_SOURCE_CHAINS := $(LP_LAYOUT)/scan_chains.txt
+VIEW_SIGNOFF_DIR := $(LP_SIGNOFF_DIR)
+VIEW_SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
 
 VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
@@ -40,10 +43,13 @@ VIEW_MODE_SDC_shift := constraints/shift.sdc
 
 .PHONY: views layout-views view-cases
 
-# The whole hand-off rebuilds both metal layouts first, and then writes the
-# views of each grade, whose abstracts must be equal. layout-views takes the
+# The whole hand-off rebuilds the revision and both metal layouts
+# first, and then writes the views of each grade, whose abstracts must be
+# equal to each other and to the released ones. The 850 MHz views are written
+# only from a revision that is ready for hand-off. layout-views takes the
 # layout as it stands.
-views: metal-final
+views: lp-rev-final metal-final
+	@$(MAKE) --no-print-directory lp-handoff-ready
 	@status=0; \
 	$(MAKE) --no-print-directory layout-views || status=1; \
 	$(MAKE) --no-print-directory g950-layout-views || status=1; \
