@@ -336,3 +336,43 @@ The plan for the low-power revision of the 850 MHz grade was read against the re
      - low
      - The revision's own checks read the SRAM estimates from the 850 MHz limits.
      - ir-peak of ``make lp-own-checks`` on the revision's layout, which reads ``signoff/ale_top.limits.toml``.
+
+Release 1.6 review
+------------------
+
+The plan for closing the revision's port-register insertion and handing it off was read against the release 1.5 run records, the revision's sign-off figures, the views' rules and the integration notes before the fix was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - The tree stage cannot judge a fix against the 0.117 mW power margin: two runs with the same tree estimate ended 0.5 mW apart at sign-off, as the recovery after global routing traded in one and not the other.
+     - high
+     - Each fix is screened at the tree and judged on the route estimate less 0.21 mW. The recovery reports its worst slack before it runs and the cells it resized. The timing gate stops the flow when the route estimate is over 11.80 mW of logic. Forms that remove clock cells come before forms that add them, and a run stopped by the recovery does not count as an attempt.
+     - The run record "Port-register insertion": the stage table of attempt A-1 with the recovery's figures (16.0 ps before it, 7,985 cells resized) and the route estimate (11.543 mW, 11.33 foretold, 11.329 at sign-off). ``make lp-gate-power-case``: the baseline's routed layout, at 13.373 mW, stops the power gate. Sign-off's power goal of ``ale_top_lp`` in the release 1.6 run.
+   * - 44
+     - The placement estimate read the port registers 11 to 17 ps early against sign-off, so a 3 ps margin cannot be set on it, and nothing timed the port registers before sign-off.
+     - high
+     - The port-register step aims at 280 ps on the estimate, the largest offset measured; the port registers and the clock cells on their paths are held through the recovery and the post-route repair; the timing gate times their insertion and skew on the flow's own extraction and stops above 300 ps or 30 ps. The target stays 300 ps, and 297 ps is the fix's aim.
+     - The gate's port-register figures in attempt A-1 against sign-off's (293.5 and 291.9 ps, record "Port-register insertion"); ``make lp-gate-port-case``, in which two delay cells ahead of a west port register's clock pin stop the gate; the own port-clock check of ``ale_top_lp`` in the release 1.6 run.
+   * - 45
+     - Sign-off's release run does not read the project's own checks, so the views could move with an own check failing, and the 1.5 row of the own port-clock check had a key with colons.
+     - medium
+     - ``make views`` writes the 850 MHz views from ``ale_top_lp`` only when its release sign-off passed on the layout as it stands, its own checks on that layout report none failed, and signoff/pending holds no row of it (``views/handoff_ready.py``); an own row's key has no colon (``port-clock-ale_top_lp``).
+     - The views step of the release 1.6 run; ``make lp-handoff-cases``, in which a failed own check and a pending row of the revision each stop ``make views`` before any view is written.
+   * - 46
+     - The integrator's list of changes for a chip that takes the revision left out the scan chains, the equivalence reference and the spare count.
+     - medium
+     - The integration notes name the new chains (patterns generated again), the equivalence reference (the 1.4 RTL with the power patch, or the revision's synthesis) and the spare count, and the scan definition is among the views.
+     - The integration notes, section "The low-power revision as the 850 MHz product"; the views' scan definition, read against the revision's netlist by the views' sanity read in the release 1.6 run.
+   * - 47
+     - Liberty at two corners would fail the model check and drop the TT model, where the block's power is given.
+     - low
+     - The revision's views are those that ``make views`` writes: Liberty and SPEF at SS, TT and FF.
+     - ``make views`` and the model check at all three corners on the revision's views in the release 1.6 run.

@@ -5,7 +5,7 @@ Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``,
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
 The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
 
-The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2".
+The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", and in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later.
 Release 1.1 is a functional ECO on the routed 1.0 layout that lets the capture store the corrected samples, selected by ``CTRL.CAP_SRC`` (bit 4), and ``ID`` reads 0x414C4502 instead of 0x414C4501.
 The register and its rules are given in the note "Interface", section "Capture source", and the layout change in the note "Physical design", section "Release 1.1 ECO".
 For the integrator this means:
@@ -137,7 +137,99 @@ Its power on the workload window, beside 1.4 (the SRAM figures are the specifica
      - 33.85
 
 The own ir-peak check reads 0.45% on ``VDD`` and 0.43% on ``VSS`` at 1.25 times, against 0.47% and 0.41% in 1.4, and sign-off 0.32% at 1x.
-The revision's models have not been written, because views move only to a level that is signed off with nothing open, so no top-level bound is given from them. The port registers' mean arrival at SS is 274.0 ps against 272.1 ps in 1.4, so the top's reset and crossing bounds would tighten by about 2 ps.
+The revision's models were not written in release 1.5, because views move only to a level that is signed off with nothing open. Release 1.6 closes the miss and hands the revision off (next section).
+
+The low-power revision as the 850 MHz product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 the 850 MHz views are written from ``ale_top_lp`` (note "Physical design", section "Release 1.6, the revision closed at the port registers").
+``make views`` writes them only when the revision's release sign-off passed on the layout to be handed off, its own checks on that layout report none failed, and signoff/pending holds no row of it, and stops otherwise (``views/handoff_ready.py``).
+The views are the same set as before: GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF (each model from a session with one corner loaded), the SDC of both modes, the scan definition and the IR report at 1.25 times, which marks the SRAM figures as estimates.
+The abstract is identical to those of the released 850 MHz layouts (1.1, 1.3 and 1.4) and of the 950 MHz grade (same-slot check), so the slot, pins, blockages and supply pins do not change.
+``ale_top_metal`` stays buildable and signed off as the previous product.
+The figures below come from the revision's sign-off and views in the development run A-1 of the record "Port-register insertion" and are repeated by the release run (run record "Release 1.6").
+
+For a chip that replaces the 1.4 block with the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 (``ale_top_metal``)
+     - revision (``ale_top_lp``)
+   * - ``core_clk`` insertion at the west and east port registers, SS / FF (own port-clock check)
+     - up to 299.3 / 188.5 ps
+     - 277.7 to 291.9 / 174.1 to 185.2 ps
+   * - ``core_clk`` mean arrival at the 130 port registers, SS / TT / FF; largest distance from it at SS
+     - 272.1 / 206.1 / 169.3 ps; 13.2 ps
+     - 264.3 / 202.4 / 167.6 ps; 10.3 ps
+   * - ``apb_clk`` mean arrival at the 80 port registers, SS
+     - 135.1 ps
+     - 133.8 ps
+   * - model insertion, ``core_clk``, early / late, SS
+     - 199.61 / 281.14 ps
+     - 197.89 / 278.92 ps
+   * - model insertion, ``apb_clk``, early / late, SS
+     - 114.72 / 127.96 ps
+     - 111.18 / 122.93 ps
+   * - worst port slack at SS: west inputs, east outputs
+     - +370.0, +205.4 ps
+     - +357.0, +180.8 ps
+   * - power at TT on the workload window, 1x / 1.25 times
+     - 28.51 / 35.64 mW
+     - 26.93 / 33.66 mW
+   * - static drop at 1.25 times, own check (``VDD``, ``VSS``); sign-off at 1x
+     - 0.47%, 0.41%; 0.33%
+     - 0.48%, 0.43%; 0.33%
+   * - scan chains
+     - 8 chains of 453 to 462 flops
+     - 8 chains of 457 flops in a new order, each ending on flops behind no clock gate: chip patterns must be generated again from the revision's scan definition
+   * - equivalence reference
+     - the 1.4 RTL
+     - the 1.4 RTL with the power patch (``eco/rtl_1_5.patch``, 18 clock gates), or the revision's synthesis; a proof against the plain 1.4 RTL with the gates taken as enables ended undecided after 30 minutes
+   * - spare cells (unconnected in the netlist)
+     - 632
+     - 620 in 45 full and 10 channel clusters
+   * - masks
+     - V1 and M2 to M7 changed from 1.3
+     - all masks new
+
+Power by class of the revision at TT on the workload window (sign-off's per-instance power, the SRAM figures the specification's estimates):
+
+.. list-table:: Power of the revision (mW)
+   :header-rows: 1
+
+   * - load
+     - 1x
+     - 1.25 times
+   * - clock network
+     - 1.88
+     - 2.35
+   * - registers
+     - 3.58
+     - 4.48
+   * - combinational logic and hold buffers
+     - 5.86
+     - 7.33
+   * - ten SRAMs (estimate)
+     - 15.60
+     - 19.50
+   * - total
+     - 26.93
+     - 33.66
+
+The top's reset bounds follow the revision's SS model: one core period less the late insertion of the capture clock, rounded down.
+They are looser than the 1.4 bounds by 2 ps on ``rst_n`` and 5 ps on ``presetn``, so a top that keeps the 1.4 lines of section "What the top must give" stays within the revision's bounds; the lines for the revision are:
+
+.. code-block:: tcl
+
+   # 850 MHz, ale_top_lp (release 1.6)
+   set_max_delay 897 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 1053 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
+
+Free ``scan_en`` and ``test_mode`` paths into ``apb_clk`` registers take the same 1053 ps in place of 1048 ps.
+The views' model check timed a top with the revision's models against the flat revision at all three corners: the worst difference was 0.53 ps of setup, 0.00 ps of hold and 0.75 ps of clock-to-output at SS, and the top's bounds came out tighter than the block's.
 
 Outline, keep-outs and clearances
 ---------------------------------

@@ -792,3 +792,53 @@ Traded units
 The recovery and the power-priced synthesis left more paths under the +110 ps that a routed tap cost in 1.4 (section "Release 1.4, a change in metal alone"). Against the baseline the count at SS rose in the corrector (216 endpoints against 181) and in the PLL (155 against 108), and fell in the LMS (57 against 63).
 A later metal fix that taps a net of the corrector or the PLL must therefore be judged on a routed trial, not on the placement estimate that the 1.4 change script uses.
 No path is traded below +20 ps after routing: the timing gate read +21.8 ps on the flow's own extraction and sign-off +36.8 ps. The handshake crossings were held, and the worst of them keeps +213.2 ps against its one-period bound.
+
+Release 1.6, the revision closed at the port registers
+------------------------------------------------------
+
+Release 1.5 left the revision 0.9 ps over the 300 ps insertion target at the port registers.
+Release 1.6 closes it at its cause in the revision's flow settings alone and hands the revision off as the 850 MHz product; the run record "Port-register insertion" gives the diagnosis and the attempt.
+The seven released layouts keep their settings, and every new option of the shared scripts is off for them.
+
+Gates at their sinks
+~~~~~~~~~~~~~~~~~~~~
+
+Placement puts a clock gate beside its enable logic, since the gate's output net reaches the tree builder only after placement.
+On the 1.5 layout the capture gate stood 47.6 um north of the capture bank whose eight SRAMs and 81 write registers it clocks; the tree builder reached them with four levels, and on sign-off's extraction its latest register arrived 152.6 ps after the gate's clock pin, which already stood at the tree's earliest point. Every free register, the port registers among them, was balanced to that branch through chains of single buffers.
+The register file's gate stood 53.1 um from its sinks in the same way, and seven of the 27 gates stood 34 to 58 um from theirs.
+
+Before the gated trees are built, the revision moves each gate that stands further than 10 um from the centre of its sinks' clock pins to that centre and legalises it (``CLOCK_GATES_AT_SINKS`` in ``flow/clock_tree.tcl``): 19 gates move, by 10.6 to 57.4 um.
+The register file's branch then loses a level, the capture branch keeps four (its sinks span the whole bank), the free tree's latency falls by 8 to 14 ps, and the west port registers drop from 6 or 7 levels below the tap, 2 or 3 of them single-load buffers, to 5 levels with one.
+The moved gates lengthen the wires from their enable logic; the gates' enable pins carry setup and hold checks in the cells' Liberty, which sign-off's timing meets.
+
+Port registers through the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port-register step sizes the port registers' clock buffers toward 280 ps on the placement estimate (``PORT_CLOCK_MAX``), since the estimate has read them up to 17.2 ps early against sign-off; the fix is sized for 297 ps at sign-off, 3 ps inside the target, as the 950 MHz grade holds.
+From then on the port registers and the clock cells on their paths are held through the power recovery and the post-route repair (``PORT_CLOCK_HOLD``, ``flow/port_registers.tcl``), and the timing gate after the last repair times their insertion and skew on the flow's own extraction and stops the flow above 300 ps or 30 ps (``PORT_GATE_MAX``, ``PORT_GATE_SKEW``).
+The same gate stops the flow when the route stage's power estimate is over 11.80 mW of logic (``route-power-gate`` in ``lp/lp.mk``), since sign-off has read 0.21 mW under that estimate and the goal leaves 11.60 mW.
+``make lp-gate-port-case`` (two delay cells ahead of a west port register's clock pin) and ``make lp-gate-power-case`` (the baseline's routed layout, 13.373 mW) show both parts stopping the flow.
+
+Result
+~~~~~~
+
+Sign-off gives SIGNOFF PASS at 26.929 mW, 11.329 mW of logic (run A-1 of the record "Port-register insertion").
+The port registers read 277.7 to 291.9 ps at SS on sign-off's extraction, with 14.2 ps of skew, and 174.1 to 185.2 ps at FF: 8.1 ps inside the target. The latest is now an east output register of the corrector; the west registers read 279.5 to 287.0 ps.
+Setup is +34.0 ps at SS in functional mode, hold +8.9 ps at FF in functional mode and +7.6 ps in shift mode, with 548 hold buffers (505 in 1.5).
+The largest clock-pin slew is 27.1 ps, SLVT is 5.6% of the cells, utilization 56.02% of the frozen core, and the static drop at 1.25 times the power 0.48% on ``VDD`` and 0.43% on ``VSS`` (own check).
+The trunk routes straight: 118.7 um from the port's buffer to the tap.
+
+Metal-only fixes on the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision is the base of later metal fixes at 850 MHz. The procedure of section "Release 1.3, spare cells" (subsection "Metal-only fixes") and the scripts of release 1.4 apply to it, with these differences:
+
+* Its spare clusters were placed by the 1.3 script in the flow, after detailed placement, not on a routed layout: 620 cells in 45 full and 10 channel clusters (632 in the 1.4 product), the farthest open logic cell 18.07 um from a full cluster and channel logic 18.57 um from a channel cluster. The map below draws them.
+* The recovery and the power-priced synthesis traded paths below the +110 ps that a routed tap cost in 1.4: at SS 235 endpoints of the corrector, 170 of the PLL and 64 of the LMS are below it (181, 108 and 63 in the baseline of release 1.5). A metal fix that taps a net of the corrector or the PLL is judged on a routed trial, not on the placement estimate that the 1.4 change script uses.
+* The gates stand at their sinks' centres, so a spare flop that belongs behind a gate takes a leaf of that gate's branch near the gate's registers, not near its enable logic.
+* The port registers meet the insertion target by 8.1 ps, so a spare flop with 5 to 20 um of wire on a port-register leaf (0.5 to 5 ps) would keep the target; the rule of section "Release 1.3, spare cells" still keeps spare flops off those leaves.
+* Hold at FF is +7.6 ps in shift mode and +8.9 ps in functional mode; a fix that adds a register on a short path checks hold at FF in both modes again, as the 1.3 procedure asks.
+
+.. figure:: spare_map_lp.png
+
+   The revision's spare clusters over its SRAMs (grey) and logic density (green): full clusters as dots with their 20 um reach, channel clusters in dashed boxes, LVT clusters red and RVT clusters blue (``make lp-spare-map``, ``flow/spare_map.py``).
