@@ -198,8 +198,13 @@ lp-signoff: lp-rev-final $(LP_DESIGN)
 	$(MAKE) --no-print-directory lp-own-checks || status=1; \
 	exit $$status
 
+# Without a sign-off run (its verdict ERROR, say) port-clock times on wires
+# estimated from placement and ir-peak finds no power table; both then fail,
+# and the line below says why.
 lp-own-checks: $(LP_DESIGN)
 	@slow_spef=$$(ls $(LP_SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
+	test -n "$$slow_spef" -a -s $(LP_SIGNOFF_DIR)/power/instances.tsv || \
+	  echo "lp-own-checks: no sign-off parasitics or power table in $(LP_SIGNOFF_DIR): port-clock times on the placement estimate and ir-peak fails"; \
 	$(MAKE) --no-print-directory own-checks $(LP_CHECK_VARS) OWN_CHECKS="$(OWN_CHECKS) spare-check" SCAN_SPARES="spare_*" \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(LP_SIGNOFF_DIR)/power/instances.tsv \
 	  UTILIZATION_DEF=$(LP_LAYOUT)/final.def UTILIZATION_FROZEN="$(LP_FROZEN_DIE)" \

@@ -403,3 +403,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9, 4,376.9 and 4,354.7
      - release_1_5.rst (released layouts bit for bit; the revision equal to P-9; its port-register insertion 300.9 ps, open)
+   * - 1.6 A-1, the revision: clock gates at their sinks, port registers aimed at 280 ps and held, port and power gate (26.929 mW, SIGNOFF PASS with --release; port registers 291.9 ps, own checks 8 of 8)
+     - sign-off, own scripts, views
+     - +34.0
+     - 0
+     - +7.6 (shift, FF)
+     - not read
+     - 0
+     - 4,358.8
+     - port_insertion.rst

@@ -12,6 +12,11 @@ Commit 5fc407e was cloned afresh beside the locked limits, with build/ an empty 
 The revision's sign-off first stopped with SIGNOFF ERROR: signoff/pending held the own check's miss under the key ``ale_top_lp:own:port-clock``, and sign-off refuses a row that names its level with a check it does not make.
 The key became ``own:ale_top_lp:port-clock`` (commit c882e42, which changes signoff/pending alone after the documents of 454423a), the release clone took that commit, and ``make lp-signoff SIGNOFF_ARGS=--release`` signed the revision off again on the layout that the release run had built, in 37 minutes beside the other two chains.
 
+In that first run the revision's own checks, which the chain runs after sign-off whatever its verdict, read "6 passed, 2 failed (port-clock ir-peak)" (explanation added in release 1.6).
+Sign-off had stopped while reading its configuration, so in the fresh clone ``build/signoff/lp`` held neither parasitics nor per-instance power.
+port-clock then found no SS parasitics and timed on wires estimated from placement (405.2 ps of insertion, 48.2 ps of skew, as its line says), and ir-peak could not open the power table that it was given (``build/signoff/lp/power/instances.tsv``) and stopped with no result; an ir-peak run with a missing power table, repeated in release 1.6, printed the same line ("ir-peak: FAIL, no result").
+Once the revision was signed off again, ir-peak passed at 0.45% and 0.43%, and port-clock read 300.9 ps on the extracted parasitics.
+
 Sign-off passed at all eight levels, with the record check of every level within its bars.
 The released layouts came out bit for bit: 1.0 (DEF sha256 68482a1c), the 1.1 ECO (9e97b02c), the 950 MHz grade (5cde75e2), the spare layouts (ef51d0ed, cdc0b26d) and the metal layouts (1705b283, ad276387).
 The revision's layout came out bit for bit that of run P-9 in "Power recovery" (DEF 48386aa2).

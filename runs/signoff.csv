@@ -88,19 +88,19 @@ ale_top_lp,bench_latency_cycles,12
 ale_top_lp,bench_peak_end_ns,8582.94
 ale_top_lp,bench_peak_start_ns,6182.94
 ale_top_lp,bench_samples_per_cycle,4
-ale_top_lp,cell_area_um2,4354.73
+ale_top_lp,cell_area_um2,4358.79
 ale_top_lp,core_area_um2,23561.7
 ale_top_lp,die_area_um2,23914.8
 ale_top_lp,excepted_endpoints,666
 ale_top_lp,exceptions,10
-ale_top_lp,hold_slack_ns,0.006274
+ale_top_lp,hold_slack_ns,0.007557
 ale_top_lp,max_delays_ns,1.17647
 ale_top_lp,period_ns,1.17647
-ale_top_lp,power_mw,27.083
-ale_top_lp,setup_slack_ns,0.036777
+ale_top_lp,power_mw,26.9286
+ale_top_lp,setup_slack_ns,0.034037
 ale_top_lp,synth_cells,28847
 ale_top_lp,timed_endpoints,16622
-ale_top_lp,wire_length_um,270231
+ale_top_lp,wire_length_um,270421
 ale_top_metal,bench_latency_cycles,12
 ale_top_metal,bench_peak_end_ns,8582.94
 ale_top_metal,bench_peak_start_ns,6182.94
