@@ -147,8 +147,11 @@ ROUTE_POWER_TXT = $(patsubst %/pnr,%,$(PNR_DIR))/power/route.txt
 
 .PHONY: route-power-gate route-power-check
 
+# The flow runs this gate in the revision's own make, whose command line
+# gives the revision's RTL, folders and settings. The estimate is made by the
+# rules of the top make, with none of those, as make lp-rev-power makes it.
 route-power-gate: route-gate
-	@$(MAKE) --no-print-directory -f Makefile $(ROUTE_POWER_TXT)
+	@MAKEFLAGS= MAKEOVERRIDES= $(MAKE) --no-print-directory -f Makefile $(ROUTE_POWER_TXT)
 	@$(MAKE) --no-print-directory -f Makefile route-power-check
 
 route-power-check:
