@@ -333,6 +333,12 @@ Release 1.5 lays the 850 MHz grade out again from the 1.4 function, in the same 
 The RTL adds clock gates, each through the gate wrapper with its test enable, to registers that it already writes with an enable. A gate stops a register's clock only in cycles in which its enable would hold its value, so no register changes in any cycle, and shift reaches every flop.
 Every other target of the 850 MHz grade holds, with the plan's 300 ps insertion and 30 ps skew at the port registers. The layout is described in "Release 1.5, the low-power revision" in the note "Physical design".
 
+Release 1.6
+-----------
+
+Release 1.6 makes the revision of release 1.5 the 850 MHz product. Function, limits and targets are unchanged; the revision's layout is built again with its clock gates at their sinks and must meet the plan's 300 ps insertion and 30 ps skew at the port registers at SS on sign-off's extraction, with its power at most 27.2 mW.
+The 850 MHz views are written from the revision only once its release sign-off passes with its own checks none failed and nothing of it open. The 1.4 metal level stays buildable and signed off as the previous product. The layout change is described in "Release 1.6, the revision closed at the port registers" in the note "Physical design".
+
 Budgets
 -------
 

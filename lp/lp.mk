@@ -388,3 +388,11 @@ lp-handoff-cases:
 lp-spare-map:
 	python3 flow/spare_map.py $(LP_LAYOUT)/final.def $(ASAP7_LEF_DIR) $(LP_DIR)/spare_map.svg
 	convert -font DejaVu-Sans $(LP_DIR)/spare_map.svg -colors 32 png8:doc/spare_map_lp.png
+
+# LAYOUT PICTURE
+# The revision's routed layout for the README (doc/layout_lp.png, written here).
+.PHONY: lp-layout-image
+
+lp-layout-image:
+	@$(LP_REV_MAKE) layout-image
+	cp $(LP_LAYOUT)/layout.png doc/layout_lp.png

@@ -412,3 +412,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,358.8
      - port_insertion.rst
+   * - Release 1.6, clean clone of d09affd (SIGNOFF PASS with --release at all eight levels; the revision handed off)
+     - sign-off, own scripts and cases, gate cases, equivalence, views and the hand-off gate, CI
+     - +23.1 (850 MHz 1.4), +100.5 (950 MHz), +34.0 (revision, product)
+     - 0
+     - +3.3, +4.6 and +7.6 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9, 4,376.9 and 4,358.8
+     - release_1_6.rst (released layouts bit for bit; the revision equal to A-1; a first run of 6b94652 stopped at the power gate's estimate)

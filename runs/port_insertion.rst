@@ -191,7 +191,7 @@ The fix moves cells and neither adds nor removes clock cells. It ran from the fl
      - 118.9, 20.3
      - 118.7, 27.7
 
-Sign-off gave SIGNOFF PASS in a ``--release`` run on the A-1 layout (DEF f23f552d), and every own check passed (8 of 8), the port-clock check at 291.9 ps with 14.2 ps of skew: 8.1 ps under the target and 5.1 ps under the 297 ps aim.
+Sign-off gave SIGNOFF PASS in a ``--release`` run on the A-1 layout (DEF f23f552d), and every own check passed (8 of 8); the release run of release 1.6 rebuilt that layout bit for bit from a fresh clone and gave the same figures (run record "Release 1.6"), the port-clock check at 291.9 ps with 14.2 ps of skew: 8.1 ps under the target and 5.1 ps under the 297 ps aim.
 Power is 26.929 mW against the 27.2 mW goal, 0.271 mW in hand. The route estimate less 0.21 mW foretold 11.33 mW of logic and sign-off read 11.329 mW.
 The placement estimate read the port registers 12.0 ps early against sign-off (279.9 against 291.9 ps), within the 17.2 ps allowed for; the flow's extraction read them 1.6 ps late (293.5 ps).
 The recovery traded: its worst setup before it was 16.0 ps on the global route, above the slack that it keeps.
