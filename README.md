@@ -17,7 +17,7 @@ The spare clusters of the 950 MHz layout over its SRAMs (grey) and logic density
 Release 1.6 makes the low-power revision `ale_top_lp` the **850 MHz product**: the 850 MHz grade laid out again from the 1.4 function in the same slot, with its power recovered (release 1.5) and its port-register insertion now closed at its cause (run record "Port-register insertion", note "Physical design", section "Release 1.6, the revision closed at the port registers").
 It is **signed off**: SIGNOFF PASS with `--release` at 26.93 mW against the goal of 27.2 mW (28.51 mW in 1.4), every sign-off check passed, and all eight of the project's own checks passed on it, the port registers at 291.9 ps of insertion and 14.2 ps of skew at SS against 300 ps and 30 ps. Nothing of it stands in signoff/pending, and the 850 MHz views are written from it.
 The 1.4 metal level `ale_top_metal` stays buildable and signed off as the previous 850 MHz product, and `ale_top_950_metal` stays the 950 MHz product.
-The figures below come from the release run of commit d09affd from a fresh clone (run record "Release 1.6"), which gave SIGNOFF PASS at all eight levels with the seven released layouts bit for bit; the revision's figures are those of its development run A-1, which the release run repeated bit for bit.
+The figures below come from the release run of commit d09affd from a fresh clone (run record "Release 1.6"), which gave SIGNOFF PASS at all eight levels with the seven released layouts bit for bit; the revision's figures are those of its development run A-1, which the release run repeated bit for bit. Later commits change documents, run records and tools/ log excerpts, and add `make lp-layout-image`, which draws the revision's picture; none changes a build result.
 RTL freeze is declared at commit b1feec9 (COEF_W = 20); the released function is the 1.0 RTL with eco/rtl.patch and eco/rtl_1_4.patch, and the revision adds eco/rtl_1_5.patch, clock gates alone. The outline is fixed at 218.70 x 109.35 um (23,914.8 um2) for both grades.
 
 ![layout of the 850 MHz low-power revision](doc/layout_lp.png)
