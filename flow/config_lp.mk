@@ -55,6 +55,13 @@ export PORT_CLOCK_HOLD = 1
 export PORT_GATE_MAX = 300
 export PORT_GATE_SKEW = 30
 
+# TRUNK AFTER GLOBAL ROUTING
+# The trunk from the port's buffer to the tap runs 118.7 um straight (A-1).
+# The flow stops before detailed routing when the global route takes it more
+# than 10 um longer, and it times the port registers on the global route.
+export TRUNK_ROUTE_NET = clock_trunk_0_out
+export TRUNK_ROUTE_MAX = 128.7
+
 # SCAN ENDS
 # The first and last flop of each chain are port registers of the scan pins.
 # Behind the PLL's gate, which holds the step gates, the flops that the gate
@@ -64,5 +71,5 @@ export SCAN_ENDS_UNGATED = 1
 
 # STAGE DEPENDENCIES
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_lp.mk
-$(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt_save.tcl
+$(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt_save.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/port_registers.tcl
 $(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/port_registers.tcl

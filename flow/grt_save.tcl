@@ -3,3 +3,8 @@
 # power recovery starts from.
 source [file join [file dirname [info script]] route_checks.tcl]
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_repaired.odb
+
+# TRUNK
+if {[info exists ::env(TRUNK_ROUTE_MAX)] && $::env(TRUNK_ROUTE_MAX) ne ""} {
+  source [file join [file dirname [info script]] trunk_route.tcl]
+}

@@ -44,6 +44,28 @@ foreach corner $::env(CORNERS) {
   puts [format "gate: %s at %s, setup %.1f ps (floor %s), hold %.1f ps, %s" $mode $corner $setup \
     $::env(ROUTE_SETUP_FLOOR) $hold $verdict]
 }
+# GATE ENABLES
+# The clock-gating check at each gate's enable, reported at the slow corner
+# for the record; setup above already holds it to the floor.
+if {$mode eq "func"} {
+  set enable_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set name [string map {[ \\[ ] \\]} [$inst getName]]
+      lappend enable_pins {*}[get_pins -quiet $name/ENA]
+    }
+  }
+  set paths [find_timing_paths -to $enable_pins -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_count 1 -sort_by_slack]
+  if {[llength $enable_pins] == 0 || [llength $paths] == 0} {
+    puts "gate: gate enables, no path found, FAIL"
+    incr faults
+  } else {
+    set path [lindex $paths 0]
+    puts [format "gate: gate enables, %d, worst setup %.1f ps at %s, %s" [llength $enable_pins] \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]] [lindex $::env(CORNERS) 0]]
+  }
+}
+
 # PORT REGISTERS
 # With PORT_GATE_MAX and PORT_GATE_SKEW set (ps), the functional session also
 # times the clock at the port registers (the latest arrival, which is the
