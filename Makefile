@@ -63,15 +63,17 @@ early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # The whole sign-off builds and signs off the levels of each grade in order,
-# both grades side by side. At 850 MHz: the 1.0 layout flow to GDS, the 1.1
+# four chains side by side. At 850 MHz: the 1.0 layout flow to GDS, the 1.1
 # ECO on that layout, the 1.3 spare cells on the ECO layout and the 1.4 change
 # in metal on the spare layout. At 950 MHz: the grade's layout, its spare cells
-# and its change in metal. Each level is held to the project's own checks with
-# the parasitics and workload power of its run. The sources that both grades
-# read are written first, so that the two chains never write the same file.
+# and its change in metal. The low-power revision of each grade is a chain of
+# its own. Each level is held to the project's own checks with the parasitics
+# and workload power of its run. The sources that several chains read (the
+# patched copies, the syntheses they share and the simulation cell models)
+# are written first, so that no two chains write the same file.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_LOG_DIR := build/signoff/logs
-SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src eco-synth g950-synth metal-synth
+SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src eco-synth g950-synth metal-synth $(CELL_MODELS)
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
@@ -83,13 +85,16 @@ signoff:
 	$(MAKE) --no-print-directory signoff-850 > $(SIGNOFF_LOG_DIR)/850.log 2>&1 & chain_850=$$!; \
 	$(MAKE) --no-print-directory signoff-950 G950_SIGNOFF_PINS= > $(SIGNOFF_LOG_DIR)/950.log 2>&1 & chain_950=$$!; \
 	$(MAKE) --no-print-directory lp-signoff > $(SIGNOFF_LOG_DIR)/lp.log 2>&1 & chain_lp=$$!; \
+	$(MAKE) --no-print-directory lp950-signoff > $(SIGNOFF_LOG_DIR)/lp950.log 2>&1 & chain_lp950=$$!; \
 	wait $$chain_850 || status=1; \
 	wait $$chain_950 || status=1; \
 	wait $$chain_lp || status=1; \
-	cat $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log $(SIGNOFF_LOG_DIR)/lp.log; \
+	wait $$chain_lp950 || status=1; \
+	cat $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log $(SIGNOFF_LOG_DIR)/lp.log $(SIGNOFF_LOG_DIR)/lp950.log; \
 	$(MAKE) --no-print-directory g950-pins-check || status=1; \
 	echo "=== signoff: verdicts"; \
-	grep -h '^SIGNOFF \|^own-checks: ' $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log $(SIGNOFF_LOG_DIR)/lp.log; \
+	grep -h '^SIGNOFF \|^own-checks: ' $(SIGNOFF_LOG_DIR)/850.log $(SIGNOFF_LOG_DIR)/950.log $(SIGNOFF_LOG_DIR)/lp.log \
+	  $(SIGNOFF_LOG_DIR)/lp950.log; \
 	exit $$status
 
 signoff-850: final
@@ -115,7 +120,7 @@ signoff-950:
 # input, east output) from each level's sign-off run, for the run records.
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
 PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950 \
-  build/signoff/metal_850 build/signoff/metal_950 $(LP_SIGNOFF_DIR)
+  build/signoff/metal_850 build/signoff/metal_950 build/signoff/lp build/signoff/lp950
 PATH_CLASS_BELOW ?= 124
 
 path-classes:
@@ -147,7 +152,9 @@ CI_GROUP_metal := metal-bench metal-lock-events metal-lock-events-case metal-equ
   metal-events-equivalence-synth metal-850-early metal-950-early
 CI_GROUP_lp := lp-bench lp-lock-events lp-rev-global-place lp-equivalence-placed lp-early lp-check-floorplan \
   lp-check-floorplan-case
-CI_GROUPS := models layout eco bench950 layout950 metal lp
+CI_GROUP_lp950 := lp950-rev-global-place lp950-equivalence-placed lp950-early lp950-check-floorplan \
+  lp950-check-floorplan-case
+CI_GROUPS := models layout eco bench950 layout950 metal lp lp950
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci
 
@@ -163,7 +170,8 @@ ci:
 	}; \
 	start=$$(date +%s); \
 	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
-	$(MAKE) --no-print-directory macros eco-src g950-src metal-src lp-src metal-synth $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
+	$(MAKE) --no-print-directory macros eco-src g950-src metal-src lp-src metal-synth $(METAL_EVENTS_NETLIST) $(CELL_MODELS) \
+	  >> $(CI_LOG_DIR)/prepare.log 2>&1; \
 	cat $(CI_LOG_DIR)/prepare.log; \
 	pids=""; \
 	$(foreach group,$(CI_GROUPS),run_steps $(CI_GROUP_$(group)) > $(CI_LOG_DIR)/$(group).log 2>&1 & pids="$$pids $$!";) \
@@ -180,5 +188,6 @@ ci:
 
 clean:
 	rm -rf build/synth build/macros $(EQUIV_DIR) build/signoff build/own build/own_eco1 build/views build/eco1 build/g950 build/own_950 \
-  build/views_950 build/ci_summary.txt build/spare build/own_spare build/own_spare_950 build/ci build/m14 build/metal \
-  build/own_metal build/own_metal_950 build/views_1_2 build/views_1_3 build/views_1_4
+  build/ci_summary.txt build/spare build/own_spare build/own_spare_950 build/ci build/m14 build/metal \
+  build/own_metal build/own_metal_950 build/views_1_2 build/views_1_3 build/views_1_4 build/lp build/lp950 build/own_lp \
+  build/own_lp950

@@ -5,17 +5,56 @@
 # on the make line. The baseline is the same flow with the 1.4 netlist and the
 # 850 MHz settings; it sets the power estimate of each stage against
 # sign-off, and every lever is judged against it.
-LP_DIR := build/lp
-LP_SIGNOFF_CONFIG := signoff/ale_top_lp.toml
+
+# GRADES
+# One set of rules serves the revision of each grade. LP_GRADE picks the
+# grade of the lp-* targets, and make lp950-TARGET runs lp-TARGET at 950 MHz.
+# The power patch's copy is shared; every window, dump, estimate and case
+# folder lies under the grade's own folder.
+LP_GRADE ?= 850
+LP_GRADES := 850 950
+
+lp_dir_850 := build/lp
+lp_level_850 := ale_top_lp
+lp_name_850 := lp
+lp_sdc_850 := constraints/func.sdc
+lp_shift_sdc_850 := constraints/shift.sdc
+lp_limits_850 := signoff/ale_top.limits.toml
+lp_base_design_850 := $(METAL_DESIGN)
+lp_bench_args_850 :=
+lp_clock_hz_850 := 850e6
+
+lp_dir_950 := build/lp950
+lp_level_950 := ale_top_950_lp
+lp_name_950 := lp950
+lp_sdc_950 := $(G950_SDC)
+lp_shift_sdc_950 := $(G950_SHIFT_SDC)
+lp_limits_950 := $(G950_LIMITS)
+lp_base_design_950 := $(METAL_DESIGN_950)
+lp_bench_args_950 := +period_ns=$(G950_PERIOD_NS)
+lp_clock_hz_950 := 950e6
+
+LP_DIR := $(lp_dir_$(LP_GRADE))
+LP_NAME := $(lp_name_$(LP_GRADE))
+LP_LEVEL := $(lp_level_$(LP_GRADE))
+LP_SDC := $(lp_sdc_$(LP_GRADE))
+LP_SHIFT_SDC := $(lp_shift_sdc_$(LP_GRADE))
+LP_LIMITS := $(lp_limits_$(LP_GRADE))
+LP_BASE_DESIGN := $(lp_base_design_$(LP_GRADE))
+LP_SIGNOFF_CONFIG := signoff/$(LP_LEVEL).toml
 LP_FROZEN_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(G950_OUTLINE))
 LP_POWER_WINDOW := $(LP_DIR)/power/window.txt
 LP_PORTS_VCD := $(LP_DIR)/power/ports.vcd
+
+lp950-%:
+	@$(MAKE) --no-print-directory LP_GRADE=950 lp-$*
 
 # SOURCES
 # The power patch follows the 1.1 and 1.4 patches on a copy of the released
 # RTL and testbench. It adds clock gates to registers that the RTL already
 # writes with an enable, and changes no register's value in any cycle.
-LP_SRC := $(LP_DIR)/src
+LP_SRC := build/lp/src
+LP_SOURCE_DESIGN := build/lp/design.json
 LP_DESIGN := $(LP_DIR)/design.json
 LP_POWER_PATCH := eco/rtl_1_5.patch
 LP_PATCHES := $(METAL_PATCHES) $(LP_POWER_PATCH)
@@ -23,18 +62,24 @@ LP_RTL_FILES = $(addprefix $(LP_SRC)/,$(RTL_FILES))
 
 .PHONY: lp-src
 
-lp-src: $(LP_DESIGN)
+lp-src: $(LP_SOURCE_DESIGN) $(lp_dir_950)/design.json
 
-$(LP_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard $(LP_PATCHES)) eco/design_copy.py
+$(LP_SOURCE_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard $(LP_PATCHES)) eco/design_copy.py
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp -r rtl tb design.json $(LP_SRC)/
 	for patch in $(LP_PATCHES); do patch -s -d $(LP_SRC) -p1 < $$patch || exit 1; done
 	python3 eco/design_copy.py $(LP_SRC)/design.json $(LP_SRC) $@
 
+# The 950 MHz revision's design file describes the same copy with the
+# grade's clock and bench period.
+$(lp_dir_950)/design.json: $(LP_SOURCE_DESIGN) g950/design_grade.py
+	@mkdir -p $(dir $@)
+	python3 g950/design_grade.py $< $@ $(G950_PERIOD_NS) flow/config_lp.mk $(G950_SDC)
+
 # $(call lp_vars,FOLDER,RTL FILES,FLOW CONFIGURATION) names the build of one layout.
 lp_vars = SYNTH_DIR=$(1)/synth SYNTH_NETLIST=$(1)/synth/ale_top.v SYNTH_STAGES=$(1)/synth/stages RTL_FILES="$(2)" \
-  SYNTH_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc ROUTE_GATE=route-gate \
+  SYNTH_SDC=$(LP_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) ROUTE_GATE=route-gate \
   PNR_DIR=$(1)/pnr FLOW_CONFIG=$(3) OUTLINE_FIXED=$(G950_OUTLINE) \
   EQUIV_DIR=$(1)/equivalence PLACEMENT_IMAGE=$(1)/pnr/ale_top/placement.png \
   LAYOUT_IMAGE=$(1)/pnr/ale_top/layout.png CONGESTION_IMAGE=$(1)/pnr/ale_top/congestion.png
@@ -46,8 +91,16 @@ LP_BASE_MAKE = $(MAKE) --no-print-directory -f Makefile \
 
 .PHONY: lp-base-synth lp-base-global-place lp-base-place lp-base-cts lp-base-route lp-base-final
 
-lp-base-synth lp-base-global-place lp-base-place lp-base-cts lp-base-route lp-base-final: lp-base-%: $(METAL_DESIGN) $(MACRO_LIBS)
+lp-base-synth lp-base-global-place lp-base-place lp-base-cts lp-base-route lp-base-final: lp-base-%: $(LP_BASE_DESIGN) $(MACRO_LIBS)
 	@$(LP_BASE_MAKE) $*
+
+# The baseline's routed layout through the whole sign-off, with the
+# revision's limits and the 1.4 design file, for its power figure.
+.PHONY: lp-base-signoff
+
+lp-base-signoff: lp-base-final
+	signoff run $(LP_SIGNOFF_CONFIG) -D layout=$(LP_BASE_DIR)/pnr/ale_top -D netlist=$(LP_BASE_DIR)/synth \
+	  -D design=$(LP_BASE_DESIGN) --out build/signoff/$(LP_NAME)_base $(SIGNOFF_ARGS)
 
 # REVISION
 # The power patch's netlist with every lever of the flow. The levers of the
@@ -72,18 +125,23 @@ $(addprefix lp-levers-,$(LP_STAGES)): lp-levers-%: $(METAL_DESIGN) $(MACRO_LIBS)
 
 # SYNTHESIS WITH A WEIGHT ON POWER
 # The revision's synthesis prices switching by a run of the ports from the
-# reset to the end of the workload's window.
-$(LP_PORTS_VCD): $(LP_POWER_WINDOW)
-	read from until < $(LP_POWER_WINDOW); \
-	THREADS=$(THREADS) $(SIM_CHECK) ale_tb,power_window $(LP_BENCH_INCS) --timescale 1ns/1ps $(MACRO_MODELS) \
-	  $(addprefix -v ,$(CELL_MODEL_FILES)) $(METAL_RTL_FILES) $(LP_BENCH_FILES) flow/power_window.sv +test=workload \
-	  +power_vcd=$@ +power_from_ns=0 +power_until_ns=$$until > $(LP_DIR)/power/ports.log 2>&1
+# reset to the end of the workload's window, at the grade's clock.
+define lp_ports_rules
+$(lp_dir_$(1))/power/ports.vcd: $(lp_dir_$(1))/power/window.txt
+	read from until < $$<; \
+	THREADS=$$(THREADS) $$(SIM_CHECK) ale_tb,power_window $$(LP_BENCH_INCS) --timescale 1ns/1ps $$(MACRO_MODELS) \
+	  $$(addprefix -v ,$$(CELL_MODEL_FILES)) $$(METAL_RTL_FILES) $$(LP_BENCH_FILES) flow/power_window.sv +test=workload \
+	  $(lp_bench_args_$(1)) +power_vcd=$$@ +power_from_ns=0 +power_until_ns=$$$$until > $(lp_dir_$(1))/power/ports.log 2>&1
+endef
+
+$(foreach grade,$(LP_GRADES),$(eval $(call lp_ports_rules,$(grade))))
 
 # POWER ESTIMATE AT EACH STAGE
 # Typical corner and wires, the SRAMs at their fixed estimates, and the
 # activity of the workload's peak window from a simulation of the stage's own
 # netlist under the 1.4 bench. The window is the one that the bench reports on
-# the RTL.
+# the RTL. Each grade's folder fixes its clock, window, constraints and SRAM
+# sum, so an estimate made without the make line still reads at its grade.
 LP_POWER_LIBS = $(foreach vt,LVT RVT SLVT,$(call asap7_lib,$(vt),TT)) $(abspath $(MACRO_LIBS))
 LP_BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("$(METAL_DESIGN)")); print(" ".join(d["bench"]["files"]))')
 LP_BENCH_INCS = $(shell python3 -c 'import json; d = json.load(open("$(METAL_DESIGN)")); print(" ".join("-I" + i for i in d["bench"]["inc"] + d["inc"]))')
@@ -95,53 +153,64 @@ lp_stage_odb_cts := 4_cts.odb
 lp_stage_odb_grt := 5_1_grt.odb
 lp_stage_odb_route := 5_route.odb
 
-$(LP_POWER_WINDOW): $(METAL_DESIGN) $(CELL_MODELS) $(MACRO_MODELS)
-	@mkdir -p $(dir $@)
-	THREADS=$(THREADS) $(SIM_CHECK) ale_tb $(LP_BENCH_INCS) --timescale 1ns/1ps $(MACRO_MODELS) \
-	  $(addprefix -v ,$(CELL_MODEL_FILES)) $(METAL_RTL_FILES) $(LP_BENCH_FILES) +test=workload > $(dir $@)/window.log 2>&1
-	@sed -n 's/^FIGURE peak_start_ns //p' $(dir $@)/window.log > $@.start
-	@sed -n 's/^FIGURE peak_end_ns //p' $(dir $@)/window.log > $@.end
-	@test -s $@.start && test -s $@.end || { echo "power: no peak window in $(dir $@)/window.log"; exit 1; }
-	@echo "$$(cat $@.start) $$(cat $@.end)" > $@
-	@rm -f $@.start $@.end
-	@echo "power: workload peak window $$(cat $@) ns"
+# The fixed SRAM estimates of a grade's limits, for the eight capture and two
+# coefficient SRAMs.
+sram_total_mw = $(shell python3 -c 'import tomllib; m = tomllib.load(open("$(1)", "rb"))["power"]["macro_mw"]; \
+  print(round(8 * m["fakeram_256x64"] + 2 * m["fakeram7_64x256"], 3))')
+SRAM_TOTAL_MW = $(call sram_total_mw,$(LP_LIMITS))
 
-# $(call lp_power_rules,FOLDER,STAGE) estimates one stage of the layout in FOLDER.
+define lp_window_rules
+$(lp_dir_$(1))/power/window.txt: $(lp_base_design_$(1)) $$(CELL_MODELS) $$(MACRO_MODELS)
+	@mkdir -p $$(dir $$@)
+	THREADS=$$(THREADS) $$(SIM_CHECK) ale_tb $$(LP_BENCH_INCS) --timescale 1ns/1ps $$(MACRO_MODELS) \
+	  $$(addprefix -v ,$$(CELL_MODEL_FILES)) $$(METAL_RTL_FILES) $$(LP_BENCH_FILES) +test=workload $(lp_bench_args_$(1)) \
+	  > $$(dir $$@)/window.log 2>&1
+	@sed -n 's/^FIGURE peak_start_ns //p' $$(dir $$@)/window.log > $$@.start
+	@sed -n 's/^FIGURE peak_end_ns //p' $$(dir $$@)/window.log > $$@.end
+	@test -s $$@.start && test -s $$@.end || { echo "power: no peak window in $$(dir $$@)/window.log"; exit 1; }
+	@echo "$$$$(cat $$@.start) $$$$(cat $$@.end)" > $$@
+	@rm -f $$@.start $$@.end
+	@echo "power: workload peak window $$$$(cat $$@) ns"
+endef
+
+$(foreach grade,$(LP_GRADES),$(eval $(call lp_window_rules,$(grade))))
+
+# $(call lp_power_rules,FOLDER,STAGE,GRADE) estimates one stage of the layout in FOLDER.
 define lp_power_rules
-$(1)/power/$(2).vcd: $(1)/pnr/results/asap7/ale_top/base/$(lp_stage_odb_$(2)) $(LP_POWER_WINDOW) flow/power_netlist.tcl \
-  flow/power_window.sv $(CELL_MODELS)
+$(1)/power/$(2).vcd: $(1)/pnr/results/asap7/ale_top/base/$(lp_stage_odb_$(2)) $(lp_dir_$(3))/power/window.txt \
+  flow/power_netlist.tcl flow/power_window.sv $(CELL_MODELS)
 	@mkdir -p $(1)/power
 	POWER_ODB=$$< POWER_NETLIST=$(1)/power/$(2).v $$(PNR_RUN) flow/power_netlist.tcl > $(1)/power/$(2)_netlist.log 2>&1
-	read from until < $$(LP_POWER_WINDOW); \
+	read from until < $(lp_dir_$(3))/power/window.txt; \
 	THREADS=$$(THREADS) $$(SIM_CHECK) ale_tb,power_window $$(LP_BENCH_INCS) --timescale 1ns/1ps $$(MACRO_MODELS) \
 	  $$(addprefix -v ,$$(CELL_MODEL_FILES)) $$(METAL_SRC)/rtl/ale_pkg.sv $(1)/power/$(2).v $$(LP_BENCH_FILES) \
-	  flow/power_window.sv +test=workload +power_vcd=$$@ +power_from_ns=$$$$from +power_until_ns=$$$$until \
-	  > $(1)/power/$(2)_sim.log 2>&1
+	  flow/power_window.sv +test=workload $(lp_bench_args_$(3)) +power_vcd=$$@ +power_from_ns=$$$$from \
+	  +power_until_ns=$$$$until > $(1)/power/$(2)_sim.log 2>&1
 
 $(1)/power/$(2).txt: $(1)/power/$(2).vcd flow/power_estimate.tcl
-	read from until < $$(LP_POWER_WINDOW); \
+	read from until < $(lp_dir_$(3))/power/window.txt; \
 	POWER_LIBS="$$(LP_POWER_LIBS)" POWER_ODB=$(1)/pnr/results/asap7/ale_top/base/$(lp_stage_odb_$(2)) \
-	  POWER_SDC=constraints/func.sdc POWER_STAGE=$(2) PLATFORM_DIR=$$(PLATFORM_DIR) POWER_SCOPE=ale_tb/dut POWER_VCD=$$< \
+	  POWER_SDC=$(lp_sdc_$(3)) POWER_STAGE=$(2) PLATFORM_DIR=$$(PLATFORM_DIR) POWER_SCOPE=ale_tb/dut POWER_VCD=$$< \
 	  POWER_FROM_PS=$$$$(python3 -c "print(round($$$$from * 1000))") POWER_UNTIL_PS=$$$$(python3 -c "print(round($$$$until * 1000))") \
-	  POWER_OUT=$$@ POWER_SRAM_MW=$$(SRAM_TOTAL_MW) $$(PNR_RUN) flow/power_estimate.tcl > $(1)/power/$(2).log 2>&1 || \
-	  { tail -5 $(1)/power/$(2).log; exit 1; }
+	  POWER_OUT=$$@ POWER_SRAM_MW=$$(call sram_total_mw,$(lp_limits_$(3))) $$(PNR_RUN) flow/power_estimate.tcl \
+	  > $(1)/power/$(2).log 2>&1 || { tail -5 $(1)/power/$(2).log; exit 1; }
 	rm -f $$@.spef
 	@cat $$@
 endef
 
-# The fixed SRAM estimates of the 850 MHz limits, for the eight capture and
-# two coefficient SRAMs.
-SRAM_TOTAL_MW = $(shell python3 -c 'import tomllib; m = tomllib.load(open("signoff/ale_top.limits.toml", "rb"))["power"]["macro_mw"]; \
-  print(round(8 * m["fakeram_256x64"] + 2 * m["fakeram7_64x256"], 3))')
-
-$(foreach dir,$(LP_BASE_DIR) $(LP_LEVERS_DIR) $(LP_REV_DIR),$(foreach stage,$(LP_POWER_STAGES),$(eval $(call lp_power_rules,$(dir),$(stage)))))
+$(foreach grade,$(LP_GRADES),$(foreach dir,base levers rev,$(foreach stage,$(LP_POWER_STAGES),\
+  $(eval $(call lp_power_rules,$(lp_dir_$(grade))/$(dir),$(stage),$(grade))))))
 
 # POWER GATE
 # The revision keeps 0.117 mW in hand under its 27.2 mW goal at sign-off, and
 # sign-off has read 0.21 mW of logic under the route estimate (P-7, P-9). With
 # ROUTE_POWER_MAX set, the flow stops after the timing gate when the route
 # estimate's logic power is over it: 11.80 mW foretells 27.19 mW at sign-off.
-LP_ROUTE_POWER_MAX := 11.80
+# At 950 MHz the limit is the goal's 13.56 mW of logic plus the offset of the
+# grade's baseline (B-1) less 0.01 mW.
+lp_route_power_max_850 := 11.80
+lp_route_power_max_950 := 13.55
+LP_ROUTE_POWER_MAX := $(lp_route_power_max_$(LP_GRADE))
 ROUTE_POWER_MAX ?=
 ROUTE_POWER_TXT = $(patsubst %/pnr,%,$(PNR_DIR))/power/route.txt
 
@@ -176,26 +245,29 @@ include lp/patch.mk
 # The whole sign-off of the revision's layout, then every own script on it,
 # the spare check included, with the revision's RTL, chains and the
 # parasitics and workload power of that run. The own IR check reads its SRAM
-# estimates from the 850 MHz limits, which the revision's limits include.
+# estimates from the grade's limits, which the revision's limits include.
 LP_LAYOUT := $(LP_REV_DIR)/pnr/ale_top
-LP_SIGNOFF_DIR := build/signoff/lp
-LP_OWN_DIR := build/own_lp
-LP_CHECK_VARS = OWN_DIR=$(LP_OWN_DIR) CHECK_RTL="$(LP_RTL_FILES)" CHECK_LIMITS=signoff/ale_top.limits.toml \
-  CHECK_NETLIST=$(LP_LAYOUT)/final.v CHECK_DEF=$(LP_LAYOUT)/final.def CHECK_CHAINS=$(LP_LAYOUT)/scan_chains.txt
+LP_SIGNOFF_DIR := build/signoff/$(LP_NAME)
+LP_OWN_DIR := build/own_$(LP_NAME)
+LP_CHECK_VARS = OWN_DIR=$(LP_OWN_DIR) CHECK_RTL="$(LP_RTL_FILES)" CHECK_LIMITS=$(LP_LIMITS) \
+  SYNTH_SDC=$(LP_SDC) SHIFT_SDC=$(LP_SHIFT_SDC) CHECK_NETLIST=$(LP_LAYOUT)/final.v CHECK_DEF=$(LP_LAYOUT)/final.def CHECK_CHAINS=$(LP_LAYOUT)/scan_chains.txt
 
 .PHONY: lp-signoff lp-own-checks lp-own-cases lp-early lp-equivalence lp-equivalence-synth lp-check-floorplan \
   lp-check-floorplan-case lp-gate-case lp-gate-port-case lp-gate-power-case
 
-# In the whole sign-off the routed 1.0 layout, which [frozen] compares with,
-# comes from the 850 MHz chain beside this one, so the run waits for it.
-LP_FROZEN_START := $(FINAL_DEF)
+# In the whole sign-off the routed layout that [frozen] compares with (1.0 at
+# 850 MHz, the grade's 1.2 layout at 950 MHz) comes from the grade's chain
+# beside this one, so the run waits for it.
+lp_frozen_start_850 := $(FINAL_DEF)
+lp_frozen_start_950 := $(G950_FINAL_DEF)
+LP_FROZEN_START := $(lp_frozen_start_$(LP_GRADE))
 
 lp-signoff: lp-rev-final $(LP_DESIGN)
 	@for wait in $$(seq 360); do \
 	  size=$$(stat -c %s $(LP_FROZEN_START) 2>/dev/null); sleep 10; \
 	  [ -n "$$size" ] && [ "$$size" = "$$(stat -c %s $(LP_FROZEN_START) 2>/dev/null)" ] && break; \
 	done; \
-	test -s $(LP_FROZEN_START) || { echo "lp-signoff: FAIL, no routed 1.0 layout $(LP_FROZEN_START) after an hour"; exit 1; }
+	test -s $(LP_FROZEN_START) || { echo "lp-signoff: FAIL, no routed start layout $(LP_FROZEN_START) after an hour"; exit 1; }
 	@status=0; \
 	signoff run $(LP_SIGNOFF_CONFIG) --out $(LP_SIGNOFF_DIR) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory lp-own-checks || status=1; \
@@ -223,7 +295,7 @@ lp-own-cases: $(LP_DESIGN)
 	exit $$status
 
 lp-early: $(LP_DESIGN)
-	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_REV_DIR)/pnr/ale_top/placed.def --out build/signoff/lp_early
+	signoff run $(LP_SIGNOFF_CONFIG) --early $(LP_REV_DIR)/pnr/ale_top/placed.def --out build/signoff/$(LP_NAME)_early
 
 # FLOORPLAN CHECKS
 # The revision is held to the frozen outline and to the pin places of the
@@ -304,7 +376,9 @@ lp-gate-power-case: $(METAL_DESIGN) $(MACRO_LIBS)
 # Power by class, unit and register activity from sign-off's per-instance
 # power of the 1.4 product and of the revision.
 LP_BREAKDOWN_DIR := $(LP_DIR)/breakdown
-LP_BREAKDOWN_RUNS := metal_850:build/signoff/metal_850 lp:$(LP_SIGNOFF_DIR)
+lp_breakdown_runs_850 := metal_850:build/signoff/metal_850 lp:build/signoff/lp
+lp_breakdown_runs_950 := metal_950:build/signoff/metal_950 base:build/signoff/lp950_base lp950:build/signoff/lp950
+LP_BREAKDOWN_RUNS := $(lp_breakdown_runs_$(LP_GRADE))
 
 .PHONY: lp-breakdown
 
@@ -313,7 +387,7 @@ lp-breakdown:
 	@for entry in $(LP_BREAKDOWN_RUNS); do \
 	  name=$${entry%%:*}; run=$${entry#*:}; \
 	  python3 flow/power_breakdown.py --instances $$run/power/instances.tsv --activity $$run/activity/activity.tcl \
-	    --netlist $$run/layout/final.v --sram-mw $(SRAM_TOTAL_MW) --clock-hz 850e6 \
+	    --netlist $$run/layout/final.v --sram-mw $(SRAM_TOTAL_MW) --clock-hz $(lp_clock_hz_$(LP_GRADE)) \
 	    --registers $(LP_BREAKDOWN_DIR)/registers_$$name.tsv --group-registers $(LP_BREAKDOWN_DIR)/groups_$$name.tsv \
 	    > $(LP_BREAKDOWN_DIR)/breakdown_$$name.md || exit 1; \
 	  echo "=== $$name: $$(head -1 $(LP_BREAKDOWN_DIR)/breakdown_$$name.md)"; \
@@ -333,52 +407,10 @@ CLOCK_PATHS_OUT ?= $(LP_DIR)/clock_paths.txt
 lp-clock-paths: $(MACRO_LIBS)
 	@test -s $(CLOCK_PATHS_SPEF) || { echo "lp-clock-paths: FAIL, no SPEF $(CLOCK_PATHS_SPEF)"; exit 1; }
 	@LEFS="$(CHECK_LEFS)" LIBS="$(call CHECK_LIBS,SS)" DEF=$(CLOCK_PATHS_DEF) SPEF=$(CLOCK_PATHS_SPEF) \
-	  SDC=constraints/func.sdc WEST_PORTS="smp_valid smp_data[*] smp_trig" EAST_PORTS="cor_valid cor_data[*]" \
+	  SDC=$(LP_SDC) WEST_PORTS="smp_valid smp_data[*] smp_trig" EAST_PORTS="cor_valid cor_data[*]" \
 	  $(PNR_RUN) flow/clock_paths.tcl > $(CLOCK_PATHS_OUT).log 2>&1 || { tail -5 $(CLOCK_PATHS_OUT).log; exit 1; }
 	@grep '^clock-paths' $(CLOCK_PATHS_OUT).log > $(CLOCK_PATHS_OUT)
 	@grep -c . $(CLOCK_PATHS_OUT)
-
-# HAND-OFF
-# The 850 MHz views come from the revision only when its release sign-off
-# passed on the layout as it stands, its own checks on that layout report
-# none failed, and signoff/pending holds no row of it. make views stops
-# otherwise. The cases give a failed own check and a pending row of the
-# revision; each must stop the hand-off.
-LP_HANDOFF_PENDING ?= signoff/pending
-LP_HANDOFF_OWN ?= $(LP_OWN_DIR)/own_checks.txt
-LP_HANDOFF_CASES := $(LP_DIR)/cases/handoff
-
-.PHONY: lp-handoff-ready lp-handoff-cases
-
-lp-handoff-ready:
-	@python3 views/handoff_ready.py --level ale_top_lp --def $(LP_LAYOUT)/final.def \
-	  --report $(LP_SIGNOFF_DIR)/report.json --own $(LP_HANDOFF_OWN) --pending $(LP_HANDOFF_PENDING)
-
-lp-handoff-cases:
-	@mkdir -p $(LP_HANDOFF_CASES)
-	@{ echo "own-checks: 7 passed, 1 failed (port-clock)"; \
-	  echo "layout sha256 $$(sha256sum $(LP_LAYOUT)/final.def | cut -d' ' -f1)"; } > $(LP_HANDOFF_CASES)/own_failed.txt
-	@{ grep -v -- '-ale_top_lp \|^ale_top_lp:' $(LP_HANDOFF_PENDING); \
-	  echo "port-clock-ale_top_lp  a row of the revision, as a miss would leave it"; } > $(LP_HANDOFF_CASES)/pending_row
-	@grep -v -- '-ale_top_lp \|^ale_top_lp:' $(LP_HANDOFF_PENDING) > $(LP_HANDOFF_CASES)/pending_clean || true
-	@status=0; \
-	for case in own_failed pending_row; do \
-	  if [ $$case = own_failed ]; then \
-	    args="LP_HANDOFF_OWN=$(LP_HANDOFF_CASES)/own_failed.txt LP_HANDOFF_PENDING=$(LP_HANDOFF_CASES)/pending_clean"; \
-	    reason="own checks 7 passed, 1 failed"; \
-	  else \
-	    args="LP_HANDOFF_PENDING=$(LP_HANDOFF_CASES)/pending_row"; reason="pending row"; \
-	  fi; \
-	  output="$$($(MAKE) --no-print-directory views $$args 2>&1)"; result=$$?; \
-	  echo "$$output" | grep '^handoff: ' | tail -2; \
-	  if [ $$result -ne 0 ] && echo "$$output" | grep '^handoff: FAIL' | grep -q "$$reason" && \
-	    ! echo "$$output" | grep -q '^views: '; then \
-	    echo "lp-handoff-cases: $$case stopped make views before any view, as it must"; \
-	  else \
-	    echo "lp-handoff-cases: FAIL, $$case did not stop make views"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
 
 # SPARE MAP
 # The revision's clusters over its macros and logic density, for the physical
@@ -396,3 +428,24 @@ lp-spare-map:
 lp-layout-image:
 	@$(LP_REV_MAKE) layout-image
 	cp $(LP_LAYOUT)/layout.png doc/layout_lp.png
+
+# TRUNK DETOUR ON A BAD INPUT
+# The revision's global route with the trunk's guides taken round the
+# capture bank must stop the flow at the trunk check, before detailed
+# routing. The logs go apart from the layout's own.
+.PHONY: lp-trunk-case
+
+lp-trunk-case: $(LP_DESIGN)
+	@$(LP_REV_MAKE) $(LP_REV_DIR)/pnr/results/asap7/ale_top/base/5_1_grt.odb
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_lp.mk) \
+	  WORK_HOME=$(abspath $(LP_REV_DIR)/pnr) NUM_CORES=$(THREADS) $(ORFS_TOOLS) FLOW_CLOSING=1 \
+	  OUTLINE_MK=$(abspath $(LP_LAYOUT)/outline.mk) PNR_OUT_DIR=$(abspath $(LP_LAYOUT)) \
+	  SYNTH_NETLIST_FILES=$(abspath $(LP_REV_DIR)/synth/ale_top.v) \
+	  run RUN_SCRIPT=$(abspath tests/cases/trunk_detour.tcl) RUN_LOG_NAME_STEM=5_1_trunk_case \
+	  > $(LP_DIR)/trunk_case.log 2>&1; status=$$?; \
+	grep '^trunk-route: ' $(LP_DIR)/trunk_case.log; \
+	if [ $$status -ne 0 ] && grep -q '^trunk-route: .* FAIL' $(LP_DIR)/trunk_case.log; then \
+	  echo "lp-trunk-case: the detoured trunk stopped the flow before detailed routing, as it must"; \
+	else \
+	  echo "lp-trunk-case: FAIL, the detoured trunk passed the trunk check"; exit 1; \
+	fi

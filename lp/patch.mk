@@ -8,10 +8,10 @@ LP_PATCH_DIR := build/lp/patch
 .PHONY: lp-bench lp-bench-full
 
 lp-bench: $(LP_DESIGN)
-	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/lp_bench
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/$(LP_NAME)_bench
 
 lp-bench-full: $(LP_DESIGN)
-	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/lp_bench_full
+	signoff run $(LP_SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/$(LP_NAME)_bench_full
 
 # LOCK EVENTS
 # The patch leaves the register file and the modules that the test compiles
