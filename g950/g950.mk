@@ -114,41 +114,61 @@ g950-own-cases: $(G950_DESIGN)
 	  CHECK_NETLIST=$(G950_FINAL_NETLIST) CHECK_DEF=$(G950_FINAL_DEF)
 
 # HAND-OFF VIEWS
-# Every view of the 850 MHz block, written and checked again from the grade's
-# layout, sign-off run, constraints and own IR check, in a folder of its own.
-# Release 1.4 takes them from the grade's metal layout and its sign-off run.
-G950_VIEW_VARS = VIEW_SOURCE_DEF=build/metal/950/layout/final.def VIEW_SOURCE_GDS=build/metal/950/layout/final.gds \
-  VIEW_SOURCE_NETLIST=build/metal/950/layout/final.v VIEW_SOURCE_CHAINS=build/metal/950/layout/scan_chains.txt \
-  VIEW_SIGNOFF_DIR=build/signoff/metal_950 VIEW_SIGNOFF_CONFIG=signoff/ale_top_950_metal.toml VIEWS_DIR=build/views_950 \
-  VIEW_MODE_SDC_func=$(G950_SDC) VIEW_MODE_SDC_shift=$(G950_SHIFT_SDC) \
-  IR_REPORT_OWN=build/own_metal_950/ir_peak/run.log IR_REPORT_PICTURE=runs/ir_report_950.png
-
+# Every view of the 850 MHz block, written and checked again from the level
+# that the grade hands off (HANDOFF_950 in views/handoff.mk), with that
+# level's layout, sign-off run, constraints and own IR check.
 .PHONY: g950-views g950-layout-views g950-view-cases g950-ir-report-picture
 
-g950-views: metal-950-final
-	@$(MAKE) --no-print-directory g950-layout-views
+g950-views: views-950
 
-g950-layout-views g950-view-cases g950-ir-report-picture: g950-%: $(ECO_DESIGN)
-	@$(G950_MAKE) $(G950_VIEW_VARS) $*
+g950-layout-views g950-view-cases g950-ir-report-picture: g950-%:
+	@$(MAKE) --no-print-directory VIEW_LEVEL=$(HANDOFF_950) $*
 
 # SAME SLOT
-# The chip takes either grade in one slot, so both abstracts must be equal,
-# and equal to the abstracts of the released 850 MHz layouts: 1.1, the 1.3
-# spare layout and the 1.4 metal layout, which change only inside the block.
-# From release 1.6 the 850 MHz views are the low-power revision's.
-SAME_SLOT_LEFS ?= build/views/ale_top.lef build/views_950/ale_top.lef build/views_1_2/ale_top.lef \
-  build/views_1_3/ale_top.lef build/views_1_4/ale_top.lef
+# The chip takes either grade in one slot, so the abstracts of both grades
+# must be equal, and equal to the abstracts of the released 850 MHz layouts:
+# 1.1, the 1.3 spare layout and the 1.4 metal layout, which change only inside
+# the block. Each level that a grade hands off or may hand off is compared as
+# well, whether it is handed off or not.
+SAME_SLOT_LEVELS := ale_top_lp ale_top_950_lp ale_top_950_metal
+level_abstract = build/views/abstracts/$(1)/$(TOP).lef
+SAME_SLOT_LEFS ?= $(call level_views,$(HANDOFF_850))/$(TOP).lef $(call level_views,$(HANDOFF_950))/$(TOP).lef \
+  $(foreach level,$(SAME_SLOT_LEVELS),$(call level_abstract,$(level))) \
+  build/views_1_2/ale_top.lef build/views_1_3/ale_top.lef build/views_1_4/ale_top.lef
 
-.PHONY: same-slot same-slot-case released-abstract
+.PHONY: same-slot same-slot-case released-abstract level-abstracts $(addprefix abstract-,$(SAME_SLOT_LEVELS))
 
+# A missing abstract fails the check, and the others are still compared.
 same-slot:
-	@for lef in $(SAME_SLOT_LEFS); do test -s $$lef || { echo "same-slot: FAIL, no abstract $$lef"; exit 1; }; done
-	@first=$(firstword $(SAME_SLOT_LEFS)); status=0; \
-	for lef in $(wordlist 2,$(words $(SAME_SLOT_LEFS)),$(SAME_SLOT_LEFS)); do \
+	@status=0; found=""; \
+	for lef in $(SAME_SLOT_LEFS); do \
+	  if [ -s $$lef ]; then found="$$found $$lef"; else echo "same-slot: FAIL, no abstract $$lef"; status=1; fi; \
+	done; \
+	first=$$(echo $$found | cut -d' ' -f1); \
+	for lef in $$found; do \
 	  cmp -s $$first $$lef || { echo "same-slot: FAIL, the abstracts $$first and $$lef differ"; diff $$first $$lef | head -6; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "same-slot: PASS, the abstracts $(SAME_SLOT_LEFS) are identical"; fi; \
 	exit $$status
+
+# The abstract alone of each level, from its layout as it stands. The layout
+# is no prerequisite, since its rule would build a level that no grade hands
+# off, so the abstract is written again on every run.
+level-abstracts:
+	@status=0; \
+	for level in $(SAME_SLOT_LEVELS); do $(MAKE) --no-print-directory abstract-$$level || status=1; done; \
+	exit $$status
+
+$(addprefix abstract-,$(SAME_SLOT_LEVELS)): abstract-%: views/abstract.tcl views/read_layout.tcl
+	@rm -f $(call level_abstract,$*)
+	@test -s $(HANDOFF_LAYOUT_$*)/final.def || \
+	  { echo "abstract-$*: FAIL, no layout $(HANDOFF_LAYOUT_$*)/final.def (make $(HANDOFF_TARGET_$*) builds it)"; exit 1; }
+	@mkdir -p $(dir $(call level_abstract,$*))
+	@VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(HANDOFF_LAYOUT_$*)/final.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  VIEW_LEF=$(call level_abstract,$*) VIEW_SPEFS= \
+	  $(PNR_RUN) views/abstract.tcl > $(dir $(call level_abstract,$*))abstract.log 2>&1 || \
+	  { tail -20 $(dir $(call level_abstract,$*))abstract.log; echo "abstract-$*: FAIL, no abstract written"; exit 1; }
+	@echo "abstract-$*: $(call level_abstract,$*) from $(HANDOFF_LAYOUT_$*)/final.def"
 
 # The abstracts of the released 1.1, 1.3 and 1.4 850 MHz layouts, written as the hand-off
 # writes them.
@@ -166,8 +186,9 @@ released-abstract: eco-final spare-850-final metal-850-final
 same-slot-case:
 	@mkdir -p $(G950_DIR)/cases
 	@awk '/PIN cor_data\[0\]/ { pin = 1 } pin && $$1 == "RECT" && !done { $$2 = sprintf("%.4f", $$2 + 0.001); done = 1 } { print }' \
-	  build/views_950/ale_top.lef > $(G950_DIR)/cases/ale_top_moved_pin.lef
-	@output="$$($(MAKE) --no-print-directory same-slot SAME_SLOT_LEFS="build/views/ale_top.lef $(G950_DIR)/cases/ale_top_moved_pin.lef" 2>&1)"; \
+	  $(call level_views,$(HANDOFF_950))/$(TOP).lef > $(G950_DIR)/cases/ale_top_moved_pin.lef
+	@output="$$($(MAKE) --no-print-directory same-slot \
+	  SAME_SLOT_LEFS="$(call level_views,$(HANDOFF_850))/$(TOP).lef $(G950_DIR)/cases/ale_top_moved_pin.lef" 2>&1)"; \
 	status=$$?; echo "$$output" | head -1; \
 	if [ $$status -ne 0 ] && echo "$$output" | grep -q "same-slot: FAIL, the abstracts"; then \
 	  echo "same-slot-case: the moved pin failed, as it must"; \

@@ -63,9 +63,12 @@ source [file join [file dirname [info script]] .. flow via_resistance.tcl]
 
 # EXTRACTION
 # The platform's rules hold a single model, so one extraction serves every
-# corner and is written once for each.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach spef $::env(VIEW_SPEFS) {
-  write_spef $spef
+# corner and is written once for each. The same-slot check asks for the
+# abstract alone.
+if {[llength $::env(VIEW_SPEFS)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  foreach spef $::env(VIEW_SPEFS) {
+    write_spef $spef
+  }
 }

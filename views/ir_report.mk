@@ -5,9 +5,11 @@
 # layout of the views.
 IR_REPORT := $(VIEWS_DIR)/$(TOP)_ir_report.rst
 IR_REPORT_MAP := $(VIEWS_DIR)/$(TOP)_ir_map.png
-IR_REPORT_PICTURE := runs/ir_report.png
+IR_REPORT_PICTURE_850 := runs/ir_report.png
+IR_REPORT_PICTURE_950 := runs/ir_report_950.png
+IR_REPORT_PICTURE = $(IR_REPORT_PICTURE_$(VIEW_GRADE))
 IR_REPORT_SIZING := views/ir_sizing_grid.tsv
-IR_REPORT_OWN ?= $(LP_OWN_DIR)/ir_peak/run.log
+IR_REPORT_OWN ?= $(HANDOFF_OWN_$(VIEW_LEVEL))/ir_peak/run.log
 # Red at 3 mV at 1x. The routed layout drops at most 2.3 mV, and a scale at the
 # limit (16.8 mV) would show the whole die in one colour.
 IR_MAP_SCALE_MV := 3

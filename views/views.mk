@@ -1,20 +1,23 @@
-# SOURCE LAYOUT
-# Release 1.6: the 850 MHz product is the low-power revision (ale_top_lp),
-# with that level's sign-off run and its own ir-peak log. make views writes
-# its views only once the revision is ready for hand-off (lp-handoff-ready:
-# a release sign-off PASS on this layout, its own checks none failed, and no
-# row of it in signoff/pending), and stops otherwise. Another layout's set
-# (1.0 to 1.4) is written by make layout-views with its layout, chains,
-# sign-off run and configuration and its ir-peak log (IR_REPORT_OWN) on the
-# make line.
-VIEW_SOURCE_DEF := $(LP_LAYOUT)/final.def
-VIEW_SOURCE_GDS := $(LP_LAYOUT)/final.gds
-VIEW_SOURCE_NETLIST := $(LP_LAYOUT)/final.v
-VIEW_SOURCE_CHAINS := $(LP_LAYOUT)/scan_chains.txt
-VIEW_SIGNOFF_DIR := $(LP_SIGNOFF_DIR)
-VIEW_SIGNOFF_CONFIG := $(LP_SIGNOFF_CONFIG)
+include views/handoff.mk
 
-VIEWS_DIR := build/views
+# SOURCE LAYOUT
+# The views are written from one level of the table in handoff.mk, by default
+# the 850 MHz grade's, into that level's own folder. make views passes each
+# grade's level through its gate first; layout-views and the view checks take
+# the level as it stands (VIEW_LEVEL on the make line for another). A released
+# layout (1.0 to 1.4) is written with its layout, chains, sign-off run and
+# configuration, its ir-peak log (IR_REPORT_OWN) and a folder on the make line.
+VIEW_LEVEL ?= $(HANDOFF_850)
+VIEW_GRADE := $(HANDOFF_GRADE_$(VIEW_LEVEL))
+VIEW_SOURCE_DIR := $(HANDOFF_LAYOUT_$(VIEW_LEVEL))
+VIEW_SOURCE_DEF := $(VIEW_SOURCE_DIR)/final.def
+VIEW_SOURCE_GDS := $(VIEW_SOURCE_DIR)/final.gds
+VIEW_SOURCE_NETLIST := $(VIEW_SOURCE_DIR)/final.v
+VIEW_SOURCE_CHAINS := $(VIEW_SOURCE_DIR)/scan_chains.txt
+VIEW_SIGNOFF_DIR := $(HANDOFF_SIGNOFF_$(VIEW_LEVEL))
+VIEW_SIGNOFF_CONFIG := $(HANDOFF_CONFIG_$(VIEW_LEVEL))
+
+VIEWS_DIR := $(call level_views,$(VIEW_LEVEL))
 VIEW_WORK := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
@@ -38,24 +41,10 @@ VIEW_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
 VIEW_LAYOUT = VIEW_LEFS="$(VIEW_LEFS)" VIEW_DEF=$(VIEW_SOURCE_DEF) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # Each mode's SDC as sign-off reads it.
-VIEW_MODE_SDC_func := constraints/func.sdc
-VIEW_MODE_SDC_shift := constraints/shift.sdc
+VIEW_MODE_SDC_func := $(HANDOFF_FUNC_SDC_$(VIEW_LEVEL))
+VIEW_MODE_SDC_shift := $(HANDOFF_SHIFT_SDC_$(VIEW_LEVEL))
 
-.PHONY: views layout-views view-cases
-
-# The whole hand-off rebuilds the revision and both metal layouts
-# first, and then writes the views of each grade, whose abstracts must be
-# equal to each other and to the released ones. The 850 MHz views are written
-# only from a revision that is ready for hand-off. layout-views takes the
-# layout as it stands.
-views: lp-rev-final metal-final
-	@$(MAKE) --no-print-directory lp-handoff-ready
-	@status=0; \
-	$(MAKE) --no-print-directory layout-views || status=1; \
-	$(MAKE) --no-print-directory g950-layout-views || status=1; \
-	$(MAKE) --no-print-directory released-abstract || status=1; \
-	$(MAKE) --no-print-directory same-slot || status=1; \
-	exit $$status
+.PHONY: layout-views view-cases
 
 # The abstract's supply pins are held to the bump array of the flow settings.
 VIEW_FLOW_CONFIG := flow/config.mk
@@ -83,7 +72,10 @@ layout-views: $(VIEW_FILES) $(MACRO_LIBS) views/check_views.tcl views/check_gds.
 	if [ $$status -ne 0 ]; then echo "views: FAILED, log in $(VIEW_WORK)/check_views.log" >&2; fi; \
 	exit $$status
 
-VIEW_DIE = $(wordlist 3,4,$(shell grep DIE_AREA $(OUTLINE_MK) | cut -d= -f2))
+# Every level sits in the frozen slot. The die is read from the frozen outline,
+# not from a layout folder, because a grade builds its own level only.
+VIEW_OUTLINE := $(G950_OUTLINE)
+VIEW_DIE = $(wordlist 3,4,$(shell grep DIE_AREA $(VIEW_OUTLINE) | cut -d= -f2))
 
 # GDS, NETLIST AND SCAN DEFINITION
 $(VIEW_GDS): $(VIEW_SOURCE_GDS)
