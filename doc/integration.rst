@@ -64,6 +64,7 @@ It also holds the abstract's supply pins to the bump array of the flow settings.
 KLayout checks that the GDS has the one top cell ``ale_top`` and that its extent is exactly the die.
 ``views/check_edges.py`` holds the ECO layout's DEF to the clearances at the die edge given in section "Outline, keep-outs and clearances" below.
 The target then times a top with the models against the flat block (section "Timing models" below) and writes the IR report.
+``make view-cases``, ``make g950-view-cases``, ``make same-slot-case`` and ``make lp-handoff-cases`` show each view check and the hand-off gate failing on a bad input.
 
 Some points are not obvious from the files:
 
@@ -471,6 +472,7 @@ The sign-off of release 1.1 runs it at SS and FF, and we ran it once more at TT 
      - 74.3 to 81.0
 
 The specification's targets for the port registers are 300 ps of insertion and 30 ps of skew, which the block meets at every corner, with 0.9 ps of insertion to spare at SS.
+The skew over all registers is reported by sign-off and held to no limit. It read 26.7 ps at 850 MHz and 34.3 ps at 950 MHz in release 1.3.
 The ECO added no clock cell and hung its 28 new flops on existing leaves of the tree.
 The worst slew at a clock pin is 35.7 ps at TT, at one of the capture's new trigger delay flops, against sign-off's limit of 60 ps. The SDC sets no limit on clock-path slew.
 Both modes give the same arrivals, since shift changes only the periods and the case analysis on the test ports.
@@ -901,6 +903,7 @@ Each grade has its own timing views, constraints, power and scan order, and the 
      - 32.5 mW at TT, 40.7 mW at 1.25 times
 
 The grade's SRAM figures are the specification's estimates scaled with the access rate (1.565 mW for each 256x64 and 2.459 mW for each 64x256), and its IR report names them as estimates.
+At 17.44 mW they are over half of the grade's 32.55 mW, as the 15.60 mW are at 850 MHz.
 On its own layout the grade's own ir-peak check reads 0.51% (``VDD``) and 0.53% (``VSS``) at 1.25 times its workload power, and sign-off 0.38% at 1x.
 
 The grade's models give this insertion, early / late:
@@ -941,6 +944,8 @@ What was not checked
 
 * The SRAM power in every power and drop figure is the specification's estimate, and the SRAM timing rests on the typical view.
 * Glitch power, dynamic drop, and the drop in the bumps and the package are not analysed.
+* The vectorless load was solved on the 1.0 and 1.1 layouts only, not on the later layouts of either grade.
+* The top-level testbench cannot place a write in a chosen core cycle. The two same-edge cases of the lock events are covered by the block-level test of the register file, and the checks of the 10-group offset of soft triggers and aborts rely on commands started at the same ``pclk`` phase acting alike.
 * The comparison of the models with the flat block uses ideal edges at the pins, so only the zero-transition entries of the models' input tables are exercised.
 * No real top has yet been timed with the models against flat timing.
 * The clearances at the edges are held on the ECO layout's DEF, not on the GDS, and no DRC was run with a neighbour abutted.

@@ -561,9 +561,16 @@ From the spare script, the spare check and the own utilization check on each lay
      - 56, 0
      - 55, 0
 
-The pictures ``doc/spare_map_850.png`` and ``doc/spare_map_950.png`` (``make spare-maps``) show each cluster at the centre of its cells over the SRAMs and the logic density, with the reach of each full cluster, LVT clusters in red and RVT clusters in blue.
+The pictures ``doc/spare_map_850.png`` and ``doc/spare_map_950.png`` (``make spare-maps``, ``flow/spare_map.py``) show each cluster at the centre of its cells over the SRAMs (grey) and the logic density (green).
+Full clusters are drawn as dots with their 20 um reach and channel clusters as dashed boxes, LVT clusters in red and RVT clusters in blue.
 
-.. image:: spare_map_850.png
+.. figure:: spare_map_850.png
+
+   Spare clusters of the 850 MHz spare layout.
+
+.. figure:: spare_map_950.png
+
+   Spare clusters of the 950 MHz spare layout.
 
 Checks
 ~~~~~~
@@ -696,6 +703,7 @@ The check fails on a spare moved by one site and on a grid strap removed.
 CI cannot build the routed spare layouts. It runs the same scripts on the spare layout that it places itself for each grade, then the spare check with the list of used spares and an equivalence proof of the netlist that the change writes (``metal-850-placed`` and ``metal-950-placed``).
 CI's 850 MHz placement holds the 1.0 function, because the 1.1 change exists only as an ECO on the routed 1.0 layout. There the reference is the 1.0 RTL with the lock-event part of the 1.4 patch, and the ID bit, which 1.0 already reads as 1.4 does, is left as it is. The 850 MHz ID rewrite is therefore made only by the release run.
 Routing, the mask check, the frozen comparison and sign-off of the metal levels run only in the release run.
+
 Release 1.5, the low-power revision
 -----------------------------------
 
@@ -824,9 +832,15 @@ Result
 
 Sign-off gives SIGNOFF PASS at 26.929 mW, 11.329 mW of logic (run A-1 of the record "Port-register insertion").
 The port registers read 277.7 to 291.9 ps at SS on sign-off's extraction, with 14.2 ps of skew, and 174.1 to 185.2 ps at FF: 8.1 ps inside the target. The latest is now an east output register of the corrector; the west registers read 279.5 to 287.0 ps.
-Setup is +34.0 ps at SS in functional mode, hold +8.9 ps at FF in functional mode and +7.6 ps in shift mode, with 548 hold buffers (505 in 1.5).
+Setup is +34.0 ps at SS in functional mode, hold +29.9 ps at SS, +8.9 ps at FF in functional mode and +7.6 ps in shift mode, with 548 hold buffers (505 in 1.5, 307 in 1.4).
+Synthesis gives 28,847 cells, the 18 clock gates included, and the layout holds 32,725 with the spares.
 The largest clock-pin slew is 27.1 ps, SLVT is 5.6% of the cells, utilization 56.02% of the frozen core, and the static drop at 1.25 times the power 0.48% on ``VDD`` and 0.43% on ``VSS`` (own check).
 The trunk routes straight: 118.7 um from the port's buffer to the tap.
+
+Power keeps 0.27 mW in hand under the 27.2 mW goal.
+The stage estimates are calibrated on the baseline P-1 and on the three revision runs taken to sign-off (P-7, P-9 and A-1), in each of which the route estimate less 0.21 mW foretold sign-off within 0.01 mW. The flow's power gate at 11.80 mW of logic rests on that.
+The recovery trades only where the worst path stands above the slack that it keeps, and the worst path stood at 16.0 ps before it in A-1.
+A run in which it does not trade ends about 0.5 mW higher, as P-8 did (11.99 mW of logic foretold), and the power gate stops it.
 
 Metal-only fixes on the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -842,3 +856,123 @@ The revision is the base of later metal fixes at 850 MHz. The procedure of secti
 .. figure:: spare_map_lp.png
 
    The revision's spare clusters over its SRAMs (grey) and logic density (green): full clusters as dots with their 20 um reach, channel clusters in dashed boxes, LVT clusters red and RVT clusters blue (``make lp-spare-map``, ``flow/spare_map.py``).
+
+Builds and sign-off
+-------------------
+
+From release 1.6 the 850 MHz product is the revision ``ale_top_lp``, and the 950 MHz product is still ``ale_top_950_metal`` of release 1.4.
+RTL freeze is declared at commit b1feec9, with ``COEF_W`` = 20.
+The released function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1 and ``eco/rtl_1_4.patch`` of release 1.4. The revision adds ``eco/rtl_1_5.patch``, which holds clock gates alone.
+
+Size
+~~~~
+
+After synthesis the design has 26,754 cells for the 1.4 RTL at 850 MHz, 28,847 in the revision with its 18 clock gates, and 27,327 at 950 MHz.
+The specification estimates about 48,000 cells, and the locked limits set a ceiling of 96,000 at 850 MHz and 60,000 at 950 MHz, twice the cells planned for each grade.
+Nothing was added to reach the estimate. The run record "Trial synthesis and the choice of COEF_W" compares each unit with the plan.
+
+Margins
+~~~~~~~
+
+The 950 MHz port registers meet the 300 ps insertion target by 3.3 ps (296.7 ps at SS), a figure that depends on the clock trunk's global route (section "Release 1.2, the 950 MHz grade", subsection "Closure").
+The previous 850 MHz product met it by 0.7 ps.
+
+Three mutants survive within the bars in each grade and in the revision, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
+None of them lies in the logic that the 1.4 change or the power patch touches.
+
+CI
+~~
+
+``make ci`` runs seven groups side by side: the six of the note "Tools", section "Continuous integration", and one for the revision.
+The revision's group runs the power patch's bench and lock-event runs, its synthesis priced for power and its placement through global placement, the equivalence of its placed netlist with its RTL, and its early and floorplan checks.
+Each step prints its time, and the run ends with ``ci: N passed, N failed``.
+In a fresh clone of d09affd, alone on the build machine, the 38 steps took 10 minutes 24 seconds (run record "Release 1.6", section "CI").
+
+CI builds no routed layout.
+The revision's tree, routing, recovery, timing gate, sign-off, views and hand-off gate run only in the release run, as do the routing, masks and sign-off of the metal levels (section "Release 1.4, a change in metal alone", subsection "Masks").
+
+Make targets
+~~~~~~~~~~~~
+
+The hand-off views and their checks are given in the integration notes, section "Views".
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make final``, ``make eco-final``, ``make g950-final``
+     - the GDS of release 1.0, of the 1.1 ECO on it, and of the 950 MHz grade
+   * - ``make spare-final``, ``make metal-final``
+     - both spare layouts from the product layouts, and both metal layouts from the spare layouts
+   * - ``make lp-rev-final``
+     - the low-power revision
+   * - ``make signoff``
+     - rebuilds everything and signs off all eight levels in three chains side by side (the two grades and the revision), each level with the project's own scripts, the spare levels with the spare check as well, and the metal levels with the spare check on the used spares and the mask check
+   * - ``make eco-equivalence``, ``make g950-equivalence``, ``make spare-equivalence``, ``make metal-equivalence``
+     - prove the ECO, grade, spare and metal netlists
+   * - ``make own-cases``, ``make eco-own-cases``, ``make g950-own-cases``, ``make spare-850-own-cases``, ``make spare-950-own-cases``, ``make metal-850-own-cases``, ``make metal-950-own-cases``
+     - run each own script on a bad input from the level's layout, which it must fail, each case in a folder of its own
+   * - ``make lp-equivalence``, ``make lp-patch-equivalence``, ``make lp-patch-equivalence-case``
+     - prove the revision's synthesis against its RTL and its final netlist against that synthesis, prove the power patch, and show a wrong patch failing
+   * - ``make lp-own-cases``
+     - every own script and the spare check on bad inputs from the revision's layout
+   * - ``make lp-gate-case``, ``make lp-gate-port-case``, ``make lp-gate-power-case``
+     - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power
+   * - ``make lp-clock-paths``
+     - the revision's clock paths on sign-off's extraction
+   * - ``make lp-base-power``, ``make lp-rev-power``
+     - power estimate of each stage of the baseline and the revision
+   * - ``make lp-breakdown``
+     - sign-off's power split by class and unit
+   * - ``make path-classes``
+     - the worst setup path of each class from each level's sign-off run
+   * - ``make metal-paths``
+     - the paths through the changed nets of the metal levels, before and after
+   * - ``make spare-maps``, ``make lp-spare-map``, ``make lp-layout-image``
+     - the spare-cluster pictures of both spare layouts and of the revision, and the revision's layout picture (``doc/layout_lp.png``)
+
+Folders
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - content
+   * - ``rtl/``
+     - SystemVerilog RTL of release 1.0, one module per file
+   * - ``eco/``
+     - the 1.1 and 1.4 RTL and testbench patches, the 1.5 power patch, the ECO netlist change on the routed 1.0 database, and its make rules
+   * - ``g950/``
+     - the make rules of the 950 MHz grade and the script that writes its design file
+   * - ``spare/``
+     - the make rules of the spare layouts of both grades, their sign-off, checks and equivalence
+   * - ``metal/``
+     - the make rules of the 1.4 copy, the change in metal on both spare layouts, its sign-off, mask check, lock-event test and equivalence
+   * - ``lp/``
+     - the make rules of the low-power revision: the power patch's copy, bench and proofs, the baseline, the revision's flow and stage power estimates, its sign-off, checks and breakdown
+   * - ``macros/``
+     - behavioural models of the two SRAM macros and the script for their run-time Liberty copies
+   * - ``model/``
+     - Python reference models of the corrector, the PLL, the LMS and the capture
+   * - ``tb/``
+     - the self-checking top-level testbench of release 1.0, which 1.1 patches
+   * - ``tests/``
+     - model tests, the block-level lock-event testbench, and bad inputs for the project's own checks in ``tests/cases/``
+   * - ``constraints/``
+     - SDC for the modes ``func`` and ``shift``, for each grade
+   * - ``flow/``
+     - floorplan, power grid, pins, taps, scan, placement, clock tree, routing, ECO, spare-cell and metal-change scripts, and the settings of each grade and of the spares
+   * - ``checks/``
+     - the project's own sign-off scripts for the targets that the sign-off command does not measure
+   * - ``views/``
+     - the hand-off views, their checks, the top timed with the models and the IR report
+   * - ``signoff/``
+     - sign-off configuration of each level, the locked limits and the list of open items
+   * - ``tools/``
+     - everything that names the team's synthesis, layout, simulation and equivalence tools
+   * - ``doc/``
+     - specification, interface, PLL and LMS note, design review, physical design, integration notes
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
