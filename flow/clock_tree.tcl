@@ -182,6 +182,10 @@ foreach inst [$block getInsts] {
 }
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set tree_options [list -buf_list $tree_buffers -no_inverters -apply_ndr none -max_skew $::env(CTS_MAX_SKEW)]
+if {[info exists ::env(CTS_CLUSTER_SIZE)] && $::env(CTS_CLUSTER_SIZE) ne ""} {
+  lappend tree_options -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -clk_nets $gated {*}$tree_options
 
 # FREE TREES

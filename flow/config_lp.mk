@@ -71,5 +71,6 @@ export SCAN_ENDS_UNGATED = 1
 
 # STAGE DEPENDENCIES
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_lp.mk
-$(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt_save.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/port_registers.tcl
+$(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt_save.tcl $(FLOW_DIR)/trunk_route.tcl $(FLOW_DIR)/trunk_guide.tcl \
+  $(FLOW_DIR)/port_registers.tcl
 $(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/port_registers.tcl

@@ -80,6 +80,38 @@ if {[info exists ::env(PORT_CLOCK_HOLD)] && $::env(PORT_CLOCK_HOLD) eq "1"} {
   lappend held {*}$port_held
 }
 
+# FUNCTIONAL MODE
+# With RECOVERY_FUNCTIONAL set, scan enable and test mode are held low as in
+# the functional mode that sign-off times. At 950 MHz the scan enable's tree,
+# which the post-route repair sizes, read -60 ps at the registers' scan inputs
+# here and left the recovery nothing to trade. The buffers of both trees are
+# held, so that the repair finds them as the tree was built.
+if {[info exists ::env(RECOVERY_FUNCTIONAL)] && $::env(RECOVERY_FUNCTIONAL) eq "1"} {
+  set test_cells {}
+  foreach port {scan_en test_mode} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        lappend test_cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  puts "recovery: functional mode, [llength $test_cells] buffers of the scan enable and test mode trees held"
+  lappend held {*}$test_cells
+}
+
 # The router's recovery trades only where the worst path stands well above
 # the slack it aims to keep for the wires to come, which is smaller on the
 # global route's parasitics (12.5 ps) than on the placement estimate (17.9 ps).

@@ -23,6 +23,7 @@ lp_limits_850 := signoff/ale_top.limits.toml
 lp_base_design_850 := $(METAL_DESIGN)
 lp_bench_args_850 :=
 lp_clock_hz_850 := 850e6
+lp_flow_config_850 := flow/config_lp.mk
 
 lp_dir_950 := build/lp950
 lp_level_950 := ale_top_950_lp
@@ -33,6 +34,7 @@ lp_limits_950 := $(G950_LIMITS)
 lp_base_design_950 := $(METAL_DESIGN_950)
 lp_bench_args_950 := +period_ns=$(G950_PERIOD_NS)
 lp_clock_hz_950 := 950e6
+lp_flow_config_950 := flow/config_lp_950.mk
 
 LP_DIR := $(lp_dir_$(LP_GRADE))
 LP_NAME := $(lp_name_$(LP_GRADE))
@@ -41,6 +43,7 @@ LP_SDC := $(lp_sdc_$(LP_GRADE))
 LP_SHIFT_SDC := $(lp_shift_sdc_$(LP_GRADE))
 LP_LIMITS := $(lp_limits_$(LP_GRADE))
 LP_BASE_DESIGN := $(lp_base_design_$(LP_GRADE))
+LP_FLOW_CONFIG := $(lp_flow_config_$(LP_GRADE))
 LP_SIGNOFF_CONFIG := signoff/$(LP_LEVEL).toml
 LP_FROZEN_DIE = $(shell sed -n 's/^export DIE_AREA = //p' $(G950_OUTLINE))
 LP_POWER_WINDOW := $(LP_DIR)/power/window.txt
@@ -75,7 +78,7 @@ $(LP_SOURCE_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard $(LP_P
 # grade's clock and bench period.
 $(lp_dir_950)/design.json: $(LP_SOURCE_DESIGN) g950/design_grade.py
 	@mkdir -p $(dir $@)
-	python3 g950/design_grade.py $< $@ $(G950_PERIOD_NS) flow/config_lp.mk $(G950_SDC)
+	python3 g950/design_grade.py $< $@ $(G950_PERIOD_NS) $(lp_flow_config_950) $(G950_SDC)
 
 # $(call lp_vars,FOLDER,RTL FILES,FLOW CONFIGURATION) names the build of one layout.
 lp_vars = SYNTH_DIR=$(1)/synth SYNTH_NETLIST=$(1)/synth/ale_top.v SYNTH_STAGES=$(1)/synth/stages RTL_FILES="$(2)" \
@@ -107,11 +110,11 @@ lp-base-signoff: lp-base-final
 # flow alone, on the 1.4 netlist, are a variant of their own, so that their
 # gain is read apart from the patch's.
 LP_REV_DIR := $(LP_DIR)/rev
-LP_REV_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_REV_DIR),$(LP_RTL_FILES),flow/config_lp.mk) \
+LP_REV_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_REV_DIR),$(LP_RTL_FILES),$(LP_FLOW_CONFIG)) \
   POWER_RECOVERY=1 SYNTH_POWER_ACTIVITY=$(LP_PORTS_VCD) ROUTE_GATE="route-gate route-power-gate" \
   ROUTE_POWER_MAX=$(LP_ROUTE_POWER_MAX)
 LP_LEVERS_DIR := $(LP_DIR)/levers
-LP_LEVERS_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_LEVERS_DIR),$(METAL_RTL_FILES),flow/config_lp.mk) \
+LP_LEVERS_MAKE = $(MAKE) --no-print-directory -f Makefile $(call lp_vars,$(LP_LEVERS_DIR),$(METAL_RTL_FILES),$(LP_FLOW_CONFIG)) \
   POWER_RECOVERY=1
 LP_STAGES := synth floorplan global-place place cts route final placed-timing routed-timing
 
@@ -207,9 +210,10 @@ $(foreach grade,$(LP_GRADES),$(foreach dir,base levers rev,$(foreach stage,$(LP_
 # ROUTE_POWER_MAX set, the flow stops after the timing gate when the route
 # estimate's logic power is over it: 11.80 mW foretells 27.19 mW at sign-off.
 # At 950 MHz the limit is the goal's 13.56 mW of logic plus the offset of the
-# grade's baseline (B-1) less 0.01 mW.
+# grade's baseline less 0.01 mW: B-1 read 15.420 mW on the route estimate and
+# 15.188 mW at sign-off.
 lp_route_power_max_850 := 11.80
-lp_route_power_max_950 := 13.55
+lp_route_power_max_950 := 13.78
 LP_ROUTE_POWER_MAX := $(lp_route_power_max_$(LP_GRADE))
 ROUTE_POWER_MAX ?=
 ROUTE_POWER_TXT = $(patsubst %/pnr,%,$(PNR_DIR))/power/route.txt
@@ -327,7 +331,7 @@ lp-equivalence-placed: $(LP_DESIGN)
 # nets, and the logs go apart from the layout's own.
 lp-gate-case: $(LP_DESIGN)
 	@$(LP_REV_MAKE) route
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_lp.mk) \
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LP_FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(LP_REV_DIR)/pnr) NUM_CORES=$(THREADS) $(ORFS_TOOLS) FLOW_CLOSING=1 \
 	  OUTLINE_MK=$(abspath $(LP_LAYOUT)/outline.mk) PNR_OUT_DIR=$(abspath $(LP_LAYOUT)) \
 	  SYNTH_NETLIST_FILES=$(abspath $(LP_REV_DIR)/synth/ale_top.v) \
@@ -345,7 +349,7 @@ lp-gate-case: $(LP_DESIGN)
 # clock pin must stop the flow at the gate's port-register timing.
 lp-gate-port-case: $(LP_DESIGN)
 	@$(LP_REV_MAKE) route
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_lp.mk) \
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LP_FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(LP_REV_DIR)/pnr) NUM_CORES=$(THREADS) $(ORFS_TOOLS) FLOW_CLOSING=1 \
 	  OUTLINE_MK=$(abspath $(LP_LAYOUT)/outline.mk) PNR_OUT_DIR=$(abspath $(LP_LAYOUT)) \
 	  SYNTH_NETLIST_FILES=$(abspath $(LP_REV_DIR)/synth/ale_top.v) \
@@ -437,7 +441,7 @@ lp-layout-image:
 
 lp-trunk-case: $(LP_DESIGN)
 	@$(LP_REV_MAKE) $(LP_REV_DIR)/pnr/results/asap7/ale_top/base/5_1_grt.odb
-	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config_lp.mk) \
+	@$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(LP_FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(LP_REV_DIR)/pnr) NUM_CORES=$(THREADS) $(ORFS_TOOLS) FLOW_CLOSING=1 \
 	  OUTLINE_MK=$(abspath $(LP_LAYOUT)/outline.mk) PNR_OUT_DIR=$(abspath $(LP_LAYOUT)) \
 	  SYNTH_NETLIST_FILES=$(abspath $(LP_REV_DIR)/synth/ale_top.v) \
