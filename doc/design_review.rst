@@ -376,3 +376,43 @@ The plan for closing the revision's port-register insertion and handing it off w
      - low
      - The revision's views are those that ``make views`` writes: Liberty and SPEF at SS, TT and FF.
      - ``make views`` and the model check at all three corners on the revision's views in the release 1.6 run.
+
+Release 1.7 review
+------------------
+
+The plan for the low-power revision of the 950 MHz grade was read against the views' make rules, the top Makefile's sign-off sources, the revision's make rules and estimate settings, the power recovery record's baseline and the 950 MHz closure record before the revision was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 48
+     - A miss on the 950 MHz revision would stop the hand-off of both products: ``make views`` stopped on the 850 MHz gate before either grade's views, and a change of source could leave the other level's copy in the views folder.
+     - high
+     - Each grade's handed-off level is a setting in ``views/handoff.mk`` (``HANDOFF_850``, ``HANDOFF_950``). Each grade builds its own level's layout and writes its views only through that level's gate, whatever the other grade gives; each level's views go into a folder of their own; the same-slot check reads the abstracts of both revisions whether or not they are handed off.
+     - ``make handoff-cases``: with the 950 MHz setting on the revision and a row of it in a copy of the pending list, the 950 MHz views stop before any view is written and the 850 MHz views are written; a failed own check and a pending row each stop the 850 MHz views. ``tests/test_handoff_ready.py`` in CI. The views step of the release 1.7 run.
+   * - 49
+     - The 950 MHz power gate had no calibration, no bad input and the 850 MHz estimate rules, so a window at the wrong period would read the product about 1.6 mW low and pass.
+     - medium
+     - Baseline B-1 (the 1.4 netlist, no lever, power gate off) was taken to a routed layout and sign-off's power figure. Its offset sets the gate's limit (13.56 + 0.232 - 0.01 = 13.78 mW of logic), and its routed layout is the gate's bad input. Each grade's folder fixes its period, window, constraints and SRAM sum, and the estimate rules take them from the folder, not from the make line.
+     - The run record "950 MHz power recovery": B-1's stage table against sign-off (15.420 mW on the route estimate, 15.188 mW at sign-off) and the revision's route estimate against its sign-off figure. ``make lp950-gate-power-case``: B-1's layout stops the gate.
+   * - 50
+     - Two revision chains would rewrite the simulation cell models at once and could change the 850 MHz revision's synthesis.
+     - medium
+     - ``make signoff`` builds the cell models, the power patch's copy and both revisions' design files before the four chains start; windows, dumps, estimates and case folders lie under each grade's own folder (build/lp, build/lp950).
+     - The release 1.7 run from an empty build/, with ``ale_top_lp`` bit for bit (DEF f23f552d).
+   * - 51
+     - The power goal sat about 0.5 mW above what the method gives, so a missing lever would pass unseen.
+     - medium
+     - The goal stays 31.0 mW. The record budgets the levers at about 2.0 mW against the baseline, gives each lever's gain beside its 850 MHz gain scaled by 1.118, and diagnoses a lever that gives less than half of it.
+     - The run record "950 MHz power recovery", lever table, where the recovery's first run traded nothing and was diagnosed; sign-off's power goal of ``ale_top_950_lp``.
+   * - 52
+     - A trunk detour at 950 MHz would be seen only after detailed routing, about 15 ps late at every register.
+     - medium
+     - After global routing the flow reads the trunk's length from its guides and stops before detailed routing when it is more than 128.7 um, and times the port registers on the global route. A stop is fixed at the trunk's route: the 950 MHz revision lays the trunk's guide straight across the bank.
+     - The trunk line of every run in the run record "950 MHz power recovery" (130.0 um stopped run A-3 before the guide, 117.5 um after it); ``make lp950-trunk-case`` and ``make lp-trunk-case``, in which a trunk guide round the capture bank (183.7 um) stops the flow.

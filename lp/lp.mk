@@ -340,9 +340,9 @@ lp-gate-case: $(LP_DESIGN)
 	@output="$$($(LP_REV_MAKE) route-gate GATE_IN=5_route_gate_case.odb GATE_LOG=_case GATE_ALLOW_FAULTS=1 2>&1)"; status=$$?; \
 	echo "$$output" | grep '^gate: '; \
 	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'gate: func at slow.*FAIL'; then \
-	  echo "lp-gate-case: the delayed crossing stopped the flow, as it must"; \
+	  echo "$(LP_NAME)-gate-case: the delayed crossing stopped the flow, as it must"; \
 	else \
-	  echo "lp-gate-case: FAIL, the delayed crossing passed the gate"; exit 1; \
+	  echo "$(LP_NAME)-gate-case: FAIL, the delayed crossing passed the gate"; exit 1; \
 	fi
 
 # The routed design with two delay cells ahead of a west port register's
@@ -358,22 +358,22 @@ lp-gate-port-case: $(LP_DESIGN)
 	@output="$$($(LP_REV_MAKE) route-gate GATE_IN=5_route_gate_port_case.odb GATE_LOG=_port_case GATE_ALLOW_FAULTS=1 2>&1)"; \
 	status=$$?; echo "$$output" | grep '^gate: '; \
 	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'gate: port registers.*FAIL'; then \
-	  echo "lp-gate-port-case: the late port register stopped the flow, as it must"; \
+	  echo "$(LP_NAME)-gate-port-case: the late port register stopped the flow, as it must"; \
 	else \
-	  echo "lp-gate-port-case: FAIL, the late port register passed the gate"; exit 1; \
+	  echo "$(LP_NAME)-gate-port-case: FAIL, the late port register passed the gate"; exit 1; \
 	fi
 
 # The baseline's routed layout, which keeps none of the power levers, must
 # stop the revision's power gate on its route estimate.
-lp-gate-power-case: $(METAL_DESIGN) $(MACRO_LIBS)
+lp-gate-power-case: $(LP_BASE_DESIGN) $(MACRO_LIBS)
 	@$(LP_BASE_MAKE) route
 	@$(MAKE) --no-print-directory $(LP_BASE_DIR)/power/route.txt
 	@output="$$($(MAKE) --no-print-directory route-power-check ROUTE_POWER_TXT=$(LP_BASE_DIR)/power/route.txt \
 	  ROUTE_POWER_MAX=$(LP_ROUTE_POWER_MAX) 2>&1)"; status=$$?; echo "$$output" | grep '^gate: '; \
 	if [ $$status -ne 0 ] && echo "$$output" | grep -q 'gate: route estimate.*FAIL'; then \
-	  echo "lp-gate-power-case: the baseline's route estimate stopped the flow, as it must"; \
+	  echo "$(LP_NAME)-gate-power-case: the baseline's route estimate stopped the flow, as it must"; \
 	else \
-	  echo "lp-gate-power-case: FAIL, the baseline's route estimate passed the power gate"; exit 1; \
+	  echo "$(LP_NAME)-gate-power-case: FAIL, the baseline's route estimate passed the power gate"; exit 1; \
 	fi
 
 # POWER BREAKDOWN
@@ -418,20 +418,21 @@ lp-clock-paths: $(MACRO_LIBS)
 
 # SPARE MAP
 # The revision's clusters over its macros and logic density, for the physical
-# design note (doc/spare_map_lp.png, written here).
+# design note (doc/spare_map_lp.png at 850 MHz, doc/spare_map_lp950.png at
+# 950 MHz, written here).
 .PHONY: lp-spare-map
 
 lp-spare-map:
 	python3 flow/spare_map.py $(LP_LAYOUT)/final.def $(ASAP7_LEF_DIR) $(LP_DIR)/spare_map.svg
-	convert -font DejaVu-Sans $(LP_DIR)/spare_map.svg -colors 32 png8:doc/spare_map_lp.png
+	convert -font DejaVu-Sans $(LP_DIR)/spare_map.svg -colors 32 png8:doc/spare_map_$(LP_NAME).png
 
 # LAYOUT PICTURE
-# The revision's routed layout for the README (doc/layout_lp.png, written here).
+# The revision's routed layout (doc/layout_lp.png and doc/layout_lp950.png, written here).
 .PHONY: lp-layout-image
 
 lp-layout-image:
 	@$(LP_REV_MAKE) layout-image
-	cp $(LP_LAYOUT)/layout.png doc/layout_lp.png
+	cp $(LP_LAYOUT)/layout.png doc/layout_$(LP_NAME).png
 
 # TRUNK DETOUR ON A BAD INPUT
 # The revision's global route with the trunk's guides taken round the
@@ -449,7 +450,7 @@ lp-trunk-case: $(LP_DESIGN)
 	  > $(LP_DIR)/trunk_case.log 2>&1; status=$$?; \
 	grep '^trunk-route: ' $(LP_DIR)/trunk_case.log; \
 	if [ $$status -ne 0 ] && grep -q '^trunk-route: .* FAIL' $(LP_DIR)/trunk_case.log; then \
-	  echo "lp-trunk-case: the detoured trunk stopped the flow before detailed routing, as it must"; \
+	  echo "$(LP_NAME)-trunk-case: the detoured trunk stopped the flow before detailed routing, as it must"; \
 	else \
-	  echo "lp-trunk-case: FAIL, the detoured trunk passed the trunk check"; exit 1; \
+	  echo "$(LP_NAME)-trunk-case: FAIL, the detoured trunk passed the trunk check"; exit 1; \
 	fi

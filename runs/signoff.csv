@@ -33,6 +33,23 @@ ale_top_950,setup_slack_ns,0.100513
 ale_top_950,synth_cells,27341
 ale_top_950,timed_endpoints,16586
 ale_top_950,wire_length_um,265769
+ale_top_950_lp,bench_latency_cycles,12
+ale_top_950_lp,bench_peak_end_ns,10032.1
+ale_top_950_lp,bench_peak_start_ns,7884.73
+ale_top_950_lp,bench_samples_per_cycle,4
+ale_top_950_lp,cell_area_um2,4382.22
+ale_top_950_lp,core_area_um2,23561.7
+ale_top_950_lp,die_area_um2,23914.8
+ale_top_950_lp,excepted_endpoints,666
+ale_top_950_lp,exceptions,10
+ale_top_950_lp,hold_slack_ns,0.0067
+ale_top_950_lp,max_delays_ns,1.05263
+ale_top_950_lp,period_ns,1.05263
+ale_top_950_lp,power_mw,30.1582
+ale_top_950_lp,setup_slack_ns,0.035723
+ale_top_950_lp,synth_cells,29013
+ale_top_950_lp,timed_endpoints,16622
+ale_top_950_lp,wire_length_um,265395
 ale_top_950_metal,bench_latency_cycles,12
 ale_top_950_metal,bench_peak_end_ns,10032.1
 ale_top_950_metal,bench_peak_start_ns,7884.73
