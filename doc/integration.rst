@@ -23,8 +23,9 @@ A few figures were read with scripts of our own. Each says so where it is given,
 Views
 -----
 
-``make views`` brings the ECO layout up to date, which rebuilds the 1.0 layout from its sources and applies the ECO to it, and writes the views into ``build/views/``.
-``make layout-views`` writes them from the layout as it stands.
+``make views`` writes each grade's views from the level that the grade hands off, a setting in ``views/handoff.mk`` (``HANDOFF_850`` and ``HANDOFF_950``, from release 1.7 ``ale_top_lp`` and ``ale_top_950_lp``).
+Each grade first brings its own level's layout up to date, then writes its views into ``build/views/LEVEL/`` only if that level passes its hand-off gate, whatever the other grade gives (section "The low-power revision as the 850 MHz product").
+``make layout-views VIEW_LEVEL=LEVEL`` writes a level's set from the layout as it stands.
 The steps and the tools behind them are listed in the note "Tools".
 
 .. list-table::
@@ -64,7 +65,7 @@ It also holds the abstract's supply pins to the bump array of the flow settings.
 KLayout checks that the GDS has the one top cell ``ale_top`` and that its extent is exactly the die.
 ``views/check_edges.py`` holds the ECO layout's DEF to the clearances at the die edge given in section "Outline, keep-outs and clearances" below.
 The target then times a top with the models against the flat block (section "Timing models" below) and writes the IR report.
-``make view-cases``, ``make g950-view-cases``, ``make same-slot-case`` and ``make lp-handoff-cases`` show each view check and the hand-off gate failing on a bad input.
+``make view-cases``, ``make g950-view-cases``, ``make same-slot-case`` and ``make handoff-cases`` show each view check and the hand-off gates failing on a bad input.
 
 Some points are not obvious from the files:
 
@@ -875,7 +876,7 @@ The chip floorplan takes either grade in the same place, because everything the 
 * The port budgets stay 530 ps (west inputs), 590 ps (east outputs) and 4 ns (APB), from the mean clock arrival at the port registers.
 
 Each grade has its own timing views, constraints, power and scan order, and the top must take those of the grade it instantiates.
-``make views`` writes the grade's set into ``build/views_950/`` with the same names, from the grade's layout, sign-off run and own IR check, and runs the same checks on it.
+``make views`` writes the grade's set into a folder of its own with the same names, from the grade's layout, sign-off run and own IR check, and runs the same checks on it.
 
 .. list-table::
    :header-rows: 1

@@ -857,10 +857,61 @@ The revision is the base of later metal fixes at 850 MHz. The procedure of secti
 
    The revision's spare clusters over its SRAMs (grey) and logic density (green): full clusters as dots with their 20 um reach, channel clusters in dashed boxes, LVT clusters red and RVT clusters blue (``make lp-spare-map``, ``flow/spare_map.py``).
 
+Release 1.7, the low-power revision of the 950 MHz grade
+--------------------------------------------------------
+
+Release 1.7 lays the 950 MHz grade out again from the 1.4 function with the power patch (level ``ale_top_950_lp``) and hands it off as the 950 MHz product; the run record "950 MHz power recovery" gives the breakdown, the baseline and the runs.
+The 850 MHz revision's make rules serve both grades: ``LP_GRADE`` picks the grade, ``make lp950-TARGET`` runs a revision target at 950 MHz, and each grade's folder (build/lp, build/lp950) fixes its period, workload window, constraints and SRAM sum for the power estimates.
+``flow/config_lp_950.mk`` includes the 850 MHz revision's configuration and adds three settings; the 850 MHz revision and the seven released layouts keep theirs, and every new option of the shared scripts is off for them.
+
+Recovery in functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1052.63 ps the scan enable reaches the registers' scan inputs through a tree that only the post-route repair sizes, and on the global route it read -60 ps, so the recovery, which trades only above its own margin, traded nothing.
+The 950 MHz revision's recovery times the functional mode with scan enable and test mode held low, as sign-off's functional mode does, and holds the 343 buffers of their trees (``RECOVERY_FUNCTIONAL``); shift mode is still repaired and gated after routing.
+
+Sink clusters
+~~~~~~~~~~~~~
+
+With the tree builder's own sink clusters the 950 MHz tree got one level more above the gates than the 850 MHz one, a root with two loads; the capture gate's clock pin came 27 ps later and its four-level branch across the bank set the tree's latency, to which the port registers were balanced (314 ps on the flow's extraction).
+Clusters of up to 30 sinks within 60 um (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``) give fewer leaves, one level less, and a capture branch of three levels; the port registers then read 284.6 ps on the placement estimate, and the largest slew at a register falls from 38.7 to 33.1 ps.
+
+Trunk guide
+~~~~~~~~~~~
+
+Every revision run reads the trunk's length from its guides after global routing and stops before detailed routing above 128.7 um, 10 um over the straight 118.7 um of the 850 MHz revision (``TRUNK_ROUTE_MAX``, ``flow/trunk_route.tcl``); it also times the port registers on the global route.
+With the clusters above, the global router ran the trunk 5.7 um off its line over the capture bank, where the wide trunk needs more of a gcell than the two M6 straps beside it leave, 130.0 um in all.
+The 950 MHz revision lays the trunk's guide straight across the bank in the free M6 track between the straps (``TRUNK_GUIDE``, ``flow/trunk_guide.tcl``), keeping the guides at its pins; detailed routing then draws it 115.7 um long.
+``make lp950-trunk-case`` and ``make lp-trunk-case`` take the trunk's guides round the capture bank (183.7 um) and stop the flow.
+
+Result
+~~~~~~
+
+Sign-off gives SIGNOFF PASS at 30.158 mW, 12.720 mW of logic, 0.84 mW under the goal (run A-3 of the record "950 MHz power recovery", DEF 91a17f7e).
+The port registers read 294.7 ps at SS on sign-off's extraction with 18.2 ps of skew, and 186.9 ps at FF: 5.3 ps inside the target.
+Setup is +35.7 ps at SS in functional mode and hold +6.7 ps, with 462 hold buffers; the worst gate-enable path keeps +193.5 ps at SS.
+Synthesis gives 29,013 cells, and the layout holds 32,822 with 656 spares in 48 full and 10 channel clusters.
+SLVT is 10.7% of the cells, and the static drop at 1.25 times the power 0.46% on ``VDD`` and 0.49% on ``VSS`` (own check).
+
+Metal-only fixes on the 950 MHz revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The procedure of the 850 MHz revision (section "Release 1.6, the revision closed at the port registers") applies, with these differences:
+
+* The spares are 656 cells in 48 full and 10 channel clusters (620 in ``ale_top_950_metal``); the farthest open logic cell stands 18.63 um from a full cluster and channel logic 18.17 um from a channel cluster. The map below draws them.
+* The recovery traded more at 950 MHz: at SS 496 endpoints are below +110 ps (corrector 268, PLL 158, LMS 51, the coefficient conversion 19), and the worst paths of the corrector and the PLL keep +35.7 and +35.9 ps. A fix that taps a net of these units is judged on a routed trial.
+* The port registers meet the insertion target by 5.3 ps; spare flops stay off their leaves.
+* The trunk keeps its straight guide; a fix that reroutes near the trunk must leave the trunk's M6 track between the straps free.
+* Hold is +6.7 ps at its worst; a fix that adds a register on a short path checks hold at FF in both modes again.
+
+.. figure:: spare_map_lp950.png
+
+   The 950 MHz revision's spare clusters, drawn as in the 850 MHz revision's map (``make lp950-spare-map``).
+
 Builds and sign-off
 -------------------
 
-From release 1.6 the 850 MHz product is the revision ``ale_top_lp``, and the 950 MHz product is still ``ale_top_950_metal`` of release 1.4.
+From release 1.6 the 850 MHz product is the revision ``ale_top_lp``, and from release 1.7 the 950 MHz product is the revision ``ale_top_950_lp``; ``ale_top_metal`` and ``ale_top_950_metal`` stay buildable and signed off as the previous products.
 RTL freeze is declared at commit b1feec9, with ``COEF_W`` = 20.
 The released function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1 and ``eco/rtl_1_4.patch`` of release 1.4. The revision adds ``eco/rtl_1_5.patch``, which holds clock gates alone.
 

@@ -339,6 +339,12 @@ Release 1.6
 Release 1.6 makes the revision of release 1.5 the 850 MHz product. Function, limits and targets are unchanged; the revision's layout is built again with its clock gates at their sinks and must meet the plan's 300 ps insertion and 30 ps skew at the port registers at SS on sign-off's extraction, with its power at most 27.2 mW.
 The 850 MHz views are written from the revision only once its release sign-off passes with its own checks none failed and nothing of it open. The 1.4 metal level stays buildable and signed off as the previous product. The layout change is described in "Release 1.6, the revision closed at the port registers" in the note "Physical design".
 
+Release 1.7
+-----------
+
+Release 1.7 lays the 950 MHz grade out again from the 1.4 function with the power patch of release 1.5, in the same slot, as the 950 MHz product, with its power on the workload window at 950 MHz at most 31.0 mW (at most 13.56 mW beside the grade's SRAM estimates of 17.438 mW). Function, ``ID``, registers, ports and their pins, latency and throughput are those of release 1.4; every limit of the 950 MHz grade holds, with the plan's 300 ps insertion and 30 ps skew at the port registers at SS on sign-off's extraction.
+Each grade's views come from the level that it names for hand-off, only once that level's release sign-off passes with its own checks none failed and nothing of it open; one grade's gate never stops the other grade's views. The 1.4 metal level of the grade stays buildable and signed off as the previous product. The layout is described in "Release 1.7, the low-power revision of the 950 MHz grade" in the note "Physical design".
+
 Budgets
 -------
 

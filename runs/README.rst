@@ -421,3 +421,48 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9, 4,376.9 and 4,358.8
      - release_1_6.rst (released layouts bit for bit; the revision equal to A-1; a first run of 6b94652 stopped at the power gate's estimate)
+   * - 1.7 B-1, 950 MHz baseline: the 1.4 netlist through the revision's flow, no lever, power gate off (32.626 mW; sign-off fails only the power goal and the record)
+     - sign-off
+     - +111.9
+     - 0
+     - +6.9
+     - not read
+     - 0
+     - 4,383.0
+     - power_950.rst
+   * - 1.7 A-1, 950 MHz revision with the 850 MHz revision's settings (recovery traded nothing; port registers 314.7 ps, gate stopped)
+     - routed, timing gate
+     - +95.4 (flow's extraction)
+     - 0
+     - +12.1 (FF, flow)
+     - not read
+     - not run
+     - n/a
+     - power_950.rst
+   * - 1.7 A-2, recovery in functional mode, gate copies allowed (none made; port registers 314.3 ps, gate stopped)
+     - routed, timing gate
+     - +22.0 (flow's extraction)
+     - 0
+     - +12.4 (FF, flow)
+     - not read
+     - not run
+     - n/a
+     - power_950.rst
+   * - 1.7 A-3, sink clusters of 30 within 60 um (trunk 130.0 um on the global route, stopped by the trunk check)
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - power_950.rst
+   * - 1.7 A-3, with the trunk's guide straight across the bank (30.158 mW, SIGNOFF PASS, recorded with --record; port registers 294.7 ps, own checks 8 of 8)
+     - sign-off, own scripts
+     - +35.7
+     - 0
+     - +6.7 (shift, FF)
+     - not read
+     - 0
+     - 4,382.2
+     - power_950.rst

@@ -244,6 +244,9 @@ Levers
      - 2.00 to 2.08
 
 The power patch and the power pricing were run together and are read together; no lever gave less than half of its scaled gain.
+
+Sign-off's breakdown of A-3 against the 1.4 product: clock network 2.017 mW (2.449), registers 4.003 (4.950), combinational 6.581 (7.655), hold buffers 0.118 (0.055).
+By unit the corrector fell from 7.06 to 6.35 mW, the PLL from 2.82 to 2.22, the LMS loop from 0.92 to 0.46, the coefficient store and APB from 0.25 to 0.10, ingest and capture from 1.61 to 1.57, and the clock network from 2.45 to 2.02.
 The only lever under its budget in a run was the recovery of A-1, which gave nothing; it was diagnosed (above) and fixed before the next run.
 Sign-off read 0.229 mW under A-3's route estimate (12.949 mW), against 0.232 mW for B-1.
 

@@ -14,38 +14,38 @@ The routed 850 MHz product, `ale_top_lp`.
 
 Figures are at SS on sign-off's extraction unless named, from the run named in each column.
 
-| target (specification) | 850 MHz, `ale_top_lp`, release 1.6 (run A-1) | 950 MHz, `ale_top_950_metal`, release 1.4 run | 950 MHz, `ale_top_950_lp`, release 1.7 |
-| --- | --- | --- | --- |
-| setup at 0.63 V 100 C, 5% OCV, 35 ps uncertainty | +34.0 ps func, +831.3 ps shift | +100.5 ps func, +669.8 ps shift | in work |
-| hold at SS and FF, 8 ps uncertainty | SS +29.9 ps, FF +8.9 ps func and +7.6 ps shift | SS +22.2 ps, FF +8.7 ps func and +4.6 ps shift | in work |
-| crossings within one core period | +148.3 ps (release 1.6 run) | +179.1 ps | in work |
-| west input 530 ps, east output 590 ps, APB 4 ns, from the mean clock arrival | arrival 264.3 ps, port skew 10.3 ps, west +357.0 ps, east +180.8 ps | arrival 265.8 ps, port skew 14.2 ps, west +216.6 ps, east +176.0 ps | in work |
-| port-register insertion 300 ps and skew 30 ps (plan) | 277.7 to 291.9 ps, 14.2 ps | up to 296.7 ps, 18.2 ps | in work |
-| at most 13 cycles port to port, same for every set, four samples a cycle | 12 cycles, 4.0 | 12 cycles, 4.0 | in work |
-| SLVT at most 28% of cells | 5.6% | 12.4% | in work |
-| static IR drop at most 3% per rail at 1.25 times peak power (own check) | 0.48% VDD, 0.43% VSS | 0.51% VDD, 0.53% VSS | in work |
-| power on the workload window at TT (goal 27.2 mW at 850 MHz, 31.0 mW for 1.7) | 26.93 mW | 32.55 mW | in work |
-| scan chains within 5%, none over 700 flops | 8 chains of 457 | 8 chains of 457 | in work |
-| outline, pins and grid of release 1.0 | unchanged, 56.02% of the core | unchanged, 56.09% of the core | in work |
-| cells synthesized, placed (about 48,000 estimated) | 28,847, 32,725 | 27,327, 31,157 | in work |
-| sign-off: DRC and LVS clean, mutants 85% (control 70%), coverage 90% | SIGNOFF PASS, 0 violations, mutants 93.3% (95%), coverage 97.9%, 93.5% | SIGNOFF PASS, 0 violations, mutants 93.3% (95%), coverage 98.2%, 97.1% | in work |
+| target (specification) | 850 MHz, `ale_top_lp`, release 1.6 (run A-1) | 950 MHz, `ale_top_950_lp`, release 1.7 (run A-3) |
+| --- | --- | --- |
+| setup at 0.63 V 100 C, 5% OCV, 35 ps uncertainty | +34.0 ps func, +831.3 ps shift | +35.7 ps func, +704.0 ps shift |
+| hold at SS and FF, 8 ps uncertainty | SS +29.9 ps, FF +8.9 ps func and +7.6 ps shift | SS +29.9 ps, FF +11.4 ps func and +6.7 ps shift |
+| crossings within one core period | +148.3 ps | +157.6 ps |
+| west input 530 ps, east output 590 ps, APB 4 ns, from the mean clock arrival | arrival 264.3 ps, port skew 10.3 ps, west +357.0 ps, east +180.8 ps | arrival 265.0 ps, port skew 11.1 ps, west +217.7 ps, east +118.8 ps |
+| port-register insertion 300 ps and skew 30 ps (plan) | 277.7 to 291.9 ps, 14.2 ps | up to 294.7 ps, 18.2 ps |
+| at most 13 cycles port to port, same for every set, four samples a cycle | 12 cycles, 4.0 | 12 cycles, 4.0 |
+| SLVT at most 28% of cells | 5.6% | 10.7% |
+| static IR drop at most 3% per rail at 1.25 times peak power (own check) | 0.48% VDD, 0.43% VSS | 0.46% VDD, 0.49% VSS |
+| power on the workload window at TT (goals 27.2 mW at 850 MHz, 31.0 mW at 950 MHz) | 26.93 mW | 30.16 mW |
+| scan chains within 5%, none over 700 flops | 8 chains of 457 | 8 chains of 457 |
+| outline, pins and grid of release 1.0 | unchanged, 56.02% of the core | unchanged, 56.12% of the core |
+| cells synthesized, placed (about 48,000 estimated) | 28,847, 32,725 | 29,013, 32,822 |
+| sign-off: DRC and LVS clean, mutants 85% (control 70%), coverage 90% | SIGNOFF PASS, 0 violations, mutants 93.3% (95%), coverage 97.9%, 93.5% | SIGNOFF PASS, 0 violations, mutants 93.3% (95%), coverage 98.2%, 93.7% |
 
 Every target is met in both products. Power and IR rest on the specification's SRAM power estimates, and utilization is only reported.
 
 ## Status and open items
 
-- `ale_top_lp` is signed off with every own check passed, and the 850 MHz views come from it (run record "Release 1.6"). `ale_top_metal` stays signed off as the previous product.
-- Its port registers meet the insertion target by 8.1 ps after one attempt. The capture branch keeps four levels (run record "Port-register insertion", section "Attempt A-1: gates at their sinks").
-- Power keeps 0.27 mW in hand under the goal, and a metal fix on the corrector or PLL must be judged on a routed trial (note "Physical design", section "Release 1.6, the revision closed at the port registers").
-- The chip's equivalence reference is the 1.4 RTL with the power patch, and the scan patterns must be generated again for the revision (integration notes, section "The low-power revision as the 850 MHz product").
-- At 950 MHz the port registers meet the insertion target by 3.3 ps only, and CI builds no routed layout (note "Physical design", section "Builds and sign-off").
+- Both products are low-power revisions of the 1.4 function, signed off with every own check passed, and the views of each come from it (run records "Release 1.6" and "Release 1.7"). `ale_top_metal` and `ale_top_950_metal` stay signed off as the previous products.
+- The 950 MHz revision keeps 0.84 mW under its power goal and its port registers meet the insertion target by 5.3 ps after three attempts (run record "950 MHz power recovery").
+- The 850 MHz revision's port registers meet the target by 8.1 ps, and its capture branch keeps four levels (run record "Port-register insertion").
+- A metal fix on the corrector or PLL of either revision must be judged on a routed trial (note "Physical design", sections "Release 1.6" and "Release 1.7").
+- The chip's equivalence reference is the 1.4 RTL with the power patch, and the scan patterns must be generated again for each revision (integration notes, sections on the two low-power products).
 - SRAM timing rests on typical-only views, and glitch power, dynamic drop and the package are not analysed (integration notes, section "What was not checked").
-- `ale_top_950_lp`, the 950 MHz low-power revision, is in work with the grade's limits and a 31.0 mW power goal ([limits](signoff/ale_top_950_lp.limits.toml)).
 
 ## Releases
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
+| 1.7 | the low-power revision `ale_top_950_lp` of the 950 MHz grade, handed off as the 950 MHz product | a9897b4 | runs/release_1_7.rst, runs/power_950.rst |
 | 1.6 | the low-power revision `ale_top_lp` closed at the port registers and handed off as the 850 MHz product | d09affd | runs/release_1_6.rst, runs/port_insertion.rst |
 | 1.5 | the low-power revision `ale_top_lp` of the 850 MHz grade, open (port-register insertion 0.9 ps over the plan's target) | 5fc407e | runs/release_1_5.rst, runs/power_recovery.rst |
 | 1.4 | lock events gated by `PLL_EN` and `ID` 0x414C4503, in metal alone on both spare layouts, levels `ale_top_metal` and `ale_top_950_metal` | 2b4b122 | runs/release_1_4.rst, runs/metal_change.rst |
@@ -60,10 +60,11 @@ Every target is met in both products. Power and IR rest on the specification's S
 | --- | --- |
 | `make ci` | CI: models, benches, synthesis and placement of every grade, equivalence, early and floorplan checks |
 | `make final` | the 1.0 layout to GDS |
-| `make metal-final` | both metal layouts, the 950 MHz product among them |
 | `make lp-rev-final` | the 850 MHz product |
+| `make lp950-rev-final` | the 950 MHz product |
+| `make metal-final` | both metal layouts, the previous products |
 | `make signoff` | every level rebuilt and signed off with the project's own scripts |
-| `make views` | the checked hand-off views of both products |
+| `make views` | the checked hand-off views of both products, each through its level's hand-off gate |
 
 The note "Physical design", section "Builds and sign-off", lists the others.
 
