@@ -138,6 +138,27 @@ proc latest_of {pins} {
 }
 puts [format "clock-paths: %d register clock pins, %d port registers (%d west)" [llength $register_pins] \
   [llength $port_pins] [llength $west_pins]]
+
+# ALL REGISTERS
+# Registers of the core clock; spare flops, whose clocks are tied, have none.
+set earliest 1e9
+set latest -1e9
+set slew 0.0
+set count 0
+foreach pin $register_pins {
+  set names [lmap clock [get_property $pin clocks] {get_property $clock name}]
+  if {[lsearch -exact $names core_clk] < 0} {
+    continue
+  }
+  incr count
+  set time [arrival $pin]
+  set earliest [expr {min($earliest, $time)}]
+  set latest [expr {max($latest, $time)}]
+  set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+puts [format "clock-paths: %d core_clk registers %.1f to %.1f ps, skew %.1f ps, largest clock-pin slew %.1f ps" \
+  $count $earliest $latest [expr {$latest - $earliest}] $slew]
+
 report_path "latest port register" [latest_of $port_pins]
 report_path "latest register" [latest_of $register_pins]
 

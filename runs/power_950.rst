@@ -207,6 +207,24 @@ The run passed the gate and was signed off (DEF 91a17f7e): SIGNOFF PASS but for 
      - n/a
      - n/a
      - 10.7%, 32,822, 462
+   * - core_clk registers at SS on sign-off's extraction: skew over all, largest clock-pin slew
+     - 25.5 ps, 30.9 ps
+     - 20.1 ps, 36.9 ps
+     - n/a
+     - n/a
+     - 36.2 ps, 30.6 ps
+   * - trunk, routed: port buffer to tap, tap to root
+     - 134.9 um, 31.8 um
+     - 134.9 um, 23.3 um
+     - n/a
+     - n/a
+     - 115.7 um, 25.9 um
+   * - worst path at SS: crossing, corrector, PLL, west inputs, east outputs
+     - +179.1, +100.5, +109.9, +216.6, +176.0 ps
+     - +190.5, +111.8, +113.9, +224.3, +157.3 ps
+     - n/a
+     - n/a
+     - +157.6, +35.7, +35.9, +217.7, +118.8 ps
    * - static drop at 1.25 times (own check)
      - 0.51% VDD, 0.53% VSS
      - n/a
@@ -215,6 +233,8 @@ The run passed the gate and was signed off (DEF 91a17f7e): SIGNOFF PASS but for 
      - 0.46% VDD, 0.49% VSS
 
 The port registers on the global route are timed on the global router's own route, before the trunk's guide is laid, and read 13 to 35 ps later than on the flow's extraction.
+The clock figures come from ``make lp950-clock-paths`` (``flow/clock_paths.tcl``) on each layout with its sign-off SPEF at SS; A-3's are kept in excerpts/clock_paths_950_a3.txt.
+The recovery spends the slack down to the gate's floor, so the corrector and the PLL fall from about +100 ps to +36 ps at SS, and 580 endpoints stand below +124 ps (94 in the 1.4 product).
 
 Levers
 ------
