@@ -940,6 +940,97 @@ With the 850 MHz bounds the grade's top would allow about 124 ps more than the g
 The model check of the grade timed a top with the grade's models against the flat grade, with each bound cut by the exact insertion (776.05 and 924.66 ps), and the top's limit came out tighter than the block's at every corner, by 27.25 ps on ``rst_n`` and 11.84 ps on ``presetn`` at SS.
 Its port figures agreed within 0.55 ps at SS, 0.33 ps at TT and 0.29 ps at FF, in both modes.
 
+The low-power revision as the 950 MHz product
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.7 the 950 MHz views are written from ``ale_top_950_lp`` (note "Physical design", section "Release 1.7, the low-power revision of the 950 MHz grade"), through the same hand-off gate as the 850 MHz views and independently of them.
+The set, the names and the checks are those of the other grade, with the grade's constraints; the abstract is identical to the released abstracts.
+``ale_top_950_metal`` stays buildable and signed off as the previous product.
+The figures below come from the revision's sign-off and views of run A-3 in the record "950 MHz power recovery" (DEF 91a17f7e), which the release run repeats (run record "Release 1.7").
+
+For a chip that replaces the 950 MHz 1.4 block with the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.4 (``ale_top_950_metal``)
+     - revision (``ale_top_950_lp``)
+   * - ``core_clk`` insertion at the west and east port registers, SS / FF (own port-clock check)
+     - up to 296.7 / 189.5 ps
+     - up to 294.7 / 186.9 ps, 18.2 ps apart at SS
+   * - ``core_clk`` mean arrival at the 130 port registers, SS / TT / FF; largest distance from it at SS
+     - 265.8 / 203.1 / 168.1 ps; 14.2 ps
+     - 265.0 / 200.9 / 165.3 ps; 11.1 ps
+   * - ``apb_clk`` mean arrival at the 80 port registers, SS
+     - 136.7 ps
+     - 112.8 ps
+   * - model insertion, ``core_clk``, early / late, SS
+     - 199.59 / 276.58 ps
+     - 184.78 / 280.40 ps
+   * - model insertion, ``apb_clk``, early / late, SS
+     - 115.25 / 127.97 ps
+     - 85.81 / 105.30 ps
+   * - worst port slack at SS: west inputs, east outputs
+     - +216.6, +176.0 ps
+     - +217.7, +118.8 ps
+   * - power at TT on the workload window, 1x / 1.25 times
+     - 32.55 / 40.69 mW
+     - 30.16 / 37.70 mW
+   * - static drop at 1.25 times, own check (``VDD``, ``VSS``); sign-off at 1x
+     - 0.51%, 0.53%; 0.38%
+     - 0.46%, 0.49%; 0.37%
+   * - scan chains
+     - 8 chains of 457 flops
+     - 8 chains of 457 flops in a new order, each ending on flops behind no clock gate: chip patterns must be generated again from the revision's scan definition
+   * - equivalence reference
+     - the 1.4 RTL
+     - the 1.4 RTL with the power patch (``eco/rtl_1_5.patch``), or the revision's synthesis at 1052.63 ps
+   * - spare cells (unconnected in the netlist)
+     - 620
+     - 656 in 48 full and 10 channel clusters
+   * - masks
+     - V1 and M2 to M7 changed from 1.3
+     - all masks new
+
+Power by class of the revision at TT on the workload window (sign-off's per-instance power, the SRAM figures the specification's estimates):
+
+.. list-table:: Power of the 950 MHz revision (mW)
+   :header-rows: 1
+
+   * - load
+     - 1x
+     - 1.25 times
+   * - clock network
+     - 2.02
+     - 2.52
+   * - registers
+     - 4.00
+     - 5.00
+   * - combinational logic and hold buffers
+     - 6.70
+     - 8.37
+   * - ten SRAMs (estimate)
+     - 17.44
+     - 21.80
+   * - total
+     - 30.16
+     - 37.70
+
+The late ``core_clk`` insertion of the revision's SS model is 3.82 ps later than that of the 1.4 block, so the reset bound on ``rst_n`` tightens by 4 ps; the ``apb_clk`` insertion is 22.67 ps earlier, and the bounds through ``presetn``, ``scan_en`` and ``test_mode`` loosen by 23 ps.
+A top that keeps the 1.4 grade's lines must tighten ``rst_n``; the lines for the revision are:
+
+.. code-block:: tcl
+
+   # 950 MHz, ale_top_950_lp (release 1.7)
+   set_max_delay 772 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 947 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
+   set_max_delay 947 -ignore_clock_latency -from [get_clocks core_clk] \
+     -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
+
+The views' model check timed a top with the revision's models against the flat revision at all three corners in both modes: the worst difference was 0.18 ps of setup, 0.00 ps of hold and 0.66 ps of clock-to-output at SS, and the top's bounds came out tighter than the block's (by 20.76 to 82.51 ps at SS in functional mode).
+
 What was not checked
 --------------------
 
