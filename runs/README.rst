@@ -466,3 +466,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,382.2
      - power_950.rst
+   * - Release 1.7, clean clone of a9897b4 (SIGNOFF PASS with --release at all nine levels; the 950 MHz revision handed off)
+     - sign-off, own scripts and cases, gate and trunk cases, equivalence, views and both hand-off gates, CI
+     - +23.1 (850 MHz 1.4), +100.5 (950 MHz 1.4), +34.0 (850 MHz product), +35.7 (950 MHz product)
+     - 0
+     - +3.3, +4.6, +7.6 and +6.7 (shift, FF)
+     - not read
+     - 0
+     - 4,275.9, 4,376.9, 4,358.8 and 4,382.2
+     - release_1_7.rst (released layouts bit for bit; the 950 MHz revision equal to A-3)

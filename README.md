@@ -76,5 +76,5 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 
 ## Source of the figures
 
-The figures come from the release run of commit d09affd from a fresh clone (run record "Release 1.6"), which gave SIGNOFF PASS at all eight levels and rebuilt the seven released layouts and that of run A-1 bit for bit.
-Later commits change documents, run records and tools/ log excerpts, add `make lp-layout-image`, and add the 950 MHz revision `ale_top_950_lp` with its rules, flow settings and checks; the released layouts are meant to rebuild bit for bit, which only the next release run shows.
+The figures come from the release run of commit a9897b4 from a fresh clone (run record "Release 1.7"), which gave SIGNOFF PASS at all nine levels, rebuilt the eight released layouts bit for bit and the 950 MHz revision as run A-3.
+Later commits change documents, run records, tools/ notes and log excerpts, and add a summary line to the clock-path report; they change no build result.
