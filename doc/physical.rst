@@ -918,29 +918,30 @@ The released function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1 and `
 Size
 ~~~~
 
-After synthesis the design has 26,754 cells for the 1.4 RTL at 850 MHz, 28,847 in the revision with its 18 clock gates, and 27,327 at 950 MHz.
+After synthesis the design has 26,754 cells for the 1.4 RTL at 850 MHz, 28,847 in the 850 MHz revision with its 18 clock gates, 27,327 for the 1.4 RTL at 950 MHz and 29,013 in the 950 MHz revision.
 The specification estimates about 48,000 cells, and the locked limits set a ceiling of 96,000 at 850 MHz and 60,000 at 950 MHz, twice the cells planned for each grade.
 Nothing was added to reach the estimate. The run record "Trial synthesis and the choice of COEF_W" compares each unit with the plan.
 
 Margins
 ~~~~~~~
 
-The 950 MHz port registers meet the 300 ps insertion target by 3.3 ps (296.7 ps at SS), a figure that depends on the clock trunk's global route (section "Release 1.2, the 950 MHz grade", subsection "Closure").
-The previous 850 MHz product met it by 0.7 ps.
+The port registers of the 950 MHz revision meet the 300 ps insertion target by 5.3 ps (294.7 ps at SS), with the trunk held to its line by its guide (section "Release 1.7, the low-power revision of the 950 MHz grade"); those of the 850 MHz revision meet it by 8.1 ps.
+The previous products met it by 3.3 ps at 950 MHz, a figure that depended on the trunk's global route (section "Release 1.2, the 950 MHz grade", subsection "Closure"), and by 0.7 ps at 850 MHz.
+The 950 MHz revision's recovery spends setup down to the timing gate's floor: the corrector and the PLL keep +35.7 and +35.9 ps at SS.
 
-Three mutants survive within the bars in each grade and in the revision, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
+Three mutants survive within the bars in each grade and in both revisions, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
 None of them lies in the logic that the 1.4 change or the power patch touches.
 
 CI
 ~~
 
-``make ci`` runs seven groups side by side: the six of the note "Tools", section "Continuous integration", and one for the revision.
-The revision's group runs the power patch's bench and lock-event runs, its synthesis priced for power and its placement through global placement, the equivalence of its placed netlist with its RTL, and its early and floorplan checks.
+``make ci`` runs eight groups side by side: the six of the note "Tools", section "Continuous integration", and one for each revision.
+The 850 MHz revision's group runs the power patch's bench and lock-event runs, its synthesis priced for power and its placement through global placement, the equivalence of its placed netlist with its RTL, and its early and floorplan checks; the 950 MHz revision's group runs the same from its synthesis on.
 Each step prints its time, and the run ends with ``ci: N passed, N failed``.
-In a fresh clone of d09affd, alone on the build machine, the 38 steps took 10 minutes 24 seconds (run record "Release 1.6", section "CI").
+In a fresh clone of 2b68c77, alone on the build machine, the 43 steps took 9 minutes 43 seconds (run record "Release 1.7", section "CI").
 
 CI builds no routed layout.
-The revision's tree, routing, recovery, timing gate, sign-off, views and hand-off gate run only in the release run, as do the routing, masks and sign-off of the metal levels (section "Release 1.4, a change in metal alone", subsection "Masks").
+The revisions' trees, routing, recovery, trunk check, timing gate, sign-off, views and hand-off gates run only in the release run, as do the routing, masks and sign-off of the metal levels (section "Release 1.4, a change in metal alone", subsection "Masks").
 
 Make targets
 ~~~~~~~~~~~~
@@ -956,10 +957,10 @@ The hand-off views and their checks are given in the integration notes, section 
      - the GDS of release 1.0, of the 1.1 ECO on it, and of the 950 MHz grade
    * - ``make spare-final``, ``make metal-final``
      - both spare layouts from the product layouts, and both metal layouts from the spare layouts
-   * - ``make lp-rev-final``
-     - the low-power revision
+   * - ``make lp-rev-final``, ``make lp950-rev-final``
+     - the low-power revisions, the 850 and 950 MHz products; any ``lp-`` target runs at 950 MHz as ``lp950-``
    * - ``make signoff``
-     - rebuilds everything and signs off all eight levels in three chains side by side (the two grades and the revision), each level with the project's own scripts, the spare levels with the spare check as well, and the metal levels with the spare check on the used spares and the mask check
+     - rebuilds everything and signs off all nine levels in four chains side by side (the two grades and the two revisions), each level with the project's own scripts, the spare levels with the spare check as well, and the metal levels with the spare check on the used spares and the mask check
    * - ``make eco-equivalence``, ``make g950-equivalence``, ``make spare-equivalence``, ``make metal-equivalence``
      - prove the ECO, grade, spare and metal netlists
    * - ``make own-cases``, ``make eco-own-cases``, ``make g950-own-cases``, ``make spare-850-own-cases``, ``make spare-950-own-cases``, ``make metal-850-own-cases``, ``make metal-950-own-cases``
@@ -968,8 +969,10 @@ The hand-off views and their checks are given in the integration notes, section 
      - prove the revision's synthesis against its RTL and its final netlist against that synthesis, prove the power patch, and show a wrong patch failing
    * - ``make lp-own-cases``
      - every own script and the spare check on bad inputs from the revision's layout
-   * - ``make lp-gate-case``, ``make lp-gate-port-case``, ``make lp-gate-power-case``
-     - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power
+   * - ``make lp-gate-case``, ``make lp-gate-port-case``, ``make lp-gate-power-case``, ``make lp-trunk-case``
+     - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power, and its trunk check on a trunk guided round the capture bank
+   * - ``make lp950-base-signoff``
+     - the 950 MHz baseline B-1 through sign-off, for its power figure
    * - ``make lp-clock-paths``
      - the revision's clock paths on sign-off's extraction
    * - ``make lp-base-power``, ``make lp-rev-power``
@@ -980,8 +983,8 @@ The hand-off views and their checks are given in the integration notes, section 
      - the worst setup path of each class from each level's sign-off run
    * - ``make metal-paths``
      - the paths through the changed nets of the metal levels, before and after
-   * - ``make spare-maps``, ``make lp-spare-map``, ``make lp-layout-image``
-     - the spare-cluster pictures of both spare layouts and of the revision, and the revision's layout picture (``doc/layout_lp.png``)
+   * - ``make spare-maps``, ``make lp-spare-map``, ``make lp950-spare-map``, ``make lp-layout-image``
+     - the spare-cluster pictures of both spare layouts and of both revisions, and the 850 MHz revision's layout picture (``doc/layout_lp.png``)
 
 Folders
 ~~~~~~~
@@ -1002,7 +1005,7 @@ Folders
    * - ``metal/``
      - the make rules of the 1.4 copy, the change in metal on both spare layouts, its sign-off, mask check, lock-event test and equivalence
    * - ``lp/``
-     - the make rules of the low-power revision: the power patch's copy, bench and proofs, the baseline, the revision's flow and stage power estimates, its sign-off, checks and breakdown
+     - the make rules of the low-power revisions of both grades: the power patch's copy, bench and proofs, the baselines, the revisions' flows and stage power estimates, their sign-off, checks and breakdown
    * - ``macros/``
      - behavioural models of the two SRAM macros and the script for their run-time Liberty copies
    * - ``model/``
