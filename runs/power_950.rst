@@ -273,6 +273,8 @@ Sign-off read 0.229 mW under A-3's route estimate (12.949 mW), against 0.232 mW 
 Not kept
 --------
 
+- A first sign-off of A-3 ran while the revision's flow settings were being edited: the sign-off's make rebuilt the layout in part (global route and detailed route again, without the recovery and the post-route repair), and that layout failed hold in shift mode by 66 ps from ``u_apb.hs_req`` into the request synchronizer. It was discarded; the layout was rebuilt from an empty folder and signed off again (the figures above), and the release run repeated it bit for bit.
+
 - Copies of clock gates by the tree builder (A-2): none was made.
 - The trunk held to 120 um and routed first: the global router still ran it 130.0 um.
 - 80 um clusters of 40 sinks: 1.7 ps earlier at the port registers than the chosen clusters, at 39.7 ps of slew at a register.
