@@ -13,6 +13,7 @@ include metal/metal.mk
 include metal/masks.mk
 include metal/lock_events.mk
 include lp/lp.mk
+include lpm/lpm.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
@@ -67,25 +68,25 @@ early:
 # ECO on that layout, the 1.3 spare cells on the ECO layout and the 1.4 change
 # in metal on the spare layout. At 950 MHz: the grade's layout, its spare cells
 # and its change in metal. The low-power revision of each grade is a chain of
-# its own. Each level is held to the project's own checks with the parasitics
+# its own, followed by the 1.8 change in metal on it. Each level is held to the project's own checks with the parasitics
 # and workload power of its run. The sources that several chains read (the
 # patched copies, the syntheses they share and the simulation cell models)
 # are written first, so that no two chains write the same file.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_LOG_DIR := build/signoff/logs
-SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src eco-synth g950-synth metal-synth $(CELL_MODELS)
+SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src lpm-src eco-synth g950-synth metal-synth lpm-synth $(CELL_MODELS)
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-850 signoff-950
+.PHONY: signoff-850 signoff-950 signoff-lp signoff-lp950
 
 signoff:
 	@$(MAKE) --no-print-directory $(SIGNOFF_SOURCES)
 	@mkdir -p $(SIGNOFF_LOG_DIR); status=0; \
 	$(MAKE) --no-print-directory signoff-850 > $(SIGNOFF_LOG_DIR)/850.log 2>&1 & chain_850=$$!; \
 	$(MAKE) --no-print-directory signoff-950 G950_SIGNOFF_PINS= > $(SIGNOFF_LOG_DIR)/950.log 2>&1 & chain_950=$$!; \
-	$(MAKE) --no-print-directory lp-signoff > $(SIGNOFF_LOG_DIR)/lp.log 2>&1 & chain_lp=$$!; \
-	$(MAKE) --no-print-directory lp950-signoff > $(SIGNOFF_LOG_DIR)/lp950.log 2>&1 & chain_lp950=$$!; \
+	$(MAKE) --no-print-directory signoff-lp > $(SIGNOFF_LOG_DIR)/lp.log 2>&1 & chain_lp=$$!; \
+	$(MAKE) --no-print-directory signoff-lp950 > $(SIGNOFF_LOG_DIR)/lp950.log 2>&1 & chain_lp950=$$!; \
 	wait $$chain_850 || status=1; \
 	wait $$chain_950 || status=1; \
 	wait $$chain_lp || status=1; \
@@ -115,12 +116,25 @@ signoff-950:
 	$(MAKE) --no-print-directory metal-950-signoff || status=1; \
 	exit $$status
 
+signoff-lp:
+	@status=0; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory lpm-850-signoff || status=1; \
+	exit $$status
+
+signoff-lp950:
+	@status=0; \
+	$(MAKE) --no-print-directory lp950-signoff || status=1; \
+	$(MAKE) --no-print-directory lpm-950-signoff || status=1; \
+	exit $$status
+
 # PATH CLASSES
 # The worst setup slack of each class of path (crossing, corrector, PLL, west
 # input, east output) from each level's sign-off run, for the run records.
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
 PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950 \
-  build/signoff/metal_850 build/signoff/metal_950 build/signoff/lp build/signoff/lp950
+  build/signoff/metal_850 build/signoff/metal_950 build/signoff/lp build/signoff/lp950 build/signoff/lpm_850 \
+  build/signoff/lpm_950
 PATH_CLASS_BELOW ?= 124
 
 path-classes:

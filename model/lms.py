@@ -46,6 +46,12 @@ class Lms:
         self.accumulators = [0, 0, 0]
         self.strobes = 0
 
+    def write_cfg(self, win, mu):
+        """Write LMS_CFG: discard the open window and count and shift the next one with the values written."""
+        self.win = win
+        self.mu = mu
+        self.discard()
+
     def strobe(self, y, signs, valid=True):
         """Accumulate one corrected sample against the replica signs; True when an update was made."""
         if not valid:

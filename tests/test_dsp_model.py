@@ -140,3 +140,24 @@ def test_refused_tone_does_not_adapt():
     assert count == 0 and history == [corrector.identity_set(18)]
     history, _, count = lms.closed_loop(192, 20_000, 1800, {3: 20}, obey_rule=False)
     assert history[-1][3] < -10_000
+
+
+@pytest.mark.parametrize("written_after", [100, 30])
+def test_cfg_write_opens_a_full_window(written_after):
+    # A write lands between strobes, after the update of any window that ended before it.
+    rng = np.random.default_rng(written_after)
+    samples = [int(value) for value in rng.integers(-8000, 8000, written_after + 64)]
+    signs = rng.integers(0, 2, (written_after + 64, 3)).astype(bool)
+    model = lms.Lms(win=4, mu=2)
+    for m in range(written_after):
+        assert not model.strobe(samples[m], signs[m])
+    model.write_cfg(2, 2)
+    for m in range(written_after, written_after + 63):
+        assert not model.strobe(samples[m], signs[m])
+    assert model.strobe(samples[-1], signs[-1])
+    window = range(written_after, written_after + 64)
+    sums = [sum(samples[m] if signs[m][row] else -samples[m] for m in window) for row in range(3)]
+    identity = corrector.identity_set(18)
+    assert model.a == lms.update(identity, sums, 2, 2)
+    assert model.a != lms.update(identity, sums, 4, 2)
+    assert model.count == 1

@@ -1,11 +1,20 @@
 # HANDED-OFF LEVELS
 # The level whose views each grade hands off. A grade moves to another level
 # only once that level passes its gate.
-HANDOFF_850 := ale_top_lp
-HANDOFF_950 := ale_top_950_lp
+HANDOFF_850 := ale_top_lp_metal
+HANDOFF_950 := ale_top_950_lp_metal
 
 # SOURCE LEVELS
-HANDOFF_LEVELS := ale_top_lp ale_top_metal ale_top_950_lp ale_top_950_metal
+HANDOFF_LEVELS := ale_top_lp_metal ale_top_lp ale_top_metal ale_top_950_lp_metal ale_top_950_lp ale_top_950_metal
+
+HANDOFF_GRADE_ale_top_lp_metal := 850
+HANDOFF_TARGET_ale_top_lp_metal := lpm-850-final
+HANDOFF_LAYOUT_ale_top_lp_metal := $(call lpm_layout,850)
+HANDOFF_SIGNOFF_ale_top_lp_metal := $(call lpm_signoff_dir,850)
+HANDOFF_CONFIG_ale_top_lp_metal := $(lpm_config_850)
+HANDOFF_OWN_ale_top_lp_metal := $(call lpm_own_dir,850)
+HANDOFF_FUNC_SDC_ale_top_lp_metal := constraints/func.sdc
+HANDOFF_SHIFT_SDC_ale_top_lp_metal := constraints/shift.sdc
 
 HANDOFF_GRADE_ale_top_lp := 850
 HANDOFF_TARGET_ale_top_lp := lp-rev-final
@@ -24,6 +33,15 @@ HANDOFF_CONFIG_ale_top_metal := signoff/ale_top_metal.toml
 HANDOFF_OWN_ale_top_metal := build/own_metal
 HANDOFF_FUNC_SDC_ale_top_metal := constraints/func.sdc
 HANDOFF_SHIFT_SDC_ale_top_metal := constraints/shift.sdc
+
+HANDOFF_GRADE_ale_top_950_lp_metal := 950
+HANDOFF_TARGET_ale_top_950_lp_metal := lpm-950-final
+HANDOFF_LAYOUT_ale_top_950_lp_metal := $(call lpm_layout,950)
+HANDOFF_SIGNOFF_ale_top_950_lp_metal := $(call lpm_signoff_dir,950)
+HANDOFF_CONFIG_ale_top_950_lp_metal := $(lpm_config_950)
+HANDOFF_OWN_ale_top_950_lp_metal := $(call lpm_own_dir,950)
+HANDOFF_FUNC_SDC_ale_top_950_lp_metal := constraints/func_950.sdc
+HANDOFF_SHIFT_SDC_ale_top_950_lp_metal := constraints/shift_950.sdc
 
 HANDOFF_GRADE_ale_top_950_lp := 950
 HANDOFF_TARGET_ale_top_950_lp := lp950-rev-final
@@ -84,8 +102,8 @@ views-850 views-950: views-%:
 
 # GATE ON BAD INPUTS
 # A failed own check and a row of the 850 MHz level in a copy of the pending
-# list each stop that grade before any view. The 950 MHz grade set to the
-# revision, with a row of the revision in the copy, stops that grade alone,
+# list each stop that grade before any view. A row of the 950 MHz level in
+# the copy stops that grade alone,
 # and make views still writes the 850 MHz views. Each case also holds the
 # stopped grade's folder to no file newer than the case.
 HANDOFF_CASES := build/views/cases/handoff
@@ -100,8 +118,8 @@ handoff-cases:
 	@$(call pending_without,$(HANDOFF_850)) > $(HANDOFF_CASES)/pending_clean
 	@{ cat $(HANDOFF_CASES)/pending_clean; \
 	  echo "port-clock-$(HANDOFF_850)  a row of the level, as a miss would leave it"; } > $(HANDOFF_CASES)/pending_row_850
-	@{ $(call pending_without,ale_top_950_lp); \
-	  echo "port-clock-ale_top_950_lp  a row of the revision, as a miss would leave it"; } > $(HANDOFF_CASES)/pending_row_950
+	@{ $(call pending_without,$(HANDOFF_950)); \
+	  echo "port-clock-$(HANDOFF_950)  a row of the level, as a miss would leave it"; } > $(HANDOFF_CASES)/pending_row_950
 	@touch $(HANDOFF_CASES)/start
 	@status=0; \
 	for case in own_failed pending_row_850; do \
@@ -120,12 +138,12 @@ handoff-cases:
 	    echo "handoff-cases: FAIL, $$case did not stop the 850 MHz views"; status=1; \
 	  fi; \
 	done; \
-	output="$$($(MAKE) --no-print-directory views HANDOFF_950=ale_top_950_lp HANDOFF_PENDING=$(HANDOFF_CASES)/pending_row_950 2>&1)"; \
+	output="$$($(MAKE) --no-print-directory views HANDOFF_PENDING=$(HANDOFF_CASES)/pending_row_950 2>&1)"; \
 	result=$$?; \
 	echo "$$output" | grep '^handoff: FAIL\|^handoff: PASS\|^views-[89]50: '; \
-	if [ $$result -ne 0 ] && echo "$$output" | grep '^handoff: FAIL, ale_top_950_lp ' | grep -q 'pending row' && \
-	  ! echo "$$output" | grep -q '^views: $(call level_views,ale_top_950_lp)/' && \
-	  [ -z "$$($(call handoff_written,ale_top_950_lp))" ]; then \
+	if [ $$result -ne 0 ] && echo "$$output" | grep '^handoff: FAIL, $(HANDOFF_950) ' | grep -q 'pending row' && \
+	  ! echo "$$output" | grep -q '^views: $(call level_views,$(HANDOFF_950))/' && \
+	  [ -z "$$($(call handoff_written,$(HANDOFF_950)))" ]; then \
 	  echo "handoff-cases: pending_row_950 stopped the 950 MHz views before any view, as it must"; \
 	else \
 	  echo "handoff-cases: FAIL, pending_row_950 did not stop the 950 MHz views"; status=1; \
