@@ -153,7 +153,8 @@ model-test:
 # Independent groups of steps run side by side, each in its own order and
 # build folders, with the thread counts that tools.mk and the flow pin. A step
 # that fails does not stop the rest of its group. The shared sources (SRAM
-# views and the patched copies) are written first.
+# views, the patched copies, the syntheses that several groups read and the
+# cell models) are written first, three at a time.
 CI_PREPARE := check-tools
 CI_GROUP_models := model-test bench
 CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place spare-850-placed \
@@ -164,11 +165,14 @@ CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorpla
   spare-950-placed spare-950-early metal-950-placed
 CI_GROUP_metal := metal-bench metal-lock-events metal-lock-events-case metal-equivalence-synth \
   metal-events-equivalence-synth metal-850-early metal-950-early
-CI_GROUP_lp := lp-bench lp-lock-events lp-rev-global-place lp-equivalence-placed lp-early lp-check-floorplan \
+CI_GROUP_lp := lp-lock-events lp-rev-global-place lp-equivalence-placed lpm-850-plan-placed lp-early lp-check-floorplan \
   lp-check-floorplan-case
-CI_GROUP_lp950 := lp950-rev-global-place lp950-equivalence-placed lp950-early lp950-check-floorplan \
+CI_GROUP_lp950 := lp950-rev-global-place lp950-equivalence-placed lpm-950-plan-placed lp950-early lp950-check-floorplan \
   lp950-check-floorplan-case
-CI_GROUPS := models layout eco bench950 layout950 metal lp lp950
+CI_GROUP_product := lpm-bench-full
+CI_GROUP_product950 := lpm-950-bench lpm-lms-window lpm-lms-window-case lpm-equivalence-synth lpm-plan-case \
+  lpm-850-early lpm-950-early
+CI_GROUPS := models layout eco bench950 layout950 metal lp lp950 product product950
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci
 
@@ -184,8 +188,8 @@ ci:
 	}; \
 	start=$$(date +%s); \
 	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
-	$(MAKE) --no-print-directory macros eco-src g950-src metal-src lp-src metal-synth $(METAL_EVENTS_NETLIST) $(CELL_MODELS) \
-	  >> $(CI_LOG_DIR)/prepare.log 2>&1; \
+	$(MAKE) --no-print-directory -j 3 macros eco-src g950-src metal-src lp-src lpm-src metal-synth lpm-synth \
+	  $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
 	cat $(CI_LOG_DIR)/prepare.log; \
 	pids=""; \
 	$(foreach group,$(CI_GROUPS),run_steps $(CI_GROUP_$(group)) > $(CI_LOG_DIR)/$(group).log 2>&1 & pids="$$pids $$!";) \
