@@ -8,7 +8,7 @@ After each update or load one converter fills the shadow set in power-series for
 Both grades run the same arithmetic cycle for cycle, so every count of steps and cycles below holds for both, and frequencies are given for both.
 
 Every quantity below is a two's complement integer unless it is marked unsigned. ``>>>`` is an arithmetic shift, ``round(v, s)`` is ``(v + 2^(s-1)) >>> s``, and ``satN`` clips to N signed bits.
-The bit-exact reference is ``model/npll.py`` (PLL) and ``model/lms.py`` (window arithmetic and update), and ``tests/test_dsp_model.py`` holds the figures quoted here.
+The bit-exact reference is ``model/npll.py`` (PLL) and ``model/lms.py`` (window arithmetic and update), and ``tests/test_dsp_model.py`` holds the figures quoted here at ``COEF_W = 18``. Those at ``COEF_W = 20`` come from the same functions called with ``coef_w=20``.
 
 Decimation
 ----------
@@ -202,7 +202,7 @@ Of the refused bins, 35 have a cross term above 5%, for example:
      - 11%
 
 The limits 128 and 640 keep omega between 30 and 150 degrees, where the oscillator states and ``OSC_Q`` fit their widths and the notch gain stays at 1 or more.
-In the model, adapting anyway on bin 192 drove ``a3`` to -31,961 where the correct value is near -900.
+In the Python model at ``COEF_W = 20``, with A = 1800 and a 3rd harmonic of 20 codes, adapting anyway on bin 192 drove ``a3`` to -127,847 in 218 updates, where the correct value is near -3,770.
 
 LMS adaptation
 --------------
@@ -222,11 +222,12 @@ The update is therefore ``2^-MU (2/pi) rho^h`` of the error, with the sign that 
 At equilibrium ``a_h`` is about ``-d_h / rho^h`` times ``2^COEF_F``, for a harmonic ``d_h`` of the ADC as a fraction of full scale.
 
 A window of 256 strobes (the reset value ``WIN = 4``) is short against the period of 1536 steps, so the fundamental leaks into the sums.
-In the model ``a3`` then wanders by about 400 codes around its equilibrium at ``MU = 2``, against 140 codes at ``WIN = 6``, ``MU = 1``.
+In the Python model at ``COEF_W = 20`` ``a3`` then wanders by about 1,500 codes either side of its equilibrium at ``MU = 2``, against about 700 codes at ``WIN = 6``, ``MU = 1`` (the last half of 80,000 steps on bin 149 with A = 1800 and a 3rd harmonic of 20 codes).
 We use the reset value for short tests and recommend ``WIN = 6`` or more in service.
 
 The LMS adapts only while ``LMS_EN``, ``PLL_LOCKED``, ``TONE_ALLOWED`` and ``ACTIVE_CURRENT`` are high, no load is in progress and no write-back is pending.
 If one of these drops during a window, the window is discarded.
+A write of ``LMS_CFG`` discards a window that is settling or being counted, and the next window opens with the values written, so that the length and the shift of every window come from one ``WIN`` and ``MU``.
 Each window starts with the accumulators clear, after the conditions have held for 16 cycles, so that the first samples of the active set have reached the tap.
 
 After an update:
@@ -330,7 +331,11 @@ Register fields
      - update step ``2^-MU``
 
 ``PLL_GAIN`` therefore resets to 0x000C0B08.
-Register fields may be changed while the PLL runs. ``OSC_K`` then moves the notch and the centre of ``k`` at once.
+The loop is specified for ``KP`` from 4 to 10, ``KI`` from 5 to 15 and ``AMP_K`` from 11 to 15, each with the other two fields at their reset values.
+Within these ranges the fields may be changed while the PLL runs.
+In the Python model, on every third allowed bin from four start phases at amplitudes 2047 and 1000, the PLL locked at each such value, then held its amplitude within 2% and kept its lock through changes between the ends of each range.
+After a value outside these ranges the PLL may not lock again until ``PLL_EN`` is cleared and set.
+A write of ``OSC_K`` while the PLL runs moves the notch and the centre of ``k`` at once.
 
 Programming example
 -------------------
@@ -341,7 +346,7 @@ This example locks to a tone on bin 149 (41.227 MHz at 425 MS/s, 46.077 MHz at 4
 #. Write ``TONE = 0x095``, ``OSC_K = 0x1A3D`` (6717) and ``OSC_Q = 0x0508`` (1288). ``STATUS.TONE_ALLOWED`` reads 1. ``PLL_GAIN``, ``PLL_LOCK`` and ``LMS_CFG`` keep their reset values.
 #. Set ``CTRL.PLL_EN``. ``STATUS.PLL_LOCKED`` and ``IRQ_STATUS.LOCK_ACQUIRED`` are set at the end of the first or second lock window, at most 4,100 core cycles after ``PLL_EN`` takes effect for A = 2047, and at most 6,150 for A = 1800.
 #. Set ``CTRL.LMS_EN``. ``LMS_ACTIVE`` reads 1, ``LMS_COUNT`` rises by one about every 540 core cycles, and each update is written back to the background row of ``ORTH_BIN`` (bin 0 after reset), which becomes valid.
-#. With d > 0, ``ORTH3`` falls from 0 towards about ``-(d / 2048) * 2^16 / (A / 2048)^3`` (-940 for A = 1800 and d = 20), and ``ORTH2`` and ``ORTH4`` stay near 0. In the model, 76 updates at ``WIN = 6``, ``MU = 1`` took the 3rd harmonic at the output from 320 to 13 codes of ``y``.
+#. With d > 0, ``ORTH3`` falls from 0 towards about ``-(d / 2048) * 2^18 / (A / 2048)^3`` (-3,770 for A = 1800 and d = 20), and ``ORTH2`` and ``ORTH4`` stay near 0. In the Python model at ``COEF_W = 20``, 76 updates at ``WIN = 6``, ``MU = 1`` took the 3rd harmonic at the output from 320 to 13 codes of ``y``, with ``ORTH3`` at -3,850 on average over the last 30 updates.
 #. Remove the tone. ``PLL_LOCKED`` falls and ``IRQ_STATUS.LOCK_LOST`` is set within two windows (4,100 cycles), and adaptation stops.
 
 With a refused bin instead (for example ``TONE = 192``), ``TONE_ALLOWED`` reads 0 and ``ORTH0`` to ``ORTH4`` and ``LMS_COUNT`` do not change, whether the PLL locks or not.
@@ -351,6 +356,7 @@ Verification
 
 * ``tests/test_dsp_model.py`` (pytest, about 10 s) checks the tone rule and the fold table, the replica rules, lock over every allowed bin, loss of lock, the amplitude band over 10^6 steps, the update arithmetic and the closed loop on bins 149 and 192.
 * The PLL RTL was compared step by step against ``model/npll.py`` on bins 131, 149, 385 and 637, with random invalid samples and the tone removed part way, in Verilator and in the simulator: replica signs, ``PLL_LOCKED`` and ``PLL_K`` agreed in every step.
-* The PLL, the LMS, the converter and the corrector were run together on bin 149 with a 3rd harmonic of 20 codes. Every update matched ``model/lms.py`` bit for bit (66 updates at the reset values, 12 at ``WIN = 6``, ``MU = 1``), ``a3`` moved from 0 to about -900, and each write-back carried the new set and count. On bin 192 no update was made.
+* The PLL, the LMS, the converter and the corrector were run together at ``COEF_W = 18`` on bin 149 with a 3rd harmonic of 20 codes. Every update matched ``model/lms.py`` bit for bit (66 updates at the reset values, 12 at ``WIN = 6``, ``MU = 1``), ``a3`` moved from 0 to about -900, and each write-back carried the new set and count. On bin 192 no update was made.
+* ``ale_lms`` was run alone with writes of ``LMS_CFG`` placed in each cycle from four before a window's last counted strobe to its first write-back cycle (``WIN`` 1 to 3, 9 to 0, ``MU`` 2 to 5), and after a window had passed a shorter new length (``WIN`` 4 to 2). Every update was a whole window counted and shifted with one ``WIN`` and ``MU``, and the first update after a write came within one window of the new length and its settling.
 * The converter was run for 200,000 cycles with random changes of the orthogonal registers, loads, swap commands and ``AUTO_SWAP``, checking the swap spacing, the shadow hold, ``SWAP_BUSY``, the refusals, ``ACTIVE_CURRENT`` against the set actually swapped in, and that a complete shadow set is the conversion of the registers.
 * A trial synthesis of ``ale_npll`` alone with the slow-corner LVT and RVT libraries gave 6,717 cells (677 registers) and met 1,176 ps. The same module still met 750 ps by the synthesis estimate, well inside the 1052.63 ps of the 950 MHz grade, so the two-cycle loop has a wide margin without SLVT cells. ``ale_lms`` gave 2,969 cells and ``ale_lms_conv`` 531.

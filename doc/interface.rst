@@ -155,12 +155,12 @@ Both clocks must run while either reset is low.
      - left running
    * - ``rst_n``
      - 45 ns in both grades (four ``pclk`` periods and four ``clk`` cycles)
-     - every core register except datapath pipeline data, SRAM contents and the held handshake registers
+     - every core register except datapath pipeline data, SRAM contents, the held handshake registers and the staged words of the memory window
      - APB registers, ``apb_irq`` logic
    * - ``presetn``
      - 45 ns in both grades
-     - APB state machine, request line, ``apb_pready``, ``apb_pslverr``
-     - every core register, the active set and the sample stream
+     - APB state machine, request line, ``apb_pready``, ``apb_pslverr`` and ``apb_irq``, which is low from the third rising ``pclk`` edge after ``presetn`` falls until the third after it rises
+     - every core register (``IRQ_STATUS`` included), the active set and the sample stream
 
 The minimum for ``rst_n`` covers two ``clk`` cycles through the reset synchronizer, three ``pclk`` periods for the core-in-reset flag to pass the APB synchronizer, one ``pclk`` period for the APB side to drop its request, and one ``clk`` cycle of margin, which is 43.5 ns at 850 MHz and 43.16 ns at 950 MHz.
 The minimum for ``presetn`` covers two ``pclk`` periods through its synchronizer and the time for the core to see the request fall.
@@ -264,9 +264,17 @@ A write to ``BIN_SEL`` or a ``CMD.LOAD`` requests a load of the bin in ``BIN_SEL
 A load that is requested while another is in progress waits for it, and then loads the bin that ``BIN_SEL`` holds at that time, so the last bin written wins.
 A load does not start while an LMS write-back is pending.
 A load takes the background row if ``CTRL.USE_BG`` is set and the bin's background row is valid, else the foreground row if it is valid, else the identity set.
-In the last case ``STATUS.BIN_EMPTY`` and ``IRQ_STATUS.BIN_EMPTY`` are set.
+In the last case ``IRQ_STATUS.BIN_EMPTY`` is set.
+``STATUS.BIN_EMPTY`` and ``STATUS.LOADED_FROM_BG`` describe the latest load and change only when a load writes the orthogonal registers.
+``BIN_EMPTY`` is then set if the load took the identity set and ``LOADED_FROM_BG`` if it took the background row, and each is cleared otherwise.
+A core reset clears both.
 A bin's row is valid once it has been written since the last core reset, because the SRAMs power up with random contents.
 The load writes ``a0`` to ``a4`` and the bin number into the orthogonal registers and restarts ``LMS_COUNT`` at zero.
+Software reads ``SHADOW_COMPLETE`` before a ``CMD.SWAP``.
+Unless an LMS write-back or a swap delays the load, ``SHADOW_COMPLETE`` reads high again from the 7th core cycle after the one in which the load request acts, or from the 5th when the load takes the identity set.
+
+A load whose request acts in or before the cycle of an LMS window's last counted strobe discards the window. One that acts later follows the update and its write-back.
+A request that acts in the cycle after that strobe, however, chooses the bank by the valid flags from before the write-back, so it takes the foreground row or the identity set if that write-back is the first to the bin's background row.
 
 Shadow set and swaps
 ~~~~~~~~~~~~~~~~~~~~
@@ -287,7 +295,7 @@ The swap is pipelined with the data. The active set is held as one register copy
 If the first sample of the new set is in stage 1 in cycle T-1, then c4 switches at the edge that ends cycle T-1, c3 one cycle later, c2 three cycles later, c1 five and c0 seven.
 Every output sample is thus computed entirely from one set, and the outputs switch from the old set to the new one exactly once per swap.
 
-``STATUS.ACTIVE_CURRENT`` is set when the active set is the conversion of the present orthogonal registers, and cleared when these change. It is set after a core reset, since both then hold the identity set.
+``STATUS.ACTIVE_CURRENT`` is set when the active set is the conversion of the present orthogonal registers. It is cleared by every load and LMS update, even one that leaves the orthogonal registers at the same values. It is set after a core reset, since both then hold the identity set.
 
 LMS write-back
 ~~~~~~~~~~~~~~
@@ -324,7 +332,7 @@ Every later valid group is stored in order until 2,048 words are written. The ca
 With ``smp_valid`` held high the 8,192 samples take 2,048 cycles, 2.41 us at 850 MHz and 2.16 us at 950 MHz.
 ``CMD.CAP_ABORT`` stops an armed or running capture and keeps the words written so far.
 ``CMD.CAP_TRIG`` is ignored unless a capture is armed or is armed by the same write.
-A write with both ``CAP_ARM`` and ``CAP_ABORT`` leaves the capture idle with ``CAP_COUNT`` 0 and ``CAP_DONE`` low.
+A write with both ``CAP_ARM`` and ``CAP_ABORT`` leaves an idle capture idle with ``CAP_COUNT`` 0 and ``CAP_DONE`` low, and acts as ``CAP_ABORT`` alone on an armed or running capture.
 
 A capture word holds the four lanes, lane 0 in bits 15:0.
 Word ``n`` is in macro ``n / 256``, row ``n mod 256``.
@@ -370,11 +378,13 @@ While a capture is armed or running, a read of ``CAP_DATA`` completes with ``apb
 APB
 ---
 
-APB3 with wait states. Addresses not listed complete with ``apb_pslverr`` high.
+APB3 with wait states.
 ``ID`` and ``APB_STATUS`` are APB registers and complete in the first access cycle.
 Every other register is a core register. Its transfer is passed to the core through a four-phase handshake and completes with wait states once the core has carried it out.
+An address not listed passes to the core like a core register and completes with ``apb_pslverr`` high.
 The core carries out APB transfers in the order they were issued, one at a time.
-A write completes after its effect has been applied in the core. Writes to read-only core registers are ignored without an error.
+A write completes after its effect has been applied in the core. Writes to read-only registers, ``ID`` and ``APB_STATUS`` included, are ignored without an error.
+Bits outside the listed fields read as 0 and ignore writes (``PLL_K`` is not sign-extended).
 
 Register map
 ~~~~~~~~~~~~
@@ -416,7 +426,7 @@ Register map
      - ``STATUS``
      - RO
      - 0x800
-     - 0 ``PLL_LOCKED``, 1 ``TONE_ALLOWED``, 2 ``LMS_ACTIVE``, 3 ``SHADOW_COMPLETE``, 4 ``LOAD_BUSY``, 5 ``SWAP_BUSY``, 6 ``CAP_ARMED``, 7 ``CAP_RUNNING``, 8 ``CAP_DONE``, 9 ``BIN_EMPTY``, 10 ``LOADED_FROM_BG``, 11 ``ACTIVE_CURRENT``, 21:16 ``ORTH_BIN``
+     - 0 ``PLL_LOCKED``, 1 ``TONE_ALLOWED``, 2 ``LMS_ACTIVE``, 3 ``SHADOW_COMPLETE``, 4 ``LOAD_BUSY``, 5 ``SWAP_BUSY``, 6 ``CAP_ARMED`` (from the arm until the capture starts), 7 ``CAP_RUNNING`` (from then until the capture ends or is aborted), 8 ``CAP_DONE``, 9 ``BIN_EMPTY``, 10 ``LOADED_FROM_BG``, 11 ``ACTIVE_CURRENT``, 21:16 ``ORTH_BIN``
    * - 0x020
      - ``IRQ_STATUS``
      - RW1C
@@ -560,11 +570,11 @@ Coefficient memory window
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A row is reached as four 32-bit words, word 0 holding bits 31:0.
-Each access to ``MEM_DATA`` increments the word of ``MEM_ADDR``, wrapping from 3 to 0 within the row.
+Each access to ``MEM_DATA`` other than a refused write increments the word of ``MEM_ADDR``, wrapping from 3 to 0 within the row.
 
 * A read of ``MEM_DATA`` reads the addressed row of either bank from its SRAM, through the arbitration above, and returns the word.
 * A write of ``MEM_DATA`` to the foreground bank stores the word in a staging buffer. The write of word 3 writes the whole staged row, with its upper half zero, and makes the row valid.
-* A write of ``MEM_DATA`` to the background bank completes with ``apb_pslverr`` high and has no effect.
+* A write of ``MEM_DATA`` to the background bank completes with ``apb_pslverr`` high, has no effect and leaves ``MEM_ADDR`` unchanged.
 
 Reading a row that is not valid returns the SRAM's contents, which are random after power-up.
 
