@@ -50,6 +50,23 @@ ale_top_950_lp,setup_slack_ns,0.035723
 ale_top_950_lp,synth_cells,29013
 ale_top_950_lp,timed_endpoints,16622
 ale_top_950_lp,wire_length_um,265395
+ale_top_950_lp_metal,bench_latency_cycles,12
+ale_top_950_lp_metal,bench_peak_end_ns,10032.1
+ale_top_950_lp_metal,bench_peak_start_ns,7884.73
+ale_top_950_lp_metal,bench_samples_per_cycle,4
+ale_top_950_lp_metal,cell_area_um2,4382.22
+ale_top_950_lp_metal,core_area_um2,23561.7
+ale_top_950_lp_metal,die_area_um2,23914.8
+ale_top_950_lp_metal,excepted_endpoints,670
+ale_top_950_lp_metal,exceptions,10
+ale_top_950_lp_metal,hold_slack_ns,0.006701
+ale_top_950_lp_metal,max_delays_ns,1.05263
+ale_top_950_lp_metal,period_ns,1.05263
+ale_top_950_lp_metal,power_mw,30.1583
+ale_top_950_lp_metal,setup_slack_ns,0.035723
+ale_top_950_lp_metal,synth_cells,27456
+ale_top_950_lp_metal,timed_endpoints,16622
+ale_top_950_lp_metal,wire_length_um,265485
 ale_top_950_metal,bench_latency_cycles,12
 ale_top_950_metal,bench_peak_end_ns,10032.1
 ale_top_950_metal,bench_peak_start_ns,7884.73
@@ -118,6 +135,23 @@ ale_top_lp,setup_slack_ns,0.034037
 ale_top_lp,synth_cells,28847
 ale_top_lp,timed_endpoints,16622
 ale_top_lp,wire_length_um,270421
+ale_top_lp_metal,bench_latency_cycles,12
+ale_top_lp_metal,bench_peak_end_ns,8582.94
+ale_top_lp_metal,bench_peak_start_ns,6182.94
+ale_top_lp_metal,bench_samples_per_cycle,4
+ale_top_lp_metal,cell_area_um2,4358.79
+ale_top_lp_metal,core_area_um2,23561.7
+ale_top_lp_metal,die_area_um2,23914.8
+ale_top_lp_metal,excepted_endpoints,670
+ale_top_lp_metal,exceptions,10
+ale_top_lp_metal,hold_slack_ns,0.007645
+ale_top_lp_metal,max_delays_ns,1.17647
+ale_top_lp_metal,period_ns,1.17647
+ale_top_lp_metal,power_mw,26.9287
+ale_top_lp_metal,setup_slack_ns,0.034037
+ale_top_lp_metal,synth_cells,26845
+ale_top_lp_metal,timed_endpoints,16622
+ale_top_lp_metal,wire_length_um,270565
 ale_top_metal,bench_latency_cycles,12
 ale_top_metal,bench_peak_end_ns,8582.94
 ale_top_metal,bench_peak_start_ns,6182.94
