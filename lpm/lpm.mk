@@ -298,3 +298,18 @@ lpm-paths:
 	  python3 flow/metal_paths.py $$out $$grade || status=1; \
 	done; \
 	exit $$status
+
+# PICTURES OF THE CHANGE
+# The nets that the change routed, highlighted over the cells around them
+# (doc/lms_change_850.png and doc/lms_change_950.png, written here).
+.PHONY: lpm-change-images
+
+lpm-change-images:
+	@for grade in $(LPM_GRADES); do \
+	  QT_QPA_PLATFORM=offscreen DEF=$(abspath $(LPM_DIR))/$$grade/layout/final.def \
+	    NETS=$(abspath $(LPM_DIR))/$$grade/layout/metal_nets.tsv IMAGE=$(abspath $(LPM_DIR))/$$grade/change_full.png \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -gui flow/picture_change.tcl \
+	    > $(LPM_DIR)/$$grade/change_image.log 2>&1 || { tail -5 $(LPM_DIR)/$$grade/change_image.log; exit 1; }; \
+	  grep '^picture: ' $(LPM_DIR)/$$grade/change_image.log; \
+	  convert $(LPM_DIR)/$$grade/change_full.png -resize 900x -colors 64 png8:doc/lms_change_$$grade.png || exit 1; \
+	done
