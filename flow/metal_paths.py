@@ -15,6 +15,10 @@ def main():
     if len(files) != 8:
         sys.exit('metal-paths: FAIL, %d of 8 path tables in %s' % (len(files), args.folder))
     for path in files:
+        log = path[:-len('.tsv')] + '.log'
+        finished = os.path.exists(log) and any('points of the change written' in line for line in open(log))
+        if not finished:
+            sys.exit('metal-paths: FAIL, the session of %s did not finish, see %s' % (path, log))
         for number, line in enumerate(open(path), 1):
             fields = line.rstrip('\n').split('\t')
             if len(fields) != 6:

@@ -54,8 +54,23 @@ set groups [list \
   "PLL registers" [get_pins -quiet -hierarchical {u_npll.*/D}] \
   "crossing into hs_rdata" [get_pins -quiet -hierarchical {u_regs.hs_rdata*/D}]]
 
+# One path end comes back for each path group that the point lies in, for
+# example core_clk and the crossings' own group, so the worst of them is kept.
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    if {[$path is_unconstrained]} {
+      continue
+    }
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 proc write_path {out name path} {
-  if {$path eq "" || [$path is_unconstrained]} {
+  if {$path eq ""} {
     puts $out [join [list $::env(LABEL) $name $::env(DELAY) - - -] \t]
     return
   }
@@ -66,13 +81,13 @@ proc write_path {out name path} {
 set out [open $::env(OUT) w]
 foreach point $points {
   lassign $point name pin
-  write_path $out $name [find_timing_paths -through $pin -path_delay $::env(DELAY) -group_path_count 1]
+  write_path $out $name [worst_path [find_timing_paths -through $pin -path_delay $::env(DELAY) -group_path_count 1]]
   foreach {group ends} $groups {
     if {[llength $ends] == 0} {
       error "metal-paths: no pins for $group"
     }
-    set path [find_timing_paths -through $pin -to $ends -path_delay $::env(DELAY) -group_path_count 1]
-    if {$path ne "" && ![$path is_unconstrained]} {
+    set path [worst_path [find_timing_paths -through $pin -to $ends -path_delay $::env(DELAY) -group_path_count 1]]
+    if {$path ne ""} {
       write_path $out "$name to $group" $path
     }
   }
