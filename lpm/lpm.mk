@@ -156,7 +156,8 @@ lpm-850-equivalence lpm-950-equivalence: lpm-%-equivalence: $(call lpm_reference
 
 lpm-equivalence: lpm-equivalence-synth lpm-850-equivalence lpm-950-equivalence
 
-# The unchanged product against the 1.8 synthesis must not pass.
+# The unchanged product against the 1.8 synthesis must not pass. An
+# undecided verdict counts as not passed here; it is no proof of a difference.
 .PHONY: lpm-equivalence-case
 
 lpm-equivalence-case: $(call lpm_reference,850) $(call lpm_reference,950) $(MACRO_LIBS)
@@ -166,7 +167,7 @@ lpm-equivalence-case: $(call lpm_reference,850) $(call lpm_reference,950) $(MACR
 	  $(call equiv_netlist_run,$(LPM_EQUIV_DIR)/case_$$grade,$(abspath $(LPM_DIR))/synth_$$grade/ale_top.v) $$start > /dev/null 2>&1; \
 	  verdict="$$(cat $(LPM_EQUIV_DIR)/case_$$grade/verdict 2>/dev/null)"; \
 	  if [ -n "$$verdict" ] && [ "$$verdict" != equivalent ]; then \
-	    echo "lpm-equivalence-case: the unchanged $$grade MHz product is '$$verdict' against the 1.8 synthesis, as it must be"; \
+	    echo "lpm-equivalence-case: the unchanged $$grade MHz product does not pass against the 1.8 synthesis (verdict '$$verdict')"; \
 	  else \
 	    echo "lpm-equivalence-case: FAIL, the unchanged $$grade MHz product gave '$${verdict:-no verdict}'"; status=1; \
 	  fi; \
