@@ -416,3 +416,48 @@ The plan for the low-power revision of the 950 MHz grade was read against the vi
      - medium
      - After global routing the flow reads the trunk's length from its guides and stops before detailed routing when it is more than 128.7 um, and times the port registers on the global route. A stop is fixed at the trunk's route: the 950 MHz revision lays the trunk's guide straight across the bank.
      - The trunk line of every run in the run record "950 MHz power recovery" (130.0 um stopped run A-3 before the guide, 117.5 um after it); ``make lp950-trunk-case`` and ``make lp-trunk-case``, in which a trunk guide round the capture bank (183.7 um) stops the flow.
+
+Release 1.8 review
+------------------
+
+The LMS window fault and its mend were read against the LMS and register-file RTL, both products' routed netlists, the 1.4 metal scripts and the top-level bench before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 53
+     - A mend that ends the window on ``strobes >= last_strobe`` removes the wait but still ends an open window past the new length with more than ``2^(WIN+4)`` strobes, and still shifts a window with a WIN written at its end.
+     - high
+     - A write of ``LMS_CFG`` discards a window that is settling or being counted; a window in ``UPDATE`` is shifted with the values it was counted with, since ``LMS_CFG`` changes at the end of the write cycle.
+     - ``make lpm-lms-window`` (the write in each cycle from four before a window's last strobe to the first write-back cycle, WIN 1 to 3, 9 to 0, MU 2 to 5, and WIN 4 to 2 past the new length); ``make lpm-lms-window-case``, in which the products' RTL, the ``>=`` compare and the mend one cycle late each fail in their own cases.
+   * - 54
+     - The top-level bench cannot place a write of ``LMS_CFG`` in a chosen core cycle, so it cannot reach the write at a window's end.
+     - medium
+     - The LMS is tested alone for the cycle-exact cases, and the bench's ``pll_lms`` run writes a shorter WIN into an open window past the new length and requires the next update within 600 cycles.
+     - ``make lpm-lms-window``; the bench on the copy without the mend fails on ``pll_lms`` (LMS_COUNT stays for 600 cycles), and ``make lpm-bench-full`` in CI.
+   * - 55
+     - The cones of the LMS state bits have 59 inputs, so the 1.4 search over every input combination cannot find or check the rewrite, and a wrong rewrite found on random patterns could pass it.
+     - high
+     - The write enable is found over every input combination of the ``LMS_CFG`` flops' cones, the rewrite is checked on random patterns aimed at the write, and each changed netlist is proved equal to its grade's 1.8 synthesis, which is proved equal to the 1.8 RTL.
+     - ``make lpm-equivalence`` in the release run; ``make lpm-plan-case``, in which the plan's check fails against the 1.4 synthesis. The unchanged products against the 1.8 synthesis end undecided, not proved different (``make lpm-equivalence-case``).
+   * - 56
+     - The new term taps the ``LMS_CFG`` decode, whose inputs include the APB command held across the crossing, so the change adds a path bounded by one core period and load on a net of the register file.
+     - medium
+     - The slack at the cut pins and through the tapped nets is read before and after the edit on the placement estimate, and sign-off times the crossings of each changed level.
+     - The crossings and slack checks of both levels in the release run; ``make lpm-paths``, the worst paths through the changed nets before and after at SS and FF in both modes.
+   * - 57
+     - A write of ``LMS_CFG`` with the value it already holds also discards the window, so a driver that rewrites the register more often than once a window stops adaptation.
+     - low
+     - The rule says that a write discards the window, whatever the value.
+     - The control of ``make lpm-lms-window`` with a write of the same value.
+   * - 58
+     - ``ID`` still reads 0x414C4503, so software cannot tell a 1.8 part from a 1.7 part.
+     - low
+     - None in this release, which changes nothing but the window rule.
+     - Open.

@@ -5,7 +5,7 @@ Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``,
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
 The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
 
-The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", and in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later.
+The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later, and in section "The change of release 1.8", which gives what differs for the views of both products from release 1.8.
 Release 1.1 is a functional ECO on the routed 1.0 layout that lets the capture store the corrected samples, selected by ``CTRL.CAP_SRC`` (bit 4), and ``ID`` reads 0x414C4502 instead of 0x414C4501.
 The register and its rules are given in the note "Interface", section "Capture source", and the layout change in the note "Physical design", section "Release 1.1 ECO".
 For the integrator this means:
@@ -23,7 +23,7 @@ A few figures were read with scripts of our own. Each says so where it is given,
 Views
 -----
 
-``make views`` writes each grade's views from the level that the grade hands off, a setting in ``views/handoff.mk`` (``HANDOFF_850`` and ``HANDOFF_950``, from release 1.7 ``ale_top_lp`` and ``ale_top_950_lp``).
+``make views`` writes each grade's views from the level that the grade hands off, a setting in ``views/handoff.mk`` (``HANDOFF_850`` and ``HANDOFF_950``, from release 1.8 ``ale_top_lp_metal`` and ``ale_top_950_lp_metal``).
 Each grade first brings its own level's layout up to date, then writes its views into ``build/views/LEVEL/`` only if that level passes its hand-off gate, whatever the other grade gives (section "The low-power revision as the 850 MHz product").
 ``make layout-views VIEW_LEVEL=LEVEL`` writes a level's set from the layout as it stands.
 The steps and the tools behind them are listed in the note "Tools".
@@ -144,7 +144,7 @@ The revision's models were not written in release 1.5, because views move only t
 The low-power revision as the 850 MHz product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.6 the 850 MHz views are written from ``ale_top_lp`` (note "Physical design", section "Release 1.6, the revision closed at the port registers").
+In releases 1.6 and 1.7 the 850 MHz views are written from ``ale_top_lp`` (note "Physical design", section "Release 1.6, the revision closed at the port registers"), and from release 1.8 from its change in metal, whose differences section "The change of release 1.8" gives.
 ``make views`` writes them only when the revision's release sign-off passed on the layout to be handed off, its own checks on that layout report none failed, and signoff/pending holds no row of it, and stops otherwise (``views/handoff_ready.py``).
 The views are the same set as before: GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF (each model from a session with one corner loaded), the SDC of both modes, the scan definition and the IR report at 1.25 times, which marks the SRAM figures as estimates.
 The abstract is identical to those of the released 850 MHz layouts (1.1, 1.3 and 1.4) and of the 950 MHz grade (same-slot check), so the slot, pins, blockages and supply pins do not change.
@@ -943,7 +943,7 @@ Its port figures agreed within 0.55 ps at SS, 0.33 ps at TT and 0.29 ps at FF, i
 The low-power revision as the 950 MHz product
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.7 the 950 MHz views are written from ``ale_top_950_lp`` (note "Physical design", section "Release 1.7, the low-power revision of the 950 MHz grade"), through the same hand-off gate as the 850 MHz views and independently of them.
+In release 1.7 the 950 MHz views are written from ``ale_top_950_lp`` (note "Physical design", section "Release 1.7, the low-power revision of the 950 MHz grade"), through the same hand-off gate as the 850 MHz views and independently of them.
 The set, the names and the checks are those of the other grade, with the grade's constraints; the abstract is identical to the released abstracts.
 ``ale_top_950_metal`` stays buildable and signed off as the previous product.
 The figures below come from the revision's sign-off and views of run A-3 in the record "950 MHz power recovery" (DEF 91a17f7e), which the release run repeats (run record "Release 1.7").
@@ -1030,6 +1030,36 @@ A top that keeps the 1.4 grade's lines must tighten ``rst_n``; the lines for the
      -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
 
 The views' model check timed a top with the revision's models against the flat revision at all three corners in both modes: the worst difference was 0.18 ps of setup, 0.00 ps of hold and 0.66 ps of clock-to-output at SS, and the top's bounds came out tighter than the block's (by 20.76 to 82.51 ps at SS in functional mode).
+
+The change of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.8 the views of each grade are written from the release 1.8 change in metal on that grade's revision, ``ale_top_lp_metal`` at 850 MHz and ``ale_top_950_lp_metal`` at 950 MHz (note "Physical design", section "Release 1.8, the LMS window change in metal"), through the same hand-off gate.
+A write of ``LMS_CFG`` now discards the LMS window that is settling or being counted (note "Numerical PLL and LMS adaptation", section "LMS adaptation"). ``ID`` still reads 0x414C4503.
+The revisions ``ale_top_lp`` and ``ale_top_950_lp`` stay buildable and signed off as the previous products.
+For the integrator this means:
+
+* Ports, pins, outline, supply pins and bumps, grid, clock tree, scan chains and port budgets are those of the revisions, and the abstracts are identical to the released abstracts (same-slot check).
+* The masks to remake are V1, M2, V2, M3, V3, M4, V4 and M5 at 850 MHz, and these with V5 and M6 at 950 MHz. The base layers, M1 and the layers above are unchanged.
+* In the hand-off netlist five spares drive new nets in each grade (three NAND2 and two INV, listed in the note "Physical design"), and every other spare is unconnected as before.
+* The equivalence reference is the 1.8 RTL, that is the 1.4 RTL with the power patch and ``eco/rtl_1_8.patch``, or the grade's 1.8 synthesis. A proof against the revisions' RTL does not pass.
+* The scan definition is that of the revision, but the logic in front of two LMS state flops is new, so chip patterns must be generated from the product's netlist.
+* Timing, power and drop are those of the revisions: sign-off reads the same power (26.929 and 30.158 mW at TT on the workload window), setup and hold, and the own checks read the same port-register insertion and static drop.
+
+The figures below come from the products' sign-off and views in the release run (run record "Release 1.8").
+The models' clock insertion at SS is that of the revisions (``core_clk`` early and late 197.89 and 278.92 ps at 850 MHz, 184.78 and 280.40 ps at 950 MHz; ``apb_clk`` 111.18 and 122.93 ps, 85.81 and 105.30 ps), so the top's reset bounds are those given for the revisions, and a top built for a revision needs no new line:
+
+.. code-block:: tcl
+
+   # 850 MHz, ale_top_lp_metal (release 1.8)
+   set_max_delay 897 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 1053 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   # 950 MHz, ale_top_950_lp_metal (release 1.8)
+   set_max_delay 772 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 947 -ignore_clock_latency -through [get_pins u_ale/presetn]
+
+The worst port slack, the port registers' insertion and the static drop are those of the revisions' tables above (own checks 0.48% and 0.43% at 850 MHz, 0.46% and 0.49% at 950 MHz, at 1.25 times).
+The views' model check timed a top with each product's models against the flat product at all three corners in both modes: the worst differences at SS were 0.53 ps of setup and 0.74 ps of clock-to-output at 850 MHz and 0.18 and 0.66 ps at 950 MHz, with no hold difference, and the top's bounds came out tighter than the block's.
 
 What was not checked
 --------------------

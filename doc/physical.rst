@@ -908,12 +908,83 @@ The procedure of the 850 MHz revision (section "Release 1.6, the revision closed
 
    The 950 MHz revision's spare clusters, drawn as in the 850 MHz revision's map (``make lp950-spare-map``).
 
+Release 1.8, the LMS window change in metal
+-------------------------------------------
+
+Release 1.8 makes one functional change in both products with spare gates and signal wiring alone: a write of ``LMS_CFG`` discards the LMS window that is settling or being counted (note "Numerical PLL and LMS adaptation", section "LMS adaptation").
+The routed revisions ``ale_top_lp`` and ``ale_top_950_lp`` are the start, and the changed layouts are the levels ``ale_top_lp_metal`` and ``ale_top_950_lp_metal``.
+Cells, fill, taps and places stay exactly as they are, the grid and the clock tree are not touched, and only wiring and vias change, from V1 to M5 at 850 MHz and from V1 to M6 at 950 MHz.
+Two new scripts find and make the change (``flow/metal_lms.py``, ``flow/metal_gates.tcl``), and the routing, splice and finish of release 1.4 follow, with the rules in ``lpm/lpm.mk``.
+
+The change in gates
+~~~~~~~~~~~~~~~~~~~
+
+The register file passes its ``LMS_CFG`` write enable to the LMS, and a write in ``IDLE``, ``SETTLE`` or ``ACCUMULATE`` sends the LMS state to ``IDLE`` (``eco/rtl_1_8.patch``).
+``IDLE`` is 0, and from these three states and from ``UPDATE`` the next state never has bit 2 set, while bits 1 and 0 of ``UPDATE``'s next state are 0 already.
+In gates the change is therefore ``D = D_old & ~(enable & ~state[2])`` at the D pins of ``state[0]`` and ``state[1]``, and ``state[2]`` keeps its logic.
+
+The search of release 1.4 (one wire or one spare gate, over every input combination of the register's cone) cannot serve here, because the cones of the state bits have 59 inputs and the new term comes from the register file's address decode.
+``flow/metal_lms.py`` finds the write enable in the grade's own netlist instead: the net in the cones of all eight ``LMS_CFG`` flops for which, with the core out of reset, every flop's next state is its write data where the net is high and its own value where it is low, on every input combination of its cone.
+In both grades two nets qualify, the decode's output and the output of a hold buffer on it, and the script takes the decode (``_07113_`` at 850 MHz, ``_08140_`` at 950 MHz).
+``~state[2]`` is the flop's own inverting output.
+The script then checks the rewrite of all three state bits against the grade's 1.8 synthesis on random patterns, half of them aimed at a write of ``LMS_CFG`` (4,141 patterns in each grade with the window discarded), and writes the plan: a NAND2 of the enable and ``~state[2]``, and for each of the two bits a NAND2 of the old next state and that term followed by an inverter into the D pin.
+
+``flow/metal_gates.tcl`` puts each gate on the nearest free spare of its kind to the flop that it feeds, clears the flow's hold on the spares that it uses, moves the D pins, and deletes the start wiring of every changed net as the 1.4 script does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - 850 MHz
+     - 950 MHz
+   * - enable and ``~state[2]``
+     - ``spare_f26_nand1``
+     - ``spare_f25_nand0``
+   * - ``state[0]``
+     - ``spare_f26_nand0``, ``spare_f26_inv0``
+     - ``spare_f25_nand1``, ``spare_f25_inv0``
+   * - ``state[1]``
+     - ``spare_f19_nand1``, ``spare_f26_inv1``
+     - ``spare_f21_nand1``, ``spare_f25_inv1``
+   * - distance from the flop
+     - 10.2 to 22.8 um
+     - 8.4 to 9.8 um
+   * - start nets routed again, emptied, new nets
+     - 6, 0, 5
+     - 6, 0, 5
+
+The start nets routed again are the enable, ``~state[2]``, the two old next-state nets and the tie nets of the two clusters drawn on.
+On the placement estimate the worst path through the cut pins and the tapped nets went from +214.8 to +73.5 ps of setup at 850 MHz and from +146.2 to +52.5 ps at 950 MHz, and hold from +24.3 to +32.8 ps and from +26.1 to +32.0 ps.
+The scratch routing session of release 1.4 routed the 11 nets of each grade with 0 violations, 0 wiring faults and 0 antenna faults.
+On sign-off's extraction the worst path through the change keeps +131.1 ps of setup at 850 MHz and +54.8 ps at 950 MHz in functional mode (into ``state[1]``, from the PLL's ``locked``), and hold at FF keeps +31.1 ps or more (run record "Release 1.8", section "Paths through the change").
+Each cluster drawn on keeps its flop: at 850 MHz ``f26`` keeps 8 of its 12 cells and ``f19`` 11, and at 950 MHz ``f25`` keeps 8 and ``f21`` 11.
+
+.. figure:: lms_change_850.png
+
+   The 850 MHz change: the nine signal nets that it routed, highlighted over the cells around the LMS state flops (``make lpm-change-images``). The tie nets of the clusters drawn on are left out.
+
+.. figure:: lms_change_950.png
+
+   The same at 950 MHz.
+
+Masks and levels
+~~~~~~~~~~~~~~~~
+
+The mask check against the revision finds V1, M2, V2, M3, V3, M4, V4 and M5 changed at 850 MHz, and V5 and M6 as well at 950 MHz, where the router took the enable and the new term up to M6 on their way to the state flops. M1 and the special nets are unchanged in both.
+Each level's [frozen] table keeps the ports, pins, pin order, outline, placement, base layers and clock tree of its revision with its V7, M8, V8 and M9 shapes, and its goals ask for no cell added, removed, moved or resized and for at most the 11 nets of the script's report rerouted.
+The reference netlist of each level is the grade's synthesis of the 1.8 RTL. The changed netlist is proved equal to it and it to the RTL (``make lpm-equivalence``).
+Both levels give SIGNOFF PASS with the figures of their revisions: 26.929 and 30.158 mW, setup +34.0 and +35.7 ps, hold +7.6 and +6.7 ps at FF in shift mode, and the port registers' insertion and skew of their revisions (291.9 and 14.2 ps, 294.7 and 18.2 ps at SS), since the tree is untouched.
+Synthesis of the 1.8 RTL without the power pricing gives 26,845 cells at 850 MHz and 27,456 at 950 MHz; the layouts hold the revisions' cells.
+
+CI cannot build the routed revisions. It runs the plan on the placed netlist of each revision that it builds, the plan on a bad input (the 1.8 synthesis against the 1.4 synthesis, which has no discard, must fail its check), the block-level window test with its bad inputs, the equivalence of both 1.8 syntheses with the RTL, and the levels' early checks on the 1.8 synthesis.
+The edit, routing, masks, equivalence of the changed netlists and sign-off run only in the release run.
+
 Builds and sign-off
 -------------------
 
-From release 1.6 the 850 MHz product is the revision ``ale_top_lp``, and from release 1.7 the 950 MHz product is the revision ``ale_top_950_lp``; ``ale_top_metal`` and ``ale_top_950_metal`` stay buildable and signed off as the previous products.
+From release 1.8 the products are ``ale_top_lp_metal`` at 850 MHz and ``ale_top_950_lp_metal`` at 950 MHz. The revisions ``ale_top_lp`` and ``ale_top_950_lp`` and the earlier levels stay buildable and signed off as previous products, and all of them keep the LMS window fault that release 1.8 mends.
 RTL freeze is declared at commit b1feec9, with ``COEF_W`` = 20.
-The released function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1 and ``eco/rtl_1_4.patch`` of release 1.4. The revision adds ``eco/rtl_1_5.patch``, which holds clock gates alone.
+The products' function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1, ``eco/rtl_1_4.patch`` of release 1.4, ``eco/rtl_1_5.patch`` of release 1.5, which holds clock gates alone, and ``eco/rtl_1_8.patch`` of release 1.8.
 
 Size
 ~~~~
@@ -929,19 +1000,14 @@ The port registers of the 950 MHz revision meet the 300 ps insertion target by 5
 The previous products met it by 3.3 ps at 950 MHz, a figure that depended on the trunk's global route (section "Release 1.2, the 950 MHz grade", subsection "Closure"), and by 0.7 ps at 850 MHz.
 The 950 MHz revision's recovery spends setup down to the timing gate's floor: the corrector and the PLL keep +35.7 and +35.9 ps at SS.
 
-Three mutants survive within the bars in each grade and in both revisions, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
-None of them lies in the logic that the 1.4 change or the power patch touches.
+Three mutants survive within the bars in each grade, in both revisions and in the 1.8 copy, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
+None of them lies in the logic that the 1.4 change, the power patch or the 1.8 change touches.
 
 CI
 ~~
 
-``make ci`` runs eight groups side by side: the six of the note "Tools", section "Continuous integration", and one for each revision.
-The 850 MHz revision's group runs the power patch's bench and lock-event runs, its synthesis priced for power and its placement through global placement, the equivalence of its placed netlist with its RTL, and its early and floorplan checks; the 950 MHz revision's group runs the same from its synthesis on.
-Each step prints its time, and the run ends with ``ci: N passed, N failed``.
-In a fresh clone of 2b68c77, alone on the build machine, the 43 steps took 9 minutes 43 seconds (run record "Release 1.7", section "CI").
-
-CI builds no routed layout.
-The revisions' trees, routing, recovery, trunk check, timing gate, sign-off, views and hand-off gates run only in the release run, as do the routing, masks and sign-off of the metal levels (section "Release 1.4, a change in metal alone", subsection "Masks").
+The steps of ``make ci`` and its groups are listed in the note "Tools", section "Continuous integration".
+CI builds no routed layout, so the trees, routing, recovery, trunk check, timing gate, metal changes on routed layouts, masks, sign-off, views and hand-off gates run only in the release run.
 
 Make targets
 ~~~~~~~~~~~~
@@ -960,7 +1026,7 @@ The hand-off views and their checks are given in the integration notes, section 
    * - ``make lp-rev-final``, ``make lp950-rev-final``
      - the low-power revisions, the 850 and 950 MHz products; any ``lp-`` target runs at 950 MHz as ``lp950-``
    * - ``make signoff``
-     - rebuilds everything and signs off all nine levels in four chains side by side (the two grades and the two revisions), each level with the project's own scripts, the spare levels with the spare check as well, and the metal levels with the spare check on the used spares and the mask check
+     - rebuilds everything and signs off all eleven levels in four chains side by side (the two grades, and each revision followed by its 1.8 change), each level with the project's own scripts, the spare levels with the spare check as well, and the metal levels with the spare check on the used spares and the mask check
    * - ``make eco-equivalence``, ``make g950-equivalence``, ``make spare-equivalence``, ``make metal-equivalence``
      - prove the ECO, grade, spare and metal netlists
    * - ``make own-cases``, ``make eco-own-cases``, ``make g950-own-cases``, ``make spare-850-own-cases``, ``make spare-950-own-cases``, ``make metal-850-own-cases``, ``make metal-950-own-cases``
@@ -971,6 +1037,14 @@ The hand-off views and their checks are given in the integration notes, section 
      - every own script and the spare check on bad inputs from the revision's layout
    * - ``make lp-gate-case``, ``make lp-gate-port-case``, ``make lp-gate-power-case``, ``make lp-trunk-case``
      - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power, and its trunk check on a trunk guided round the capture bank
+   * - ``make lpm-final``, ``make lpm-signoff``
+     - the 1.8 change in metal on both revisions, the products, and their sign-off with the own scripts, the spare check on the used spares and the mask check
+   * - ``make lpm-equivalence``, ``make lpm-equivalence-case``, ``make lpm-plan-case``
+     - prove the 1.8 syntheses and the changed netlists, run the unchanged products against the 1.8 syntheses, and show the plan's check failing on a reference without the discard
+   * - ``make lpm-lms-window``, ``make lpm-lms-window-case``
+     - the LMS alone with ``LMS_CFG`` written around a window's end, on the 1.8 RTL and on its three bad inputs
+   * - ``make lpm-850-own-cases``, ``make lpm-950-own-cases``, ``make lpm-paths``
+     - every own script, the spare check and the mask check on bad inputs from the changed layouts, and the paths through the changed nets before and after
    * - ``make lp950-base-signoff``
      - the 950 MHz baseline B-1 through sign-off, for its power figure
    * - ``make lp-clock-paths``
@@ -997,7 +1071,7 @@ Folders
    * - ``rtl/``
      - SystemVerilog RTL of release 1.0, one module per file
    * - ``eco/``
-     - the 1.1 and 1.4 RTL and testbench patches, the 1.5 power patch, the ECO netlist change on the routed 1.0 database, and its make rules
+     - the 1.1, 1.4 and 1.8 RTL and testbench patches, the 1.5 power patch, the ECO netlist change on the routed 1.0 database, and its make rules
    * - ``g950/``
      - the make rules of the 950 MHz grade and the script that writes its design file
    * - ``spare/``
@@ -1006,6 +1080,8 @@ Folders
      - the make rules of the 1.4 copy, the change in metal on both spare layouts, its sign-off, mask check, lock-event test and equivalence
    * - ``lp/``
      - the make rules of the low-power revisions of both grades: the power patch's copy, bench and proofs, the baselines, the revisions' flows and stage power estimates, their sign-off, checks and breakdown
+   * - ``lpm/``
+     - the make rules of the 1.8 copy, its bench and syntheses, the change in metal on both revisions, its sign-off, checks, window test and equivalence
    * - ``macros/``
      - behavioural models of the two SRAM macros and the script for their run-time Liberty copies
    * - ``model/``
@@ -1013,7 +1089,7 @@ Folders
    * - ``tb/``
      - the self-checking top-level testbench of release 1.0, which 1.1 patches
    * - ``tests/``
-     - model tests, the block-level lock-event testbench, and bad inputs for the project's own checks in ``tests/cases/``
+     - model tests, the block-level lock-event and LMS window testbenches, and bad inputs for the project's own checks in ``tests/cases/``
    * - ``constraints/``
      - SDC for the modes ``func`` and ``shift``, for each grade
    * - ``flow/``

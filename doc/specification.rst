@@ -345,6 +345,14 @@ Release 1.7
 Release 1.7 lays the 950 MHz grade out again from the 1.4 function with the power patch of release 1.5, in the same slot, as the 950 MHz product, with its power on the workload window at 950 MHz at most 31.0 mW (at most 13.56 mW beside the grade's SRAM estimates of 17.438 mW). Function, ``ID``, registers, ports and their pins, latency and throughput are those of release 1.4; every limit of the 950 MHz grade holds, with the plan's 300 ps insertion and 30 ps skew at the port registers at SS on sign-off's extraction.
 Each grade's views come from the level that it names for hand-off, only once that level's release sign-off passes with its own checks none failed and nothing of it open; one grade's gate never stops the other grade's views. The 1.4 metal level of the grade stays buildable and signed off as the previous product. The layout is described in "Release 1.7, the low-power revision of the 950 MHz grade" in the note "Physical design".
 
+Release 1.8
+-----------
+
+Release 1.8 makes a write of ``LMS_CFG`` discard the LMS window in progress in both products, by the rule given in the note "Numerical PLL and LMS adaptation", section "LMS adaptation".
+No counter of the design other than the LMS window's is compared with a bound that software writes.
+Function, ``ID``, registers, ports and their pins, latency, throughput and every limit and goal of each grade are otherwise those of release 1.7.
+The change is made in metal alone on the routed revisions of release 1.7 (levels ``ale_top_lp_metal`` and ``ale_top_950_lp_metal``), as described in "Release 1.8, the LMS window change in metal" in the note "Physical design". The revisions stay buildable and signed off as the previous products.
+
 Budgets
 -------
 

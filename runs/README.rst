@@ -475,3 +475,21 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,275.9, 4,376.9, 4,358.8 and 4,382.2
      - release_1_7.rst (released layouts bit for bit; the 950 MHz revision equal to A-3)
+   * - LMS window change in metal, runs L-1 to L-3 (plan, edit and routing of both products, proofs, SIGNOFF PASS of ``ale_top_lp_metal`` and ``ale_top_950_lp_metal`` with --record)
+     - sign-off and own scripts
+     - +34.0 (850 MHz), +35.7 (950 MHz)
+     - 0
+     - +7.6 and +6.7 (shift, FF)
+     - not read
+     - 0
+     - 4,358.8 and 4,382.2
+     - lms_window.rst
+   * - Release 1.8, clean clone of 6c8e2ea (SIGNOFF PASS with --release at all eleven levels; the changed products handed off)
+     - sign-off, own scripts and cases, gate and trunk cases, equivalence, the 1.8 window test and cases, paths through the change, views and both hand-off gates, CI
+     - +34.0 (850 MHz product), +35.7 (950 MHz product); the earlier levels as in release 1.7
+     - 0
+     - +7.6 and +6.7 (shift, FF)
+     - not read
+     - 0
+     - 4,358.8 and 4,382.2
+     - release_1_8.rst (the ten earlier layouts bit for bit; the products as in the record "LMS window change in metal")

@@ -8,17 +8,17 @@ Each product layout carries clusters of spare cells, so that a later fix can be 
 
 <img src="doc/layout_lp.png" width="440" alt="routed layout of the 850 MHz product">
 
-The routed 850 MHz product, `ale_top_lp`.
+The routed 850 MHz revision `ale_top_lp`, which the 850 MHz product `ale_top_lp_metal` changes in metal alone.
 
 ## Targets and results
 
-Figures are at SS on sign-off's extraction unless named, from the run named in each column.
+Figures are at SS on sign-off's extraction unless named, from the release 1.8 run. The change in metal leaves every figure of the two revisions as it was.
 
-| target (specification) | 850 MHz, `ale_top_lp`, release 1.6 (run A-1) | 950 MHz, `ale_top_950_lp`, release 1.7 (run A-3) |
+| target (specification) | 850 MHz, `ale_top_lp_metal`, release 1.8 | 950 MHz, `ale_top_950_lp_metal`, release 1.8 |
 | --- | --- | --- |
 | setup at 0.63 V 100 C, 5% OCV, 35 ps uncertainty | +34.0 ps func, +831.3 ps shift | +35.7 ps func, +704.0 ps shift |
 | hold at SS and FF, 8 ps uncertainty | SS +29.9 ps, FF +8.9 ps func and +7.6 ps shift | SS +29.9 ps, FF +11.4 ps func and +6.7 ps shift |
-| crossings within one core period | +148.3 ps | +157.6 ps |
+| crossings within one core period | +148.3 ps | +159.8 ps |
 | west input 530 ps, east output 590 ps, APB 4 ns, from the mean clock arrival | arrival 264.3 ps, port skew 10.3 ps, west +357.0 ps, east +180.8 ps | arrival 265.0 ps, port skew 11.1 ps, west +217.7 ps, east +118.8 ps |
 | port-register insertion 300 ps and skew 30 ps (plan) | 277.7 to 291.9 ps, 14.2 ps | up to 294.7 ps, 18.2 ps |
 | at most 13 cycles port to port, same for every set, four samples a cycle | 12 cycles, 4.0 | 12 cycles, 4.0 |
@@ -34,17 +34,20 @@ Every target is met in both products. Power and IR rest on the specification's S
 
 ## Status and open items
 
-- Both products are low-power revisions of the 1.4 function, signed off with every own check passed, and the views of each come from it (run records "Release 1.6" and "Release 1.7"). `ale_top_metal` and `ale_top_950_metal` stay signed off as the previous products.
-- The 950 MHz revision keeps 0.84 mW under its power goal and its port registers meet the insertion target by 5.3 ps after three attempts (run record "950 MHz power recovery").
-- The 850 MHz revision's port registers meet the target by 8.1 ps, and its capture branch keeps four levels (run record "Port-register insertion").
-- A metal fix on the corrector or PLL of either revision must be judged on a routed trial (note "Physical design", sections "Release 1.6" and "Release 1.7").
-- The chip's equivalence reference is the 1.4 RTL with the power patch, and the scan patterns must be generated again for each revision (integration notes, sections on the two low-power products).
+- Both products are the release 1.8 change in metal on the low-power revisions of the 1.4 function: a write of `LMS_CFG` discards the LMS window that is settling or being counted (run records "LMS window change in metal" and "Release 1.8"). Each is signed off with every own check passed, and its views come from it.
+- Every earlier level keeps the LMS window fault that 1.8 mends: the previous products `ale_top_lp` and `ale_top_950_lp`, and `ale_top`, `ale_top_eco1`, `ale_top_950`, `ale_top_spare`, `ale_top_950_spare`, `ale_top_metal` and `ale_top_950_metal`. There a shorter `WIN` written after the open window has passed the new length stops adaptation for about 2.1 million core cycles, and a write at a window's end shifts that window with the new values. All stay buildable and signed off.
+- `ID` still reads 0x414C4503, so software cannot tell a 1.8 part from a 1.7 part.
+- The proofs of the changed netlists pass, but the unchanged products against the 1.8 syntheses end undecided rather than proved different. The change's own checks and the window test do fail on their bad inputs.
+- The 950 MHz revision keeps 0.84 mW under its power goal, and its port registers meet the insertion target by 5.3 ps. The 850 MHz revision meets it by 8.1 ps, and its capture branch keeps four levels (run records "950 MHz power recovery" and "Port-register insertion").
+- A metal fix on the corrector or PLL of either product must be judged on a routed trial (note "Physical design", sections "Release 1.6", "Release 1.7" and "Release 1.8").
+- The chip's equivalence reference is the 1.8 RTL (the 1.4 RTL with the power patch and the 1.8 patch), and the scan patterns must be generated again for each product (integration notes, section "The change of release 1.8").
 - SRAM timing rests on typical-only views, and glitch power, dynamic drop and the package are not analysed (integration notes, section "What was not checked").
 
 ## Releases
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
+| 1.8 | a write of `LMS_CFG` discards the LMS window, in metal alone on both revisions, levels `ale_top_lp_metal` and `ale_top_950_lp_metal`, handed off as the products | 6c8e2ea | runs/release_1_8.rst, runs/lms_window.rst |
 | 1.7 | the low-power revision `ale_top_950_lp` of the 950 MHz grade, handed off as the 950 MHz product | a9897b4 | runs/release_1_7.rst, runs/power_950.rst |
 | 1.6 | the low-power revision `ale_top_lp` closed at the port registers and handed off as the 850 MHz product | d09affd | runs/release_1_6.rst, runs/port_insertion.rst |
 | 1.5 | the low-power revision `ale_top_lp` of the 850 MHz grade, open (port-register insertion 0.9 ps over the plan's target) | 5fc407e | runs/release_1_5.rst, runs/power_recovery.rst |
@@ -58,11 +61,11 @@ Every target is met in both products. Power and IR rest on the specification's S
 
 | target | what it does |
 | --- | --- |
-| `make ci` | CI: models, benches, synthesis and placement of every grade, equivalence, early and floorplan checks |
+| `make ci` | CI, whose steps and groups [tools/README.rst](tools/README.rst) lists |
 | `make final` | the 1.0 layout to GDS |
-| `make lp-rev-final` | the 850 MHz product |
-| `make lp950-rev-final` | the 950 MHz product |
-| `make metal-final` | both metal layouts, the previous products |
+| `make lpm-final` | both products, the 1.8 change in metal on the revisions |
+| `make lp-rev-final`, `make lp950-rev-final` | the revisions, the previous products |
+| `make metal-final` | both 1.4 metal layouts |
 | `make signoff` | every level rebuilt and signed off with the project's own scripts |
 | `make views` | the checked hand-off views of both products, each through its level's hand-off gate |
 
@@ -76,5 +79,5 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 
 ## Source of the figures
 
-The figures come from the release run of commit a9897b4 from a fresh clone (run record "Release 1.7"), which gave SIGNOFF PASS at all nine levels, rebuilt the eight released layouts bit for bit and the 950 MHz revision as run A-3.
-Later commits change documents, run records, tools/ notes and log excerpts, and add a summary line to the clock-path report; they change no build result.
+The figures come from the release run of commit 6c8e2ea from a fresh clone (run record "Release 1.8"), which gave SIGNOFF PASS at all eleven levels, rebuilt the ten earlier layouts bit for bit and the two products as in the record "LMS window change in metal".
+Later commits change documents, run records and log excerpts, make the path report of the metal changes fail on an unfinished session, and reword one case's message; they change no build result.
