@@ -63,6 +63,7 @@ The quadrature output is ``w = sat17(round(x2 * OSC_Q, 12))`` with ``OSC_Q = tan
 The allowed tones lie from bin 128 to bin 640 (omega from 30 to 150 degrees).
 At bin 128, ``cot(omega/2)`` is 3.73 and ``1/sin(omega/2)`` is 3.86, so ``x2`` reaches 30,600 and ``s`` 31,600 at amplitude 2^13, half the 17- and 18-bit ranges.
 At bin 640, ``OSC_Q`` is 15,286 and still fits 14 bits.
+For ``OSC_K`` and ``OSC_Q`` of a tone outside bins 128 to 640, or of two different tones, the PLL's arithmetic is not specified beyond the format of ``PLL_K``. Clearing and setting ``PLL_EN`` returns it to its start state.
 
 ``G`` applies the amplitude control: ``G(v) = v + gain * (v >>> AMP_K)``, with gain -1, 0 or +1.
 The gain is set once every block of 16 steps from the block's power, the sum of ``(u*u + w*w) >> 10`` over the block.
@@ -120,7 +121,7 @@ For a locked tone of amplitude ``A_in``, ``sum_i >>> 5`` is about ``20.4 A_in``,
 ``PLL_LOCKED`` changes only at window ends. It changes 4 core cycles after the step that ends the window, that is 2,048 cycles after the previous change.
 
 A start phase near half a turn from the tone is an unstable point of the loop and would hold it for several windows.
-If a window ends with ``(sum_i >>> 5) < -PLL_LOCK``, the oscillator is therefore turned by half a turn: in step m+3 after that window's last step m, both ``k_osc`` and the states fed to cycle 2 are negated.
+If a window ends with ``(sum_i >>> 5) < -PLL_LOCK``, the oscillator is therefore turned by half a turn: in step m+3 after that window's last step m, ``k_osc`` is negated and cycle 2 takes -x1 and -x2 in place of g1 and g2, without the amplitude control.
 
 The model's lock times over all 170 allowed bins and 32 start phases are:
 
@@ -228,14 +229,16 @@ We use the reset value for short tests and recommend ``WIN = 6`` or more in serv
 The LMS adapts only while ``LMS_EN``, ``PLL_LOCKED``, ``TONE_ALLOWED`` and ``ACTIVE_CURRENT`` are high, no load is in progress and no write-back is pending.
 If one of these drops during a window, the window is discarded.
 A write of ``LMS_CFG`` discards a window that is settling or being counted, and the next window opens with the values written, so that the length and the shift of every window come from one ``WIN`` and ``MU``.
-Each window starts with the accumulators clear, after the conditions have held for 16 cycles, so that the first samples of the active set have reached the tap.
+Each window starts with the accumulators clear, and its first counted strobe is the first in cycle C+17 or later, where C is the later of the first cycle of the unbroken run of cycles in which the conditions hold and the cycle after the latest write of ``LMS_CFG``. By then the first samples of the active set have reached the tap.
+So, with the other conditions holding, it is the first strobe in cycle W+18 or later after a write of ``CTRL`` that sets ``LMS_EN``, or a write of ``LMS_CFG``, that acts in cycle W (note "Interface", section "APB"), and the first in cycle S+17 or later when ``ACTIVE_CURRENT`` is high again from cycle S after a load or update (S is cycle G+8 of the swap that sets it, section "Conversion and swaps").
+Strobes come in alternate cycles while the PLL runs: that of the step that starts in cycle s is in cycle s+10 and takes lane 0 of ``cor_data`` in that cycle, the group sampled at the west port in cycle s-2.
 
 After an update:
 
 * ``a2`` to ``a4`` change, ``LMS_COUNT`` increments (it saturates at 0xFFFF), and the converter is told that the set came from an update.
 * a write-back of the new set, its bin (``ORTH_BIN``) and its count is requested. These values are held until the write-back is acknowledged.
 * the converter fills the shadow set and a swap follows.
-* the next window starts 16 cycles after ``ACTIVE_CURRENT`` is back, provided the other conditions hold.
+* the next window opens once ``ACTIVE_CURRENT`` is back, as above, provided the other conditions hold.
 
 With the reset values and a valid sample every cycle, an update comes every 512 cycles of window plus about 28 cycles of write-back, conversion, swap and settling (540 in the unit bench, with the write-back acknowledged 3 cycles after the request).
 A load sets ``a0`` to ``a4`` and ``ORTH_BIN``, clears ``LMS_COUNT`` and discards any window.
@@ -335,7 +338,8 @@ The loop is specified for ``KP`` from 4 to 10, ``KI`` from 5 to 15 and ``AMP_K``
 Within these ranges the fields may be changed while the PLL runs.
 In the Python model, on every third allowed bin from four start phases at amplitudes 2047 and 1000, the PLL locked at each such value, then held its amplitude within 2% and kept its lock through changes between the ends of each range.
 After a value outside these ranges the PLL may not lock again until ``PLL_EN`` is cleared and set.
-A write of ``OSC_K`` while the PLL runs moves the notch and the centre of ``k`` at once.
+``OSC_K``, ``OSC_Q``, ``PLL_LOCK`` and ``TONE`` may also be written while the PLL runs.
+A write of ``OSC_K`` that acts in cycle W (note "Interface", section "APB") is used by the notch (``n`` in ``f``) of every step that starts in cycle W+1 or later, and by ``k`` in the multiply of every step that starts in cycle W+2 or later.
 
 Programming example
 -------------------

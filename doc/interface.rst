@@ -384,6 +384,9 @@ Every other register is a core register. Its transfer is passed to the core thro
 An address not listed passes to the core like a core register and completes with ``apb_pslverr`` high.
 The core carries out APB transfers in the order they were issued, one at a time.
 A write completes after its effect has been applied in the core. Writes to read-only registers, ``ID`` and ``APB_STATUS`` included, are ignored without an error.
+A write of ``CTRL`` acts in core cycle 10 or 11 after the rising ``pclk`` edge that ends its setup phase (11 or 12 in the 950 MHz grade), counting as cycle 1 the core cycle that begins at the first rising ``clk`` edge after that ``pclk`` edge, and a write of ``CMD`` one core cycle later.
+A write of any other writable register acts in the same cycle as one of ``CTRL``, except that the load request of a ``BIN_SEL`` write acts one cycle later, like ``CMD``. A register written in cycle W holds the new value from cycle W+1.
+The spread of one cycle comes from the phase of the two clocks and the core's two-flop synchronizer. The counts hold with ``pclk`` at 100 MHz and the request reaching that synchronizer less than half a core period after the ``pclk`` edge, as in both products at every corner.
 Bits outside the listed fields read as 0 and ignore writes (``PLL_K`` is not sign-extended).
 
 Register map

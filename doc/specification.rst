@@ -170,7 +170,7 @@ Clocks, resets and modes
      - 10 ns
      - system clock, asynchronous to ``core_clk``
 
-Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester in both grades, and ``scan_en`` and ``test_mode`` are 1.
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz from the tester in both grades, and ``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0.
 ``test_mode`` is static in every mode.
 
 Resets:

@@ -157,7 +157,8 @@ class Pll:
         self.power = self.power + ((u * u + w * w) >> 10)
 
         # OSCILLATOR
-        # A window that ended in antiphase turns the oscillator by half a turn: k and both states negated.
+        # A window that ended in antiphase turns the oscillator by half a turn: k_osc negated, and -x1, -x2
+        # in place of g1, g2 without the amplitude control.
         self.k = self.k_queue.pop(0)
         k_osc = select(self.flip, -self.k, self.k)
         s = self.x1 + self.x2
