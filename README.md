@@ -34,6 +34,7 @@ Every target is met in both products. Power and IR rest on the specification's S
 
 ## Status and open items
 
+- Release 1.9 changes documents alone: the notes "Interface" and "Numerical PLL and LMS adaptation" place the core cycle in which an APB write acts, the first counted strobe of an LMS window and the steps that a write of `OSC_K` reaches, and say which fields may be written while the PLL runs and where its arithmetic is not specified. Design, layouts and figures are those of release 1.8. The new cycle counts were read from the RTL and checked in unit simulations that are not kept in the repository, so no test or CI step holds them.
 - Both products are the release 1.8 change in metal on the low-power revisions of the 1.4 function: a write of `LMS_CFG` discards the LMS window that is settling or being counted (run records "LMS window change in metal" and "Release 1.8"). Each is signed off with every own check passed, and its views come from it.
 - Every earlier level keeps the LMS window fault that 1.8 mends: the previous products `ale_top_lp` and `ale_top_950_lp`, and `ale_top`, `ale_top_eco1`, `ale_top_950`, `ale_top_spare`, `ale_top_950_spare`, `ale_top_metal` and `ale_top_950_metal`. There a shorter `WIN` written after the open window has passed the new length stops adaptation for about 2.1 million core cycles, and a write at a window's end shifts that window with the new values. All stay buildable and signed off.
 - `ID` still reads 0x414C4503, so software cannot tell a 1.8 part from a 1.7 part.
@@ -47,6 +48,7 @@ Every target is met in both products. Power and IR rest on the specification's S
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
+| 1.9 | documents alone: the cycle of an APB write, an LMS window's first strobe, an `OSC_K` write while the PLL runs, the half turn, the PLL outside the allowed band, the test inputs in `func` | 9a82dd7 | none (no build result changes) |
 | 1.8 | a write of `LMS_CFG` discards the LMS window, in metal alone on both revisions, levels `ale_top_lp_metal` and `ale_top_950_lp_metal`, handed off as the products | 6c8e2ea | runs/release_1_8.rst, runs/lms_window.rst |
 | 1.7 | the low-power revision `ale_top_950_lp` of the 950 MHz grade, handed off as the 950 MHz product | a9897b4 | runs/release_1_7.rst, runs/power_950.rst |
 | 1.6 | the low-power revision `ale_top_lp` closed at the port registers and handed off as the 850 MHz product | d09affd | runs/release_1_6.rst, runs/port_insertion.rst |
@@ -80,4 +82,4 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 ## Source of the figures
 
 The figures come from the release run of commit 6c8e2ea from a fresh clone (run record "Release 1.8"), which gave SIGNOFF PASS at all eleven levels, rebuilt the ten earlier layouts bit for bit and the two products as in the record "LMS window change in metal".
-Later commits change documents, run records and log excerpts, make the path report of the metal changes fail on an unfinished session, and reword one case's message; they change no build result.
+Later commits, release 1.9 included, change documents, run records, log excerpts and one comment of the Python model, make the path report of the metal changes fail on an unfinished session, and reword one case's message; they change no build result.
