@@ -34,7 +34,7 @@ Every target is met in both products. Power and IR rest on the specification's S
 
 ## Status and open items
 
-- Release 1.9 changes documents alone: the notes "Interface" and "Numerical PLL and LMS adaptation" place the core cycle in which an APB write acts, the first counted strobe of an LMS window and the steps that a write of `OSC_K` reaches, and say which fields may be written while the PLL runs and where its arithmetic is not specified. Design, layouts and figures are those of release 1.8. The new cycle counts were read from the RTL and checked in unit simulations that are not kept in the repository, so no test or CI step holds them.
+- Release 1.9 changes documents alone: the notes "Interface" and "Numerical PLL and LMS adaptation" place the core cycle in which an APB write acts, the first counted strobe of an LMS window and the steps that a write of `OSC_K` reaches, and say which fields may be written while the PLL runs and where its arithmetic is not specified. Design, layouts and figures are those of release 1.8. The new cycle counts were read from the RTL and checked in unit simulations that are not kept in the repository, so no test or CI step holds them. The APB cycle counts need the request to reach the core's synchronizer within half a core period of the `pclk` edge; both products meet that at every corner, but the constraints bound the crossing to one core period only.
 - Both products are the release 1.8 change in metal on the low-power revisions of the 1.4 function: a write of `LMS_CFG` discards the LMS window that is settling or being counted (run records "LMS window change in metal" and "Release 1.8"). Each is signed off with every own check passed, and its views come from it.
 - Every earlier level keeps the LMS window fault that 1.8 mends: the previous products `ale_top_lp` and `ale_top_950_lp`, and `ale_top`, `ale_top_eco1`, `ale_top_950`, `ale_top_spare`, `ale_top_950_spare`, `ale_top_metal` and `ale_top_950_metal`. There a shorter `WIN` written after the open window has passed the new length stops adaptation for about 2.1 million core cycles, and a write at a window's end shifts that window with the new values. All stay buildable and signed off.
 - `ID` still reads 0x414C4503, so software cannot tell a 1.8 part from a 1.7 part.
