@@ -59,6 +59,10 @@ PNR_RUN = $(PNR_EXE) -no_init -no_splash -exit -threads $(THREADS)
 # value here.
 export HOLD_REPAIR_OPTIONS := -hold_missed_only
 
+# The tree builder's option that builds a latency set on register clock pins
+# as skew and then takes the setting away (PORT_CLOCK_EARLY in the flow).
+export CTS_LATENCY_AS_SKEW := -latency_as_skew
+
 # SIMULATION
 SIM_RUN := poppy sim
 SIM_VERILATE := poppy verilate
