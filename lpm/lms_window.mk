@@ -10,9 +10,10 @@ LMS_WINDOW_CELLS = $(wildcard $(OWN_DIR)/cells/asap7sc7p5t_SEQ_RVT_*.v)
 # $(call lms_window_run,NAME,RTL FOLDER) runs the test in its folder, prints
 # the first failure of each case and the result, and leaves the status at 0
 # on a pass alone.
+LMS_WINDOW_ARGS ?=
 lms_window_run = out=$(LMS_WINDOW_DIR)/$(1); mkdir -p $$out; \
   THREADS=$(THREADS) $(SIM_CHECK) lms_window_tb $(foreach module,$(LMS_WINDOW_MODULES),$(2)/$(module).sv) \
-    $(LMS_WINDOW_CELLS) $(LMS_WINDOW_TB) > $$out/sim.log 2>&1; \
+    $(LMS_WINDOW_CELLS) $(LMS_WINDOW_TB) $(LMS_WINDOW_ARGS) > $$out/sim.log 2>&1; \
   status=$$?; \
   awk -F': ' '/^lms-window: FAIL, .*: / && !seen[$$2]++' $$out/sim.log; \
   result="$$(grep -h '^lms-window: \(PASS\|FAIL\)' $$out/sim.log | tail -1)"; \

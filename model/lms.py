@@ -9,8 +9,14 @@ HARMONICS = (2, 3, 4)
 RESET_WIN = 4
 RESET_MU = 2
 LMS_CFG_RESET = RESET_WIN | (RESET_MU << 8)
+SAMPLE_W = 16
+ALPHA_DROP = 4               # the product takes alpha >> 4, to 16 codes
+REF_SHIFT = 5                # (alpha >> 4) * (u >> 4) >> 5 is about alpha * u / 2^13
+FUND_W = 17
 SETTLE_CYCLES = 16           # after ACTIVE_CURRENT, before a window starts
 GAP_STEPS = 14               # write-back, swap and settling, with the write-back acknowledged after 3 cycles
+WARM_WINDOWS = 8             # windows that step alpha alone at the start of each run
+WARM_GAP_STEPS = 9           # UPDATE, IDLE and SETTLE after a window that steps alpha alone
 
 
 def window_length(win):
@@ -31,8 +37,20 @@ def update(a, accumulators, win, mu, coef_w=18):
     return tuple(result)
 
 
+def update_alpha(alpha, accumulator, win):
+    """Canceller amplitude after one window: alpha plus the window mean of the residual against sign(u)."""
+    shift = win + 4
+    return corrector.saturate(alpha + ((accumulator + (1 << (shift - 1))) >> shift), SAMPLE_W)
+
+
+def residual(y, alpha, u_ref):
+    """The corrected sample less the canceller's fundamental, clipped to 16 bits."""
+    fundamental = corrector.saturate(((alpha >> ALPHA_DROP) * u_ref) >> REF_SHIFT, FUND_W)
+    return corrector.saturate(y - fundamental, SAMPLE_W)
+
+
 class Lms:
-    """Accumulators and orthogonal registers, fed one strobe at a time."""
+    """Canceller, accumulators and orthogonal registers, fed one strobe at a time."""
 
     def __init__(self, win=RESET_WIN, mu=RESET_MU, coef_w=18, a=None):
         self.win = win
@@ -40,11 +58,21 @@ class Lms:
         self.coef_w = coef_w
         self.a = tuple(a) if a is not None else corrector.identity_set(coef_w)
         self.count = 0
+        self.alpha = 0
+        self.warm = WARM_WINDOWS
         self.discard()
 
     def discard(self):
         self.accumulators = [0, 0, 0]
+        self.fundamental = 0
         self.strobes = 0
+
+    def stop(self):
+        """The LMS is not active: the window is discarded, and the next run starts alpha from 0 and steps it
+        alone for WARM_WINDOWS windows."""
+        self.alpha = 0
+        self.warm = WARM_WINDOWS
+        self.discard()
 
     def write_cfg(self, win, mu):
         """Write LMS_CFG: discard the open window and count and shift the next one with the values written."""
@@ -52,15 +80,26 @@ class Lms:
         self.mu = mu
         self.discard()
 
-    def strobe(self, y, signs, valid=True):
-        """Accumulate one corrected sample against the replica signs; True when an update was made."""
+    def strobe(self, y, signs, u_ref, valid=True):
+        """Accumulate one residual against the replica signs and sign(u); True when an update was made,
+        "warm" when a window stepped alpha alone.
+
+        u_ref is u >> 4 of the PLL step whose signs these are.
+        """
         if not valid:
             return False
+        r = residual(y, self.alpha, u_ref)
         for row, sign in enumerate(signs):
-            self.accumulators[row] += y if sign else -y
+            self.accumulators[row] += r if sign else -r
+        self.fundamental += r if u_ref >= 0 else -r
         self.strobes += 1
         if self.strobes < window_length(self.win):
             return False
+        self.alpha = update_alpha(self.alpha, self.fundamental, self.win)
+        if self.warm > 0:
+            self.warm -= 1
+            self.discard()
+            return "warm"
         self.a = update(self.a, self.accumulators, self.win, self.mu, self.coef_w)
         self.count = min(self.count + 1, 0xFFFF)
         self.discard()
@@ -88,14 +127,15 @@ def harmonic_level(y, tone_bin, order, phase=0.3, periods=8):
 
 
 def closed_loop(tone_bin, steps, amplitude, harmonics, win=RESET_WIN, mu=RESET_MU, coef_w=18,
-                noise=0.0, obey_rule=True):
+                noise=0.0, obey_rule=True, phase=0.3, start_set=None):
     """Run PLL, corrector lane 0 and LMS together; return the set history, corrected samples and updates.
 
-    The LMS adapts only once the PLL is locked and, with obey_rule, only on an allowed tone.
+    The LMS adapts only once the PLL is locked and, with obey_rule, only on an allowed tone, from start_set
+    (the identity set if None).
     """
-    x = adc(tone_bin, steps, amplitude, harmonics, noise=noise)
+    x = adc(tone_bin, steps, amplitude, harmonics, phase=phase, noise=noise)
     pll = Pll(osc_k(tone_bin), osc_q(tone_bin))
-    lms = Lms(win, mu, coef_w)
+    lms = Lms(win, mu, coef_w, a=start_set)
     c = corrector.to_power_series(lms.a, coef_w)
     history = [lms.a]
     y_out = np.zeros(steps, dtype=np.int64)
@@ -106,12 +146,15 @@ def closed_loop(tone_bin, steps, amplitude, harmonics, win=RESET_WIN, mu=RESET_M
         y = int(corrector.correct(int(x[m]), c, coef_w))
         y_out[m] = y
         if not locked or (obey_rule and not tone_allowed(tone_bin)):
-            lms.discard()
+            lms.stop()
             continue
         if skip:
             skip -= 1
             continue
-        if lms.strobe(y, signs):
+        done = lms.strobe(y, signs, pll.u_ref)
+        if done == "warm":
+            skip = WARM_GAP_STEPS
+        elif done:
             c = corrector.to_power_series(lms.a, coef_w)
             history.append(lms.a)
             skip = GAP_STEPS

@@ -59,8 +59,22 @@ def select(condition, if_true, if_false):
     return if_true if condition else if_false
 
 
+# A harmonic from the 2nd to the 4th that folds close to the tone, its image or DC lies inside the loop's
+# tracking range: the oscillator follows it, and the replicas and the LMS's canceller carry it. The guard is
+# in bins for each k of |k B| mod 1536; k = 3 (the 2nd harmonic onto the image, the 4th onto the tone) needs
+# the widest.
+FOLD_GUARD = {2: 16, 3: 40, 4: 16, 5: 16}
+
+
+def fold_distance(tone_bin, k):
+    """Bins from |k B| mod 1536 to 0 or 1536."""
+    rest = k * tone_bin % BINS
+    return min(rest, BINS - rest)
+
+
 def tone_allowed(tone_bin):
-    return 128 <= tone_bin <= 640 and tone_bin % 2 != 0 and tone_bin % 3 != 0
+    return (128 <= tone_bin <= 640 and tone_bin % 2 != 0 and tone_bin % 3 != 0
+            and all(fold_distance(tone_bin, k) > guard for k, guard in FOLD_GUARD.items()))
 
 
 def osc_k(tone_bin):
@@ -151,6 +165,7 @@ class Pll:
         u = self.x1
         w = saturate(round_shift(self.x2 * self.q_scale, Q_F), STATE_W)
         signs = replica_signs(u, w)
+        self.u_ref = u >> 4
         error = x * w
         self.sum_i = self.sum_i + select(u >= 0, x, -x)
         self.sum_q = self.sum_q + select(w >= 0, x, -x)

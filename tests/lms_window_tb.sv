@@ -28,6 +28,7 @@ module lms_window_tb;
   logic                tone_allowed = 1'b1;
   logic                rep_strobe = 1'b0;
   logic [2:0]          rep_sign = '0;
+  logic signed [12:0]  rep_u = '0;                 // no fundamental: the canceller's output stays 0
   logic [15:0]         y = '0;
   logic                y_valid = 1'b0;
   logic                load_valid = 1'b0;
@@ -47,8 +48,14 @@ module lms_window_tb;
   logic [15:0]         lms_count;
   logic [BIN_W-1:0]    orth_bin;
 
-  // Connected by name, so that a copy of ale_lms without cfg_write compiles too.
+  // Connected by name, so that a copy of ale_lms without cfg_write or rep_u compiles too. A copy with
+  // the windows that step alpha alone (LMS_WARM_WINDOWS) is run without them, since this test follows
+  // each window to its update.
+`ifdef LMS_WARM_WINDOWS
+  ale_lms #(.WARM_WINDOWS(0)) dut (.*);
+`else
   ale_lms dut (.*);
+`endif
 
   always #CLK_HALF clk = ~clk;
 
