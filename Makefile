@@ -14,6 +14,7 @@ include metal/masks.mk
 include metal/lock_events.mk
 include lp/lp.mk
 include lpm/lpm.mk
+include lp10/lp10.mk
 include views/views.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
@@ -68,13 +69,15 @@ early:
 # ECO on that layout, the 1.3 spare cells on the ECO layout and the 1.4 change
 # in metal on the spare layout. At 950 MHz: the grade's layout, its spare cells
 # and its change in metal. The low-power revision of each grade is a chain of
-# its own, followed by the 1.8 change in metal on it. Each level is held to the project's own checks with the parasitics
+# its own, followed by the 1.8 change in metal on it and by the grade's release
+# 1.10 layout. Each level is held to the project's own checks with the parasitics
 # and workload power of its run. The sources that several chains read (the
 # patched copies, the syntheses they share and the simulation cell models)
 # are written first, so that no two chains write the same file.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_LOG_DIR := build/signoff/logs
-SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src lpm-src eco-synth g950-synth metal-synth lpm-synth $(CELL_MODELS)
+SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src lpm-src lp10-src eco-synth g950-synth metal-synth lpm-synth \
+  $(CELL_MODELS)
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
@@ -120,12 +123,14 @@ signoff-lp:
 	@status=0; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	$(MAKE) --no-print-directory lpm-850-signoff || status=1; \
+	$(MAKE) --no-print-directory lp10-signoff || status=1; \
 	exit $$status
 
 signoff-lp950:
 	@status=0; \
 	$(MAKE) --no-print-directory lp950-signoff || status=1; \
 	$(MAKE) --no-print-directory lpm-950-signoff || status=1; \
+	$(MAKE) --no-print-directory lp10_950-signoff || status=1; \
 	exit $$status
 
 # PATH CLASSES
@@ -134,7 +139,7 @@ signoff-lp950:
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
 PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950 \
   build/signoff/metal_850 build/signoff/metal_950 build/signoff/lp build/signoff/lp950 build/signoff/lpm_850 \
-  build/signoff/lpm_950
+  build/signoff/lpm_950 build/signoff/lp10 build/signoff/lp10_950
 PATH_CLASS_BELOW ?= 124
 
 path-classes:
@@ -172,7 +177,12 @@ CI_GROUP_lp950 := lp950-rev-global-place lp950-equivalence-placed lpm-950-plan-p
 CI_GROUP_product := lpm-bench-full
 CI_GROUP_product950 := lpm-950-bench lpm-lms-window lpm-lms-window-case lpm-equivalence-synth lpm-plan-case \
   lpm-850-early lpm-950-early
-CI_GROUPS := models layout eco bench950 layout950 metal lp lp950 product product950
+CI_GROUP_lp10 := lp10-rev-global-place lp10-equivalence-placed lp10-early lp10-check-floorplan lp10-check-floorplan-case
+CI_GROUP_lp10_950 := lp10_950-rev-global-place lp10_950-equivalence-placed lp10_950-early lp10_950-check-floorplan \
+  lp10_950-check-floorplan-case lp10-950-bench
+CI_GROUP_release110 := lp10-bench-full
+CI_GROUP_tones := lms-tone lms-tone-case lms-tone-window-case lp10-lms-window
+CI_GROUPS := models layout eco bench950 layout950 metal lp lp950 product product950 lp10 lp10_950 release110 tones
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci
 
@@ -188,7 +198,7 @@ ci:
 	}; \
 	start=$$(date +%s); \
 	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
-	$(MAKE) --no-print-directory -j 3 macros eco-src g950-src metal-src lp-src lpm-src metal-synth lpm-synth \
+	$(MAKE) --no-print-directory -j 3 macros eco-src g950-src metal-src lp-src lpm-src lp10-src metal-synth lpm-synth \
 	  $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
 	cat $(CI_LOG_DIR)/prepare.log; \
 	pids=""; \

@@ -198,4 +198,17 @@ clock_tree_synthesis -clk_nets $gated {*}$tree_options
 set roots [list [$tap_net getName] [[[$block findBTerm pclk] getNet] getName]]
 set root_cell [expr {[info exists ::env(CLOCK_ROOT_CELL)] ? $::env(CLOCK_ROOT_CELL) : "BUFx12_ASAP7_75t_L"}]
 set ::env(CTS_ARGS) [list -clk_nets $roots -root_buf $root_cell {*}$tree_options]
+
+# PORT REGISTERS AHEAD OF THE TREE
+# With PORT_CLOCK_EARLY set (ps), the port registers are given that much less
+# latency than the rest of the tree, and the tree builder, with the option
+# that CTS_LATENCY_AS_SKEW names, builds it as skew and takes the setting away
+# again.
+if {[info exists ::env(PORT_CLOCK_EARLY)] && $::env(PORT_CLOCK_EARLY) ne ""} {
+  source [file join [file dirname [info script]] port_registers.tcl]
+  set early_pins [port_register_clock_pins]
+  set_clock_latency -$::env(PORT_CLOCK_EARLY) $early_pins
+  lappend ::env(CTS_ARGS) {*}$::env(CTS_LATENCY_AS_SKEW)
+  puts "clock: [llength $early_pins] port registers built $::env(PORT_CLOCK_EARLY) ps ahead of the tree"
+}
 puts "clock: gated trees on $gated, free trees on $roots"

@@ -123,8 +123,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set worst_before [sta::worst_slack -max]
+set held_names {}
+foreach inst $held {
+  lappend held_names [$inst getName]
+}
 global_route -start_incremental
-repair_timing -recover_power $::env(RECOVERY_PERCENT) -setup_margin 0 -verbose
+set recovery_margin [expr {[info exists ::env(RECOVERY_SETUP_MARGIN)] ? $::env(RECOVERY_SETUP_MARGIN) : 0}]
+repair_timing -recover_power $::env(RECOVERY_PERCENT) -setup_margin $recovery_margin -verbose
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -133,8 +138,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts [format "recovery: worst setup %.1f ps before, %d cells resized or swapped" $worst_before $resized]
-foreach inst $held {
+# A held cell that the repair took out is reported by name; the release
+# 1.10 netlist at 950 MHz lost one this way.
+set lost {}
+foreach name $held_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend lost $name
+    continue
+  }
   $inst setDoNotTouch 0
+}
+if {[llength $lost] > 0} {
+  puts "recovery: [llength $lost] held cells taken out by the repair: [join $lost { }]"
 }
 detailed_placement
 global_route -end_incremental

@@ -5,7 +5,9 @@
 # one run on M6 in the gcell row of the port's buffer, from the port's
 # buffer to the tap; the guides within two gcells of either pin stay, so that
 # the pins are reached as the router planned, and detailed routing lays the
-# trunk in the free track between the straps.
+# trunk in the free track between the straps. A pin's guide that leaves the
+# rows within two gcells of the pin is part of the route round the bank and
+# goes too.
 set block [ord::get_db_block]
 set trunk [$block findNet $::env(TRUNK_ROUTE_NET)]
 set guides [$trunk getGuides]
@@ -30,13 +32,19 @@ foreach iterm [$trunk getITerms] {
 }
 set left [expr {min([$driver xCenter], [$sink xCenter])}]
 set right [expr {max([$driver xCenter], [$sink xCenter])}]
+set left_y [expr {[$driver xCenter] < [$sink xCenter] ? [$driver yCenter] : [$sink yCenter]}]
+set right_y [expr {[$driver xCenter] < [$sink xCenter] ? [$sink yCenter] : [$driver yCenter]}]
+
+proc near_rows {box y gcell} {
+  expr {[$box yMin] >= $y - 3 * $gcell && [$box yMax] <= $y + 3 * $gcell}
+}
 
 # Pin guides kept, the rest taken out
 set row ""
 foreach guide $guides {
   set box [$guide getBox]
-  set near_left [expr {[$box xMax] < $left + 2 * $gcell}]
-  set near_right [expr {[$box xMin] > $right - 2 * $gcell}]
+  set near_left [expr {[$box xMax] < $left + 2 * $gcell && [near_rows $box $left_y $gcell]}]
+  set near_right [expr {[$box xMin] > $right - 2 * $gcell && [near_rows $box $right_y $gcell]}]
   if {!$near_left && !$near_right} {
     odb::dbGuide_destroy $guide
     continue

@@ -5,7 +5,17 @@ HANDOFF_850 := ale_top_lp_metal
 HANDOFF_950 := ale_top_950_lp_metal
 
 # SOURCE LEVELS
-HANDOFF_LEVELS := ale_top_lp_metal ale_top_lp ale_top_metal ale_top_950_lp_metal ale_top_950_lp ale_top_950_metal
+HANDOFF_LEVELS := ale_top_lp10 ale_top_lp_metal ale_top_lp ale_top_metal ale_top_950_lp10 ale_top_950_lp_metal \
+  ale_top_950_lp ale_top_950_metal
+
+HANDOFF_GRADE_ale_top_lp10 := 850
+HANDOFF_TARGET_ale_top_lp10 := lp10-rev-final
+HANDOFF_LAYOUT_ale_top_lp10 := build/lp10/rev/pnr/ale_top
+HANDOFF_SIGNOFF_ale_top_lp10 := build/signoff/lp10
+HANDOFF_CONFIG_ale_top_lp10 := signoff/ale_top_lp10.toml
+HANDOFF_OWN_ale_top_lp10 := build/own_lp10
+HANDOFF_FUNC_SDC_ale_top_lp10 := constraints/func_lp10.sdc
+HANDOFF_SHIFT_SDC_ale_top_lp10 := constraints/shift.sdc
 
 HANDOFF_GRADE_ale_top_lp_metal := 850
 HANDOFF_TARGET_ale_top_lp_metal := lpm-850-final
@@ -33,6 +43,15 @@ HANDOFF_CONFIG_ale_top_metal := signoff/ale_top_metal.toml
 HANDOFF_OWN_ale_top_metal := build/own_metal
 HANDOFF_FUNC_SDC_ale_top_metal := constraints/func.sdc
 HANDOFF_SHIFT_SDC_ale_top_metal := constraints/shift.sdc
+
+HANDOFF_GRADE_ale_top_950_lp10 := 950
+HANDOFF_TARGET_ale_top_950_lp10 := lp10_950-rev-final
+HANDOFF_LAYOUT_ale_top_950_lp10 := build/lp10_950/rev/pnr/ale_top
+HANDOFF_SIGNOFF_ale_top_950_lp10 := build/signoff/lp10_950
+HANDOFF_CONFIG_ale_top_950_lp10 := signoff/ale_top_950_lp10.toml
+HANDOFF_OWN_ale_top_950_lp10 := build/own_lp10_950
+HANDOFF_FUNC_SDC_ale_top_950_lp10 := constraints/func_950_lp10.sdc
+HANDOFF_SHIFT_SDC_ale_top_950_lp10 := constraints/shift_950.sdc
 
 HANDOFF_GRADE_ale_top_950_lp_metal := 950
 HANDOFF_TARGET_ale_top_950_lp_metal := lpm-950-final

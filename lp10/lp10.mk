@@ -1,0 +1,115 @@
+# RELEASE 1.10: THE LMS CORRELATES THE RESIDUAL
+# The LMS takes the tone's fundamental out of each sample before its mixers,
+# and the tone rule refuses the bins on which a harmonic folds next to the
+# tone or DC. The change follows the 1.8 patches on a copy of the released
+# RTL and testbench, and each grade's product is laid out again from it with
+# the revisions' flow (lp/lp.mk, grades 850r and 950r): levels ale_top_lp10
+# and ale_top_950_lp10.
+LP10_DIR := build/lp10
+LP10_SRC := $(LP10_DIR)/src
+LP10_DESIGN := $(LP10_DIR)/design.json
+LP10_DESIGN_950 := build/lp10_950/design.json
+LP10_PATCHES := $(LPM_PATCHES) eco/rtl_1_10.patch eco/tb_1_10.patch
+LP10_RTL_FILES = $(addprefix $(LP10_SRC)/,$(RTL_FILES))
+
+.PHONY: lp10-src
+
+lp10-src: $(LP10_DESIGN) $(LP10_DESIGN_950)
+
+$(LP10_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*) $(wildcard $(LP10_PATCHES)) eco/design_copy.py
+	rm -rf $(LP10_SRC)
+	mkdir -p $(LP10_SRC)
+	cp -r rtl tb design.json $(LP10_SRC)/
+	for patch in $(LP10_PATCHES); do patch -s -d $(LP10_SRC) -p1 < $$patch || exit 1; done
+	python3 eco/design_copy.py $(LP10_SRC)/design.json $(LP10_SRC) $@
+
+$(LP10_DESIGN_950): $(LP10_DESIGN) g950/design_grade.py
+	@mkdir -p $(dir $@)
+	python3 g950/design_grade.py $< $@ $(G950_PERIOD_NS) $(lp_flow_config_950r) $(lp_sdc_950r)
+
+# BENCH OF THE 1.10 COPY
+# The bench with coverage and mutants on the 850 MHz copy, and the bench
+# alone at the 950 MHz period, as CI runs them.
+.PHONY: lp10-bench-full lp10-950-bench
+
+lp10-bench-full: $(LP10_DESIGN)
+	signoff run signoff/ale_top_lp10.toml -j $(THREADS) --only $(BENCH_CHECKS) --out build/signoff/lp10_bench_full
+
+lp10-950-bench: $(LP10_DESIGN_950)
+	signoff run signoff/ale_top_950_lp10.toml -j $(THREADS) --only lock,design,bench --out build/signoff/lp10_950_bench
+
+# PROGRAMMING EXAMPLE ON CHOSEN TONES
+# The note's programming example on the whole top at each bin and start
+# phase below, up to 76 updates at WIN 6 and MU 1. On an allowed bin ORTH3
+# must settle within 7% of its first-order equilibrium with ORTH2 and ORTH4
+# near 0, and the 3rd harmonic must fall 20 dB; on a refused bin nothing may
+# adapt. No harmonic may be added on either.
+LMS_TONE_BINS := 149 307 383 389
+LMS_TONE_PHASES := 0.3 1.9 3.5 5.1
+LMS_TONE_DIR := $(LP10_DIR)/tests/lms_tone
+LMS_TONE_RTL ?= $(LP10_SRC)/rtl
+LMS_TONE_ARGS ?= +define+LMS_WINDOW_ARITHMETIC
+LMS_TONE_JOBS ?= $(THREADS)
+
+lms_tone_case = THREADS=1 $(SIM_CHECK) lms_tone_tb --timescale 1ns/1ps $(addprefix -v ,$(CELL_MODEL_FILES)) $(MACRO_MODELS) \
+  $(addprefix $(2)/,$(notdir $(RTL_FILES))) tests/lms_tone_tb.sv $(LMS_TONE_ARGS) $(1)
+
+.PHONY: lms-tone lms-tone-case lms-tone-window-case
+
+# With LMS_WINDOW_ARITHMETIC the bench also checks every update against the
+# note's window arithmetic.
+lms-tone: $(LP10_DESIGN) $(CELL_MODELS)
+	@rm -rf $(LMS_TONE_DIR)
+	@mkdir -p $(LMS_TONE_DIR)
+	@for bin in $(LMS_TONE_BINS); do for phase in $(LMS_TONE_PHASES); do echo "$$bin $$phase"; done; done | \
+	  xargs -P $(LMS_TONE_JOBS) -L 1 sh -c '$(call lms_tone_case,+bin=$$0 +phase=$$1,$(LMS_TONE_RTL)) \
+	    > $(LMS_TONE_DIR)/bin$$0_phase$$1.log 2>&1'
+	@cases=0; passed=0; \
+	for log in $(LMS_TONE_DIR)/bin*.log; do \
+	  cases=$$((cases + 1)); \
+	  grep -h '^lms-tone: bin\|^lms-tone: window\|^lms-tone: restart' $$log; \
+	  grep -h '^lms-tone: FAIL\|rror' $$log | head -3; \
+	  grep -q '^lms-tone: PASS' $$log && ! grep -q '^lms-tone: FAIL' $$log && passed=$$((passed + 1)); \
+	done; \
+	if [ $$cases -eq $$(( $(words $(LMS_TONE_BINS)) * $(words $(LMS_TONE_PHASES)) )) ] && [ $$passed -eq $$cases ]; then \
+	  echo "lms-tone: PASS, $$passed of $$cases cases"; \
+	else \
+	  echo "lms-tone: FAIL, $$passed of $$cases cases passed"; exit 1; \
+	fi
+
+# The same cases on the products' 1.8 RTL, which sums the whole sample and
+# adapts on every coprime bin, must fail.
+lms-tone-case: $(LPM_DESIGN) $(CELL_MODELS)
+	@output="$$($(MAKE) --no-print-directory lms-tone LMS_TONE_RTL=$(LPM_SRC)/rtl LMS_TONE_ARGS= \
+	  LMS_TONE_DIR=$(LP10_DIR)/tests/lms_tone_1_8 2>&1)"; \
+	status=$$?; echo "$$output" | grep '^lms-tone: \(PASS\|FAIL\), [0-9]'; \
+	if [ $$status -ne 0 ] && echo "$$output" | grep -q '^lms-tone: FAIL, [0-9]* of'; then \
+	  echo "lms-tone-case: the 1.8 RTL failed the programming example, as it must"; \
+	else \
+	  echo "lms-tone-case: FAIL, the 1.8 RTL passed the programming example"; exit 1; \
+	fi
+
+# The canceller's product taken one bit short (>>> 4 for >>> 5) must fail the
+# window arithmetic on one case.
+LMS_TONE_WRONG := $(LP10_DIR)/tests/lms_tone_wrong
+lms-tone-window-case: $(LP10_DESIGN) $(CELL_MODELS)
+	@rm -rf $(LMS_TONE_WRONG) && mkdir -p $(LMS_TONE_WRONG) && cp -r $(LP10_SRC)/rtl $(LMS_TONE_WRONG)/
+	@sed -i 's/fund_product >>> 5/fund_product >>> 4/' $(LMS_TONE_WRONG)/rtl/ale_lms.sv
+	@grep -q 'fund_product >>> 4' $(LMS_TONE_WRONG)/rtl/ale_lms.sv || { echo "lms-tone-window-case: FAIL, the product was not changed"; exit 1; }
+	@$(call lms_tone_case,+bin=149 +phase=0.3,$(LMS_TONE_WRONG)/rtl) > $(LMS_TONE_WRONG)/case.log 2>&1; \
+	if grep -q "the note's arithmetic gives" $(LMS_TONE_WRONG)/case.log; then \
+	  grep -m 1 "the note's arithmetic gives" $(LMS_TONE_WRONG)/case.log; \
+	  echo "lms-tone-window-case: the wrong product failed the window arithmetic, as it must"; \
+	else \
+	  echo "lms-tone-window-case: FAIL, the wrong product passed the window arithmetic"; exit 1; \
+	fi
+
+# LMS WINDOWS ACROSS A WRITE OF LMS_CFG
+# The 1.8 test of the LMS alone (lpm/lms_window.mk) on the 1.10 copy, with u
+# held at 0 so that the canceller leaves every sample as it is, and without
+# the windows that step alpha alone, which make lms-tone checks.
+.PHONY: lp10-lms-window
+
+lp10-lms-window: LMS_WINDOW_ARGS := +define+LMS_WARM_WINDOWS
+lp10-lms-window: $(LP10_DESIGN) $(CELL_MODELS)
+	@$(call lms_window_run,release_1_10,$(LP10_SRC)/rtl)
