@@ -23,6 +23,13 @@ export PORT_CLOCK_EARLY = 25
 # the gate read +26.1 ps (V-4) and +22.8 ps (T-16).
 export RECOVERY_SETUP_MARGIN = 20
 
+# SPARE COVER
+# The spare clusters reached every open logic cell within 17.96 um when they
+# were placed, but the cells that the later repairs added left one 20.12 um
+# from a full cluster, over the spare check's 20 um (T-16). The clusters aim
+# at 16 um here.
+export SPARE_COVER = 16
+
 # STAGE DEPENDENCIES
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_lp10_950.mk
 $(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/port_registers.tcl
