@@ -2,7 +2,7 @@
 # The level whose views each grade hands off. A grade moves to another level
 # only once that level passes its gate.
 HANDOFF_850 := ale_top_lp_metal
-HANDOFF_950 := ale_top_950_lp_metal
+HANDOFF_950 := ale_top_950_lp10
 
 # SOURCE LEVELS
 HANDOFF_LEVELS := ale_top_lp10 ale_top_lp_metal ale_top_lp ale_top_metal ale_top_950_lp10 ale_top_950_lp_metal \
