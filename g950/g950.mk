@@ -130,7 +130,7 @@ g950-layout-views g950-view-cases g950-ir-report-picture: g950-%:
 # 1.1, the 1.3 spare layout and the 1.4 metal layout, which change only inside
 # the block. Each level that a grade hands off or may hand off is compared as
 # well, whether it is handed off or not.
-SAME_SLOT_LEVELS := ale_top_lp ale_top_950_lp ale_top_950_metal
+SAME_SLOT_LEVELS := ale_top_lp ale_top_950_lp ale_top_950_metal ale_top_950_lp_metal ale_top_lp10
 level_abstract = build/views/abstracts/$(1)/$(TOP).lef
 SAME_SLOT_LEFS ?= $(call level_views,$(HANDOFF_850))/$(TOP).lef $(call level_views,$(HANDOFF_950))/$(TOP).lef \
   $(foreach level,$(SAME_SLOT_LEVELS),$(call level_abstract,$(level))) \
