@@ -461,3 +461,53 @@ The LMS window fault and its mend were read against the LMS and register-file RT
      - low
      - None in this release, which changes nothing but the window rule.
      - Open.
+
+Release 1.10 review
+-------------------
+
+The fault was worked through the LMS and PLL RTL and the Python model before the change. The change itself was then read independently, from the requirements and the plan of the change alone (the notes "Numerical PLL and LMS adaptation" and "Interface", the specification's release section and the functional constraints), with cases worked through the model; findings 62 to 65 come from that reading, and the plan was fixed for 62, 63 and 65 before layout. That reading also took the cycle counts of an APB write to change at 0 and one core period rather than at half a period either way; a simulation of the APB slave and register file with the delays injected (46,000 cases over 24 phases of the clocks) gives the window of the note, because 10 ns is 8.5 core periods at 850 MHz and 9.5 at 950 MHz, so that reading is not a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 59
+     - The mixers summed the whole corrected sample. Its fundamental (28,800 codes of ``y`` at A = 1800, against a harmonic of 320) cancels only over whole tone periods, and a window is none; the updates balanced where the leak met the harmonic: ``ORTH3`` at +1,650 to +2,000 on bin 307, -4,660 to -5,960 on 383, -2,400 to -2,630 on 389 in 9 of 16 phases, against -3,770.
+     - high
+     - A canceller takes ``alpha * u`` out of each sample before the mixers, with ``alpha`` adapted from its own window sum against the sign of ``u``.
+     - ``make lms-tone`` (bins 149, 307, 383, 389 at four phases, with the window arithmetic checked bit for bit); ``make lms-tone-case``, in which the 1.8 RTL fails; model tests ``test_programming_example_settles`` and ``test_canceller_takes_out_the_fundamental``.
+   * - 60
+     - With the canceller, on bins where a harmonic folds a few bins from the tone's image the loop follows the harmonic, and the replicas and ``u`` carry it: ``a3`` 17% short on bin 383, ``a4`` 63% short with 2nd, 3rd and 4th harmonics on bin 307.
+     - high
+     - The fold guard refuses a bin where a harmonic from the 2nd to the 4th folds to within 16 bins of the tone, its image or DC (40 bins for k = 3, finding 63).
+     - Model test ``test_fold_guard_refuses_fifteen_coprime_bins``; ``make lms-tone`` on 307 and 383 (refused, nothing adapts, no harmonic added); the bench's tone rule in ``eco/tb_1_10.patch``.
+   * - 61
+     - The cycle counts of an APB write hold only while the request reaches the core's synchronizer within half a core period of the clk edge there, clock insertions counted, and the constraints bounded the data path alone to one period.
+     - medium
+     - The release 1.10 constraints bound the request path to half a core period both ways with the insertions counted, and narrow the hold false path to leave it to the lower bound.
+     - Sign-off's timing of both release 1.10 levels. The delay simulation above was run outside the repository.
+   * - 62
+     - A run of adaptation that starts from an adapted set starts ``alpha`` from 0, so its first windows see the whole fundamental and move ``a2`` to ``a4``: on bin 461 at ``WIN = 6`` the first update took ``a3`` from -3,541 to +1,619 and the 3rd harmonic to 390 codes, still 44 codes after ten updates, and every such set is written back. Any drop of ``LMS_ACTIVE`` starts it (a lost lock, a cleared ``PLL_EN`` or ``LMS_EN``).
+     - high
+     - Each run of adaptation opens with eight windows that step ``alpha`` alone, which leave ``a2`` to ``a4``, ``LMS_COUNT`` and the background rows as they are; ``alpha`` takes its step in ``UPDATE``.
+     - ``make lms-tone``: after the 76 updates ``LMS_EN`` is cleared and set again, the first update must come after eight windows, and twelve updates must keep ``ORTH3`` within 5% of the settled value with the harmonics held; model tests ``test_restart_from_an_adapted_set`` and ``test_warm_windows_step_alpha_alone``. The bench's waits for a first update allow the eight windows (``eco/tb_1_10.patch``).
+   * - 63
+     - The fold guard and the accuracy table were set with a 3rd harmonic alone. With a 2nd or 4th harmonic of 20 codes, bins 499 to 523, whose fold lies 21 to 39 bins from the tone, leave up to 17 codes of 2nd and 20 of 4th harmonic at the output (bin 521, ``a4`` at +261).
+     - medium
+     - The guard is 40 bins for k = 3, which refuses 499, 503, 505, 521 and 523 as well.
+     - Model test ``test_fold_guard_refuses_fifteen_coprime_bins`` and ``test_programming_example_refused`` on bin 521; the model sweep of the note, section "LMS adaptation", with a 2nd or a 4th harmonic.
+   * - 64
+     - ``alpha`` is 16 bits and the product takes ``alpha >>> 4``, so where the oscillator's amplitude is under 2^13 a full-scale fundamental is not reached: at A = 2047, 119 to 202 codes of fundamental stay in the residual.
+     - low
+     - None; ``a2`` to ``a4`` stayed within 7 codes of 0 there, and the note states the limit.
+     - Open.
+   * - 65
+     - The programming example allowed A up to 2047 with a harmonic d > 0, which clips the 12-bit codes.
+     - low
+     - The example asks for A + d at most 2047.
+     - The note.

@@ -3,7 +3,7 @@ Numerical PLL and LMS adaptation
 
 The PLL follows lane 0 of the raw samples at one step every two core cycles, so it sees one sample in eight of the converter's stream (425 MS/s of 3.4 GS/s in the 850 MHz grade, 475 MS/s of 3.8 GS/s in the 950 MHz grade).
 A waveguide oscillator is locked to the injected test tone, and three square-wave replicas of its 2nd to 4th harmonics are taken from the oscillator's in-phase and quadrature outputs.
-The LMS loop correlates lane 0 of the corrected output with those replicas and adapts the orthogonal coefficients ``a2``, ``a3`` and ``a4``.
+The LMS loop takes the tone's fundamental out of lane 0 of the corrected output, correlates the residual with those replicas and adapts the orthogonal coefficients ``a2``, ``a3`` and ``a4``.
 After each update or load one converter fills the shadow set in power-series form, and a swap moves it into the corrector.
 Both grades run the same arithmetic cycle for cycle, so every count of steps and cycles below holds for both, and frequencies are given for both.
 
@@ -172,7 +172,9 @@ At lock theta is the phase of the input sample, so each replica is in phase with
 Allowed tones
 -------------
 
-The rule of the note "Interface" (bins 128 to 640, divisible by neither 2 nor 3) follows from the fold of the decimated stream (425 MS/s, or 475 MS/s in the 950 MHz grade).
+The rule of the note "Interface" follows from the fold of the decimated stream (425 MS/s, or 475 MS/s in the 950 MHz grade). It has two parts.
+
+The first part asks for a bin from 128 to 640 that is divisible by neither 2 nor 3.
 For a bin B with no factor in common with 1536, every odd multiple of each replica and every signal harmonic from 0 to 4 fall on separate bins, so over a full period of 1536 steps the cross terms vanish.
 ``model/tone_check.py`` computes every correlation of replica h with ``cos(g theta)`` for g = 0 to 4, relative to the replica's own term, over one period and four start phases.
 The largest cross term over the allowed bins is 3e-13, with ideal replicas and with replicas from the comparisons above.
@@ -203,27 +205,82 @@ Of the refused bins, 35 have a cross term above 5%, for example:
      - 11%
 
 The limits 128 and 640 keep omega between 30 and 150 degrees, where the oscillator states and ``OSC_Q`` fit their widths and the notch gain stays at 1 or more.
-In the Python model at ``COEF_W = 20``, with A = 1800 and a 3rd harmonic of 20 codes, adapting anyway on bin 192 drove ``a3`` to -127,847 in 218 updates, where the correct value is near -3,770.
+
+The second part, the fold guard, refuses a bin on which a harmonic from the 2nd to the 4th folds close to the tone, the tone's image or DC, that is ``k B mod 1536`` within 16 of 0 or of 1536 for k = 2, 4 or 5, or within 40 for k = 3, where the 2nd harmonic folds onto the image and the 4th onto the tone.
+The loop's proportional gain of 2^-6 to 2^-7 follows phase changes up to about 3 bins from the tone, so on such a bin the oscillator's phase follows the harmonic as well, and ``u``, ``w`` and the replicas carry it.
+The canceller then leaves a term on the harmonic's own bin, and the LMS settles on it.
+In the Python model at ``COEF_W = 20`` with A = 1800, ``a3`` settled 17% short of its equilibrium on bin 383 (the 3rd harmonic 4 bins from the image), and with 2nd, 3rd and 4th harmonics of 20 codes each on bin 307 (the 4th 1 bin from the image) ``a4`` settled 63% short, with 178 codes of 4th and 55 of 2nd harmonic left at the output.
+Near bin 512 a 2nd or a 4th harmonic alone left up to 20 codes of the other on the output out to 39 bins from the fold (bin 521), hence the wider guard for k = 3.
+The guard refuses fifteen bins of the first part: 305, 307, 383, 385, 499, 503, 505, 509, 511, 515, 517, 521, 523, 613 and 617. 155 bins remain.
 
 LMS adaptation
 --------------
 
 ``y`` is lane 0 of ``cor_data`` and its valid bit is ``cor_valid``, both at stage 12.
-The replicas are delayed by ``LMS_TAP_LAT - PLL_REP_LAT`` (4) cycles, so each meets the corrected sample of the same input instant.
-A strobe counts when its sample is valid. The accumulators (36 bits each) then take ``acc_h += rep_sign_h ? y : -y``.
+The replicas and ``u`` are delayed by ``LMS_TAP_LAT - PLL_REP_LAT`` (4) cycles, so each meets the corrected sample of the same input instant.
+The mixers take the residual ``r``, the sample less the tone's fundamental, which a canceller makes from ``u`` and its amplitude ``alpha``:
+
+::
+
+   f      = sat17(((alpha >>> 4) * (u >>> 4)) >>> 5)      about alpha * u / 2^13
+   r      = sat16(y - f)
+   acc_h += rep_sign_h ? r : -r                           h = 2, 3, 4
+   acc_1 += (u >= 0) ? r : -r
+
+A strobe counts when its sample is valid, and the four accumulators (36 bits each) then take it.
 A window is ``2^(WIN+4)`` counted strobes. At its end:
 
 ::
 
-   shift = WIN + 4 + MU + 15 - COEF_F
-   a_h  <= satW(a_h - satW+1(round(acc_h, shift)))      h = 2, 3, 4
+   shift  = WIN + 4 + MU + 15 - COEF_F
+   a_h   <= satW(a_h - satW+1(round(acc_h, shift)))       h = 2, 3, 4
+   alpha <= sat16(alpha + round(acc_1, WIN + 4))
+
+``alpha`` (16 bits) is the fundamental's amplitude in codes of ``y``, in phase with ``u``; the loop locks ``x`` in phase with ``u``, so the quadrature part is left to the residual.
+Its step is the window mean of the residual against the sign of ``u``, which is ``2/pi`` of the fundamental left in ``r``, so it comes within 1% of the tone in about five windows.
+It takes that step at the end of every window that is counted in full, in ``UPDATE``, whether or not a load then meets the update.
+``alpha`` is 0 while ``LMS_ACTIVE`` is low, so each run of adaptation starts from 0, and each run opens with eight windows that step ``alpha`` alone: they change neither ``a2`` to ``a4`` nor ``LMS_COUNT``, and request no write-back. ``a2`` to ``a4`` may hold an adapted set when a run starts, and a window that still carried the fundamental would move them far from it.
+After such a window the next one opens as after a refused one, through ``IDLE`` and ``SETTLE``.
+Since ``alpha`` reaches at most 32,767 and the product takes ``alpha >>> 4``, a fundamental above ``32,767 * A_osc / 2^13`` is not all taken out; with the oscillator held 0.8% under its target at A = 2047, up to about 200 codes of it stay in the residual.
+The fundamental must be taken out because a window is no whole number of tone periods and the replicas' edges fall on the samples' grid, so every mixer would otherwise see it. At A = 1800 it is 28,800 codes of ``y``, about 90 times the harmonic that it would hide.
 
 For a tone of amplitude ``rho`` (full scale 1) and a residual harmonic ``r_h`` at the output, ``acc_h / 2^(WIN+4)`` is about ``(2/pi) r_h * 2^15``, and ``a_h`` contributes ``rho^h a_h`` to that harmonic through ``T_h``.
 The update is therefore ``2^-MU (2/pi) rho^h`` of the error, with the sign that reduces the harmonic.
 At equilibrium ``a_h`` is about ``-d_h / rho^h`` times ``2^COEF_F``, for a harmonic ``d_h`` of the ADC as a fraction of full scale.
 
-A window of 256 strobes (the reset value ``WIN = 4``) is short against the period of 1536 steps, so the fundamental leaks into the sums.
-In the Python model at ``COEF_W = 20`` ``a3`` then wanders by about 1,500 codes either side of its equilibrium at ``MU = 2``, against about 700 codes at ``WIN = 6``, ``MU = 1`` (the last half of 80,000 steps on bin 149 with A = 1800 and a 3rd harmonic of 20 codes).
+With the programming example's input (A = 1800, a 3rd harmonic of 20 codes, ``COEF_W = 20``) at ``MU = 1`` the LMS settles as follows on every allowed bin. ``a3`` is averaged over updates 47 to 76, its wander is its range over those updates, and the harmonics are those of ``y`` over the next eight tone periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WIN``
+     - ``a3`` against ``-d_3 / rho^3`` times ``2^COEF_F``
+     - ``a3`` wander
+     - ``a2``, ``a4``
+     - 3rd harmonic (320 before)
+     - 2nd and 4th
+   * - 6
+     - -6.1% (bin 461) to +4.0% (bin 379)
+     - 38 codes
+     - within 40 and 54 codes of 0
+     - at most 20 codes (bins 377 to 391)
+     - under 3 codes
+   * - 8
+     - -5.8% to +3.8%
+     - 17 codes
+     - within 53 and 32 codes of 0
+     - at most 20 codes
+     - under 3 codes
+   * - 10
+     - -3.3% to +3.1%
+     - 5 codes
+     - within 6 and 9 codes of 0
+     - at most 17 codes
+     - under 0.6 codes
+
+With a 2nd or a 4th harmonic of 20 codes in place of the 3rd (``WIN = 6``), that harmonic falls to at most 16 codes and the other even one stays under 16 codes (bins 497 and 527, 45 bins from a k = 3 fold).
+These figures come from the Python model over all 155 allowed bins, at four start phases for ``WIN = 6`` and one for ``WIN = 8``, every fourth bin for ``WIN = 10`` and one phase for the even harmonics, a sweep that is not among the project's tests; the tests hold bins 149 and 389 (section "Verification").
+The error is largest on the bins whose 3rd harmonic folds 20 to 28 bins from the tone's image (377 to 391), which the loop still follows a little.
 We use the reset value for short tests and recommend ``WIN = 6`` or more in service.
 
 The LMS adapts only while ``LMS_EN``, ``PLL_LOCKED``, ``TONE_ALLOWED`` and ``ACTIVE_CURRENT`` are high, no load is in progress and no write-back is pending.
@@ -231,6 +288,7 @@ If one of these drops during a window, the window is discarded.
 A write of ``LMS_CFG`` discards a window that is settling or being counted, and the next window opens with the values written, so that the length and the shift of every window come from one ``WIN`` and ``MU``.
 Each window starts with the accumulators clear, and its first counted strobe is the first in cycle C+17 or later, where C is the later of the first cycle of the unbroken run of cycles in which the conditions hold and the cycle after the latest write of ``LMS_CFG``. By then the first samples of the active set have reached the tap.
 So, with the other conditions holding, it is the first strobe in cycle W+18 or later after a write of ``CTRL`` that sets ``LMS_EN``, or a write of ``LMS_CFG``, that acts in cycle W (note "Interface", section "APB"), and the first in cycle S+17 or later when ``ACTIVE_CURRENT`` is high again from cycle S after a load or update (S is cycle G+8 of the swap that sets it, section "Conversion and swaps").
+After a window that steps ``alpha`` alone, in ``UPDATE`` in cycle U, the next window's first counted strobe is the first in cycle U+18 or later.
 Strobes come in alternate cycles while the PLL runs: that of the step that starts in cycle s is in cycle s+10 and takes lane 0 of ``cor_data`` in that cycle, the group sampled at the west port in cycle s-2.
 
 After an update:
@@ -346,21 +404,21 @@ Programming example
 
 This example locks to a tone on bin 149 (41.227 MHz at 425 MS/s, 46.077 MHz at 475 MS/s) and adapts a 3rd-harmonic error.
 
-#. Drive every lane with ``x[n] = round(A cos(2 pi 149 n / 12288 + phi) + d cos(3 (2 pi 149 n / 12288 + phi)))``, where n counts ADC samples (four a cycle, lane 0 earliest), A is 1800 to 2047 and d is the harmonic in codes.
+#. Drive every lane with ``x[n] = round(A cos(2 pi 149 n / 12288 + phi) + d cos(3 (2 pi 149 n / 12288 + phi)))``, where n counts ADC samples (four a cycle, lane 0 earliest), A is 1800 or more, d is the harmonic in codes, and A + d is at most 2047.
 #. Write ``TONE = 0x095``, ``OSC_K = 0x1A3D`` (6717) and ``OSC_Q = 0x0508`` (1288). ``STATUS.TONE_ALLOWED`` reads 1. ``PLL_GAIN``, ``PLL_LOCK`` and ``LMS_CFG`` keep their reset values.
 #. Set ``CTRL.PLL_EN``. ``STATUS.PLL_LOCKED`` and ``IRQ_STATUS.LOCK_ACQUIRED`` are set at the end of the first or second lock window, at most 4,100 core cycles after ``PLL_EN`` takes effect for A = 2047, and at most 6,150 for A = 1800.
-#. Set ``CTRL.LMS_EN``. ``LMS_ACTIVE`` reads 1, ``LMS_COUNT`` rises by one about every 540 core cycles, and each update is written back to the background row of ``ORTH_BIN`` (bin 0 after reset), which becomes valid.
-#. With d > 0, ``ORTH3`` falls from 0 towards about ``-(d / 2048) * 2^18 / (A / 2048)^3`` (-3,770 for A = 1800 and d = 20), and ``ORTH2`` and ``ORTH4`` stay near 0. In the Python model at ``COEF_W = 20``, 76 updates at ``WIN = 6``, ``MU = 1`` took the 3rd harmonic at the output from 320 to 13 codes of ``y``, with ``ORTH3`` at -3,850 on average over the last 30 updates.
+#. Set ``CTRL.LMS_EN``. ``LMS_ACTIVE`` reads 1. After the eight windows that step ``alpha`` alone (about 4,300 core cycles at the reset values), ``LMS_COUNT`` rises by one about every 540 core cycles, and each update is written back to the background row of ``ORTH_BIN`` (bin 0 after reset), which becomes valid.
+#. With d > 0, ``ORTH3`` falls from 0 towards about ``-(d / 2048) * 2^18 / (A / 2048)^3`` (-3,770 for A = 1800 and d = 20), and ``ORTH2`` and ``ORTH4`` stay near 0. In the testbench ``tests/lms_tone_tb.sv`` on the RTL, with ``LMS_CFG = 0x106`` (``WIN = 6``, ``MU = 1``), 76 updates took the 3rd harmonic at the output from 320 to 5 codes of ``y``, with ``ORTH3`` at -3,737 on average over updates 47 to 76 and ``ORTH2`` and ``ORTH4`` within 10 codes of 0.
 #. Remove the tone. ``PLL_LOCKED`` falls and ``IRQ_STATUS.LOCK_LOST`` is set within two windows (4,100 cycles), and adaptation stops.
 
-With a refused bin instead (for example ``TONE = 192``), ``TONE_ALLOWED`` reads 0 and ``ORTH0`` to ``ORTH4`` and ``LMS_COUNT`` do not change, whether the PLL locks or not.
+With a refused bin instead (for example ``TONE = 192``, or 307 and 521 by the fold guard), ``TONE_ALLOWED`` reads 0 and ``ORTH0`` to ``ORTH4`` and ``LMS_COUNT`` do not change, whether the PLL locks or not.
 
 Verification
 ------------
 
-* ``tests/test_dsp_model.py`` (pytest, about 10 s) checks the tone rule and the fold table, the replica rules, lock over every allowed bin, loss of lock, the amplitude band over 10^6 steps, the update arithmetic and the closed loop on bins 149 and 192.
+* ``tests/test_dsp_model.py`` (pytest, about 30 s) checks the tone rule, the fold guard and the fold table, the replica rules, lock over every allowed bin, loss of lock, the amplitude band over 10^6 steps, the update arithmetic, the canceller, and the programming example on bins 149 and 389 at four start phases (and at ``WIN = 8``) and on the refused bins 307 and 383.
+* ``make lms-tone`` runs the programming example on the RTL of the whole block (``tests/lms_tone_tb.sv``) at bins 149, 307, 383 and 389 and four start phases each, 76 updates at ``WIN = 6``, ``MU = 1``. It holds ``ORTH3`` within 7% of its first-order equilibrium over updates 47 to 76, ``ORTH2`` and ``ORTH4`` within 100 codes of 0, the 3rd harmonic of all four lanes of ``cor_data`` under 32 codes and the 2nd and 4th under 16 codes over the next eight tone periods, and on the refused bins that nothing adapts. Beside the loop it runs the window arithmetic above from the PLL's outputs and ``cor_data``, and every update of ``a2`` to ``a4`` and ``alpha`` must match it bit for bit. ``make lms-tone-case`` runs the same cases on the 1.8 RTL, which must fail, and ``make lms-tone-window-case`` a copy whose canceller drops one bit too few, which must fail the arithmetic.
 * The PLL RTL was compared step by step against ``model/npll.py`` on bins 131, 149, 385 and 637, with random invalid samples and the tone removed part way, in Verilator and in the simulator: replica signs, ``PLL_LOCKED`` and ``PLL_K`` agreed in every step.
-* The PLL, the LMS, the converter and the corrector were run together at ``COEF_W = 18`` on bin 149 with a 3rd harmonic of 20 codes. Every update matched ``model/lms.py`` bit for bit (66 updates at the reset values, 12 at ``WIN = 6``, ``MU = 1``), ``a3`` moved from 0 to about -900, and each write-back carried the new set and count. On bin 192 no update was made.
 * ``ale_lms`` was run alone with writes of ``LMS_CFG`` placed in each cycle from four before a window's last counted strobe to its first write-back cycle (``WIN`` 1 to 3, 9 to 0, ``MU`` 2 to 5), and after a window had passed a shorter new length (``WIN`` 4 to 2). Every update was a whole window counted and shifted with one ``WIN`` and ``MU``, and the first update after a write came within one window of the new length and its settling.
 * The converter was run for 200,000 cycles with random changes of the orthogonal registers, loads, swap commands and ``AUTO_SWAP``, checking the swap spacing, the shadow hold, ``SWAP_BUSY``, the refusals, ``ACTIVE_CURRENT`` against the set actually swapped in, and that a complete shadow set is the conversion of the registers.
 * A trial synthesis of ``ale_npll`` alone with the slow-corner LVT and RVT libraries gave 6,717 cells (677 registers) and met 1,176 ps. The same module still met 750 ps by the synthesis estimate, well inside the 1052.63 ps of the 950 MHz grade, so the two-cycle loop has a wide margin without SLVT cells. ``ale_lms`` gave 2,969 cells and ``ale_lms_conv`` 531.

@@ -5,7 +5,7 @@ Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``,
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
 The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
 
-The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later, and in section "The change of release 1.8", which gives what differs for the views of both products from release 1.8.
+The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later, in section "The change of release 1.8", which gives what differs for the views of both products from release 1.8, and in section "The 950 MHz product of release 1.10", which gives what differs for the 950 MHz views from release 1.10.
 Release 1.1 is a functional ECO on the routed 1.0 layout that lets the capture store the corrected samples, selected by ``CTRL.CAP_SRC`` (bit 4), and ``ID`` reads 0x414C4502 instead of 0x414C4501.
 The register and its rules are given in the note "Interface", section "Capture source", and the layout change in the note "Physical design", section "Release 1.1 ECO".
 For the integrator this means:
@@ -1060,6 +1060,101 @@ The models' clock insertion at SS is that of the revisions (``core_clk`` early a
 
 The worst port slack, the port registers' insertion and the static drop are those of the revisions' tables above (own checks 0.48% and 0.43% at 850 MHz, 0.46% and 0.49% at 950 MHz, at 1.25 times).
 The views' model check timed a top with each product's models against the flat product at all three corners in both modes: the worst differences at SS were 0.53 ps of setup and 0.74 ps of clock-to-output at 850 MHz and 0.18 and 0.66 ps at 950 MHz, with no hold difference, and the top's bounds came out tighter than the block's.
+
+The 950 MHz product of release 1.10
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.10 the 950 MHz views are written from ``ale_top_950_lp10`` (note "Physical design", section "Release 1.10, the products laid out again"), a new layout of the 1.10 RTL, through the same hand-off gate; the 850 MHz views stay those of ``ale_top_lp_metal`` (section "The change of release 1.8"), because the 850 MHz level of release 1.10 misses the power goal.
+The LMS now takes the fundamental out of each corrected sample before it correlates the residual, and each run of adaptation opens with eight windows that adapt the canceller alone (note "Numerical PLL and LMS adaptation", section "LMS adaptation").
+For software this means a first update eight windows later than in release 1.8, and 15 more refused tone bins, those on which a harmonic from the 2nd to the 4th folds close to the tone, its image or DC (note "Interface", section "Numerical PLL and LMS"); ``ID`` still reads 0x414C4503.
+``ale_top_950_lp_metal`` stays buildable and signed off as the previous product.
+The figures below come from the level's release sign-off (SIGNOFF PASS, own checks 8 of 8) and views on the layout T-17 (DEF 258e3bcc) of the record "LMS fundamental canceller and the release 1.10 layouts".
+
+For a chip that replaces the 950 MHz product of release 1.8 with that of release 1.10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.8 (``ale_top_950_lp_metal``)
+     - 1.10 (``ale_top_950_lp10``)
+   * - ``core_clk`` insertion at the west and east port registers, SS / FF (own port-clock check)
+     - up to 294.7 / 186.9 ps
+     - 290.3 to 297.5 / 180.0 to 187.7 ps
+   * - ``core_clk`` mean arrival at the 130 port registers, SS / TT / FF; largest distance from it at SS
+     - 265.0 / 200.9 / 165.3 ps; 11.1 ps
+     - 297.6 / 226.2 / 186.2 ps; 26.5 ps
+   * - ``apb_clk`` mean arrival at the 80 port registers, SS
+     - 112.8 ps
+     - 139.8 ps
+   * - model insertion, ``core_clk``, early / late, SS
+     - 184.78 / 280.40 ps
+     - 186.35 / 309.27 ps
+   * - model insertion, ``apb_clk``, early / late, SS
+     - 85.81 / 105.30 ps
+     - 116.74 / 127.04 ps
+   * - worst port slack at SS: west inputs, east outputs
+     - +217.7, +118.8 ps
+     - +189.8, +156.2 ps
+   * - power at TT on the workload window, 1x / 1.25 times
+     - 30.16 / 37.70 mW
+     - 30.88 / 38.60 mW
+   * - static drop at 1.25 times, own check (``VDD``, ``VSS``); sign-off at 1x
+     - 0.46%, 0.49%; 0.37%
+     - 0.47%, 0.59%; 0.39%
+   * - scan chains
+     - 8 chains of 457 flops
+     - 8 chains of 469 to 470 flops (3,759 in all) in a new order, the two lockup latches on chain 3: chip patterns must be generated again from the product's scan definition
+   * - equivalence reference
+     - the 1.8 RTL
+     - the 1.10 RTL, that is the 1.8 RTL with ``eco/rtl_1_10.patch``, or the level's synthesis at 1052.63 ps; the 1.8 RTL differs from it in the LMS and the PLL's ``u``
+   * - spare cells (unconnected in the netlist)
+     - 656, five of them used by the 1.8 change
+     - 704 in 52 full and 10 channel clusters, all unconnected
+   * - masks
+     - V1 to M6 changed from 1.7
+     - all masks new
+
+Pins, pin order, outline, supply pins, bumps and grid are those of the earlier 950 MHz products. The abstract is written from the new layout; the same-slot check of ``make views`` holds it to the released abstracts.
+
+Power by class at TT on the workload window (sign-off's per-instance power, the SRAM figures the specification's estimates):
+
+.. list-table:: Power of the 950 MHz product of release 1.10 (mW)
+   :header-rows: 1
+
+   * - load
+     - 1x
+     - 1.25 times
+   * - clock network
+     - 2.26
+     - 2.82
+   * - registers
+     - 4.09
+     - 5.11
+   * - combinational logic and hold buffers
+     - 7.09
+     - 8.87
+   * - ten SRAMs (estimate)
+     - 17.44
+     - 21.80
+   * - total
+     - 30.88
+     - 38.60
+
+The port registers are built 25 ps ahead of the rest of the tree, so the latest sink inside the block is 28.87 ps later than in release 1.8 and the ``apb_clk`` tree 21.74 ps later.
+The reset bounds of the 1.8 product's lines are then too loose by 29 ps on ``rst_n`` and 22 ps on ``presetn``, ``scan_en`` and ``test_mode``, and a top built for release 1.8 must tighten them; the lines for release 1.10 are:
+
+.. code-block:: tcl
+
+   # 950 MHz, ale_top_950_lp10 (release 1.10)
+   set_max_delay 743 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 925 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
+   set_max_delay 925 -ignore_clock_latency -from [get_clocks core_clk] \
+     -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
+
+The block's own SDC (``constraints/func_950_lp10.sdc``) adds one bound that the top does not see: the APB request from the ``pclk`` domain into the core's synchronizer within half a core period, which the APB cycle counts of the note "Interface" ask; on the layout it has 155.7 ps of slack at SS.
+The views' model check timed a top with the product's models against the flat product at all three corners in both modes: the worst differences at SS were 0.10 ps of setup, 0.00 ps of hold and 0.70 ps of clock-to-output, and the top's bounds came out tighter than the block's (by 9.69 to 86.00 ps at SS in functional mode).
 
 What was not checked
 --------------------

@@ -313,15 +313,17 @@ Numerical PLL and LMS
 ---------------------
 
 The PLL follows lane 0 of the raw samples, one sample every two cycles (one sample in eight, 425 MS/s at 850 MHz and 475 MS/s at 950 MHz).
-The LMS correlates lane 0 of the corrected samples against square-wave replicas of harmonics 2 to 4 and adapts ``a2``, ``a3`` and ``a4``.
+The LMS takes the tone's fundamental out of lane 0 of the corrected samples, correlates the residual against square-wave replicas of harmonics 2 to 4 and adapts ``a2``, ``a3`` and ``a4``.
 It adapts only while ``CTRL.LMS_EN`` is set, the PLL is locked, the programmed tone is allowed, no load is in progress, and the active set is current.
 
 The tone is programmed as a bin ``B`` of the decimated stream, at ``B * 425 MHz / 1536`` in the 850 MHz grade and ``B * 475 MHz / 1536`` in the 950 MHz grade.
-``B`` is allowed when it lies from 128 to 640 (35.42 to 177.08 MHz at 850 MHz, 39.58 to 197.92 MHz at 950 MHz) and is divisible by neither 2 nor 3.
-For such a tone the harmonics 0 to 4 of the signal and every odd multiple of the replica square waves fall on separate bins, so no mixer sees a harmonic other than its own.
+``B`` is allowed when it lies from 128 to 640 (35.42 to 177.08 MHz at 850 MHz, 39.58 to 197.92 MHz at 950 MHz), is divisible by neither 2 nor 3, and is none of the fifteen bins 305, 307, 383, 385, 499, 503, 505, 509, 511, 515, 517, 521, 523, 613 and 617, on which a harmonic from the 2nd to the 4th folds close to the tone, its image or DC.
 ``STATUS.TONE_ALLOWED`` shows the result.
+For an allowed tone the harmonics 0 to 4 of the signal and every odd multiple of the replica square waves fall on separate bins, so over a whole tone period of 1536 steps a mixer sees no harmonic other than its own.
+A window is not a whole period, and the replicas' edges fall on the samples' grid, so over a window the fundamental would reach every mixer; the LMS therefore takes it out first (note "Numerical PLL and LMS adaptation", section "LMS adaptation").
 
 After each update or load the accumulators stay clear until the new set is active and its first samples have reached the LMS.
+Each run of adaptation, from the cycle in which ``LMS_ACTIVE`` rises, opens with eight windows in which only the canceller adapts; they change neither ``ORTH2`` to ``ORTH4`` nor ``LMS_COUNT``.
 
 Capture
 -------
@@ -386,7 +388,7 @@ The core carries out APB transfers in the order they were issued, one at a time.
 A write completes after its effect has been applied in the core. Writes to read-only registers, ``ID`` and ``APB_STATUS`` included, are ignored without an error.
 A write of ``CTRL`` acts in core cycle 10 or 11 after the rising ``pclk`` edge that ends its setup phase (11 or 12 in the 950 MHz grade), counting as cycle 1 the core cycle that begins at the first rising ``clk`` edge after that ``pclk`` edge, and a write of ``CMD`` one core cycle later.
 A write of any other writable register acts in the same cycle as one of ``CTRL``, except that the load request of a ``BIN_SEL`` write acts one cycle later, like ``CMD``. A register written in cycle W holds the new value from cycle W+1.
-The spread of one cycle comes from the phase of the two clocks and the core's two-flop synchronizer. The counts hold with ``pclk`` at 100 MHz and the request reaching that synchronizer less than half a core period after the ``pclk`` edge, as in both products at every corner.
+The spread of one cycle comes from the phase of the two clocks and the core's two-flop synchronizer. The counts hold with ``pclk`` at 100 MHz and the request reaching the synchronizer's first flop less than half a core period before or after the ``clk`` edge at that flop, counting the ``pclk`` insertion at the request register and the ``clk`` insertion at the synchronizer; at the bounds the count is one of the two alone, and beyond them both counts move by one. The functional constraints of the release 1.10 products bound that path both ways, so sign-off checks it. The earlier levels bound the crossing to one core period of data path alone, so nothing holds the condition there; on the 850 MHz product of release 1.8 the request reaches the flop 193 ps after that edge at SS on sign-off's extraction, and the other levels and corners were not read.
 Bits outside the listed fields read as 0 and ignore writes (``PLL_K`` is not sign-extended).
 
 Register map

@@ -979,12 +979,77 @@ Synthesis of the 1.8 RTL without the power pricing gives 26,845 cells at 850 MHz
 CI cannot build the routed revisions. It runs the plan on the placed netlist of each revision that it builds, the plan on a bad input (the 1.8 synthesis against the 1.4 synthesis, which has no discard, must fail its check), the block-level window test with its bad inputs, the equivalence of both 1.8 syntheses with the RTL, and the levels' early checks on the 1.8 synthesis.
 The edit, routing, masks, equivalence of the changed netlists and sign-off run only in the release run.
 
+Release 1.10, the products laid out again
+-----------------------------------------
+
+Release 1.10 lays each grade's product out again from the 1.10 RTL (note "Numerical PLL and LMS adaptation", section "LMS adaptation"), as levels ``ale_top_lp10`` and ``ale_top_950_lp10``, with the revisions' rules and scripts: ``lp/lp.mk`` takes them as grades ``850r`` and ``950r`` (``make lp10-TARGET``, ``make lp10_950-TARGET``) and builds them under build/lp10 and build/lp10_950.
+``flow/config_lp10.mk`` and ``flow/config_lp10_950.mk`` include the revisions' configurations and add the settings below; the released levels keep theirs, and every new option of the shared scripts is off for them.
+The run record "LMS fundamental canceller and the release 1.10 layouts" gives every run.
+
+Clock tree and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The canceller, its accumulator and the PLL's ``u`` add about 130 clock pins behind gates, and the tap then reaches 3,711 sinks against 3,582: the tree builder gives the free tree seven levels in place of six, and the gates' clock pins come 15 to 20 ps later.
+Runs that differed in the netlist alone then put the latest port register anywhere from 276 to 309 ps on the placement estimate, so neither sizing nor the cluster size held the 300 ps target.
+The port registers are therefore built 25 ps ahead of the tree as skew (``PORT_CLOCK_EARLY``): before the free trees are built their clock pins get a latency 25 ps under the rest, which the tree builder turns into skew and takes away again.
+Clusters of up to 40 sinks within 60 um serve both grades.
+At 850 MHz the lead costs the clock network about 0.2 mW.
+
+Recovery
+~~~~~~~~
+
+The router takes a power recovery back whole where it ends under zero slack. At 850 MHz with the port registers ahead it ended 3.8 ps under and was taken back; it keeps 5 ps of setup (``RECOVERY_SETUP_MARGIN``).
+At 950 MHz it spent the corrector's products below the +20 ps floor in four runs out of six and keeps 20 ps.
+Where its repair takes out a held cell (95 to 143 buffers on the handshake paths at 950 MHz) the script reports the cells by name instead of stopping on them; the timing gate and sign-off still time every crossing.
+
+Trunk
+~~~~~
+
+The trunk's guide is laid straight across the capture bank in both grades. A pin's guides are kept only within two gcell rows of the pin, since the first 950 MHz run kept a 34 um stub of the router's detour at the tap; the kept guides of the released 950 MHz revision all lie within those rows.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS on sign-off's extraction unless named
+     - ``ale_top_lp10`` (T-16, DEF c4f3a078)
+     - ``ale_top_950_lp10`` (T-17, DEF 258e3bcc)
+   * - verdict
+     - SIGNOFF FAIL on the power goal alone
+     - SIGNOFF PASS, every own check passed
+   * - power on the workload window at TT
+     - 27.778 mW, 12.178 mW of logic (goal 27.2 mW)
+     - 30.877 mW, 13.439 mW of logic (goal 31.0 mW)
+   * - setup in functional mode, hold at FF in functional and shift mode
+     - +43.3 ps; +12.4 and +8.0 ps
+     - +46.9 ps; +10.2 and +10.2 ps
+   * - port registers (own check), mean arrival at the ports
+     - 281.9 ps, skew 12.0 ps; 280.0 ps
+     - 297.5 ps, skew 7.2 ps; 297.6 ps
+   * - trunk, routed on its guide
+     - 116.4 um on the global route
+     - 116.4 um on the global route
+   * - cells synthesized, placed; hold buffers
+     - 30,345, 33,866; 308
+     - 30,951, 34,939; 442
+   * - spares
+     - 644 in 47 full and 10 channel clusters
+     - 704 in 52 full and 10 channel clusters, the farthest open cell 18.12 um from a full one
+   * - SLVT, static drop at 1.25 times
+     - 4.2%; 0.46% and 0.44%
+     - 12.3%; 0.47% and 0.59%
+
+The 950 MHz level is the product from release 1.10. The 850 MHz level misses the power goal, which stands in signoff/pending, and the 850 MHz product stays ``ale_top_lp_metal``.
+The port registers of the 950 MHz level meet the target by 2.5 ps on sign-off's extraction against 17.6 ps on the flow's (299.1 ps), and its power the goal by 0.12 mW: a metal fix on it is judged on a routed trial, as on the revisions.
+
 Builds and sign-off
 -------------------
 
-From release 1.8 the products are ``ale_top_lp_metal`` at 850 MHz and ``ale_top_950_lp_metal`` at 950 MHz. The revisions ``ale_top_lp`` and ``ale_top_950_lp`` and the earlier levels stay buildable and signed off as previous products, and all of them keep the LMS window fault that release 1.8 mends.
+From release 1.10 the products are ``ale_top_lp_metal`` (release 1.8) at 850 MHz and ``ale_top_950_lp10`` at 950 MHz. The 850 MHz level of release 1.10, ``ale_top_lp10``, is built and signed off with its power miss listed. Every level before release 1.10 stays buildable and keeps the LMS fault that release 1.10 mends, the 850 MHz product among them; all but the two 1.8 products also keep the LMS window fault that release 1.8 mends.
 RTL freeze is declared at commit b1feec9, with ``COEF_W`` = 20.
-The products' function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1, ``eco/rtl_1_4.patch`` of release 1.4, ``eco/rtl_1_5.patch`` of release 1.5, which holds clock gates alone, and ``eco/rtl_1_8.patch`` of release 1.8.
+The 850 MHz product's function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1, ``eco/rtl_1_4.patch`` of release 1.4, ``eco/rtl_1_5.patch`` of release 1.5, which holds clock gates alone, and ``eco/rtl_1_8.patch`` of release 1.8; the 950 MHz product's has ``eco/rtl_1_10.patch`` of release 1.10 after these.
 
 Size
 ~~~~

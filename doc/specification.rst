@@ -35,7 +35,7 @@ Units
    * - LMS adaptation
      - ``ale_lms``, ``ale_lms_conv``
      - 4,000
-     - square-wave mixers, accumulators, orthogonal coefficient update, conversion to power series, shadow set and swap control
+     - fundamental canceller, square-wave mixers, accumulators, orthogonal coefficient update, conversion to power series, shadow set and swap control
    * - coefficient store and APB
      - ``ale_coef``, ``ale_apb``, ``ale_apb_regs``
      - 3,000
@@ -353,6 +353,14 @@ No counter of the design other than the LMS window's is compared with a bound th
 Function, ``ID``, registers, ports and their pins, latency, throughput and every limit and goal of each grade are otherwise those of release 1.7.
 The change is made in metal alone on the routed revisions of release 1.7 (levels ``ale_top_lp_metal`` and ``ale_top_950_lp_metal``), as described in "Release 1.8, the LMS window change in metal" in the note "Physical design". The revisions stay buildable and signed off as the previous products.
 
+Release 1.10
+------------
+
+Release 1.10 makes the LMS correlate the residual: a canceller takes the tone's fundamental out of each sample before the mixers, each run of adaptation opens with eight windows that adapt the canceller alone, and the tone rule refuses the fifteen bins on which a harmonic from the 2nd to the 4th folds next to the tone, its image or DC. Both are given in the note "Numerical PLL and LMS adaptation", sections "LMS adaptation" and "Allowed tones", and the tone rule in the note "Interface", section "Numerical PLL and LMS".
+The functional constraints of both grades also bound the APB request's crossing into the core's synchronizer to half a core period either side of the clock edge there, clock insertions counted, which the cycle counts of the note "Interface", section "APB", need.
+Registers, their fields and reset values, ``ID``, ports and their pins, latency, throughput and every limit and goal of each grade are otherwise those of release 1.8.
+Each grade is laid out again from the 1.10 RTL with the revisions' flow (levels ``ale_top_lp10`` and ``ale_top_950_lp10``), as described in "Release 1.10, the products laid out again" in the note "Physical design". ``ale_top_950_lp10`` is the 950 MHz product. ``ale_top_lp10`` misses the 850 MHz power goal, so the 850 MHz product stays ``ale_top_lp_metal`` of release 1.8, with the LMS fault of the earlier levels; ``ale_top_950_lp_metal`` stays buildable and signed off as the previous 950 MHz product.
+
 Budgets
 -------
 
@@ -368,6 +376,9 @@ Budgets
    * - crossings and asynchronous inputs
      - 1176.47 ps (1052.63 ps in the 950 MHz grade)
      - one core period
+   * - APB request into the core's synchronizer, from release 1.10
+     - within 588.24 ps (526.32 ps) of the clk edge at the first flop, either way, clock insertions counted
+     - half a core period, for the cycle counts of an APB write
    * - logic per cycle
      - about 1,000 ps (about 876 ps in the 950 MHz grade)
      - after clock-to-output, setup, uncertainty, derate and the scan multiplexer

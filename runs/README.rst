@@ -493,3 +493,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,358.8 and 4,382.2
      - release_1_8.rst (the ten earlier layouts bit for bit; the products as in the record "LMS window change in metal")
+   * - LMS fundamental canceller, layouts T-1 to T-17 of the release 1.10 levels (``ale_top_lp10`` SIGNOFF FAIL on power, 27.778 mW against 27.2 mW; ``ale_top_950_lp10`` SIGNOFF PASS, 30.877 mW; both recorded with --record, own checks 8 of 8)
+     - sign-off, own scripts
+     - +43.3 (850 MHz), +46.9 (950 MHz)
+     - 0
+     - +8.0 and +10.2 (shift, FF)
+     - not read
+     - 0
+     - 4,654.9 and 4,624.3
+     - lms_canceller.rst
