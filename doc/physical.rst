@@ -1042,6 +1042,7 @@ Result
      - 12.3%; 0.47% and 0.59%
 
 The 950 MHz level is the product from release 1.10. The 850 MHz level misses the power goal, which stands in signoff/pending, and the 850 MHz product stays ``ale_top_lp_metal``.
+The routed 950 MHz layout is pictured in ``doc/layout_lp10_950.png``, written by ``make lp10_950-layout-image`` from T-17.
 The port registers of the 950 MHz level meet the target by 2.5 ps on sign-off's extraction against 17.6 ps on the flow's (299.1 ps), and its power the goal by 0.12 mW: a metal fix on it is judged on a routed trial, as on the revisions.
 
 Builds and sign-off

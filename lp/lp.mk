@@ -491,7 +491,8 @@ lp-spare-map:
 	convert -font DejaVu-Sans $(LP_DIR)/spare_map.svg -colors 32 png8:doc/spare_map_$(LP_NAME).png
 
 # LAYOUT PICTURE
-# The revision's routed layout (doc/layout_lp.png and doc/layout_lp950.png, written here).
+# The level's routed layout (doc/layout_lp.png, doc/layout_lp950.png and
+# doc/layout_lp10_950.png, written here).
 .PHONY: lp-layout-image
 
 lp-layout-image:
