@@ -502,3 +502,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,654.9 and 4,624.3
      - lms_canceller.rst
+   * - Release 1.10, clean clone of f5e70ef (SIGNOFF PASS with --release at twelve levels, SIGNOFF FAIL at ``ale_top_lp10`` on its power goal alone; the 950 MHz product handed off from ``ale_top_950_lp10``)
+     - sign-off, own scripts and cases, gate and trunk cases, equivalence, the 1.8 and 1.10 window tests, the programming example and its cases, views and both hand-off gates
+     - +46.9 (950 MHz product), +43.3 (``ale_top_lp10``); the earlier levels as in release 1.8
+     - 0
+     - +10.2 and +8.0 (shift, FF)
+     - not read
+     - 0
+     - 4,624.3 and 4,654.9
+     - release_1_10.rst (all thirteen layouts bit for bit)
