@@ -65,3 +65,10 @@ The 850 MHz views are those of ``ale_top_lp_metal`` as in release 1.8 (model che
 
 The revisions' gate and trunk cases, the 1.8 change's window test, plan case and equivalence case gave the same verdicts as in release 1.8, and every netlist of the earlier levels was proved equal to its reference.
 The power gate's case was not run on the release 1.10 levels: it lays out a baseline without the recovery, and the gate is the revisions' (at 850 MHz it reports the estimate for ``ale_top_lp10`` rather than stopping, ``ROUTE_POWER_REPORT``).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 0c9f813 (the run record's own commits on top of f5e70ef, documents and logs alone), with an empty HOME and alone on the machine, passed 68 of 68 steps in 12 minutes 8 seconds (52 of 52 in 8 minutes 14 seconds in release 1.8).
+The benches with coverage and mutants of the 1.8 and 1.10 copies set the length (708 and 709 s), beside the fourteen groups now run side by side; the 1.0, 1.1 and 950 MHz benches took up to 541 s.
+An earlier CI run of 95957d9, beside the 950 MHz level's release sign-off, passed 68 of 68 steps in 916 s.
