@@ -13,7 +13,7 @@ The step list that the run's script wrote gives every exit status as 0, because 
 
 Sign-off passed at twelve levels and failed at ``ale_top_lp10`` on the power goal alone, the row that stands in signoff/pending (27.778 mW against 27.2 mW). The record check of every level passed within its bars.
 All thirteen layouts came out bit for bit: 1.0 (DEF sha256 68482a1c), the 1.1 ECO (9e97b02c), the 950 MHz grade (5cde75e2), the spare layouts (ef51d0ed, cdc0b26d), the metal layouts (1705b283, ad276387), the revisions (f23f552d, 91a17f7e), the 1.8 products (5e0f331b, 594eb9bc) and the release 1.10 levels (``ale_top_lp10`` c4f3a078, ``ale_top_950_lp10`` 258e3bcc, the layouts T-16 and T-17 of the record "LMS fundamental canceller and the release 1.10 layouts").
-Every own script passed on every layout. The lines below are kept in full in excerpts/release_1_10.txt, and the equivalence verdicts under tools/logs/.
+Every own script passed on every layout. The lines below are kept in full in excerpts/release_1_10.txt, and the equivalence verdicts under tools/logs/: the synthesis of each release 1.10 level was proved equal to the 1.10 RTL, and its final netlist equal to that synthesis.
 
 .. code-block:: text
 
@@ -45,10 +45,6 @@ Every own script passed on every layout. The lines below are kept in full in exc
    lp10_950-gate-case: the delayed crossing stopped the flow, as it must
    lp10_950-gate-port-case: the late port register stopped the flow, as it must
    lp10_950-trunk-case: the detoured trunk stopped the flow before detailed routing, as it must
-   eqcheck: PASS, build/lp10/rev/synth/ale_top.v equals the RTL of ale_top
-   eqcheck: PASS, build/lp10/rev/pnr/ale_top/final.v equals build/lp10/rev/synth/ale_top.v
-   eqcheck: PASS, build/lp10_950/rev/synth/ale_top.v equals the RTL of ale_top
-   eqcheck: PASS, build/lp10_950/rev/pnr/ale_top/final.v equals build/lp10_950/rev/synth/ale_top.v
    handoff: PASS, ale_top_lp_metal layout 5e0f331b may be handed off
    handoff: PASS, ale_top_950_lp10 layout 258e3bcc may be handed off
    views: model PASS, worst differences SS setup 0.10, hold 0.00, clock-to-output max 0.70, clock-to-output min 0.42 ps (ale_top_950_lp10)

@@ -40,8 +40,8 @@ The lines below are kept in full in excerpts/release_1_8.txt, and the equivalenc
    lms-window: PASS, 8 cases, 45 updates in 176505 core cycles
    lpm-lms-window-case: 3 of 3 bad inputs failed in their own cases
    lpm-plan-case: the plan's check failed against the 1.4 synthesis, as it must
-   eqcheck: PASS, build/lpm/850/layout/final.v equals build/lpm/synth_850/ale_top.v
-   eqcheck: PASS, build/lpm/950/layout/final.v equals build/lpm/synth_950/ale_top.v
+   equivalence: PASS, build/lpm/850/layout/final.v equals build/lpm/synth_850/ale_top.v (verdict line under tools/logs/)
+   equivalence: PASS, build/lpm/950/layout/final.v equals build/lpm/synth_950/ale_top.v (verdict line under tools/logs/)
    lpm-equivalence-case: the unchanged 850 MHz product is 'undecided' against the 1.8 synthesis, as it must be
    lpm-equivalence-case: the unchanged 950 MHz product is 'undecided' against the 1.8 synthesis, as it must be
    handoff: PASS, ale_top_lp_metal layout 5e0f331b may be handed off
