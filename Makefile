@@ -181,7 +181,7 @@ CI_GROUP_lp10 := lp10-rev-global-place lp10-equivalence-placed lp10-early lp10-c
 CI_GROUP_lp10_950 := lp10_950-rev-global-place lp10_950-equivalence-placed lp10_950-early lp10_950-check-floorplan \
   lp10_950-check-floorplan-case lp10-950-bench
 CI_GROUP_release110 := lp10-bench-full
-CI_GROUP_tones := lms-tone lms-tone-case lms-tone-window-case lp10-lms-window
+CI_GROUP_tones := lms-tone lms-tone-case lms-tone-window-case lms-tone-mutant-case lp10-lms-window
 CI_GROUPS := models layout eco bench950 layout950 metal lp lp950 product product950 lp10 lp10_950 release110 tones
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci

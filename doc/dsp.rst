@@ -417,7 +417,7 @@ Verification
 ------------
 
 * ``tests/test_dsp_model.py`` (pytest, about 30 s) checks the tone rule, the fold guard and the fold table, the replica rules, lock over every allowed bin, loss of lock, the amplitude band over 10^6 steps, the update arithmetic, the canceller, and the programming example on bins 149 and 389 at four start phases (and at ``WIN = 8``) and on the refused bins 307 and 383.
-* ``make lms-tone`` runs the programming example on the RTL of the whole block (``tests/lms_tone_tb.sv``) at bins 149, 307, 383 and 389 and four start phases each, 76 updates at ``WIN = 6``, ``MU = 1``. It holds ``ORTH3`` within 7% of its first-order equilibrium over updates 47 to 76, ``ORTH2`` and ``ORTH4`` within 100 codes of 0, the 3rd harmonic of all four lanes of ``cor_data`` under 32 codes and the 2nd and 4th under 16 codes over the next eight tone periods, and on the refused bins that nothing adapts. Beside the loop it runs the window arithmetic above from the PLL's outputs and ``cor_data``, and every update of ``a2`` to ``a4`` and ``alpha`` must match it bit for bit. ``make lms-tone-case`` runs the same cases on the 1.8 RTL, which must fail, and ``make lms-tone-window-case`` a copy whose canceller drops one bit too few, which must fail the arithmetic.
+* ``make lms-tone`` runs the programming example on the RTL of the whole block (``tests/lms_tone_tb.sv``) at bins 149, 307, 383 and 389 and four start phases each, 76 updates at ``WIN = 6``, ``MU = 1``. It holds ``ORTH3`` within 7% of its first-order equilibrium over updates 47 to 76, ``ORTH2`` and ``ORTH4`` within 100 codes of 0, the 3rd harmonic of all four lanes of ``cor_data`` under 32 codes and the 2nd and 4th under 16 codes over the next eight tone periods, and on the refused bins that nothing adapts. Beside the loop it runs the window arithmetic above from the PLL's outputs and ``cor_data``, and every update of ``a2`` to ``a4`` and ``alpha`` must match it bit for bit. ``make lms-tone-case`` runs the same cases on the 1.8 RTL, which must fail, ``make lms-tone-window-case`` a copy whose canceller drops one bit too few, and ``make lms-tone-mutant-case`` a copy with bit 10 of ``alpha`` held at 1 where the step is added (sign-off's mutant 30 of the 1.10 copy, which the locked bench lets survive), and each must fail the arithmetic.
 * The PLL RTL was compared step by step against ``model/npll.py`` on bins 131, 149, 385 and 637, with random invalid samples and the tone removed part way, in Verilator and in the simulator: replica signs, ``PLL_LOCKED`` and ``PLL_K`` agreed in every step.
 * ``ale_lms`` was run alone with writes of ``LMS_CFG`` placed in each cycle from four before a window's last counted strobe to its first write-back cycle (``WIN`` 1 to 3, 9 to 0, ``MU`` 2 to 5), and after a window had passed a shorter new length (``WIN`` 4 to 2). Every update was a whole window counted and shifted with one ``WIN`` and ``MU``, and the first update after a write came within one window of the new length and its settling.
 * The converter was run for 200,000 cycles with random changes of the orthogonal registers, loads, swap commands and ``AUTO_SWAP``, checking the swap spacing, the shadow hold, ``SWAP_BUSY``, the refusals, ``ACTIVE_CURRENT`` against the set actually swapped in, and that a complete shadow set is the conversion of the registers.

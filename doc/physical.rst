@@ -1068,6 +1068,7 @@ The 950 MHz revision's recovery spends setup down to the timing gate's floor: th
 
 Three mutants survive within the bars in each grade, in both revisions and in the 1.8 copy, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
 None of them lies in the logic that the 1.4 change, the power patch or the 1.8 change touches.
+In the 1.10 copy the draw takes a mutant of the canceller in place of one of the register file's: mutant 30 holds bit 10 of ``alpha`` at 1 where the step is added, and the locked bench lets it survive at both release 1.10 levels (93.3% of all, 95% of control, within the bars). ``make lms-tone-mutant-case`` applies it to a copy of the 1.10 RTL, and the window arithmetic of the programming example fails on its first window (``alpha`` 19,262 against 18,238); CI runs the case. Sign-off's own count still lists it, since its bench is the locked one.
 
 CI
 ~~

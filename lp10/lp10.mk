@@ -104,6 +104,25 @@ lms-tone-window-case: $(LP10_DESIGN) $(CELL_MODELS)
 	  echo "lms-tone-window-case: FAIL, the wrong product passed the window arithmetic"; exit 1; \
 	fi
 
+# Sign-off's mutant 30 on the 1.10 copy: bit 10 of alpha held at 1 where the
+# step is added (alpha_sum). The locked bench does not see it; the window
+# arithmetic of the programming example must.
+LMS_TONE_MUTANT := $(LP10_DIR)/tests/lms_tone_mutant30
+.PHONY: lms-tone-mutant-case
+lms-tone-mutant-case: $(LP10_DESIGN) $(CELL_MODELS)
+	@rm -rf $(LMS_TONE_MUTANT) && mkdir -p $(LMS_TONE_MUTANT) && cp -r $(LP10_SRC)/rtl $(LMS_TONE_MUTANT)/
+	@sed -i "s/assign alpha_sum = 18'(alpha) + 18'(fund_scaled);/assign alpha_sum = 18'(\$$signed({alpha[15:11], 1'b1, alpha[9:0]})) + 18'(fund_scaled);/" \
+	  $(LMS_TONE_MUTANT)/rtl/ale_lms.sv
+	@grep -q "alpha\[15:11\], 1'b1, alpha\[9:0\]" $(LMS_TONE_MUTANT)/rtl/ale_lms.sv || \
+	  { echo "lms-tone-mutant-case: FAIL, the adder was not changed"; exit 1; }
+	@$(call lms_tone_case,+bin=149 +phase=0.3,$(LMS_TONE_MUTANT)/rtl) > $(LMS_TONE_MUTANT)/case.log 2>&1; \
+	if grep -q "the note's arithmetic gives" $(LMS_TONE_MUTANT)/case.log; then \
+	  grep -m 1 "the note's arithmetic gives" $(LMS_TONE_MUTANT)/case.log; \
+	  echo "lms-tone-mutant-case: mutant 30 failed the window arithmetic, as it must"; \
+	else \
+	  echo "lms-tone-mutant-case: FAIL, mutant 30 passed the window arithmetic"; exit 1; \
+	fi
+
 # LMS WINDOWS ACROSS A WRITE OF LMS_CFG
 # The 1.8 test of the LMS alone (lpm/lms_window.mk) on the 1.10 copy, with u
 # held at 0 so that the canceller leaves every sample as it is, and without

@@ -34,6 +34,8 @@ Function checks
      - fails: ``ORTH2`` and ``ORTH4`` swing by hundreds on 149 and 389, 307 and 383 adapt and add harmonics
    * - ``make lms-tone-window-case`` (canceller one bit short)
      - fails on update 2
+   * - ``make lms-tone-mutant-case`` (sign-off's mutant 30 of the 1.10 copy: bit 10 of ``alpha`` held at 1 in the step's adder, which the locked bench lets survive at both release 1.10 levels)
+     - fails on window 1: ``alpha`` reads 19,262, the arithmetic gives 18,238
    * - model tests
      - 37 passed
    * - locked bench with ``eco/tb_1_10.patch``

@@ -45,6 +45,7 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 - The release run of commit f5e70ef from a fresh clone rebuilt all thirteen layouts bit for bit, the eleven earlier ones included, and signed off twelve levels; `ale_top_lp10` failed on its power goal alone (run record "Release 1.10"). Its first six sign-offs found no locked limits beside the clone and gave the lock check as not applicable; the lock check alone then passed for those levels.
 - The 950 MHz product's late clock insertion is 29 ps later than in release 1.8 (its port registers are built 25 ps ahead of the rest of the tree), so a top built for the 1.8 product must tighten its reset bounds to 743 ps on `rst_n` and 925 ps on `presetn` (integration notes, section "The 950 MHz product of release 1.10"). Chip scan patterns must be generated again from its scan definition.
 - `ID` still reads 0x414C4503, so software cannot tell a 1.10 part from a 1.8 part.
+- Sign-off's mutant draw of the 1.10 copy keeps one survivor in the canceller (bit 10 of `alpha` held at 1 in the step's adder) under the locked bench, within the bars; `make lms-tone-mutant-case`, run by CI, shows the programming example's window arithmetic failing on it.
 - The figures of the accuracy table of the LMS come from a model sweep that is not among the tests; the tests hold bins 149 and 389 and the refused 307, 383 and 521.
 - SRAM timing rests on typical-only views, and glitch power, dynamic drop and the package are not analysed (integration notes, section "What was not checked").
 
