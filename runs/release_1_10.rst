@@ -68,3 +68,4 @@ CI
 ``.ci/run`` in a fresh clone of 0c9f813 (the run record's own commits on top of f5e70ef, documents and logs alone), with an empty HOME and alone on the machine, passed 68 of 68 steps in 12 minutes 8 seconds (52 of 52 in 8 minutes 14 seconds in release 1.8).
 The benches with coverage and mutants of the 1.8 and 1.10 copies set the length (708 and 709 s), beside the fourteen groups now run side by side; the 1.0, 1.1 and 950 MHz benches took up to 541 s.
 An earlier CI run of 95957d9, beside the 950 MHz level's release sign-off, passed 68 of 68 steps in 916 s.
+After the run, ``make lms-tone-mutant-case`` was added for sign-off's surviving mutant 30 of the 1.10 copy (run record "LMS fundamental canceller and the release 1.10 layouts"); CI of fb77577 in a fresh clone, alone, passed 69 of 69 steps in 12 minutes 59 seconds. The case changes no build result.
