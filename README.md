@@ -90,4 +90,4 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 ## Source of the figures
 
 The figures come from the release run of commit f5e70ef from a fresh clone (run record "Release 1.10"), which rebuilt all thirteen layouts bit for bit, gave SIGNOFF PASS at twelve levels and SIGNOFF FAIL at `ale_top_lp10` on its power goal alone, and read the figures of the record "Release 1.8" for the 850 MHz product and those of the layouts T-16 (DEF c4f3a078) and T-17 (DEF 258e3bcc) of the record "LMS fundamental canceller and the release 1.10 layouts" for the release 1.10 levels.
-Later commits change documents, run records, log excerpts, the layout picture and one comment of a make file; they change no build result.
+Later commits change documents, run records, log excerpts, the layout picture and one comment of a make file, and add the mutant case of the programming example to CI (`make lms-tone-mutant-case`); they change no build result.
