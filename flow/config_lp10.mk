@@ -33,6 +33,23 @@ export PORT_CLOCK_EARLY = 25
 # it trades (V-2: 10,051 cells).
 export RECOVERY_SETUP_MARGIN = 5
 
+# NEAR-CRITICAL CELLS OUT OF THE RECOVERY
+# The recovery's first step sized 7,294 cells at once and took the corrector's
+# product paths 25 ps down, to 10 ps under the slack that it keeps; it then
+# took itself back whole, so that T-16 had no cell resized and 0.38 mW more
+# logic than its recovered form. The cells on paths within 45 ps, the slack
+# that it keeps (about 17 ps) and the 25 ps that the first step took, are
+# held (W-1: 8,946 cells resized, route estimate 12.016 mW against 12.395).
+export RECOVERY_HOLD_SLACK = 45
+
+# PLACEMENT DENSITY
+# The standard cells take 32% of the rows, and the slot's density of 0.40
+# spread them over 80% of them. Wire is half of the switched capacitance, so
+# the cells are placed at 0.55: wire length fell 6.5% at placement and the
+# route estimate to 11.572 mW, under the power gate, with setup +22.8 ps on
+# the flow's extraction and the port registers 14 ps earlier (W-3).
+export PLACE_DENSITY = 0.55
+
 # STAGE DEPENDENCIES
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config_lp10.mk
 $(STAGE_DIR)/4_1_cts.odb: $(FLOW_DIR)/port_clock.tcl $(FLOW_DIR)/port_registers.tcl

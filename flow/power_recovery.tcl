@@ -118,6 +118,34 @@ if {[info exists ::env(RECOVERY_FUNCTIONAL)] && $::env(RECOVERY_FUNCTIONAL) eq "
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# NEAR-CRITICAL CELLS HELD
+# With RECOVERY_HOLD_SLACK set (ps), every cell whose output lies on a path
+# with less setup slack than that stays as it is. The recovery's first step
+# sizes most of the block at once, and where it takes the tightest paths
+# under the slack that it keeps, it takes itself back whole.
+if {[info exists ::env(RECOVERY_HOLD_SLACK)] && $::env(RECOVERY_HOLD_SLACK) ne ""} {
+  set near {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {[string is double -strict $slack] && $slack < $::env(RECOVERY_HOLD_SLACK)} {
+        $inst setDoNotTouch 1
+        lappend near $inst
+        break
+      }
+    }
+  }
+  puts "recovery: [llength $near] cells on paths under $::env(RECOVERY_HOLD_SLACK) ps held"
+  lappend held {*}$near
+}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]

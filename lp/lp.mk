@@ -249,7 +249,11 @@ $(1)/power/$(2).txt: $(1)/power/$(2).vcd flow/power_estimate.tcl
 	@cat $$@
 endef
 
-$(foreach grade,$(LP_GRADES),$(foreach dir,base levers rev,$(foreach stage,$(LP_POWER_STAGES),\
+# LP_TRIAL names one more folder beside rev, a copy of it in which a trial of
+# the flow's settings runs (make lp10-rev-final LP_REV_DIR=build/lp10/NAME
+# LP_TRIAL=NAME), with its own estimates and power gate.
+LP_TRIAL ?=
+$(foreach grade,$(LP_GRADES),$(foreach dir,base levers rev $(LP_TRIAL),$(foreach stage,$(LP_POWER_STAGES),\
   $(eval $(call lp_power_rules,$(lp_dir_$(grade))/$(dir),$(stage),$(grade))))))
 
 # POWER GATE
@@ -264,12 +268,6 @@ lp_route_power_max_850 := 11.80
 lp_route_power_max_950 := 13.78
 lp_route_power_max_850r := $(lp_route_power_max_850)
 lp_route_power_max_950r := $(lp_route_power_max_950)
-# Every layout of the release 1.10 netlist at 850 MHz that kept the port
-# registers and setup missed the power gate: T-9 by 0.017 mW with the port
-# registers behind the tree, V-2 at 12.156 mW with them ahead. The miss
-# stands listed, and the gate reports the route estimate without stopping, so
-# that the layout is finished and signed off.
-lp_route_power_report_850r := 1
 LP_ROUTE_POWER_REPORT := $(lp_route_power_report_$(LP_GRADE))
 LP_ROUTE_POWER_MAX := $(lp_route_power_max_$(LP_GRADE))
 ROUTE_POWER_MAX ?=
