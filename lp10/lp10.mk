@@ -51,8 +51,12 @@ LMS_TONE_RTL ?= $(LP10_SRC)/rtl
 LMS_TONE_ARGS ?= +define+LMS_WINDOW_ARITHMETIC
 LMS_TONE_JOBS ?= $(THREADS)
 
+# With LMS_TONE_NETLIST the bench runs on that netlist, with the package of
+# the RTL in $(2) and the kit's cell models, in place of the RTL.
+LMS_TONE_NETLIST ?=
+lms_tone_sources = $(if $(LMS_TONE_NETLIST),$(2)/ale_pkg.sv $(LMS_TONE_NETLIST),$(addprefix $(2)/,$(notdir $(RTL_FILES))))
 lms_tone_case = THREADS=1 $(SIM_CHECK) lms_tone_tb --timescale 1ns/1ps $(addprefix -v ,$(CELL_MODEL_FILES)) $(MACRO_MODELS) \
-  $(addprefix $(2)/,$(notdir $(RTL_FILES))) tests/lms_tone_tb.sv $(LMS_TONE_ARGS) $(1)
+  $(lms_tone_sources) tests/lms_tone_tb.sv $(LMS_TONE_ARGS) $(1)
 
 .PHONY: lms-tone lms-tone-case lms-tone-window-case
 
@@ -122,6 +126,47 @@ lms-tone-mutant-case: $(LP10_DESIGN) $(CELL_MODELS)
 	else \
 	  echo "lms-tone-mutant-case: FAIL, mutant 30 passed the window arithmetic"; exit 1; \
 	fi
+
+# PROGRAMMING EXAMPLE ON THE 850 MHZ PRODUCT
+# The programming example at bins 149 and 389, four start phases each, on the
+# RTL that the 850 MHz product ships (lms-example, in CI) and on the final
+# netlist of its layout (lms-example-netlist). ORTH3 must settle within 7% of
+# -3,771 over updates 47 to 76, ORTH2 and ORTH4 must stay within 100 codes
+# of 0, the 3rd harmonic must fall 20 dB and no harmonic may be added. The
+# bench reads the block at its ports alone, so RTL and netlist are judged
+# alike.
+LMS_EXAMPLE_BINS := 149 389
+LMS_EXAMPLE_NETLIST := $(lp_dir_850r)/rev/pnr/ale_top/final.v
+LMS_EXAMPLE_NETLIST_1_8 := $(call lpm_layout,850)/final.v
+lms_example = $(MAKE) --no-print-directory lms-tone LMS_TONE_BINS="$(LMS_EXAMPLE_BINS)" LMS_TONE_ARGS= \
+  LMS_TONE_RTL=$(1) LMS_TONE_NETLIST=$(2) LMS_TONE_DIR=$(LP10_DIR)/tests/$(3)
+
+.PHONY: lms-example lms-example-netlist lms-example-case lms-example-netlist-case
+
+lms-example: $(LP10_DESIGN) $(CELL_MODELS)
+	@$(call lms_example,$(LP10_SRC)/rtl,,lms_example)
+
+lms-example-netlist: $(LP10_DESIGN) $(CELL_MODELS)
+	@test -s $(LMS_EXAMPLE_NETLIST) || { echo "lms-example-netlist: FAIL, no final netlist $(LMS_EXAMPLE_NETLIST)"; exit 1; }
+	@$(call lms_example,$(LP10_SRC)/rtl,$(LMS_EXAMPLE_NETLIST),lms_example_netlist)
+
+# The same cases on the release 1.8 RTL (lms-example-case, in CI) and on the
+# final netlist of ale_top_lp_metal (lms-example-netlist-case, which needs
+# make lpm-850-final) must fail.
+lms_example_case = output="$$($(call lms_example,$(1),$(2),$(3)) 2>&1)"; status=$$?; \
+  echo "$$output" | grep '^lms-tone: \(PASS\|FAIL\), [0-9]'; \
+  if [ $$status -ne 0 ] && echo "$$output" | grep -q '^lms-tone: FAIL, [0-9]* of'; then \
+    echo "$(4): the release 1.8 $(5) failed the programming example, as it must"; \
+  else \
+    echo "$(4): FAIL, the release 1.8 $(5) passed the programming example"; exit 1; \
+  fi
+
+lms-example-case: $(LPM_DESIGN) $(CELL_MODELS)
+	@$(call lms_example_case,$(LPM_SRC)/rtl,,lms_example_1_8,lms-example-case,RTL)
+
+lms-example-netlist-case: $(LPM_DESIGN) $(CELL_MODELS)
+	@test -s $(LMS_EXAMPLE_NETLIST_1_8) || { echo "lms-example-netlist-case: FAIL, no final netlist $(LMS_EXAMPLE_NETLIST_1_8)"; exit 1; }
+	@$(call lms_example_case,$(LPM_SRC)/rtl,$(LMS_EXAMPLE_NETLIST_1_8),lms_example_netlist_1_8,lms-example-netlist-case,final netlist)
 
 # LMS WINDOWS ACROSS A WRITE OF LMS_CFG
 # The 1.8 test of the LMS alone (lpm/lms_window.mk) on the 1.10 copy, with u
