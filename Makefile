@@ -64,20 +64,20 @@ bench:
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
-# The whole sign-off builds and signs off the levels of each grade in order,
-# four chains side by side. At 850 MHz: the 1.0 layout flow to GDS, the 1.1
-# ECO on that layout, the 1.3 spare cells on the ECO layout and the 1.4 change
-# in metal on the spare layout. At 950 MHz: the grade's layout, its spare cells
-# and its change in metal. The low-power revision of each grade is a chain of
-# its own, followed by the 1.8 change in metal on it and by the grade's release
-# 1.10 layout. Each level is held to the project's own checks with the parasitics
-# and workload power of its run. The sources that several chains read (the
+# The whole sign-off builds and signs off every level that a product is laid
+# out from, four chains side by side: the 1.0 layout at 850 MHz and the 1.2
+# layout at 950 MHz, whose routed layouts [frozen] compares with, and the
+# low-power revision of each grade followed by the grade's release 1.10
+# layout, the product. Each level is held to the project's own checks with
+# the parasitics and workload power of its run. The changes made on routed
+# layouts (the 1.1 ECO, the 1.3 spare cells, the 1.4 and 1.8 changes in metal)
+# stay in the tree outside this run and CI; the release 1.10 commit f5e70ef
+# builds and signs them off. The sources that several chains read (the
 # patched copies, the syntheses they share and the simulation cell models)
 # are written first, so that no two chains write the same file.
 SIGNOFF_DIR := build/signoff/full
 SIGNOFF_LOG_DIR := build/signoff/logs
-SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src lpm-src lp10-src eco-synth g950-synth metal-synth lpm-synth \
-  $(CELL_MODELS)
+SIGNOFF_SOURCES := macros eco-src g950-src metal-src lp-src lpm-src lp10-src g950-synth $(CELL_MODELS)
 # For example SIGNOFF_ARGS=--record after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
@@ -107,29 +107,20 @@ signoff-850: final
 	slow_spef=$$(ls $(SIGNOFF_DIR)/parasitics/*SS*.spef 2>/dev/null | head -1); \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
 	  CHECK_SPEF=$$slow_spef CHECK_POWER=$(SIGNOFF_DIR)/power/instances.tsv || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-850-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-850-signoff || status=1; \
 	exit $$status
 
 signoff-950:
-	@status=0; \
-	$(MAKE) --no-print-directory g950-signoff || status=1; \
-	$(MAKE) --no-print-directory spare-950-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-950-signoff || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory g950-signoff
 
 signoff-lp:
 	@status=0; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	$(MAKE) --no-print-directory lpm-850-signoff || status=1; \
 	$(MAKE) --no-print-directory lp10-signoff || status=1; \
 	exit $$status
 
 signoff-lp950:
 	@status=0; \
 	$(MAKE) --no-print-directory lp950-signoff || status=1; \
-	$(MAKE) --no-print-directory lpm-950-signoff || status=1; \
 	$(MAKE) --no-print-directory lp10_950-signoff || status=1; \
 	exit $$status
 
@@ -137,9 +128,8 @@ signoff-lp950:
 # The worst setup slack of each class of path (crossing, corrector, PLL, west
 # input, east output) from each level's sign-off run, for the run records.
 # It also counts the endpoints of each unit below PATH_CLASS_BELOW ps of slack.
-PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/eco1 build/signoff/g950 build/signoff/spare build/signoff/spare_950 \
-  build/signoff/metal_850 build/signoff/metal_950 build/signoff/lp build/signoff/lp950 build/signoff/lpm_850 \
-  build/signoff/lpm_950 build/signoff/lp10 build/signoff/lp10_950
+PATH_CLASS_RUNS := $(SIGNOFF_DIR) build/signoff/g950 build/signoff/lp build/signoff/lp950 build/signoff/lp10 \
+  build/signoff/lp10_950
 PATH_CLASS_BELOW ?= 124
 
 path-classes:
@@ -162,27 +152,19 @@ model-test:
 # cell models) are written first, three at a time.
 CI_PREPARE := check-tools
 CI_GROUP_models := model-test bench
-CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place spare-850-placed \
-  metal-850-placed
-CI_GROUP_eco := eco-bench eco-early spare-850-early
+CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place
 CI_GROUP_bench950 := g950-bench
-CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early g950-place \
-  spare-950-placed spare-950-early metal-950-placed
-CI_GROUP_metal := metal-bench metal-lock-events metal-lock-events-case metal-equivalence-synth \
-  metal-events-equivalence-synth metal-850-early metal-950-early
-CI_GROUP_lp := lp-lock-events lp-rev-global-place lp-equivalence-placed lpm-850-plan-placed lp-early lp-check-floorplan \
+CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early g950-place
+CI_GROUP_lp := lp-lock-events metal-lock-events-case lp-rev-global-place lp-equivalence-placed lp-early lp-check-floorplan \
   lp-check-floorplan-case
-CI_GROUP_lp950 := lp950-rev-global-place lp950-equivalence-placed lpm-950-plan-placed lp950-early lp950-check-floorplan \
+CI_GROUP_lp950 := lp950-rev-global-place lp950-equivalence-placed lp950-early lp950-check-floorplan \
   lp950-check-floorplan-case
-CI_GROUP_product := lpm-bench-full
-CI_GROUP_product950 := lpm-950-bench lpm-lms-window lpm-lms-window-case lpm-equivalence-synth lpm-plan-case \
-  lpm-850-early lpm-950-early
+CI_GROUP_product := lp10-bench-full lms-example lms-example-case
 CI_GROUP_lp10 := lp10-rev-global-place lp10-equivalence-placed lp10-early lp10-check-floorplan lp10-check-floorplan-case
 CI_GROUP_lp10_950 := lp10_950-rev-global-place lp10_950-equivalence-placed lp10_950-early lp10_950-check-floorplan \
   lp10_950-check-floorplan-case lp10-950-bench
-CI_GROUP_release110 := lp10-bench-full
-CI_GROUP_tones := lms-tone lms-tone-case lms-tone-window-case lms-tone-mutant-case lp10-lms-window
-CI_GROUPS := models layout eco bench950 layout950 metal lp lp950 product product950 lp10 lp10_950 release110 tones
+CI_GROUP_tones := lms-tone lms-tone-case lms-tone-window-case lms-tone-mutant-case lp10-lms-window lpm-lms-window-case
+CI_GROUPS := models layout bench950 layout950 lp lp950 product lp10 lp10_950 tones
 CI_STEPS := $(CI_PREPARE) $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
 CI_LOG_DIR := build/ci
 
@@ -198,8 +180,8 @@ ci:
 	}; \
 	start=$$(date +%s); \
 	run_steps $(CI_PREPARE) > $(CI_LOG_DIR)/prepare.log 2>&1; \
-	$(MAKE) --no-print-directory -j 3 macros eco-src g950-src metal-src lp-src lpm-src lp10-src metal-synth lpm-synth \
-	  $(METAL_EVENTS_NETLIST) $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
+	$(MAKE) --no-print-directory -j 3 macros eco-src g950-src metal-src lp-src lpm-src lp10-src \
+	  $(CELL_MODELS) >> $(CI_LOG_DIR)/prepare.log 2>&1; \
 	cat $(CI_LOG_DIR)/prepare.log; \
 	pids=""; \
 	$(foreach group,$(CI_GROUPS),run_steps $(CI_GROUP_$(group)) > $(CI_LOG_DIR)/$(group).log 2>&1 & pids="$$pids $$!";) \

@@ -126,15 +126,12 @@ g950-layout-views g950-view-cases g950-ir-report-picture: g950-%:
 
 # SAME SLOT
 # The chip takes either grade in one slot, so the abstracts of both grades
-# must be equal, and equal to the abstracts of the released 850 MHz layouts:
-# 1.1, the 1.3 spare layout and the 1.4 metal layout, which change only inside
-# the block. Each level that a grade hands off or may hand off is compared as
-# well, whether it is handed off or not.
-SAME_SLOT_LEVELS := ale_top_lp ale_top_950_lp ale_top_950_metal ale_top_950_lp_metal ale_top_lp10
+# must be equal, and equal to the abstract of the released 1.0 layout. Each
+# earlier revision that a grade has handed off is compared as well.
+SAME_SLOT_LEVELS := ale_top_lp ale_top_950_lp
 level_abstract = build/views/abstracts/$(1)/$(TOP).lef
 SAME_SLOT_LEFS ?= $(call level_views,$(HANDOFF_850))/$(TOP).lef $(call level_views,$(HANDOFF_950))/$(TOP).lef \
-  $(foreach level,$(SAME_SLOT_LEVELS),$(call level_abstract,$(level))) \
-  build/views_1_2/ale_top.lef build/views_1_3/ale_top.lef build/views_1_4/ale_top.lef
+  $(foreach level,$(SAME_SLOT_LEVELS),$(call level_abstract,$(level))) build/views_1_0/ale_top.lef
 
 .PHONY: same-slot same-slot-case released-abstract level-abstracts $(addprefix abstract-,$(SAME_SLOT_LEVELS))
 
@@ -170,16 +167,10 @@ $(addprefix abstract-,$(SAME_SLOT_LEVELS)): abstract-%: views/abstract.tcl views
 	  { tail -20 $(dir $(call level_abstract,$*))abstract.log; echo "abstract-$*: FAIL, no abstract written"; exit 1; }
 	@echo "abstract-$*: $(call level_abstract,$*) from $(HANDOFF_LAYOUT_$*)/final.def"
 
-# The abstracts of the released 1.1, 1.3 and 1.4 850 MHz layouts, written as the hand-off
-# writes them.
-released-abstract: eco-final spare-850-final metal-850-final
-	@mkdir -p build/views_1_2/work build/views_1_3/work build/views_1_4/work
-	@$(MAKE) --no-print-directory build/views_1_2/ale_top.lef VIEWS_DIR=build/views_1_2 \
-	  VIEW_SOURCE_DEF=$(ECO_FINAL_DEF)
-	@$(MAKE) --no-print-directory build/views_1_3/ale_top.lef VIEWS_DIR=build/views_1_3 \
-	  VIEW_SOURCE_DEF=$(call spare_layout,850)/final.def
-	@$(MAKE) --no-print-directory build/views_1_4/ale_top.lef VIEWS_DIR=build/views_1_4 \
-	  VIEW_SOURCE_DEF=$(call metal_layout,850)/final.def
+# The abstract of the released 1.0 layout, written as the hand-off writes it.
+released-abstract: final
+	@mkdir -p build/views_1_0/work
+	@$(MAKE) --no-print-directory build/views_1_0/ale_top.lef VIEWS_DIR=build/views_1_0 VIEW_SOURCE_DEF=$(FINAL_DEF)
 
 # The same comparison with one pin of the grade's abstract moved by one
 # manufacturing grid step must fail.
