@@ -248,7 +248,7 @@ For a tone of amplitude ``rho`` (full scale 1) and a residual harmonic ``r_h`` a
 The update is therefore ``2^-MU (2/pi) rho^h`` of the error, with the sign that reduces the harmonic.
 At equilibrium ``a_h`` is about ``-d_h / rho^h`` times ``2^COEF_F``, for a harmonic ``d_h`` of the ADC as a fraction of full scale.
 
-With the programming example's input (A = 1800, a 3rd harmonic of 20 codes, ``COEF_W = 20``) at ``MU = 1`` the LMS settles as follows on every allowed bin. ``a3`` is averaged over updates 47 to 76, its wander is its range over those updates, and the harmonics are those of ``y`` over the next eight tone periods.
+With the programming example's input (A = 1800, a 3rd harmonic of 20 codes, ``COEF_W = 20``) at ``MU = 1`` the LMS settles as follows. ``a3`` is averaged over updates 47 to 76, its wander is its range over those updates, ``a2`` and ``a4`` are their largest magnitudes there, and the harmonics are those of ``y`` over the next eight tone periods.
 
 .. list-table::
    :header-rows: 1
@@ -260,27 +260,28 @@ With the programming example's input (A = 1800, a 3rd harmonic of 20 codes, ``CO
      - 3rd harmonic (320 before)
      - 2nd and 4th
    * - 6
-     - -6.1% (bin 461) to +4.0% (bin 379)
-     - 38 codes
-     - within 40 and 54 codes of 0
-     - at most 20 codes (bins 377 to 391)
+     - -6.2% (bin 461) to +4.1% (bin 379); within 5% on every bin but 461
+     - up to 55 codes (bin 461); up to 50 in the model
+     - within 56 and 60 codes of 0
+     - at most 22 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
    * - 8
-     - -5.8% to +3.8%
-     - 17 codes
-     - within 53 and 32 codes of 0
-     - at most 20 codes
+     - -6.1% (bin 461) to +4.0% (bin 379); within 5% on every bin but 461
+     - up to 29 codes (bin 551)
+     - within 26 and 33 codes of 0
+     - at most 21 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
    * - 10
-     - -3.3% to +3.1%
-     - 5 codes
-     - within 6 and 9 codes of 0
-     - at most 17 codes
-     - under 0.6 codes
+     - -6.2% (bin 461) to +4.0% (bin 379); within 5% on every bin but 461
+     - up to 24 codes (bin 551)
+     - within 24 and 33 codes of 0
+     - at most 21 codes (bins 377, 379 and 389 above 18)
+     - under 3 codes
 
-With a 2nd or a 4th harmonic of 20 codes in place of the 3rd (``WIN = 6``), that harmonic falls to at most 16 codes and the other even one stays under 16 codes (bins 497 and 527, 45 bins from a k = 3 fold).
-These figures come from the Python model over all 155 allowed bins, at four start phases for ``WIN = 6`` and one for ``WIN = 8``, every fourth bin for ``WIN = 10`` and one phase for the even harmonics, a sweep that is not among the project's tests; the tests hold bins 149 and 389 (section "Verification").
-The error is largest on the bins whose 3rd harmonic folds 20 to 28 bins from the tone's image (377 to 391), which the loop still follows a little.
+With a 2nd or a 4th harmonic of 20 codes in place of the 3rd (``WIN = 6``), that harmonic falls to at most 17 codes and the other even one stays under 16 codes (bins 497 and 527, 45 bins from a k = 3 fold).
+The figures come from the Python model's sweep ``model/lms_sweep.py``, whose output with one row a case is ``runs/lms_accuracy.csv``: every one of the 155 allowed bins at eight start phases for ``WIN = 6`` and at four for ``WIN = 8``, ``WIN = 10`` and each even harmonic, 3,720 cases, each to 76 updates.
+The model steps one sample at a time and differs from the RTL by a few codes, and the figures are widened to hold runs of the RTL as well. Runs of the programming example on the RTL that are not kept in the repository gave a wander of 55 codes on bin 461 at ``WIN = 6`` and start phase 2.021 (-3,578 to -3,523), 5.6% to 6.2% low on bin 461 at ``WIN = 10`` over eight phases, and 4.0% high with 20.7 codes of 3rd harmonic on bin 379 at ``WIN = 10``. The project's bench (``tests/lms_tone_tb.sv``, ``WIN = 6``) gave -3,556 and -3,545 (5.7% and 6.0% low) with 11.0 and 11.9 codes of 3rd harmonic on bin 461 at start phases 2.021 and 5.075, and ``make lms-tone`` and ``make lms-example`` hold bins 149 and 389. The sweep is not among the project's tests.
+The error is a bias, and a longer window does not shrink it. It is largest on bin 461 and on the bins whose 3rd harmonic folds 20 to 28 bins from the tone's image (377 to 391), where the loop still follows the folded harmonic a little.
 We use the reset value for short tests and recommend ``WIN = 6`` or more in service.
 
 The LMS adapts only while ``LMS_EN``, ``PLL_LOCKED``, ``TONE_ALLOWED`` and ``ACTIVE_CURRENT`` are high, no load is in progress and no write-back is pending.
@@ -418,6 +419,7 @@ Verification
 
 * ``tests/test_dsp_model.py`` (pytest, about 30 s) checks the tone rule, the fold guard and the fold table, the replica rules, lock over every allowed bin, loss of lock, the amplitude band over 10^6 steps, the update arithmetic, the canceller, and the programming example on bins 149 and 389 at four start phases (and at ``WIN = 8``) and on the refused bins 307 and 383.
 * ``make lms-tone`` runs the programming example on the RTL of the whole block (``tests/lms_tone_tb.sv``) at bins 149, 307, 383 and 389 and four start phases each, 76 updates at ``WIN = 6``, ``MU = 1``. It holds ``ORTH3`` within 7% of its first-order equilibrium over updates 47 to 76, ``ORTH2`` and ``ORTH4`` within 100 codes of 0, the 3rd harmonic of all four lanes of ``cor_data`` under 32 codes and the 2nd and 4th under 16 codes over the next eight tone periods, and on the refused bins that nothing adapts. Beside the loop it runs the window arithmetic above from the PLL's outputs and ``cor_data``, and every update of ``a2`` to ``a4`` and ``alpha`` must match it bit for bit. ``make lms-tone-case`` runs the same cases on the 1.8 RTL, which must fail, ``make lms-tone-window-case`` a copy whose canceller drops one bit too few, and ``make lms-tone-mutant-case`` a copy with bit 10 of ``alpha`` held at 1 where the step is added (sign-off's mutant 30 of the 1.10 copy, which the locked bench lets survive), and each must fail the arithmetic.
+* ``make lms-example`` runs the same bench at bins 149 and 389 on the RTL that the 850 MHz product ships, reading the block at its ports alone, and ``make lms-example-netlist`` on the product's final netlist, with the same bounds; ``make lms-example-case`` and ``make lms-example-netlist-case`` run them on the release 1.8 RTL and on the final netlist of its 850 MHz product, which must fail.
 * The PLL RTL was compared step by step against ``model/npll.py`` on bins 131, 149, 385 and 637, with random invalid samples and the tone removed part way, in Verilator and in the simulator: replica signs, ``PLL_LOCKED`` and ``PLL_K`` agreed in every step.
 * ``ale_lms`` was run alone with writes of ``LMS_CFG`` placed in each cycle from four before a window's last counted strobe to its first write-back cycle (``WIN`` 1 to 3, 9 to 0, ``MU`` 2 to 5), and after a window had passed a shorter new length (``WIN`` 4 to 2). Every update was a whole window counted and shifted with one ``WIN`` and ``MU``, and the first update after a write came within one window of the new length and its settling.
 * The converter was run for 200,000 cycles with random changes of the orthogonal registers, loads, swap commands and ``AUTO_SWAP``, checking the swap spacing, the shadow hold, ``SWAP_BUSY``, the refusals, ``ACTIVE_CURRENT`` against the set actually swapped in, and that a complete shadow set is the conversion of the registers.

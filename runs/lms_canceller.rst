@@ -41,7 +41,7 @@ Function checks
    * - locked bench with ``eco/tb_1_10.patch``
      - 16 of 16 runs; the peak window moves from 6,183 to 11,165 ns, since the first update waits for the eight windows
 
-The accuracy table of the note "Numerical PLL and LMS adaptation" comes from a model sweep over all 155 allowed bins that is not kept in the repository.
+The accuracy table of the note "Numerical PLL and LMS adaptation" came in release 1.10 from a model sweep that is not kept in the repository; from release 1.11 it comes from ``model/lms_sweep.py`` and its output ``runs/lms_accuracy.csv`` (run record "Release 1.11").
 
 Layout runs
 -----------
@@ -165,4 +165,4 @@ What failed or was not checked
 
 * 850 MHz: no layout of the 1.10 netlist met the power goal. The route estimate of T-16 is 12.395 mW of logic against the gate's 11.80 mW, and the gate reports it for this level (``ROUTE_POWER_REPORT``) so that the layout is finished and signed off; the row stands in signoff/pending.
 * The estimates of T-1 to T-15 simulated the 1.4 bench on the 1.10 netlists; from T-15 on, with the eight windows, its peak window held no update, and T-15's 9.720 mW is not comparable. T-16 uses the 1.10 bench, whose peak window starts at 11,165 ns.
-* The model sweep behind the accuracy table, the throwaway tree-stage experiments (cluster sizes, leads of 0, 20 and 30 ps) and the delay simulation of the APB crossing are not kept in the repository.
+* The release 1.10 model sweep behind the accuracy table, the throwaway tree-stage experiments (cluster sizes, leads of 0, 20 and 30 ps) and the delay simulation of the APB crossing are not kept in the repository.
