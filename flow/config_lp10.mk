@@ -43,11 +43,12 @@ export RECOVERY_SETUP_MARGIN = 5
 export RECOVERY_HOLD_SLACK = 45
 
 # PLACEMENT DENSITY
-# The standard cells take 32% of the rows, and the slot's density of 0.40
-# spread them over 80% of them. Wire is half of the switched capacitance, so
-# the cells are placed at 0.55: wire length fell 6.5% at placement and the
-# route estimate to 11.572 mW, under the power gate, with setup +22.8 ps on
-# the flow's extraction and the port registers 14 ps earlier (W-3).
+# The standard cells take about 31% of the rows, and the slot's density of
+# 0.40 spread them over about four fifths of them. Switching power follows
+# the wire, so the cells are placed at 0.55: wire length fell 6.5% at
+# placement and the route estimate to 11.572 mW, under the power gate, with
+# setup +22.8 ps on the flow's extraction and the latest port register 9 ps
+# earlier (W-3).
 export PLACE_DENSITY = 0.55
 
 # STAGE DEPENDENCIES

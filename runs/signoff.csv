@@ -156,19 +156,19 @@ ale_top_lp10,bench_latency_cycles,12
 ale_top_lp10,bench_peak_end_ns,13565.3
 ale_top_lp10,bench_peak_start_ns,11165.3
 ale_top_lp10,bench_samples_per_cycle,4
-ale_top_lp10,cell_area_um2,4654.94
+ale_top_lp10,cell_area_um2,4521.29
 ale_top_lp10,core_area_um2,23561.7
 ale_top_lp10,die_area_um2,23914.8
 ale_top_lp10,excepted_endpoints,673
 ale_top_lp10,exceptions,12
-ale_top_lp10,hold_slack_ns,0.008049
+ale_top_lp10,hold_slack_ns,0.007987
 ale_top_lp10,max_delays_ns,1.7647
 ale_top_lp10,period_ns,1.17647
-ale_top_lp10,power_mw,27.7778
-ale_top_lp10,setup_slack_ns,0.043279
+ale_top_lp10,power_mw,26.964
+ale_top_lp10,setup_slack_ns,0.035351
 ale_top_lp10,synth_cells,30345
 ale_top_lp10,timed_endpoints,17038
-ale_top_lp10,wire_length_um,281897
+ale_top_lp10,wire_length_um,260939
 ale_top_lp_metal,bench_latency_cycles,12
 ale_top_lp_metal,bench_peak_end_ns,8582.94
 ale_top_lp_metal,bench_peak_start_ns,6182.94

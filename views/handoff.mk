@@ -1,7 +1,7 @@
 # HANDED-OFF LEVELS
 # The level whose views each grade hands off. A grade moves to another level
 # only once that level passes its gate.
-HANDOFF_850 := ale_top_lp_metal
+HANDOFF_850 := ale_top_lp10
 HANDOFF_950 := ale_top_950_lp10
 
 # SOURCE LEVELS
