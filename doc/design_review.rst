@@ -480,7 +480,7 @@ The fault was worked through the LMS and PLL RTL and the Python model before the
      - The mixers summed the whole corrected sample. Its fundamental (28,800 codes of ``y`` at A = 1800, against a harmonic of 320) cancels only over whole tone periods, and a window is none; the updates balanced where the leak met the harmonic: ``ORTH3`` at +1,650 to +2,000 on bin 307, -4,660 to -5,960 on 383, -2,400 to -2,630 on 389 in 9 of 16 phases, against -3,770.
      - high
      - A canceller takes ``alpha * u`` out of each sample before the mixers, with ``alpha`` adapted from its own window sum against the sign of ``u``.
-     - ``make lms-tone`` (bins 149, 307, 383, 389 at four phases, with the window arithmetic checked bit for bit); ``make lms-tone-case``, in which the 1.8 RTL fails; model tests ``test_programming_example_settles`` and ``test_canceller_takes_out_the_fundamental``.
+     - ``make lms-tone`` (bins 149, 307, 383, 389 at four phases, with the window arithmetic checked bit for bit); ``make lms-tone-case``, in which the 1.8 RTL fails; ``make lms-example`` and ``make lms-example-netlist`` (bins 149 and 389 on the 850 MHz product's RTL and final netlist), which fail on the release 1.8 RTL and final netlist; model tests ``test_programming_example_settles`` and ``test_canceller_takes_out_the_fundamental``.
    * - 60
      - With the canceller, on bins where a harmonic folds a few bins from the tone's image the loop follows the harmonic, and the replicas and ``u`` carry it: ``a3`` 17% short on bin 383, ``a4`` 63% short with 2nd, 3rd and 4th harmonics on bin 307.
      - high

@@ -5,7 +5,7 @@ Ponderosa-ALE is handed to chip integration as one flat hard block, ``ale_top``,
 It is a 218.70 x 109.35 um rectangle with ten SRAMs inside, signals on M2 to M7 and its own supply grid up to M9.
 The top feeds it from flip-chip bumps that land on its M9 straps, and meets the clocks, resets and port budgets given below.
 
-The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later, in section "The change of release 1.8", which gives what differs for the views of both products from release 1.8, and in section "The 950 MHz product of release 1.10", which gives what differs for the 950 MHz views from release 1.10.
+The views and figures in these notes are those of release 1.1, except in section "The 950 MHz grade", which gives what differs for the second grade of release 1.2 and takes its figures from the run "Release 1.2", in section "The low-power revision as the 850 MHz product", which gives what differs for the 850 MHz views of release 1.6 and later, in section "The change of release 1.8", which gives what differs for the views of both products from release 1.8, in section "The 950 MHz product of release 1.10", which gives what differs for the 950 MHz views from release 1.10, and in section "The 850 MHz product of release 1.11", which gives what differs for the 850 MHz views from release 1.11.
 Release 1.1 is a functional ECO on the routed 1.0 layout that lets the capture store the corrected samples, selected by ``CTRL.CAP_SRC`` (bit 4), and ``ID`` reads 0x414C4502 instead of 0x414C4501.
 The register and its rules are given in the note "Interface", section "Capture source", and the layout change in the note "Physical design", section "Release 1.1 ECO".
 For the integrator this means:
@@ -23,7 +23,7 @@ A few figures were read with scripts of our own. Each says so where it is given,
 Views
 -----
 
-``make views`` writes each grade's views from the level that the grade hands off, a setting in ``views/handoff.mk`` (``HANDOFF_850`` and ``HANDOFF_950``, from release 1.8 ``ale_top_lp_metal`` and ``ale_top_950_lp_metal``).
+``make views`` writes each grade's views from the level that the grade hands off, a setting in ``views/handoff.mk`` (``HANDOFF_850`` and ``HANDOFF_950``: from release 1.11 ``ale_top_lp10`` and ``ale_top_950_lp10``).
 Each grade first brings its own level's layout up to date, then writes its views into ``build/views/LEVEL/`` only if that level passes its hand-off gate, whatever the other grade gives (section "The low-power revision as the 850 MHz product").
 ``make layout-views VIEW_LEVEL=LEVEL`` writes a level's set from the layout as it stands.
 The steps and the tools behind them are listed in the note "Tools".
@@ -148,7 +148,7 @@ In releases 1.6 and 1.7 the 850 MHz views are written from ``ale_top_lp`` (note 
 ``make views`` writes them only when the revision's release sign-off passed on the layout to be handed off, its own checks on that layout report none failed, and signoff/pending holds no row of it, and stops otherwise (``views/handoff_ready.py``).
 The views are the same set as before: GDS, abstract, netlist, Liberty and SPEF at SS, TT and FF (each model from a session with one corner loaded), the SDC of both modes, the scan definition and the IR report at 1.25 times, which marks the SRAM figures as estimates.
 The abstract is identical to those of the released 850 MHz layouts (1.1, 1.3 and 1.4) and of the 950 MHz grade (same-slot check), so the slot, pins, blockages and supply pins do not change.
-``ale_top_metal`` stays buildable and signed off as the previous product.
+``ale_top_metal`` stays in the tree as the product before it; the release 1.10 commit builds and signs it off.
 The figures below come from the revision's sign-off and views in the development run A-1 of the record "Port-register insertion" and are repeated by the release run (run record "Release 1.6").
 
 For a chip that replaces the 1.4 block with the revision:
@@ -945,7 +945,7 @@ The low-power revision as the 950 MHz product
 
 In release 1.7 the 950 MHz views are written from ``ale_top_950_lp`` (note "Physical design", section "Release 1.7, the low-power revision of the 950 MHz grade"), through the same hand-off gate as the 850 MHz views and independently of them.
 The set, the names and the checks are those of the other grade, with the grade's constraints; the abstract is identical to the released abstracts.
-``ale_top_950_metal`` stays buildable and signed off as the previous product.
+``ale_top_950_metal`` stays in the tree as the product before it; the release 1.10 commit builds and signs it off.
 The figures below come from the revision's sign-off and views of run A-3 in the record "950 MHz power recovery" (DEF 91a17f7e), which the release run repeats (run record "Release 1.7").
 
 For a chip that replaces the 950 MHz 1.4 block with the revision:
@@ -1064,10 +1064,10 @@ The views' model check timed a top with each product's models against the flat p
 The 950 MHz product of release 1.10
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.10 the 950 MHz views are written from ``ale_top_950_lp10`` (note "Physical design", section "Release 1.10, the products laid out again"), a new layout of the 1.10 RTL, through the same hand-off gate; the 850 MHz views stay those of ``ale_top_lp_metal`` (section "The change of release 1.8"), because the 850 MHz level of release 1.10 misses the power goal.
+From release 1.10 the 950 MHz views are written from ``ale_top_950_lp10`` (note "Physical design", section "Release 1.10, the products laid out again"), a new layout of the 1.10 RTL, through the same hand-off gate. In release 1.10 the 850 MHz views stayed those of ``ale_top_lp_metal``; from release 1.11 they are written from ``ale_top_lp10`` (next section).
 The LMS now takes the fundamental out of each corrected sample before it correlates the residual, and each run of adaptation opens with eight windows that adapt the canceller alone (note "Numerical PLL and LMS adaptation", section "LMS adaptation").
 For software this means a first update eight windows later than in release 1.8, and 15 more refused tone bins, those on which a harmonic from the 2nd to the 4th folds close to the tone, its image or DC (note "Interface", section "Numerical PLL and LMS"); ``ID`` still reads 0x414C4503.
-``ale_top_950_lp_metal`` stays buildable and signed off as the previous product.
+``ale_top_950_lp_metal`` stays in the tree as the previous product; the release 1.10 commit builds and signs it off.
 The figures below come from the level's release sign-off (SIGNOFF PASS, own checks 8 of 8) and views on the layout T-17 (DEF 258e3bcc) of the record "LMS fundamental canceller and the release 1.10 layouts".
 
 For a chip that replaces the 950 MHz product of release 1.8 with that of release 1.10:
@@ -1155,6 +1155,99 @@ The reset bounds of the 1.8 product's lines are then too loose by 29 ps on ``rst
 
 The block's own SDC (``constraints/func_950_lp10.sdc``) adds one bound that the top does not see: the APB request from the ``pclk`` domain into the core's synchronizer within half a core period, which the APB cycle counts of the note "Interface" ask; on the layout it has 155.7 ps of slack at SS.
 The views' model check timed a top with the product's models against the flat product at all three corners in both modes: the worst differences at SS were 0.10 ps of setup, 0.00 ps of hold and 0.70 ps of clock-to-output, and the top's bounds came out tighter than the block's (by 9.69 to 86.00 ps at SS in functional mode).
+
+The 850 MHz product of release 1.11
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.11 the 850 MHz views are written from ``ale_top_lp10`` (note "Physical design", section "Release 1.10, the products laid out again"), the layout of the 1.10 RTL in the 850 MHz slot, through the same hand-off gate. Both products then have the function of release 1.10, and what the previous section says of it for software holds at 850 MHz as well.
+``ale_top_lp_metal`` stays in the tree as the previous product; the release 1.10 commit builds and signs it off.
+The figures below come from the level's release sign-off (SIGNOFF PASS, own checks 8 of 8) and views on the layout W-3 (DEF 0941e846) of the record "The 850 MHz product under its power goal".
+
+For a chip that replaces the 850 MHz product of release 1.8 with that of release 1.11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.8 (``ale_top_lp_metal``)
+     - 1.11 (``ale_top_lp10``)
+   * - ``core_clk`` insertion at the west and east port registers, SS / FF (own port-clock check)
+     - 277.7 to 291.9 / 174.1 to 185.2 ps
+     - 259.5 to 274.4 / 163.2 to 176.2 ps
+   * - ``core_clk`` mean arrival at the 130 port registers, SS / TT / FF; largest distance from it at SS
+     - 264.3 / 202.4 / 167.6 ps; 10.3 ps
+     - 268.2 / 204.9 / 169.1 ps; 26.1 ps
+   * - ``apb_clk`` mean arrival at the 80 port registers, SS
+     - 133.8 ps
+     - 135.9 ps
+   * - model insertion, ``core_clk``, early / late, SS
+     - 197.89 / 278.92 ps
+     - 189.36 / 285.08 ps
+   * - model insertion, ``apb_clk``, early / late, SS
+     - 111.18 / 122.93 ps
+     - 108.29 / 122.26 ps
+   * - worst port slack at SS: west inputs, east outputs
+     - +357.0, +180.8 ps
+     - +337.1, +197.5 ps
+   * - power at TT on the workload window, 1x / 1.25 times
+     - 26.93 / 33.66 mW
+     - 26.96 / 33.71 mW
+   * - static drop at 1.25 times, own check (``VDD``, ``VSS``); sign-off at 1x
+     - 0.48%, 0.43%; 0.33%
+     - 0.42%, 0.39%; 0.34%
+   * - scan chains
+     - 8 chains of 457 flops
+     - 8 chains of 469 to 470 flops in a new order: chip patterns must be generated again from the product's scan definition
+   * - equivalence reference
+     - the 1.8 RTL
+     - the 1.10 RTL, that is the 1.8 RTL with ``eco/rtl_1_10.patch``, or the level's synthesis at 1176.47 ps; the 1.8 RTL differs from it in the LMS and the PLL's ``u``
+   * - spare cells (unconnected in the netlist)
+     - 620, five of them used by the 1.8 change
+     - 716 in 53 full and 10 channel clusters, all unconnected
+   * - masks
+     - V1 to M5 changed from 1.6
+     - all masks new
+
+Pins, pin order, outline, supply pins, bumps and grid are those of the earlier 850 MHz products; the same-slot check of ``make views`` holds the abstract to that of the 1.0 layout and of the 950 MHz product.
+
+Power by class at TT on the workload window (sign-off's per-instance power, the SRAM figures the specification's estimates):
+
+.. list-table:: Power of the 850 MHz product of release 1.11 (mW)
+   :header-rows: 1
+
+   * - load
+     - 1x
+     - 1.25 times
+   * - clock network
+     - 1.87
+     - 2.33
+   * - registers
+     - 3.58
+     - 4.47
+   * - combinational logic and hold buffers
+     - 5.92
+     - 7.41
+   * - ten SRAMs (estimate)
+     - 15.60
+     - 19.50
+   * - total
+     - 26.96
+     - 33.71
+
+The latest sink inside the block is 6.16 ps later than in release 1.8 on ``core_clk`` and 0.67 ps earlier on ``apb_clk``.
+The 1.8 product's bound on ``rst_n`` is then 6 ps too loose, and a top built for release 1.8 must tighten it; its bounds on ``presetn``, ``scan_en`` and ``test_mode`` stay within the new ones. The lines for release 1.11 are:
+
+.. code-block:: tcl
+
+   # 850 MHz, ale_top_lp10 (release 1.11)
+   set_max_delay 891 -ignore_clock_latency -through [get_pins u_ale/rst_n]
+   set_max_delay 1054 -ignore_clock_latency -through [get_pins u_ale/presetn]
+   set_false_path -hold -through [get_pins {u_ale/rst_n u_ale/presetn}]
+   set_max_delay 1054 -ignore_clock_latency -from [get_clocks core_clk] \
+     -through [get_pins {u_ale/scan_en u_ale/test_mode}] -to [get_clocks apb_clk]
+
+The block's own SDC (``constraints/func_lp10.sdc``) bounds the APB request into the core's synchronizer within half a core period, as at 950 MHz; on the layout the worst crossing has 158.9 ps of slack at SS.
+The views' model check timed a top with the product's models against the flat product at all three corners in both modes: the worst differences at SS were 0.13 ps of setup, 0.00 ps of hold and 0.63 ps of clock-to-output, and the top's bounds came out tighter than the block's (by 10.25 to 80.68 ps at SS in functional mode).
 
 What was not checked
 --------------------

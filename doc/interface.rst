@@ -388,7 +388,7 @@ The core carries out APB transfers in the order they were issued, one at a time.
 A write completes after its effect has been applied in the core. Writes to read-only registers, ``ID`` and ``APB_STATUS`` included, are ignored without an error.
 A write of ``CTRL`` acts in core cycle 10 or 11 after the rising ``pclk`` edge that ends its setup phase (11 or 12 in the 950 MHz grade), counting as cycle 1 the core cycle that begins at the first rising ``clk`` edge after that ``pclk`` edge, and a write of ``CMD`` one core cycle later.
 A write of any other writable register acts in the same cycle as one of ``CTRL``, except that the load request of a ``BIN_SEL`` write acts one cycle later, like ``CMD``. A register written in cycle W holds the new value from cycle W+1.
-The spread of one cycle comes from the phase of the two clocks and the core's two-flop synchronizer. The counts hold with ``pclk`` at 100 MHz and the request reaching the synchronizer's first flop less than half a core period before or after the ``clk`` edge at that flop, counting the ``pclk`` insertion at the request register and the ``clk`` insertion at the synchronizer; at the bounds the count is one of the two alone, and beyond them both counts move by one. The functional constraints of the release 1.10 products bound that path both ways, so sign-off checks it. The earlier levels bound the crossing to one core period of data path alone, so nothing holds the condition there; on the 850 MHz product of release 1.8 the request reaches the flop 193 ps after that edge at SS on sign-off's extraction, and the other levels and corners were not read.
+The spread of one cycle comes from the phase of the two clocks and the core's two-flop synchronizer. The counts hold with ``pclk`` at 100 MHz and the request reaching the synchronizer's first flop less than half a core period before or after the ``clk`` edge at that flop, counting the ``pclk`` insertion at the request register and the ``clk`` insertion at the synchronizer; at the bounds the count is one of the two alone, and beyond them both counts move by one. The functional constraints of both products, ``ale_top_lp10`` and ``ale_top_950_lp10``, bound that path both ways, so sign-off checks it. The levels before release 1.10 bound the crossing to one core period of data path alone, so nothing holds the condition there; on ``ale_top_lp_metal``, the 850 MHz product of release 1.8, the request reaches the flop 193 ps after that edge at SS on sign-off's extraction, and the other levels and corners were not read.
 Bits outside the listed fields read as 0 and ignore writes (``PLL_K`` is not sign-extended).
 
 Register map

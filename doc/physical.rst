@@ -982,9 +982,9 @@ The edit, routing, masks, equivalence of the changed netlists and sign-off run o
 Release 1.10, the products laid out again
 -----------------------------------------
 
-Release 1.10 lays each grade's product out again from the 1.10 RTL (note "Numerical PLL and LMS adaptation", section "LMS adaptation"), as levels ``ale_top_lp10`` and ``ale_top_950_lp10``, with the revisions' rules and scripts: ``lp/lp.mk`` takes them as grades ``850r`` and ``950r`` (``make lp10-TARGET``, ``make lp10_950-TARGET``) and builds them under build/lp10 and build/lp10_950.
+Release 1.10 lays each grade's product out again from the 1.10 RTL (note "Numerical PLL and LMS adaptation", section "LMS adaptation"), as levels ``ale_top_lp10`` and ``ale_top_950_lp10``, with the revisions' rules and scripts; release 1.11 lays ``ale_top_lp10`` out again with the 850 MHz settings of the sections "Placement density" and "Recovery" below, under the 850 MHz power goal. Both levels use ``lp/lp.mk``, which takes them as grades ``850r`` and ``950r`` (``make lp10-TARGET``, ``make lp10_950-TARGET``) and builds them under build/lp10 and build/lp10_950.
 ``flow/config_lp10.mk`` and ``flow/config_lp10_950.mk`` include the revisions' configurations and add the settings below; the released levels keep theirs, and every new option of the shared scripts is off for them.
-The run record "LMS fundamental canceller and the release 1.10 layouts" gives every run.
+The run records "LMS fundamental canceller and the release 1.10 layouts" and "The 850 MHz product under its power goal" give every run.
 
 Clock tree and port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -995,10 +995,17 @@ The port registers are therefore built 25 ps ahead of the tree as skew (``PORT_C
 Clusters of up to 40 sinks within 60 um serve both grades.
 At 850 MHz the lead costs the clock network about 0.2 mW.
 
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The standard cells fill about 31% of the rows. The slot's placement density of 0.40 spreads them over about four fifths of the rows, and every net is longer for it; the power that the workload switches follows the wire.
+At 850 MHz the cells are placed at a density of 0.55 (``PLACE_DENSITY`` in ``flow/config_lp10.mk``): the placement's wire length is 6.5% shorter and the routed one 7.4% (260,939 um against 281,897 um on sign-off's extraction), the latest port register comes 9 ps earlier on the flow's extraction, and the spare clusters still reach every open logic cell within 17.90 um.
+The 950 MHz level keeps 0.40.
+
 Recovery
 ~~~~~~~~
 
-The router takes a power recovery back whole where it ends under zero slack. At 850 MHz with the port registers ahead it ended 3.8 ps under and was taken back; it keeps 5 ps of setup (``RECOVERY_SETUP_MARGIN``).
+The router takes a power recovery back whole where it ends under zero slack, and its first step sizes most of the block at once. At 850 MHz it keeps 5 ps of setup (``RECOVERY_SETUP_MARGIN``), and the cells on paths with less than 45 ps of setup slack on the global route are held out of it (``RECOVERY_HOLD_SLACK``): unheld, the first step took the corrector's product paths 25 ps down, under the slack that it keeps, and the whole recovery was taken back. With them held it resized 5,915 cells.
 At 950 MHz it spent the corrector's products below the +20 ps floor in four runs out of six and keeps 20 ps.
 Where its repair takes out a held cell (95 to 143 buffers on the handshake paths at 950 MHz) the script reports the cells by name instead of stopping on them; the timing gate and sign-off still time every crossing.
 
@@ -1014,43 +1021,46 @@ Result
    :header-rows: 1
 
    * - figure at SS on sign-off's extraction unless named
-     - ``ale_top_lp10`` (T-16, DEF c4f3a078)
+     - ``ale_top_lp10`` (W-3, DEF 0941e846)
      - ``ale_top_950_lp10`` (T-17, DEF 258e3bcc)
    * - verdict
-     - SIGNOFF FAIL on the power goal alone
+     - SIGNOFF PASS, every own check passed
      - SIGNOFF PASS, every own check passed
    * - power on the workload window at TT
-     - 27.778 mW, 12.178 mW of logic (goal 27.2 mW)
+     - 26.964 mW, 11.364 mW of logic (goal 27.2 mW)
      - 30.877 mW, 13.439 mW of logic (goal 31.0 mW)
    * - setup in functional mode, hold at FF in functional and shift mode
-     - +43.3 ps; +12.4 and +8.0 ps
+     - +35.4 ps; +11.7 and +8.0 ps
      - +46.9 ps; +10.2 and +10.2 ps
    * - port registers (own check), mean arrival at the ports
-     - 281.9 ps, skew 12.0 ps; 280.0 ps
+     - 274.4 ps, skew 14.9 ps; 268.2 ps
      - 297.5 ps, skew 7.2 ps; 297.6 ps
    * - trunk, routed on its guide
-     - 116.4 um on the global route
+     - 117.0 um on the global route
      - 116.4 um on the global route
    * - cells synthesized, placed; hold buffers
-     - 30,345, 33,866; 308
+     - 30,345, 33,797; 353
      - 30,951, 34,939; 442
    * - spares
-     - 644 in 47 full and 10 channel clusters
+     - 716 in 53 full and 10 channel clusters, the farthest open cell 17.90 um from a full one
      - 704 in 52 full and 10 channel clusters, the farthest open cell 18.12 um from a full one
    * - SLVT, static drop at 1.25 times
-     - 4.2%; 0.46% and 0.44%
+     - 6.9%; 0.42% and 0.39%
      - 12.3%; 0.47% and 0.59%
 
-The 950 MHz level is the product from release 1.10. The 850 MHz level misses the power goal, which stands in signoff/pending, and the 850 MHz product stays ``ale_top_lp_metal``.
-The routed 950 MHz layout is pictured in ``doc/layout_lp10_950.png``, written by ``make lp10_950-layout-image`` from T-17.
-The port registers of the 950 MHz level meet the target by 2.5 ps on sign-off's extraction against 17.6 ps on the flow's (299.1 ps), and its power the goal by 0.12 mW: a metal fix on it is judged on a routed trial, as on the revisions.
+Both levels are the products: ``ale_top_950_lp10`` from release 1.10 and ``ale_top_lp10`` from release 1.11.
+The routed layouts are pictured in ``doc/layout_lp10.png`` and ``doc/layout_lp10_950.png``, written by ``make lp10-layout-image`` and ``make lp10_950-layout-image``.
+The port registers of the 950 MHz level meet the target by 2.5 ps on sign-off's extraction against 17.6 ps on the flow's (299.1 ps), and its power the goal by 0.12 mW; the 850 MHz level meets them by 25.6 ps and 0.24 mW. A metal fix on either is judged on a routed trial, as on the revisions.
 
 Builds and sign-off
 -------------------
 
-From release 1.10 the products are ``ale_top_lp_metal`` (release 1.8) at 850 MHz and ``ale_top_950_lp10`` at 950 MHz. The 850 MHz level of release 1.10, ``ale_top_lp10``, is built and signed off with its power miss listed. Every level before release 1.10 stays buildable and keeps the LMS fault that release 1.10 mends, the 850 MHz product among them; all but the two 1.8 products also keep the LMS window fault that release 1.8 mends.
+The products are ``ale_top_lp10`` at 850 MHz and ``ale_top_950_lp10`` at 950 MHz.
+``make signoff`` builds and signs off the levels that they are laid out from as well: the 1.0 layout and the 950 MHz layout of release 1.2, whose routed layouts the products' [frozen] tables compare with, and the low-power revisions ``ale_top_lp`` and ``ale_top_950_lp``.
+The changes made on routed layouts, the 1.1 ECO (``ale_top_eco1``), the 1.3 spare cells (``ale_top_spare``, ``ale_top_950_spare``), the 1.4 changes in metal (``ale_top_metal``, ``ale_top_950_metal``) and the 1.8 changes in metal (``ale_top_lp_metal``, ``ale_top_950_lp_metal``), stay in the tree with their make rules, outside ``make signoff`` and CI; the release 1.10 commit f5e70ef builds and signs them off.
+Every level before release 1.10 keeps the LMS fault that release 1.10 mends; all but the two 1.8 products also keep the LMS window fault that release 1.8 mends.
 RTL freeze is declared at commit b1feec9, with ``COEF_W`` = 20.
-The 850 MHz product's function is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1, ``eco/rtl_1_4.patch`` of release 1.4, ``eco/rtl_1_5.patch`` of release 1.5, which holds clock gates alone, and ``eco/rtl_1_8.patch`` of release 1.8; the 950 MHz product's has ``eco/rtl_1_10.patch`` of release 1.10 after these.
+The function of both products is the 1.0 RTL with ``eco/rtl.patch`` of release 1.1, ``eco/rtl_1_4.patch`` of release 1.4, ``eco/rtl_1_5.patch`` of release 1.5, which holds clock gates alone, ``eco/rtl_1_8.patch`` of release 1.8 and ``eco/rtl_1_10.patch`` of release 1.10.
 
 Size
 ~~~~
@@ -1062,19 +1072,18 @@ Nothing was added to reach the estimate. The run record "Trial synthesis and the
 Margins
 ~~~~~~~
 
-The port registers of the 950 MHz revision meet the 300 ps insertion target by 5.3 ps (294.7 ps at SS), with the trunk held to its line by its guide (section "Release 1.7, the low-power revision of the 950 MHz grade"); those of the 850 MHz revision meet it by 8.1 ps.
-The previous products met it by 3.3 ps at 950 MHz, a figure that depended on the trunk's global route (section "Release 1.2, the 950 MHz grade", subsection "Closure"), and by 0.7 ps at 850 MHz.
-The 950 MHz revision's recovery spends setup down to the timing gate's floor: the corrector and the PLL keep +35.7 and +35.9 ps at SS.
+The port registers of the products meet the 300 ps insertion target by 25.6 ps at 850 MHz (274.4 ps at SS) and by 2.5 ps at 950 MHz (297.5 ps), with the trunk held to its line by its guide in both; their power meets the goals by 0.24 and 0.12 mW.
+Both recoveries spend setup down to about the timing gate's floor of +20 ps on the flow's extraction: sign-off reads +35.4 ps at 850 MHz and +46.9 ps at 950 MHz.
 
 Three mutants survive within the bars in each grade, in both revisions and in the 1.8 copy, the same three as in release 1.0 (run record "Whole sign-off from a clean checkout").
 None of them lies in the logic that the 1.4 change, the power patch or the 1.8 change touches.
-In the 1.10 copy the draw takes a mutant of the canceller in place of one of the register file's: mutant 30 holds bit 10 of ``alpha`` at 1 where the step is added, and the locked bench lets it survive at both release 1.10 levels (93.3% of all, 95% of control, within the bars). ``make lms-tone-mutant-case`` applies it to a copy of the 1.10 RTL, and the window arithmetic of the programming example fails on its first window (``alpha`` 19,262 against 18,238); CI runs the case. Sign-off's own count still lists it, since its bench is the locked one.
+In the 1.10 copy the draw takes a mutant of the canceller in place of one of the register file's: mutant 30 holds bit 10 of ``alpha`` at 1 where the step is added, and the locked bench lets it survive at both products (93.3% of all, 95% of control, within the bars). ``make lms-tone-mutant-case`` applies it to a copy of the 1.10 RTL, and the window arithmetic of the programming example fails on its first window (``alpha`` 19,262 against 18,238); CI runs the case. Sign-off's own count still lists it, since its bench is the locked one.
 
 CI
 ~~
 
 The steps of ``make ci`` and its groups are listed in the note "Tools", section "Continuous integration".
-CI builds no routed layout, so the trees, routing, recovery, trunk check, timing gate, metal changes on routed layouts, masks, sign-off, views and hand-off gates run only in the release run.
+CI builds no routed layout, so the trees, routing, recovery, trunk check, timing gate, sign-off, views and hand-off gates run only in the release run, and the changes on routed layouts and their mask checks only at the release 1.10 commit.
 
 Make targets
 ~~~~~~~~~~~~
@@ -1086,14 +1095,18 @@ The hand-off views and their checks are given in the integration notes, section 
 
    * - target
      - what it does
-   * - ``make final``, ``make eco-final``, ``make g950-final``
-     - the GDS of release 1.0, of the 1.1 ECO on it, and of the 950 MHz grade
-   * - ``make spare-final``, ``make metal-final``
-     - both spare layouts from the product layouts, and both metal layouts from the spare layouts
-   * - ``make lp-rev-final``, ``make lp950-rev-final``
-     - the low-power revisions, the 850 and 950 MHz products; any ``lp-`` target runs at 950 MHz as ``lp950-``
+   * - ``make lp10-rev-final``, ``make lp10_950-rev-final``
+     - the products, ``ale_top_lp10`` and ``ale_top_950_lp10``; any ``lp-`` target runs for them as ``lp10-`` and ``lp10_950-``
    * - ``make signoff``
-     - rebuilds everything and signs off all eleven levels in four chains side by side (the two grades, and each revision followed by its 1.8 change), each level with the project's own scripts, the spare levels with the spare check as well, and the metal levels with the spare check on the used spares and the mask check
+     - rebuilds and signs off the six levels of the products' chains in four chains side by side (the 1.0 layout, the 950 MHz layout of release 1.2, and each grade's revision followed by its product), each level with the project's own scripts and the spare check
+   * - ``make lms-example``, ``make lms-example-netlist``
+     - the programming example at bins 149 and 389 on the RTL that the 850 MHz product ships and on its final netlist
+   * - ``make lms-example-case``, ``make lms-example-netlist-case``
+     - the same cases on the release 1.8 RTL and on the final netlist of ``ale_top_lp_metal``, which must fail
+   * - ``make final``, ``make g950-final``, ``make lp-rev-final``, ``make lp950-rev-final``
+     - the GDS of release 1.0, of the 950 MHz grade and of the low-power revisions; any ``lp-`` target runs at 950 MHz as ``lp950-``
+   * - ``make eco-final``, ``make spare-final``, ``make metal-final``, ``make lpm-final``
+     - outside ``make signoff`` and CI: the 1.1 ECO on the 1.0 layout, both spare layouts, both 1.4 metal layouts and both 1.8 metal layouts
    * - ``make eco-equivalence``, ``make g950-equivalence``, ``make spare-equivalence``, ``make metal-equivalence``
      - prove the ECO, grade, spare and metal netlists
    * - ``make own-cases``, ``make eco-own-cases``, ``make g950-own-cases``, ``make spare-850-own-cases``, ``make spare-950-own-cases``, ``make metal-850-own-cases``, ``make metal-950-own-cases``
@@ -1104,8 +1117,8 @@ The hand-off views and their checks are given in the integration notes, section 
      - every own script and the spare check on bad inputs from the revision's layout
    * - ``make lp-gate-case``, ``make lp-gate-port-case``, ``make lp-gate-power-case``, ``make lp-trunk-case``
      - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power, and its trunk check on a trunk guided round the capture bank
-   * - ``make lpm-final``, ``make lpm-signoff``
-     - the 1.8 change in metal on both revisions, the products, and their sign-off with the own scripts, the spare check on the used spares and the mask check
+   * - ``make lpm-signoff``
+     - outside ``make signoff``: the sign-off of the 1.8 changes in metal with the own scripts, the spare check on the used spares and the mask check
    * - ``make lpm-equivalence``, ``make lpm-equivalence-case``, ``make lpm-plan-case``
      - prove the 1.8 syntheses and the changed netlists, run the unchanged products against the 1.8 syntheses, and show the plan's check failing on a reference without the discard
    * - ``make lpm-lms-window``, ``make lpm-lms-window-case``
@@ -1124,8 +1137,8 @@ The hand-off views and their checks are given in the integration notes, section 
      - the worst setup path of each class from each level's sign-off run
    * - ``make metal-paths``
      - the paths through the changed nets of the metal levels, before and after
-   * - ``make spare-maps``, ``make lp-spare-map``, ``make lp950-spare-map``, ``make lp-layout-image``
-     - the spare-cluster pictures of both spare layouts and of both revisions, and the 850 MHz revision's layout picture (``doc/layout_lp.png``)
+   * - ``make spare-maps``, ``make lp-spare-map``, ``make lp950-spare-map``, ``make lp10-layout-image``
+     - the spare-cluster pictures of both spare layouts and of both revisions, and the 850 MHz product's layout picture (``doc/layout_lp10.png``)
 
 Folders
 ~~~~~~~

@@ -359,7 +359,14 @@ Release 1.10
 Release 1.10 makes the LMS correlate the residual: a canceller takes the tone's fundamental out of each sample before the mixers, each run of adaptation opens with eight windows that adapt the canceller alone, and the tone rule refuses the fifteen bins on which a harmonic from the 2nd to the 4th folds next to the tone, its image or DC. Both are given in the note "Numerical PLL and LMS adaptation", sections "LMS adaptation" and "Allowed tones", and the tone rule in the note "Interface", section "Numerical PLL and LMS".
 The functional constraints of both grades also bound the APB request's crossing into the core's synchronizer to half a core period either side of the clock edge there, clock insertions counted, which the cycle counts of the note "Interface", section "APB", need.
 Registers, their fields and reset values, ``ID``, ports and their pins, latency, throughput and every limit and goal of each grade are otherwise those of release 1.8.
-Each grade is laid out again from the 1.10 RTL with the revisions' flow (levels ``ale_top_lp10`` and ``ale_top_950_lp10``), as described in "Release 1.10, the products laid out again" in the note "Physical design". ``ale_top_950_lp10`` is the 950 MHz product. ``ale_top_lp10`` misses the 850 MHz power goal, so the 850 MHz product stays ``ale_top_lp_metal`` of release 1.8, with the LMS fault of the earlier levels; ``ale_top_950_lp_metal`` stays buildable and signed off as the previous 950 MHz product.
+Each grade is laid out again from the 1.10 RTL with the revisions' flow (levels ``ale_top_lp10`` and ``ale_top_950_lp10``), as described in "Release 1.10, the products laid out again" in the note "Physical design". In release 1.10 ``ale_top_950_lp10`` became the 950 MHz product, and ``ale_top_lp10`` missed the 850 MHz power goal, so that the 850 MHz product stayed ``ale_top_lp_metal`` of release 1.8.
+
+Release 1.11
+------------
+
+Release 1.11 makes the 850 MHz product carry the function of release 1.10: ``ale_top_lp10`` is laid out again in the 850 MHz slot, with the release 1.10 constraints and every limit and goal of the 850 MHz grade, its power on the workload window at most 27.2 mW among them, and becomes the 850 MHz product once its release sign-off passes with nothing of it open. Both products then have one function, that of release 1.10, and the notes "Interface" and "Numerical PLL and LMS adaptation" describe both.
+Function, registers, ``ID``, ports and their pins, latency and throughput are those of release 1.10; the 950 MHz product is unchanged.
+The changes that were made on routed layouts (the 1.1 ECO, the 1.3 spare cells, the 1.4 and 1.8 changes in metal) stay in the repository, outside the whole sign-off and CI; the release 1.10 commit builds and signs them off.
 
 Budgets
 -------
