@@ -168,6 +168,28 @@ lms-example-netlist-case: $(LPM_DESIGN) $(CELL_MODELS)
 	@test -s $(LMS_EXAMPLE_NETLIST_1_8) || { echo "lms-example-netlist-case: FAIL, no final netlist $(LMS_EXAMPLE_NETLIST_1_8)"; exit 1; }
 	@$(call lms_example_case,$(LPM_SRC)/rtl,$(LMS_EXAMPLE_NETLIST_1_8),lms_example_netlist_1_8,lms-example-netlist-case,final netlist)
 
+# POWER GATE ON THE RELEASE 1.10 SETTINGS
+# The 850 MHz level's power gate holds the route estimate to 11.80 mW. The
+# layout with the release 1.10 settings, no cell held out of the recovery and
+# the slot's density of 0.40, read 12.395 mW there (T-16) and must stop at
+# the gate. It runs from the level's floorplan in a copy of its folder.
+LP10_GATE_CASE := gate_case
+.PHONY: lp10-gate-settings-case
+
+lp10-gate-settings-case: $(LP10_DESIGN)
+	@$(MAKE) --no-print-directory lp10-rev-floorplan
+	@rm -rf $(LP10_DIR)/$(LP10_GATE_CASE) && cp -a $(LP10_DIR)/rev $(LP10_DIR)/$(LP10_GATE_CASE)
+	@cd $(LP10_DIR)/$(LP10_GATE_CASE)/pnr/results/asap7/ale_top/base && rm -f 3_* 4_* 5_* 6_* route.guide
+	@rm -rf $(LP10_DIR)/$(LP10_GATE_CASE)/power $(LP10_DIR)/$(LP10_GATE_CASE)/pnr/ale_top/final.*
+	@$(MAKE) --no-print-directory lp10-rev-final LP_REV_DIR=$(LP10_DIR)/$(LP10_GATE_CASE) LP_TRIAL=$(LP10_GATE_CASE) \
+	  RECOVERY_HOLD_SLACK= PLACE_DENSITY=0.40 > $(LP10_DIR)/$(LP10_GATE_CASE).log 2>&1; \
+	status=$$?; grep '^gate: route estimate' $(LP10_DIR)/$(LP10_GATE_CASE).log; \
+	if [ $$status -ne 0 ] && grep -q '^gate: route estimate .*FAIL' $(LP10_DIR)/$(LP10_GATE_CASE).log; then \
+	  echo "lp10-gate-settings-case: the release 1.10 settings stopped at the power gate, as they must"; \
+	else \
+	  echo "lp10-gate-settings-case: FAIL, the release 1.10 settings passed the power gate"; exit 1; \
+	fi
+
 # LMS WINDOWS ACROSS A WRITE OF LMS_CFG
 # The 1.8 test of the LMS alone (lpm/lms_window.mk) on the 1.10 copy, with u
 # held at 0 so that the canceller leaves every sample as it is, and without
