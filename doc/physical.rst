@@ -1116,7 +1116,9 @@ The hand-off views and their checks are given in the integration notes, section 
    * - ``make lp-own-cases``
      - every own script and the spare check on bad inputs from the revision's layout
    * - ``make lp-gate-case``, ``make lp-gate-port-case``, ``make lp-gate-power-case``, ``make lp-trunk-case``
-     - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power, and its trunk check on a trunk guided round the capture bank
+     - stop the revision's timing gate on a delayed crossing, a late port register and the baseline's power, and its trunk check on a trunk guided round the capture bank; as ``lp10-`` targets the same on the 850 MHz product, where ``lp10-gate-power-case`` fails (its baseline reads 11.243 mW under the release 1.10 bench's window, under the gate)
+   * - ``make lp10-gate-settings-case``
+     - stop the 850 MHz product's power gate on the layout with the release 1.10 settings (12.395 mW)
    * - ``make lpm-signoff``
      - outside ``make signoff``: the sign-off of the 1.8 changes in metal with the own scripts, the spare check on the used spares and the mask check
    * - ``make lpm-equivalence``, ``make lpm-equivalence-case``, ``make lpm-plan-case``

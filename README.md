@@ -44,6 +44,7 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 - The changes made on routed layouts, the 1.1 ECO, the 1.3 spare cells and the 1.4 and 1.8 changes in metal (levels `ale_top_eco1`, `ale_top_spare`, `ale_top_950_spare`, `ale_top_metal`, `ale_top_950_metal`, `ale_top_lp_metal` and `ale_top_950_lp_metal`), stay in the tree outside `make signoff` and CI; commit f5e70ef, the release 1.10 commit, builds and signs them off. Every level before release 1.10 keeps the LMS fault, and all but the two 1.8 products also the LMS window fault of release 1.8.
 - `ID` still reads 0x414C4503, so software cannot tell a 1.10 part from a 1.8 part.
 - Sign-off's mutant draw of the 1.10 copy keeps one survivor in the canceller (bit 10 of `alpha` held at 1 in the step's adder) under the locked bench, within the bars; `make lms-tone-mutant-case`, run by CI, shows the programming example's window arithmetic failing on it.
+- `make lp10-gate-power-case`, the power gate's case of the revisions run at the 850 MHz product's grade, fails: its bad input, the 1.4 baseline, reads 11.243 mW under the release 1.10 bench's window, under the gate's 11.80 mW, since that window holds no peak on the 1.4 netlist. It stays listed as a miss; `make lp10-gate-settings-case` shows the gate stopping the layout with the release 1.10 settings (12.395 mW).
 - The accuracy table of the LMS comes from a sweep of the Python model (`model/lms_sweep.py`), which is not among the tests; the tests hold bins 149 and 389 and the refused 307, 383 and 521.
 - SRAM timing rests on typical-only views, and glitch power, dynamic drop and the package are not analysed (integration notes, section "What was not checked").
 
@@ -51,7 +52,7 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
-| 1.11 | the 850 MHz product `ale_top_lp10` with the release 1.10 LMS, laid out again under the 850 MHz power goal; the changes on routed layouts leave the whole sign-off and CI | (this release) | runs/release_1_11.rst, runs/lms_product_850.rst |
+| 1.11 | the 850 MHz product `ale_top_lp10` with the release 1.10 LMS, laid out again under the 850 MHz power goal; the changes on routed layouts leave the whole sign-off and CI | 44f5c9d | runs/release_1_11.rst, runs/lms_product_850.rst |
 | 1.10 | the LMS correlates the residual (fundamental canceller, eight warm windows, fold guard on the tone rule) and the APB request's crossing is constrained, levels `ale_top_lp10` (then over the power goal) and `ale_top_950_lp10`, handed off as the 950 MHz product; the last commit that builds the changes on routed layouts | f5e70ef | runs/release_1_10.rst, runs/lms_canceller.rst |
 | 1.9 | documents alone: the cycle of an APB write, an LMS window's first strobe, an `OSC_K` write while the PLL runs, the half turn, the PLL outside the allowed band, the test inputs in `func` | 9a82dd7 | none (no build result changes) |
 | 1.8 | a write of `LMS_CFG` discards the LMS window, in metal alone on both revisions, levels `ale_top_lp_metal` and `ale_top_950_lp_metal`, handed off as the products | 6c8e2ea | runs/release_1_8.rst, runs/lms_window.rst |
@@ -87,4 +88,5 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 
 ## Source of the figures
 
-The figures come from the release run of this release (run record "Release 1.11"), which rebuilt the six levels of `make signoff` from a fresh clone and read the 850 MHz figures of the layout W-3 (DEF 0941e846) of the record "The 850 MHz product under its power goal", and for the 950 MHz product those of the release 1.10 run of commit f5e70ef (record "Release 1.10", layout T-17, DEF 258e3bcc).
+The figures come from the release run of commit 44f5c9d from a fresh clone (run record "Release 1.11"), which rebuilt the six levels of `make signoff` bit for bit and gave SIGNOFF PASS at each, `ale_top_lp` after a run alone when its first sign-off was killed for memory. The 850 MHz figures are those of the layout W-3 (DEF 0941e846) of the record "The 850 MHz product under its power goal"; the 950 MHz product is the layout T-17 (DEF 258e3bcc) of release 1.10, rebuilt bit for bit, and its figures are those of the record "Release 1.10".
+Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`) and change documents, run records and log excerpts; they change no build result.
