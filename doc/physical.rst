@@ -1005,7 +1005,7 @@ The 950 MHz level keeps 0.40.
 Recovery
 ~~~~~~~~
 
-The router takes a power recovery back whole where it ends under zero slack, and its first step sizes most of the block at once. At 850 MHz it keeps 5 ps of setup (``RECOVERY_SETUP_MARGIN``), and the cells on paths with less than 45 ps of setup slack on the global route are held out of it (``RECOVERY_HOLD_SLACK``): unheld, the first step took the corrector's product paths 25 ps down, under the slack that it keeps, and the whole recovery was taken back. With them held it resized 5,915 cells.
+The router takes a power recovery back whole where it ends under zero slack, and its first step sizes most of the block at once. At 850 MHz it keeps 5 ps of setup (``RECOVERY_SETUP_MARGIN``), and the cells on paths with less than 45 ps of setup slack on the global route are held out of it (``RECOVERY_HOLD_SLACK``): unheld, the first step took the worst of the corrector's product paths from +15.6 to -10.1 ps on the global route, and the whole recovery was taken back. With them held it resized 5,915 cells.
 At 950 MHz it spent the corrector's products below the +20 ps floor in four runs out of six and keeps 20 ps.
 Where its repair takes out a held cell (95 to 143 buffers on the handshake paths at 950 MHz) the script reports the cells by name instead of stopping on them; the timing gate and sign-off still time every crossing.
 

@@ -34,9 +34,9 @@ export PORT_CLOCK_EARLY = 25
 export RECOVERY_SETUP_MARGIN = 5
 
 # NEAR-CRITICAL CELLS OUT OF THE RECOVERY
-# The recovery's first step sized 7,294 cells at once and took the corrector's
-# product paths 25 ps down, to 10 ps under the slack that it keeps; it then
-# took itself back whole, so that T-16 had no cell resized and 0.38 mW more
+# The recovery's first step sized 7,294 cells at once and took the worst of
+# the corrector's product paths from +15.6 to -10.1 ps on the global route;
+# it then took itself back whole, so that T-16 had no cell resized and 0.38 mW more
 # logic than its recovered form. The cells on paths within 45 ps, the slack
 # that it keeps (about 17 ps) and the 25 ps that the first step took, are
 # held (W-1: 8,946 cells resized, route estimate 12.016 mW against 12.395).

@@ -40,7 +40,7 @@ T-16 was rebuilt bit for bit (DEF c4f3a078) and put through sign-off's power che
 
 The LMS took 0.216 mW more (0.629 against 0.413 mW: the canceller's registers, its accumulator and the residual ahead of the mixers), the PLL 0.129 mW more (its ``u`` output), and the corrector 0.301 mW more with the same RTL.
 By cell the difference lay in size, not in logic: the 1.8 layout held 3,228 ``INVxp33``, 739 ``NAND2xp33``, 697 ``NOR2xp33`` and 462 ``AOI21xp33`` among others, and T-16 none of the smallest sizes.
-The flow's log gave the cause: the power recovery of T-16 had resized nothing. Its first step sized 7,294 cells at once, which took the corrector's product paths to 10 ps under the slack that it keeps; the repair that followed gained nothing back, and the whole recovery was taken back with the worst path 6.1 ps under that slack and no cell resized, where the 1.8 layout's had resized 7,985 cells.
+The flow's log gave the cause: the power recovery of T-16 had resized nothing. Its first step sized 7,294 cells at once, which took the worst of the corrector's product paths from +15.6 to -10.1 ps on the global route; the repair that followed did not bring it back over zero (-6.1 ps), and the whole recovery was taken back with no cell resized, where the 1.8 layout's had resized 7,985 cells.
 The clock network's 0.19 mW is the lead of the port registers and the tree's seventh level (record "LMS fundamental canceller and the release 1.10 layouts").
 
 Recovery trials on T-16

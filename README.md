@@ -89,4 +89,4 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 ## Source of the figures
 
 The figures come from the release run of commit 44f5c9d from a fresh clone (run record "Release 1.11"), which rebuilt the six levels of `make signoff` bit for bit and gave SIGNOFF PASS at each, `ale_top_lp` after a run alone when its first sign-off was killed for memory. The 850 MHz figures are those of the layout W-3 (DEF 0941e846) of the record "The 850 MHz product under its power goal"; the 950 MHz product is the layout T-17 (DEF 258e3bcc) of release 1.10, rebuilt bit for bit, and its figures are those of the record "Release 1.10".
-Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`) and change documents, run records and log excerpts; they change no build result.
+Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`) and change documents, run records, log excerpts and comments of the 850 MHz flow configuration; they change no build result.
