@@ -67,6 +67,9 @@ export CTS_LATENCY_AS_SKEW := -latency_as_skew
 SIM_RUN := poppy sim
 SIM_VERILATE := poppy verilate
 SIM_CHECK := tools/sim_check.sh
+# $(call sim_random_start,SEED,MODULE): options of a SIM_CHECK run that holds
+# every instance of MODULE in two states, from a start state drawn with SEED.
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
 
 # EQUIVALENCE
 # $(call equiv_run,FOLDER,RTL FILES,SYNTHESIS STAGES) proves the netlist given
