@@ -16,6 +16,7 @@ include lp/lp.mk
 include lpm/lpm.mk
 include lp10/lp10.mk
 include views/views.mk
+include tests/reset_cmd.mk
 
 .PHONY: model-test all macros synth synth-count equivalence equivalence-synth bench early ci signoff views lock clean path-classes
 .DEFAULT_GOAL := all
@@ -151,7 +152,7 @@ model-test:
 # views, the patched copies, the syntheses that several groups read and the
 # cell models) are written first, three at a time.
 CI_PREPARE := check-tools
-CI_GROUP_models := model-test bench
+CI_GROUP_models := model-test bench reset-cmd reset-cmd-case
 CI_GROUP_layout := synth global-place equivalence early check-floorplan check-floorplan-case place
 CI_GROUP_bench950 := g950-bench
 CI_GROUP_layout950 := g950-global-place g950-check-floorplan g950-check-floorplan-case g950-early g950-place
