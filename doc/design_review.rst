@@ -47,7 +47,7 @@ Plan review
      - An APB reset cleared a request toggle while the core's copy held 1, so the core saw a new request. A core reset left the request high and the core carried it out after release.
      - high
      - Four-phase level handshakes, held registers without reset, an APB-side core-in-reset flag, and a core that waits to see the request low after its reset. Bin, enables and commands are core registers.
-     - Bench runs ``core_reset``, ``apb_reset`` and ``both_reset``: each reset alone at its minimum length in every phase of a transfer, and an access in the first cycle after each.
+     - Bench runs ``core_reset``, ``apb_reset`` and ``both_reset``: each reset alone at its minimum length in every phase of a transfer, and an access in the first cycle after each. ``make reset-cmd``: a core reset of minimum length in each core cycle of a ``CMD`` write, and both resets from random start states, with nothing of the command left after the reset; it fails with the reset of ``cap_arm`` removed (``make reset-cmd-case``). Both run in CI.
    * - 7
      - ``rst_n`` falling 200 ps before an edge during a write-back reset part of the address before the edge, so bin 45 was written as bin 5.
      - medium

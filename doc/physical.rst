@@ -1103,6 +1103,8 @@ The hand-off views and their checks are given in the integration notes, section 
      - the programming example at bins 149 and 389 on the RTL that the 850 MHz product ships and on its final netlist
    * - ``make lms-example-case``, ``make lms-example-netlist-case``
      - the same cases on the release 1.8 RTL and on the final netlist of ``ale_top_lp_metal``, which must fail
+   * - ``make reset-cmd``, ``make reset-cmd-case``
+     - a core reset in each core cycle of a ``CMD`` write and both resets from random start states, at the ports, on the tree's RTL and the products' 1.10 copy; and the same with the reset of ``cap_arm`` removed, which must fail (run record "Core reset against the command register")
    * - ``make final``, ``make g950-final``, ``make lp-rev-final``, ``make lp950-rev-final``
      - the GDS of release 1.0, of the 950 MHz grade and of the low-power revisions; any ``lp-`` target runs at 950 MHz as ``lp950-``
    * - ``make eco-final``, ``make spare-final``, ``make metal-final``, ``make lpm-final``

@@ -511,3 +511,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - 0
      - 4,624.3 and 4,654.9
      - release_1_10.rst (all thirteen layouts bit for bit)
+   * - Core reset against the command register, runs C-1 to C-5 (``make reset-cmd`` 35 of 35 runs on the RTL of the tree and of the products; ``make reset-cmd-case`` failing all three sweeps and 4 random starts with the reset of ``cap_arm`` removed)
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - reset_cmd.rst

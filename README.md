@@ -40,6 +40,7 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 
 - Release 1.11 makes the 850 MHz product `ale_top_lp10`, the layout of the release 1.10 function in the 850 MHz slot, so that both products now mend the LMS fault of the earlier levels: the LMS took the whole corrected sample into its mixers, and the tone's fundamental leaked into every window sum (notes "Numerical PLL and LMS adaptation" and "Interface"; run record "LMS fundamental canceller and the release 1.10 layouts"). Its layout meets the 850 MHz power goal by 0.24 mW: the power recovery keeps out of the paths within 45 ps of setup, which had made it take itself back whole, and the cells are placed at a density of 0.55 for 7.4% less wire (run record "The 850 MHz product under its power goal").
 - `make lms-example` runs the programming example at bins 149 and 389 on the 850 MHz product's RTL in CI, and `make lms-example-netlist` on its final netlist; both fail on the release 1.8 product (`make lms-example-case`, `make lms-example-netlist-case`).
+- `make reset-cmd`, in CI, holds the core reset against the command register at the block's ports: a core reset of minimum length falling in each core cycle of a `CMD` write, for each command bit and at both phases of the write against the core clock, and both resets from 16 random start states, on the tree's RTL and on the products'. After each reset the registers read their reset values and a trigger finds the capture idle. `make reset-cmd-case` shows it failing when the core reset no longer clears the arm pulse `cap_arm` (run record "Core reset against the command register"). It runs on RTL only. No output can show a stale `CAP_TRIG` or `CAP_ABORT` pulse after a core reset, since the capture is then idle and ignores both.
 - A chip that replaces the release 1.8 product at 850 MHz must tighten its reset bounds and generate its scan patterns again from the new scan definition (integration notes, section "The 850 MHz product of release 1.11"); the same holds for the 950 MHz product of release 1.10.
 - The changes made on routed layouts, the 1.1 ECO, the 1.3 spare cells and the 1.4 and 1.8 changes in metal (levels `ale_top_eco1`, `ale_top_spare`, `ale_top_950_spare`, `ale_top_metal`, `ale_top_950_metal`, `ale_top_lp_metal` and `ale_top_950_lp_metal`), stay in the tree outside `make signoff` and CI; commit f5e70ef, the release 1.10 commit, builds and signs them off. Every level before release 1.10 keeps the LMS fault, and all but the two 1.8 products also the LMS window fault of release 1.8.
 - `ID` still reads 0x414C4503, so software cannot tell a 1.10 part from a 1.8 part.
@@ -52,6 +53,7 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
+| 1.12 | a test of a core reset in each core cycle of a `CMD` write and from random start states (`make reset-cmd`, `make reset-cmd-case`), in CI; no change to the design or its layouts | facd68c | runs/reset_cmd.rst |
 | 1.11 | the 850 MHz product `ale_top_lp10` with the release 1.10 LMS, laid out again under the 850 MHz power goal; the changes on routed layouts leave the whole sign-off and CI | 44f5c9d | runs/release_1_11.rst, runs/lms_product_850.rst |
 | 1.10 | the LMS correlates the residual (fundamental canceller, eight warm windows, fold guard on the tone rule) and the APB request's crossing is constrained, levels `ale_top_lp10` (then over the power goal) and `ale_top_950_lp10`, handed off as the 950 MHz product; the last commit that builds the changes on routed layouts | f5e70ef | runs/release_1_10.rst, runs/lms_canceller.rst |
 | 1.9 | documents alone: the cycle of an APB write, an LMS window's first strobe, an `OSC_K` write while the PLL runs, the half turn, the PLL outside the allowed band, the test inputs in `func` | 9a82dd7 | none (no build result changes) |
@@ -75,6 +77,7 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 | `make views` | the checked hand-off views of both products, each through its level's hand-off gate |
 | `make lms-tone` | the programming example on the block at bins 149, 307, 383 and 389 |
 | `make lms-example`, `make lms-example-netlist` | the programming example at bins 149 and 389 on the 850 MHz product's RTL and final netlist |
+| `make reset-cmd`, `make reset-cmd-case` | the core reset against the command register at the ports, on the tree's and the products' RTL, and the same with the reset of `cap_arm` removed, which must fail |
 | `make final`, `make lp-rev-final`, `make lp950-rev-final` | the 1.0 layout and the revisions, the earlier products |
 | `make eco-final`, `make spare-final`, `make metal-final`, `make lpm-final` | the changes on routed layouts of releases 1.1, 1.3, 1.4 and 1.8, outside `make signoff` and CI |
 
@@ -89,4 +92,4 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 ## Source of the figures
 
 The figures come from the release run of commit 44f5c9d from a fresh clone (run record "Release 1.11"), which rebuilt the six levels of `make signoff` bit for bit and gave SIGNOFF PASS at each, `ale_top_lp` after a run alone when its first sign-off was killed for memory. The 850 MHz figures are those of the layout W-3 (DEF 0941e846) of the record "The 850 MHz product under its power goal"; the 950 MHz product is the layout T-17 (DEF 258e3bcc) of release 1.10, rebuilt bit for bit, and its figures are those of the record "Release 1.10".
-Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`) and change documents, run records, log excerpts and comments of the 850 MHz flow configuration; they change no build result.
+Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`), the test of release 1.12 (`make reset-cmd`, `make reset-cmd-case`), and change documents, run records, log excerpts and comments of the 850 MHz flow configuration; they change no build result.
