@@ -3,19 +3,20 @@ Core reset against the command register
 
 Release 1.12 adds a test of the core reset against the command register, ``make reset-cmd``, with its bad input, ``make reset-cmd-case``; CI runs both.
 It changes no RTL, constraint, flow or layout, so every level and figure of release 1.11 stands.
-Runs C-1 and C-2 were made in the working tree while the test was written, C-3 and C-4 on commit facd68c; the simulator ran at one thread a run, four runs side by side.
+Runs C-1, C-2 and C-5 were made in the working tree while the test was written, C-3 and C-4 on commit facd68c; the simulator ran at one thread a run, four runs side by side.
+CI (``.ci/run`` with an empty ``HOME``) of a fresh clone of facd68c passed 50 of 50 steps, ``reset-cmd`` in 13 s and ``reset-cmd-case`` in 12 s.
 
-The fault that CI passed
-------------------------
+The fault
+---------
 
 The command register (``ale_apb_regs``) turns each ``CMD`` write into one-cycle pulses, ``cap_arm`` among them, and the core reset clears them.
 With the line that clears ``cap_arm`` removed, a core reset that falls while the pulse is high holds it high through the reset, and the capture, out of reset at the same edge as the register file, takes it at the first edge after the reset ends: the capture is armed although no command is pending, ``STATUS.CAP_ARMED`` reads 1 and the next ``smp_trig`` starts a capture.
 A part that powers up with the flop at 1 and both stages of the core reset synchronizer at 0 does the same after its first reset, since the register is then never out of reset before the reset is released.
 
-Every CI step passed on it:
+The other checks do not reach it:
 
 * the bench's ``core_reset`` run writes ``CMD.CAP_ARM`` and resets the core only once the capture reads armed, so the reset never meets the pulse; its sweeps over the phases of a transfer write ``CTRL``, read the capture buffer and time a swap, and none writes ``CAP_ARM`` in the swept transfer;
-* the bench runs the RTL from a start of zeros; sign-off's random and all-ones starts run only on the netlists, which are made from the unchanged RTL;
+* the bench runs the RTL from a start of zeros; sign-off's random and all-ones starts run only on the netlists, which are made from the RTL of the tree;
 * the own check reset-x simulates from unknown values in four states, where the capture's ``if`` on an unknown arm takes the false branch, so no output turns unknown.
 
 The test
