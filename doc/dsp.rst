@@ -249,39 +249,52 @@ The update is therefore ``2^-MU (2/pi) rho^h`` of the error, with the sign that 
 At equilibrium ``a_h`` is about ``-d_h / rho^h`` times ``2^COEF_F``, for a harmonic ``d_h`` of the ADC as a fraction of full scale.
 
 With the programming example's input (A = 1800, a 3rd harmonic of 20 codes, ``COEF_W = 20``) at ``MU = 1`` the LMS settles as follows. ``a3`` is averaged over updates 47 to 76, its wander is its range over those updates, ``a2`` and ``a4`` are their largest magnitudes there, and the harmonics are those of ``y`` over the next eight tone periods.
+Where ``a3`` settles depends on the tone's start phase, which the user does not choose, so each row gives the range over start phases.
 
 .. list-table::
    :header-rows: 1
 
    * - ``WIN``
-     - ``a3`` against ``-d_3 / rho^3`` times ``2^COEF_F``
+     - ``a3`` against ``-d_3 / rho^3`` times ``2^COEF_F``, by the tone's start phase
      - ``a3`` wander
      - ``a2``, ``a4``
      - 3rd harmonic (320 before)
      - 2nd and 4th
    * - 6
-     - -6.2% (bin 461) to +4.1% (bin 379); within 5% on every bin but 461
-     - up to 55 codes (bin 461); up to 50 in the model
+     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; other bins within 4.1% at the phases swept
+     - at most 146 codes (bin 461; 100 in the sweep)
      - within 56 and 60 codes of 0
-     - at most 22 codes (bins 377, 379 and 389 above 18)
+     - at most 23 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
    * - 8
-     - -6.1% (bin 461) to +4.0% (bin 379); within 5% on every bin but 461
-     - up to 29 codes (bin 551)
+     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; every other bin within 3.5% at four phases
+     - at most 135 codes (bin 461; 82 in the sweep)
      - within 26 and 33 codes of 0
-     - at most 21 codes (bins 377, 379 and 389 above 18)
+     - at most 22 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
    * - 10
-     - -6.2% (bin 461) to +4.0% (bin 379); within 5% on every bin but 461
-     - up to 24 codes (bin 551)
+     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; every other bin within 3.5% at four phases
+     - at most 132 codes (bin 461; 12 in the sweep)
      - within 24 and 33 codes of 0
-     - at most 21 codes (bins 377, 379 and 389 above 18)
+     - at most 22 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
 
 With a 2nd or a 4th harmonic of 20 codes in place of the 3rd (``WIN = 6``), that harmonic falls to at most 17 codes and the other even one stays under 16 codes (bins 497 and 527, 45 bins from a k = 3 fold).
-The figures come from the Python model's sweep ``model/lms_sweep.py``, whose output with one row a case is ``runs/lms_accuracy.csv``: every one of the 155 allowed bins at eight start phases for ``WIN = 6`` and at four for ``WIN = 8``, ``WIN = 10`` and each even harmonic, 3,720 cases, each to 76 updates.
-The model steps one sample at a time and differs from the RTL by a few codes, and the figures are widened to hold runs of the RTL as well. Runs of the programming example on the RTL that are not kept in the repository gave a wander of 55 codes on bin 461 at ``WIN = 6`` and start phase 2.021 (-3,578 to -3,523), 5.6% to 6.2% low on bin 461 at ``WIN = 10`` over eight phases, and 4.0% high with 20.7 codes of 3rd harmonic on bin 379 at ``WIN = 10``. The project's bench (``tests/lms_tone_tb.sv``, ``WIN = 6``) gave -3,556 and -3,545 (5.7% and 6.0% low) with 11.0 and 11.9 codes of 3rd harmonic on bin 461 at start phases 2.021 and 5.075, and ``make lms-tone`` and ``make lms-example`` hold bins 149 and 389. The sweep is not among the project's tests.
-The error is a bias, and a longer window does not shrink it. It is largest on bin 461 and on the bins whose 3rd harmonic folds 20 to 28 bins from the tone's image (377 to 391), where the loop still follows the folded harmonic a little.
+
+The figures come from sweeps of the Python model (``model/lms_sweep.py``, each case to 76 updates) and runs of the programming example on the RTL that both products ship, each figure the largest of them; the run record "LMS accuracy over the start phase" gives each run.
+
+* The full sweep, ``runs/lms_accuracy.csv``: every one of the 155 allowed bins at eight start phases for ``WIN = 6`` and at four for ``WIN = 8``, ``WIN = 10`` and each even harmonic, 3,720 cases.
+* The phase sweep, with the ``--dense`` option: bins 461 and 379, where ``a3`` lies farthest from its equilibrium, at 2,880 start phases for ``WIN = 6`` and 720 for ``WIN = 8`` and ``WIN = 10`` (``runs/lms_phase.csv``), bin 461 at 11,520 for ``WIN = 6`` (``runs/lms_phase_461.csv``) and 2,880 for ``WIN = 8`` (``runs/lms_phase_461_win8.csv``), the six next-farthest bins (191, 311, 323, 325, 329 and 389) at 360 for ``WIN = 6``, and the start phases of the extremes of bin 461 again at ``WIN = 8`` and ``WIN = 10`` (``runs/lms_phase_extremes.csv``). Each grid is even over one turn, so every second phase of a grid is the grid of half as many.
+* The RTL: bins 461 and 379 at 720 start phases for ``WIN = 6`` and at 90 and 45 for ``WIN = 8`` and ``WIN = 10``, on the project's bench (``tests/lms_tone_tb.sv``, whose phase origin differs from the model's).
+
+The bias depends on the start phase with no pattern in phase: on the RTL, start phases 0.0004 rad apart gave -3,498 and -3,550 on bin 461.
+On bin 461 most start phases give -3,505 to -3,600 against -3,771, and about one in a thousand gives one of two quieter states, about -3,498 or -3,619; the same phases give the same state at every ``WIN``, so a longer window does not shrink the bias.
+A run can also move to the -3,619 state within updates 47 to 76, and such runs make the largest wanders, so the table bounds the wander by the span of single updates over all runs of bin 461 (136, 125 and 122 codes at ``WIN = 6``, 8 and 10).
+At the last doubling of phases the low end of bin 461 moved by 3 codes at ``WIN = 6`` and by 8 codes at ``WIN = 8``, to within 2 codes of the state that the extreme phases give, the other ends of both bins by at most 1 code, and the wander at ``WIN = 8`` from 47 to 82 codes.
+Model and RTL cannot be compared at one start phase, since they start the PLL at other points of the tone; their ranges on bins 461 and 379 agree within 8 codes, and each range and wander bound of these bins in the table is widened by 10 codes.
+The other bins' figures hold at the phases swept: at ``WIN = 6`` the six next-farthest bins at 360 phases and the rest at eight, at ``WIN = 8`` and ``WIN = 10`` four phases, as for the even harmonics.
+The bias is largest on bin 461 and on the bins whose 3rd harmonic folds 20 to 28 bins from the tone's image (377 to 391), where the loop still follows the folded harmonic a little.
+``make lms-tone`` and ``make lms-example`` hold bins 149 and 389 on the RTL; the sweeps are not among the project's tests.
 We use the reset value for short tests and recommend ``WIN = 6`` or more in service.
 
 The LMS adapts only while ``LMS_EN``, ``PLL_LOCKED``, ``TONE_ALLOWED`` and ``ACTIVE_CURRENT`` are high, no load is in progress and no write-back is pending.

@@ -520,3 +520,12 @@ WNS and TNS are in ps, area is the standard-cell area in um2 (macros excluded; f
      - n/a
      - n/a
      - reset_cmd.rst
+   * - LMS accuracy over the start phase, runs P-1 to P-6 (the model at up to 11,520 start phases on bins 461 and 379, the RTL at 45 to 720; the table's ranges of ``a3`` on these bins by start phase)
+     - model and RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lms_phase.rst

@@ -46,13 +46,14 @@ Both products meet every target. Power and IR rest on the specification's SRAM p
 - `ID` still reads 0x414C4503, so software cannot tell a 1.10 part from a 1.8 part.
 - Sign-off's mutant draw of the 1.10 copy keeps one survivor in the canceller (bit 10 of `alpha` held at 1 in the step's adder) under the locked bench, within the bars; `make lms-tone-mutant-case`, run by CI, shows the programming example's window arithmetic failing on it.
 - `make lp10-gate-power-case`, the power gate's case of the revisions run at the 850 MHz product's grade, fails: its bad input, the 1.4 baseline, reads 11.243 mW under the release 1.10 bench's window, under the gate's 11.80 mW, since that window holds no peak on the 1.4 netlist. It stays listed as a miss; `make lp10-gate-settings-case` shows the gate stopping the layout with the release 1.10 settings (12.395 mW).
-- The accuracy table of the LMS comes from a sweep of the Python model (`model/lms_sweep.py`), which is not among the tests; the tests hold bins 149 and 389 and the refused 307, 383 and 521.
+- The accuracy table of the LMS gives `a3` by the tone's start phase, which sets a bias that a longer window does not shrink (note "Numerical PLL and LMS adaptation", section "LMS adaptation"). Bins 461 and 379, where the bias is largest, were swept densely in phase in the Python model (`model/lms_sweep.py --dense`) and on the RTL (run record "LMS accuracy over the start phase"); the figures of the other bins hold at the eight or four phases of the full sweep. The sweeps are not among the tests, which hold bins 149 and 389 and the refused 307, 383 and 521; on bin 461 one start phase in 720 on the RTL goes past the bench's band of 7%.
 - SRAM timing rests on typical-only views, and glitch power, dynamic drop and the package are not analysed (integration notes, section "What was not checked").
 
 ## Releases
 
 | release | content | commit | record |
 | --- | --- | --- | --- |
+| 1.13 | the LMS accuracy table by the tone's start phase, from a phase sweep of bins 461 and 379 in the model (`model/lms_sweep.py --dense`) and on the RTL; no change to the design, its tests or its layouts | 9b95f41 | runs/lms_phase.rst |
 | 1.12 | a test of a core reset in each core cycle of a `CMD` write and from random start states (`make reset-cmd`, `make reset-cmd-case`), in CI; no change to the design or its layouts | facd68c | runs/reset_cmd.rst |
 | 1.11 | the 850 MHz product `ale_top_lp10` with the release 1.10 LMS, laid out again under the 850 MHz power goal; the changes on routed layouts leave the whole sign-off and CI | 44f5c9d | runs/release_1_11.rst, runs/lms_product_850.rst |
 | 1.10 | the LMS correlates the residual (fundamental canceller, eight warm windows, fold guard on the tone rule) and the APB request's crossing is constrained, levels `ale_top_lp10` (then over the power goal) and `ale_top_950_lp10`, handed off as the 950 MHz product; the last commit that builds the changes on routed layouts | f5e70ef | runs/release_1_10.rst, runs/lms_canceller.rst |
@@ -92,4 +93,4 @@ Synthesis, the router, the simulator and equivalence are the team's own tools, a
 ## Source of the figures
 
 The figures come from the release run of commit 44f5c9d from a fresh clone (run record "Release 1.11"), which rebuilt the six levels of `make signoff` bit for bit and gave SIGNOFF PASS at each, `ale_top_lp` after a run alone when its first sign-off was killed for memory. The 850 MHz figures are those of the layout W-3 (DEF 0941e846) of the record "The 850 MHz product under its power goal"; the 950 MHz product is the layout T-17 (DEF 258e3bcc) of release 1.10, rebuilt bit for bit, and its figures are those of the record "Release 1.10".
-Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`), the test of release 1.12 (`make reset-cmd`, `make reset-cmd-case`), and change documents, run records, log excerpts and comments of the 850 MHz flow configuration; they change no build result.
+Later commits add the power gate's case on the release 1.10 settings (`make lp10-gate-settings-case`), the test of release 1.12 (`make reset-cmd`, `make reset-cmd-case`), the phase sweep of the LMS model of release 1.13, and change documents, run records, log excerpts and comments of the 850 MHz flow configuration; they change no build result.
