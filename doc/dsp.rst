@@ -267,13 +267,13 @@ Where ``a3`` settles depends on the tone's start phase, which the user does not 
      - at most 23 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
    * - 8
-     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; every other bin within 3.5% at four phases
+     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; other bins within 3.5% at four phases
      - at most 135 codes (bin 461; 82 in the sweep)
      - within 26 and 33 codes of 0
      - at most 22 codes (bins 377, 379 and 389 above 18)
      - under 3 codes
    * - 10
-     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; every other bin within 3.5% at four phases
+     - bin 461: 3.7% to 7.6% low; bin 379: 2.9% to 4.7% high; other bins within 3.5% at four phases
      - at most 132 codes (bin 461; 12 in the sweep)
      - within 24 and 33 codes of 0
      - at most 22 codes (bins 377, 379 and 389 above 18)
@@ -290,7 +290,7 @@ The figures come from sweeps of the Python model (``model/lms_sweep.py``, each c
 The bias depends on the start phase with no pattern in phase: on the RTL, start phases 0.0004 rad apart gave -3,498 and -3,550 on bin 461.
 On bin 461 most start phases give -3,505 to -3,600 against -3,771, and about one in a thousand gives one of two quieter states, about -3,498 or -3,619; the same phases give the same state at every ``WIN``, so a longer window does not shrink the bias.
 A run can also move to the -3,619 state within updates 47 to 76, and such runs make the largest wanders, so the table bounds the wander by the span of single updates over all runs of bin 461 (136, 125 and 122 codes at ``WIN = 6``, 8 and 10).
-At the last doubling of phases the low end of bin 461 moved by 3 codes at ``WIN = 6`` and by 8 codes at ``WIN = 8``, to within 2 codes of the state that the extreme phases give, the other ends of both bins by at most 1 code, and the wander at ``WIN = 8`` from 47 to 82 codes.
+At the last doubling of phases the low end of bin 461 moved by 3 codes at ``WIN = 6`` and by 8 codes at ``WIN = 8``, to within 3 codes of the state that the extreme phases give, the other ends of both bins by at most 1 code, and the wander at ``WIN = 8`` from 47 to 82 codes.
 Model and RTL cannot be compared at one start phase, since they start the PLL at other points of the tone; their ranges on bins 461 and 379 agree within 8 codes, and each range and wander bound of these bins in the table is widened by 10 codes.
 The other bins' figures hold at the phases swept: at ``WIN = 6`` the six next-farthest bins at 360 phases and the rest at eight, at ``WIN = 8`` and ``WIN = 10`` four phases, as for the even harmonics.
 The bias is largest on bin 461 and on the bins whose 3rd harmonic folds 20 to 28 bins from the tone's image (377 to 391), where the loop still follows the folded harmonic a little.
