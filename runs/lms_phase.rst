@@ -5,6 +5,7 @@ The accuracy table of the note "Numerical PLL and LMS adaptation", section "LMS 
 The runs below sweep those bins densely in phase, in the model and on the RTL, and the table now gives each range by the tone's start phase.
 They change no RTL, test, constraint, flow or layout; every level and figure of release 1.11 stands.
 The model runs used ``model/lms_sweep.py`` of this release, the RTL runs the products' copy of the release 1.10 RTL (``build/lp10/src/rtl``, the RTL that both products ship), all in the working tree, the simulator at one thread a run.
+CI (``.ci/run`` with an empty ``HOME``) of a fresh clone of 0be357c passed 50 of 50 steps in 728 s.
 
 Run P-1: the phase sweep in the model
 -------------------------------------
